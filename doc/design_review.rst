@@ -1,0 +1,125 @@
+=============
+Design review
+=============
+
+The plan was reviewed once before design work, from the requirements and the plan
+alone, by working concrete cases through it and recomputing its budgets. Each finding
+below was shown with a failing case, and the plan was fixed before the RTL was written.
+The last column names the bench run (plusargs ``+test=NAME``) or the flow run that covers
+the finding. Run records are kept in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With the observation capture started on the reference's strobe, 14 forward cycles
+       and about 15 FIFO cycles put y[n] against x[6n - 29] with no outside delay. The lag
+       is negative, outside 0 to 63, so the search returns a sidelobe and G, g and every
+       update are wrong.
+     - high
+     - OBS_DELAY (0 to 255 core cycles) starts the observation capture late, so d lands
+       mid-window. The capture row of the budget is 6,430 cycles.
+     - bench runs align_d0, align_d32 and align_d63 (loop delays that put d at 0, near 32
+       and at 63; d, p and G checked)
+   * - DR-2
+     - One bin with a linear residual, F* = 1.25, from F = 1.0: the steps with the printed
+       sign go 1.0, 0.975, 0.8375 and diverge.
+     - high
+     - F_new = F - alpha e dF/de and F - mu e. The specification notes the departure from
+       equation 4.10 of the first reference.
+     - model unit test of one bin with a linear PA reaching the root in one secant step;
+       bench run secant (several iterations, residual falls)
+   * - DR-3
+     - Done and error events crossing as toggles: a core reset after an odd number of
+       completions turns the toggle from 1 to 0 and the APB side reports a completion that
+       never happened. An APB reset during an iteration loses its completion.
+     - high
+     - Events cross under four-phase handshakes and stay pending until delivered. Each end
+       is held in reset by the other's reset until both lines are low.
+     - bench run resets (core reset alone mid-iteration and idle, APB reset alone
+       mid-iteration and idle, irq checked)
+   * - DR-4
+     - At power-up or after a scan shift, adapt_ctrl holds the clock gates of align, gain,
+       residual and update off, so their state machines keep X or scan data and can write
+       garbage into the tables.
+     - high
+     - Every clock gate's enable is ORed with its domain's reset.
+     - four-state simulation in which no control output is unknown after reset, also after
+       a scan shift
+   * - DR-5
+     - y held at 0 gives C = 0, G = 0 and g = 1/0, and the fixed step saturates every
+       touched bin. Equal residuals with a zero threshold give 0/0 in the secant.
+     - high
+     - Floors on E and abs(C), a window on abs(G), an error status with no update or swap.
+       The fixed step is taken at or below a non-zero threshold. F saturates.
+     - bench run muted (muted and uncorrelated observation, error status, tables
+       unchanged); model unit test of equal residuals; bench run secant
+   * - DR-6
+     - A table write is raised just before core_rst_n falls. The core later takes the held
+       request while the APB side has already returned PSLVERR, or the write lands after
+       the error.
+     - medium
+     - The core reset holds the APB end of each handshake. The core takes a request only
+       after seeing it low and answers with an error while in reset or initialising.
+     - bench run resets (table write in flight at the core reset, another in the first
+       cycle after it ends)
+   * - DR-7
+     - The swap flipped the active bits when the strobe arrived, but they are read at stage
+       8, so the last five or six samples of the old frame left with the new table.
+     - medium
+     - The strobe travels beside its sample, and the bits flip when it reaches stage 8.
+     - bench run swap (the strobe's sample is the first of the new table, the one before it
+       the last of the old)
+   * - DR-8
+     - The kit's single-port SRAM models OR new data into the old word, so the first capture
+       reads X for every zero bit and a second capture reads old OR new.
+     - medium
+     - Own behavioural models of all three macros, with plain overwrite.
+     - bench run backtoback (two iterations back to back, checked bit-exact)
+   * - DR-9
+     - At d = 0 or 1 the taps and the interpolator read x[-1] and x[-2], which were never
+       stored. At n = 0, tap 2 at d = 0 reads word 2,047, a spare word.
+     - low
+     - The reference is stored from two samples before the strobe.
+     - bench run align_d0
+   * - DR-10
+     - The 4,000-cell allowance for buffers and repair was about half the need (2,178 macro
+       input pins at about 50 ps of hold each, about 3,000 scan hold buffers), so the
+       sizing rule would pick three lags.
+     - medium
+     - An allowance of about 8,000 cells. The rule compares the projected placed count. One
+       lag is excluded by the 60,000-cycle target.
+     - first synthesis and first placement run records, with cell counts by unit and the
+       placed count
+   * - DR-11
+     - The 28 um band under the bank row could not hold align and the residual multipliers:
+       about 3,200 um2 of cells in 5,330 um2 is 60% before growth and 70 to 80% after.
+     - medium
+     - The residual multipliers move west beside the accumulators, fed by a registered bus.
+     - placement run record with the density and congestion of the band
+   * - DR-12
+     - With a 1 ms frame the swap comes 1,105,920 cycles after the capture strobe, and 6,208
+       samples cannot be stored in 6,170 cycles.
+     - medium
+     - The iteration runs from the capture strobe to UPDATE_READY. The swap and its
+       interrupt follow at the next strobe.
+     - bench run workload (FIGURE iteration_cycles as so defined)
+   * - DR-13
+     - 10,000 - 300 - 5,500 - 5,000 = -800 ps before any logic, so a combinational PREADY or
+       PRDATA fails.
+     - medium
+     - PRDATA, PREADY and PSLVERR come from apb_clk flops, with at least one wait state.
+     - placement run record of the APB port paths; bench run apb (wait states, errors and
+       strobes)
+   * - DR-14
+     - 42 + 3 x 28 = 126 um of macros in R0 or MY against a 112 um core.
+     - low
+     - The accumulators are stacked flush with the west edge and the secant RAM stands in
+       a second column, both MY.
+     - CI floorplan check of macro legality and orientation

@@ -1,0 +1,155 @@
+=================================
+Dolerite-DPD interface specification
+=================================
+
+This document gives what is seen at the ports and registers of ``dolerite_dpd``. A
+testbench can be written from it alone. Numbers and formats of the function are in the
+specification.
+
+Ports
+=====
+
+================== ===== ======= ========== ======================================================
+port               dir   width   clock      meaning
+================== ===== ======= ========== ======================================================
+core_clk           in    1                  core clock, 1105.92 MHz
+core_rst_n         in    1       async      core reset, active low
+obs_clk            in    1                  observation clock, 184.32 MHz, asynchronous to core_clk
+obs_rst_n          in    1       async      observation reset, active low
+apb_clk            in    1                  APB clock, 100 MHz, asynchronous to core_clk
+apb_rst_n          in    1       async      APB reset, active low
+tx_in_tdata        in    32      core_clk   transmit sample, I in [15:0], Q in [31:16], Q1.15
+tx_in_tvalid       in    1       core_clk   sample valid; a cycle without it is a zero sample
+frame_strobe       in    1       core_clk   frame boundary, one cycle, beside a sample
+tx_out_tdata       out   32      core_clk   predistorted sample, same format
+tx_out_tvalid      out   1       core_clk   tx_in_tvalid 14 cycles later
+obs_tdata          in    32      obs_clk    observation, I in [15:2], Q in [31:18], Q1.13
+obs_tvalid         in    1       obs_clk    observation valid
+apb_psel           in    1       apb_clk    APB4 select
+apb_penable        in    1       apb_clk    APB4 enable
+apb_pwrite         in    1       apb_clk    APB4 write
+apb_paddr          in    12      apb_clk    byte address
+apb_pwdata         in    32      apb_clk    write data
+apb_pstrb          in    4       apb_clk    byte strobes of a write
+apb_prdata         out   32      apb_clk    read data
+apb_pready         out   1       apb_clk    transfer done
+apb_pslverr        out   1       apb_clk    transfer error, valid with apb_pready
+irq                out   1       apb_clk    interrupt, level, active high
+scan_en            in    1       any        scan shift enable; held low in functional mode
+scan_in            in    32      shift      scan chain inputs
+scan_out           out   32      shift      scan chain outputs
+================== ===== ======= ========== ======================================================
+
+No stream has a ready signal: the block takes one transmit sample in every core cycle and
+one observation sample in every obs_clk cycle with obs_tvalid high. Bits [1:0] and
+[17:16] of obs_tdata are never read.
+
+Transmit path
+=============
+
+A sample on tx_in during cycle t leaves on tx_out during cycle t + 14 in every cycle,
+whatever the state of the adaptation. The latency never changes. A cycle with tx_in_tvalid
+low enters as a zero sample, and tx_out_tdata in a cycle with tx_out_tvalid low carries
+the tail of earlier samples and must be ignored. While CTRL.ENABLE is low, or the tables
+are initialising, tx_out equals tx_in 14 cycles earlier, bit for bit.
+
+A frame strobe that reaches stage 8 while UPDATE_READY is set performs the swap: the
+sample that came with that strobe is the first output of the new table and the one before
+it the last of the old. A strobe is taken in any cycle, with or without tx_in_tvalid.
+
+Registers
+=========
+
+Every access takes at least one wait state. apb_prdata, apb_pready and apb_pslverr come
+from flops. Addresses are word aligned, apb_paddr[1:0] is ignored, and a read of a
+write-only or unmapped location returns 0.
+
+============= ===== ====== ============ ==============================================================
+name          addr  access reset        fields
+============= ===== ====== ============ ==============================================================
+ID            0x000 RO     0x44504431   block identifier
+CTRL          0x004 RW     0x00000000   [0] ENABLE (core); [8] START, write 1 to start, reads 0
+STATUS        0x008 RO     0x00000000   [0] BUSY, [1] UPDATE_READY, [2] INIT_DONE, [3] ERROR,
+                                        [7:4] ERROR_CODE
+IRQ_STATUS    0x00C W1C    0x00000000   [0] READY, [1] SWAPPED, [2] ERROR
+IRQ_ENABLE    0x010 RW     0x00000000   [2:0] enable of each cause
+ENV_SHIFT     0x014 RW     0x00000019   [4:0] envelope shift (core)
+OBS_DELAY     0x018 RW     0x00000028   [7:0] observation capture delay in core cycles (core)
+ALPHA         0x01C RW     0x00008000   [15:0] secant step factor, unsigned Q1.15 (core)
+MU            0x020 RW     0x00002000   [15:0] fixed step factor, unsigned Q1.15 (core)
+SECANT_THRESH 0x024 RW     0x00000010   [31:0] fixed step when D is at or below this (core)
+ENERGY_FLOOR  0x028 RW     0x00000001   [31:0] error 1 when E >> 16 is below (core)
+CORR_FLOOR    0x02C RW     0x00000001   [31:0] error 2 when M >> 20 is below (core)
+GAIN_WINDOW   0x030 RW     0x7FFF0800   [15:0] GAIN_MIN, [31:16] GAIN_MAX, unsigned Q3.13 (core)
+RESULT_LAG    0x040 RO     0x00000000   [5:0] d*, [11:8] p* of the last iteration
+RESULT_GAIN   0x044 RO     0x00000000   [15:0] GI, [31:16] GQ of the last iteration, Q3.13
+RESULT_PEAK   0x048 RO     0x00000000   M >> 20 of the last iteration, saturated to 32 bits
+TAP_TABLE     0x400 WO     identity     0x400 + 0x100 m + 4b: tap m (0 to 2), bin b; {Q, I}, Q2.14
+============= ===== ====== ============ ==============================================================
+
+Registers marked (core) are copied to the core's clock domain. A write to one of them, a
+write of START and a table write travel to the core under a handshake, and the access
+ends when the core has answered, after about 8 to 12 APB cycles. The values a read
+returns are the APB side's copies.
+
+A write honours apb_pstrb byte by byte. A write to a read-only register is ignored and
+ends without error. A table write needs apb_pstrb = 4'hF.
+
+Interrupt
+=========
+
+irq is high while any IRQ_STATUS bit and its IRQ_ENABLE bit are both set. READY is set when
+an iteration reaches UPDATE_READY, SWAPPED when the swap has happened and ERROR when an
+iteration ends with an error. RESULT_LAG, RESULT_GAIN and RESULT_PEAK are updated with
+READY or with an ERROR from the gain checks. STATUS.ERROR and ERROR_CODE hold the last
+error until the next START is taken.
+
+Errors
+======
+
+PSLVERR is returned, and nothing is written, for:
+
+- an unmapped address;
+- a read of TAP_TABLE;
+- a table write with apb_pstrb other than 4'hF;
+- START while an iteration is in progress, including the wait for the swap;
+- any access that needs the core (a (core) register write, START, a table write) while
+  the core is in reset or initialising its tables.
+
+Requests that meet
+==================
+
+============================================ ==================================================
+case                                         outcome
+============================================ ==================================================
+APB table write and update write to one      The update write goes first and the APB write one
+entry in one cycle                           cycle later, so the APB value ends in both halves.
+                                             The pending bit stays set, and the swap is harmless.
+START during an iteration                    PSLVERR. The iteration goes on unchanged.
+Frame strobe during UPDATE_READY             The first strobe to reach stage 8 swaps. Later
+                                             strobes do nothing until the next iteration.
+Frame strobe while the capture is armed      The first strobe after START is the capture strobe.
+Back-to-back strobes                         Each is a strobe. The second cannot swap again,
+                                             because the swap clears UPDATE_READY.
+APB access during a core reset or table      PSLVERR for accesses that need the core. Local
+initialisation                               registers (ID, STATUS, IRQ_*, RESULT_*) answer.
+APB access during an APB reset               Not taken: apb_pready stays low while apb_rst_n is
+                                             low and for two apb_clk cycles after.
+Capture write and snapshot write to one      Never in one cycle: the snapshot moves to its
+reference bank                               second word when the capture uses the bank.
+Read of a register that hardware updates in  The read returns the value before the update.
+the same cycle                               The update is seen by the next read.
+Write of 1 to an IRQ_STATUS bit in the cycle The bit is set: a new event wins over the clear.
+its event arrives
+============================================ ==================================================
+
+Reset and start-up
+==================
+
+After core_rst_n rises, the block needs two core cycles to synchronize the reset and 64
+more to initialise its tables. STATUS.INIT_DONE then rises on the APB side a few cycles
+later. Software should wait for INIT_DONE, write the configuration and then START.
+
+The effect of each reset alone is listed in the specification. After a core reset the
+(core) registers read as their reset values. After an APB reset they read as their reset
+values while the core keeps its own values, so software writes them again.

@@ -1,0 +1,444 @@
+=========================
+Dolerite-DPD specification
+=========================
+
+Dolerite-DPD predistorts one transmit chain of a handset transceiver. It applies a
+three-tap lookup-table memory polynomial to the transmit stream, one complex sample per
+core cycle, and adapts its own tables from a subsampled observation of the PA output.
+The chip has two instances, one per chain. The block is closed flat as one level,
+``dolerite_dpd``, on ASAP7 with the seven-layer stack (M1 to M7).
+
+The algorithms follow *Adaptive Digital Predistortion for Linearization of Power
+Amplifiers* (section 4.1.2 for envelope indexing, 4.1.4 for the table, 4.1.5.2 for
+matched-filter alignment and 4.1.5.3 for the secant update) and *Low Power Pre-Distorter
+Design For 5G Radio Using Machine Learning* (section 3.4 for the lookup-table predistorter
+and section 4.4 for the predistortion module). The ports and registers are specified in
+the interface specification, and the review of the plan is kept in the design review
+table beside it.
+
+Overview
+========
+
+The block has three clock domains.
+
+========== ============ ================================================================
+clock      frequency    logic
+========== ============ ================================================================
+core_clk   1105.92 MHz  forward path, tables, captures, adaptation (36 times 30.72 MHz)
+obs_clk    184.32 MHz   observation input register and the write side of its FIFO
+apb_clk    100 MHz      APB4 registers and the interrupt
+========== ============ ================================================================
+
+The two slow clocks are asynchronous to the core. The forward path runs on every core
+cycle and is never gated. The adaptation units run on gated copies of core_clk and stop
+between iterations.
+
+The forward path takes the transmit sample, finds the envelope bin of the current sample
+and of the two before it, reads the complex gain of each tap at its bin, multiplies and
+sums. Its latency is fixed at 14 cycles, because the transceiver's timing advance and its
+alignment window depend on it.
+
+An adaptation iteration is started by software. At the next frame strobe the block
+captures 6,208 transmit samples at full rate and 1,024 observation samples at one sixth
+of that rate. It then finds the loop delay by cross-correlation, first over 64 whole lags
+and then over 16 fractional phases, divides out the loop gain, correlates the residual
+with each tap's input per bin, and moves every touched bin by a secant step. The new
+coefficients are written to the shadow half of each table entry and are switched in
+together at the next frame strobe.
+
+Number formats
+==============
+
+Every quantity is a two's complement integer. A Qm.n value has m integer bits including
+the sign and n fraction bits.
+
+================================ ====================== ====================================
+quantity                         format                 note
+================================ ====================== ====================================
+transmit sample x (I and Q)      Q1.15, 16 bits         I in bits 15:0, Q in bits 31:16
+observation sample y (I and Q)   Q1.13, 14 bits         from obs_tdata[15:2] and [31:18]
+table coefficient F              Q2.14, 16 bits         unity is 0x4000
+interpolator coefficient h       Q2.10, 12 bits         sum of each phase is 1024
+correlation C, energy E          integer, 42 bits       exact sums over 1,024 samples
+gain G and its inverse g         Q3.13, 16 bits         saturated
+residual r                       Q3.15, 18 bits         saturated
+residual correlation e           Q2.14, 16 bits         same scale as F
+secant ratio R                   Q10.14, 24 bits        saturated
+ALPHA, MU                        unsigned Q1.15         0x8000 is 1.0
+================================ ====================== ====================================
+
+Saturation clamps to the largest and smallest value of the stated width. Unless a step
+says otherwise, a right shift is arithmetic and rounds toward minus infinity, and a
+division truncates toward zero. "Round" below means adding half an LSB before the shift.
+
+Forward path
+============
+
+Function
+--------
+
+A cycle with tx_in_tvalid low enters the pipeline as a zero sample, so the taps always
+see the previous two cycles. For output sample n:
+
+.. code-block:: text
+
+   env(x)  = xI*xI + xQ*xQ                          (32 bits, unsigned)
+   bin(x)  = min(63, env(x) >> ENV_SHIFT)
+   c_m     = active half of table m at bin(x[n-m]),   m = 0, 1, 2
+   p_m     = x[n-m] * c_m                           (complex, 33-bit parts)
+   s       = p_0 + p_1 + p_2                        (35-bit parts)
+   out     = sat16((s + 2^13) >> 14)                (I and Q alike)
+
+With ENV_SHIFT at its reset value of 25, a full-scale sample (envelope 2^31) lands in bin
+63 and the bins are equally spaced in power, which gives the high-amplitude region, where
+the PA compresses, the most entries (section 4.1.2 of the first reference).
+
+While the predistorter is disabled (CTRL.ENABLE low) or the tables are being initialised,
+tap 0 uses unity and taps 1 and 2 use zero, so the output equals the input exactly.
+
+Pipeline
+--------
+
+A sample driven on tx_in during cycle t is seen on tx_out during cycle t + 14, with
+tx_out_tvalid equal to the tx_in_tvalid that came with it. The frame strobe travels down
+the pipeline beside its sample.
+
+======= ===============================================================================
+stage   work
+======= ===============================================================================
+1       input register at the north pins
+2, 3    I squared and Q squared, as two-stage multipliers
+4       their sum
+5       shift by ENV_SHIFT and saturate to 63, giving the bin
+6       read addresses of the three tables (bins of x[n], x[n-1], x[n-2])
+7       table read, in the register file's own output register
+8       active half chosen by the bin's active bit, unity override, registered
+9, 10   partial products of the three complex multiplies
+11      complex combine
+12      tap sum
+13      rounding and saturation to 16 bits
+14      output register at the south pins
+======= ===============================================================================
+
+Only the half select and the override sit between the register file's output and the
+stage 8 register. The read takes 240 ps at SS with the 10% derate on the typical-only
+macro view, which leaves about 490 ps for the two multiplexers and the wire.
+
+Tables and the swap
+-------------------
+
+Each tap has one two-port 64x64 register file. A word holds two halves of one complex
+coefficient each: half 0 in bits 31:0 and half 1 in bits 63:32, with I in the low 16 bits
+of a half. Each tap also has 64 active bits, one per bin, that say which half the
+forward path uses, and 64 pending bits.
+
+The update writes the inactive (shadow) half of an entry under the write mask and sets
+its pending bit. When a frame strobe reaches stage 8 while a swap is pending, every
+active bit whose pending bit is set flips, and the sample that came with that strobe is
+the first one computed with the new table. The pending bits then clear. A bin that was
+not updated keeps its coefficient without a write.
+
+The write port is shared in this order of priority: initialisation, update, APB. An APB
+write fills both halves of the entry, so its value holds whichever half is active.
+
+Adaptation
+==========
+
+Sequence
+--------
+
+========================= ==========================================================
+step                      work
+========================= ==========================================================
+start                     software writes CTRL.START; taken only while idle
+capture                   at the next frame strobe, reference and observation
+coarse search             64 whole lags d
+fine search               16 phases p at the best d
+gain                      G = C/E and g = 1/G, with validity checks
+residual                  per-tap, per-bin correlation of the residual
+update                    secant or fixed step for every touched bin
+ready                     UPDATE_READY set, interrupt cause READY
+swap                      at the next frame strobe that reaches stage 8
+========================= ==========================================================
+
+An iteration that fails a validity check ends with STATUS.ERROR and ERROR_CODE, raises the
+ERROR cause, and changes no table and no secant state.
+
+Capture
+-------
+
+The reference xr[j], j = 0 to 6,207, is the transmit input from two samples before the
+capture strobe: xr[j] = x[s - 2 + j], where x[s] came with the strobe. The two-sample
+lead covers the taps and the interpolator at d = 0. Four samples make a 128-bit word, and
+word w goes to bank w mod 8 at address w / 8, so any two neighbouring words sit in two
+different banks and can be read in one cycle. The 1,552 words use 194 addresses of each
+bank.
+
+The observation samples reach the core through an eight-entry FIFO. The core drains the
+FIFO in every cycle. After the capture strobe it discards samples for OBS_DELAY core
+cycles and then stores the next 1,024 it takes, y[0] to y[1023], two a word, word i in
+observation bank i mod 2 at address i / 2.
+
+The forward path, the FIFO and the loop outside the block delay y by D core cycles, so
+OBS_DELAY is set near D + 32. y[n] then lines up with xr[6n + d + 2] for a lag d in 0 to
+63 and a fraction.
+
+Coarse search
+-------------
+
+.. code-block:: text
+
+   C(d)  = sum over n = 0..1023 of y[n] * conj(xr[6n + d + 2])
+   CI    = sum (yI*xI + yQ*xQ)        CQ = sum (yQ*xI - yI*xQ)
+   M(d)  = (CI >> 16)^2 + (CQ >> 16)^2
+
+The sums are exact. Each of the CORR_LAGS correlator lanes takes one lag per pass of
+1,024 cycles, and d* is the smallest d with the largest M.
+
+Fine search
+-----------
+
+For phase p the interpolator forms x at 6n + d* + 2 + (p - 8)/16 from four neighbours:
+
+.. code-block:: text
+
+   xi_p[k] = sat16((h[p][-1]*xr[k-1] + h[p][0]*xr[k] + h[p][1]*xr[k+1]
+                    + h[p][2]*xr[k+2] + 512) >> 10)
+
+The coefficients are the Lagrange cubic through the nodes -1, 0, 1 and 2 at f = (p - 8)/16,
+times 1024 and rounded half away from zero. Phase 8 is the sample itself.
+
+===== ====== ====== ====== ====  ===== ====== ====== ====== ====
+p     h[-1]  h[0]   h[1]   h[2]  p     h[-1]  h[0]   h[1]   h[2]
+===== ====== ====== ====== ====  ===== ====== ====== ====== ====
+0     320    960    -320   64    8     0      1024   0      0
+1     262    1009   -307   60    9     -19    988    66     -11
+2     209    1045   -285   55    10    -35    945    135    -21
+3     162    1068   -254   48    11    -47    895    207    -31
+4     120    1080   -216   40    12    -56    840    280    -40
+5     83     1081   -171   31    13    -62    780    354    -48
+6     51     1071   -119   21    14    -65    715    429    -55
+7     23     1052   -62    11    15    -66    647    503    -60
+===== ====== ====== ====== ====  ===== ====== ====== ====== ====
+
+For each p the lanes correlate y with xi_p as in the coarse search, and also sum the
+reference energy E(p) = sum (xiI^2 + xiQ^2). p* is the smallest p with the largest M. The
+search keeps C = C(d*, p*), E = E(p*) and M = M(d*, p*).
+
+Gain
+----
+
+The correlation peak over the reference energy is the loop gain (equation 4.4 of the
+first reference). With y in Q1.13 and x in Q1.15:
+
+.. code-block:: text
+
+   GI = sat16((CI * 2^15) / E)        GQ = sat16((CQ * 2^15) / E)
+   S  = GI^2 + GQ^2
+   gI = sat16((GI * 2^26) / S)        gQ = sat16((-GQ * 2^26) / S)
+
+Three checks guard the divisions. The iteration ends with an error, before G is divided
+out, when E >> 16 is below max(ENERGY_FLOOR, 1) (code 1) or when M >> 20 is below
+max(CORR_FLOOR, 1) (code 2). It ends with code 3, before g is divided out, when S lies
+below GAIN_MIN squared or above GAIN_MAX squared. A muted observation therefore never
+reaches a division by zero.
+
+Residual
+--------
+
+For n = 0 to 1,023, with k = 6n + d* + 2 and x_m = xr[k - m]:
+
+.. code-block:: text
+
+   rI = sat18(((gI*yI - gQ*yQ + 2^10) >> 11) - xiI)      (xi at phase p*)
+   rQ = sat18(((gI*yQ + gQ*yI + 2^10) >> 11) - xiQ)
+   a  = r * conj(x_m)                                    (35-bit parts)
+   acc[m][bin(x_m)] += (a >> 16),  count += 1
+
+The accumulators saturate at 26 bits. Each tap has its own 64x64 register file, word b
+holding bin b as {count[10:0], 0, Q[25:0], I[25:0]} from the top. Neighbouring samples
+often fall in one bin, so each read-modify-write has a bypass from the writes still in
+flight.
+
+Update
+------
+
+For every tap m and bin b with a count above zero:
+
+.. code-block:: text
+
+   e      = acc / count                            (Q2.14, saturated)
+   dE     = e - e_prev              D = dEI^2 + dEQ^2
+   fixed  : F_new = sat16(F - ((MU * e + 2^14) >> 15))
+   secant : dF = F - F_prev
+            R  = sat24((dF * conj(dE) * 2^14) / D)       (R = dF/dE)
+            u  = (ALPHA * e + 2^14) >> 15
+            F_new = sat16(F - ((u * R + 2^13) >> 14))
+
+The fixed step is taken on a bin's first update and wherever D is at or below
+SECANT_THRESHOLD, whose reset value is not zero, so equal residuals never divide by
+zero. F is the bin's coefficient as the forward path used it during the capture, from the
+snapshot. F_new goes to the shadow half of the entry, and {e, F} becomes the bin's new
+secant state in word 64m + b of the secant RAM, as {eQ, eI, FQ, FI} from the top.
+
+The signs are those of a secant search for e = 0. Equation 4.10 of the first reference
+prints a plus sign, which moves away from the root, and we depart from it. For a bin with
+a linear residual e = k(F - F*), a fixed step followed by one secant step with ALPHA at 1.0
+lands on F*. For example, with F* = 1.25 and F = 1.0 the secant step gives 1.25, where the
+printed sign gives 0.975 and then 0.8375.
+
+Snapshot
+--------
+
+The tables are read by the forward path in every cycle, so the update never reads them.
+While the captured samples pass stage 8, tap 0 reads each sample's bin, and taps 1 and 2
+read the same bin one and two cycles later. Every bin that the residual can touch is
+therefore read by all three taps during the capture. For the first sample of each bin,
+the three active halves (96 bits) are written into a spare word of the reference banks,
+and the update reads them back.
+
+Cycle budget
+------------
+
+The iteration, and the figure iteration_cycles, runs from the capture strobe to
+UPDATE_READY. The waits for the two strobes depend on the frame rate and are not part of
+it. The coarse search takes 65,536 cycles divided by the number of lanes.
+
+============================= ========== ========== ==========
+phase                         1 lane     2 lanes    4 lanes
+============================= ========== ========== ==========
+capture and FIFO              6,430      6,430      6,430
+coarse search                 65,600     32,800     16,420
+fine search                   16,420     8,230      4,130
+gain                          100        100        100
+residual                      1,070      1,070      1,070
+update, 192 bins              7,680      7,680      7,680
+total                         97,300     56,310     35,830
+============================= ========== ========== ==========
+
+One lane misses the 60,000-cycle target, so CORR_LAGS is at least 2.
+
+Memories
+========
+
+=================== ===== ================== ============================ =========================
+job                 count macro              instances                    word
+=================== ===== ================== ============================ =========================
+reference capture   8     fakeram_256x128    u_ref_ram_0 to u_ref_ram_7   four samples, xr[4w] low
+observation capture 2     fakeram_256x64     u_obs_ram_0, u_obs_ram_1     two samples, y[2i] low
+tap tables          3     fakeregfile_64x64  u_tap_ram_0 to u_tap_ram_2   two halves of F
+bin accumulators    3     fakeregfile_64x64  u_acc_ram_0 to u_acc_ram_2   {count, Q, I}
+secant state        1     fakeram_256x64     u_secant_ram                 {e_prev, F_prev}
+=================== ===== ================== ============================ =========================
+
+The reference banks hold 2,048 words against the 1,552 that the capture needs. The
+snapshot of bin b goes to word 1,552 + b, or to word 1,620 + b when the capture writes the
+first word's bank in the same cycle, and one bit per bin remembers which.
+
+The kit's model of fakeregfile_64x64 has the wrong ports, and its single-port models OR
+the write data into the old word. The project therefore has its own behavioural models of
+all three macros (plain overwrite, the kit's pin names). The macros have a typical
+Liberty view only. They are derated by 10%, and every figure that rests on them is an
+estimate. Their clock-to-output is 218 ps, or 240 ps with the derate, so every read is
+registered next to the macro. A read returns the word as it was before a write at the same
+edge.
+
+Clocks, resets and crossings
+============================
+
+Each reset pin is asynchronous and is taken in by a two-flop synchronizer of its own
+domain. The synchronizer samples the pin on the clock, so each clock must run for at least
+four cycles while its reset is low. Every other flop resets synchronously from the
+synchronizer's output, which lets every flop be a scan flop (no ASAP7 scan flop has an
+asynchronous reset).
+
+Observation samples cross to the core through an eight-entry asynchronous FIFO with
+Gray-coded pointers, each pointer bit through a two-flop synchronizer. The observation
+arrives at one sixth of the core rate, and the core reads in every cycle, so the FIFO
+holds at most two samples.
+
+Register values, START and table writes cross from apb_clk to core_clk under a four-phase
+request and acknowledge handshake, with the request's data held stable while the request
+is high. The core's events (ready, swapped, error) and the results cross back the same way.
+An event stays pending on the core side until it has been delivered, so no reset of one
+side can make or hide an interrupt. Each end of a handshake is also held in reset by the
+other domain's reset, carried across by a synchronizer, and the core takes a request only
+after it has seen the request low after its own reset. The busy, ready and
+initialisation-done levels cross by single-bit synchronizers.
+
+What each reset alone does
+--------------------------
+
+=============== ========================================================================
+reset           effect
+=============== ========================================================================
+core_rst_n      The forward path empties, and tx_out_tvalid stays low until the first
+                sample after the reset has passed the 14 stages. The tables are written
+                to identity in 64 cycles, during which the forward path uses unity. An
+                iteration in progress is abandoned, the secant state is forgotten and the
+                core's configuration returns to its defaults, as do the APB side's copies
+                of it. An APB access that needs the core while it is in reset or
+                initialising ends with PSLVERR.
+obs_rst_n       Both ends of the observation FIFO are reset, because each domain's reset
+                is carried into the other. A capture that is waiting for or storing
+                observation samples ends the iteration with error code 4.
+apb_rst_n       The registers return to their defaults and PREADY stays low. The core
+                keeps its configuration and finishes an iteration in progress, whose
+                events are delivered once the APB side is out of reset.
+=============== ========================================================================
+
+Scan and clock gating
+=====================
+
+The design has full scan. Every flop is swapped for its scan twin after the floorplan,
+and 32 chains of at most 500 flops each are stitched by location after the first global
+placement. No chain mixes clock domains, and no chain ends on a synchronizer's first
+stage. ASAP7's scan flop has only an inverted output, so chains invert. scan_en reaches
+the SE pins of the scan flops and of every clock gate through a buffer tree. In the
+shift mode scan_en is held at 1, in the functional mode at 0. The scan ports stand in
+the RTL with scan_out tied low, and are rewired by the layout.
+
+The adaptation units (align, gain, residual, update) are clock gated between iterations.
+Every clock gate's enable is ORed with its domain's reset, so that the gated flops see
+the synchronous reset, also after a scan shift. The forward path is never gated.
+
+Timing budget
+=============
+
+The targets hold at SS (0.63 V, 100 C) with 5% on-chip variation early and late, and hold
+also at FF. Setup uncertainty is 3% of each period, and hold uncertainty 8 ps.
+
+============ ============ ================== =================
+clock        SDC period   setup uncertainty  hold uncertainty
+============ ============ ================== =================
+core_clk     904.224 ps   27.2 ps            8 ps
+obs_clk      5425.347 ps  162.8 ps           8 ps
+apb_clk      10000 ps     300 ps             8 ps
+shift mode   10000 ps     300 ps             8 ps
+============ ============ ================== =================
+
+A core stage has about 904 - 27 (uncertainty) - 55 (clock to Q) - 25 (setup) - 30 (skew)
+= 767 ps, or about 730 ps of logic and wire after the derate. A 16 by 16 multiply
+therefore takes two stages, and no accumulator wider than about 24 bits closes a loop in
+one stage without carry-save.
+
+============================== ============ ============= =======================================
+ports (functional mode)        input delay  output delay  left inside the block
+============================== ============ ============= =======================================
+tx_in_*, frame_strobe          360 ps                     517 ps to the stage 1 register
+tx_out_*                                    410 ps        467 ps from the stage 14 register
+obs_t*                         2.7 ns                     2.56 ns to the observation register
+apb_p*                         5.5 ns       5.0 ns        4.2 ns in, 4.7 ns out
+irq                                         5.0 ns        4.7 ns from its register
+============================== ============ ============= =======================================
+
+Port delays count from the mean clock arrival at the registers, and minimum port delays
+are 0. An APB input-to-output path would need 5.5 + 5.0 ns of the 10 ns period, so
+PRDATA, PREADY and PSLVERR come from apb_clk flops and every access takes at least one
+wait state. In the shift mode every clock runs at 100 MHz, and the scan ports get 3.0 ns in
+and out (30% of the period).
+
+Crossings between the three clocks are bounded by set_max_delay with
+-ignore_clock_latency and have no hold check. Each bound is one period of the receiving
+clock, which keeps the skew between the bits of a held handshake word and of the Gray
+pointer well below one receiving cycle.
