@@ -1,0 +1,166 @@
+# Outline, macros, pins and taps
+source flow/settings.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [slow_libraries] {
+  read_liberty $lib
+}
+read_verilog $netlist_file
+link_design $design_name
+set block [ord::get_db_block]
+
+# Outline from the synthesized cells and the macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {$outline_step * round(sqrt($core_area / $core_aspect) / $outline_step)}]
+set core_width [expr {$outline_step * round($core_area / $core_height / $outline_step)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_right $core_top]
+source $tracks_tcl
+
+set outline_report [open $report_dir/2_1_outline.rpt w]
+puts $outline_report [format "cell area      %10.1f um2" $cell_area]
+puts $outline_report [format "macro area     %10.1f um2" $macro_area]
+puts $outline_report [format "core           %10.2f x %.2f um" $core_width $core_height]
+puts $outline_report [format "die            %10.2f x %.2f um" $die_width $die_height]
+puts $outline_report [format "utilization    %10.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $outline_report
+
+# Regions along the strip, scaled from a 392 um core
+set west_end [expr {$core_margin + $core_width * 90.0 / 392.0}]
+set east_start [expr {$core_margin + $core_width * 282.0 / 392.0}]
+set middle_y [expr {$core_margin + $core_height / 2.0}]
+
+proc macro_named {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro query $pattern matched [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+proc put_macro {pattern x y orient} {
+  set grid 0.432
+  set x [expr {$grid * round($x / $grid)}]
+  place_macro -macro_name [macro_named $pattern] -location [list $x $y] -orientation $orient
+}
+
+# Accumulators flush with the west edge, secant state behind a pin channel.
+# Stacked macros step by whole outline steps, because the macro placer moves each one
+# up onto the row and track grid and would otherwise overlap its neighbour.
+set acc_height 28.0
+set acc_width 8.36
+set stack_pitch [expr {$outline_step * ceil($acc_height / $outline_step)}]
+for {set tap 0} {$tap < 3} {incr tap} {
+  put_macro *u_acc_ram_$tap* $core_margin [expr {$core_margin + $tap * $stack_pitch}] MY
+}
+set secant_x [expr {$core_margin + $acc_width + $pin_channel}]
+put_macro *u_secant_ram* $secant_x [expr {$core_top - 42.0}] MY
+
+# Reference banks in pairs along the north edge, pins facing the pair's channel
+set bank_width 16.72
+set bank_height 84.0
+set pair_pitch [expr {($east_start - $west_end) / 4.0}]
+set pair_width [expr {2 * $bank_width + $pin_channel}]
+set pair_spare [expr {$pair_pitch - $pair_width}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set left_x [expr {$west_end + $pair * $pair_pitch + $pair_spare / 2.0}]
+  set right_x [expr {$left_x + $bank_width + $pin_channel}]
+  put_macro *u_ref_ram_[expr {2 * $pair}]* $left_x [expr {$core_top - $bank_height}] MY
+  put_macro *u_ref_ram_[expr {2 * $pair + 1}]* $right_x [expr {$core_top - $bank_height}] R0
+}
+
+# Tap tables at mid-height on both sides of the forward column
+set column_x [expr {$east_start + 4.0 + $acc_width}]
+set column_width 40.0
+put_macro *u_tap_ram_0* [expr {$east_start + 4.0}] [expr {$middle_y - $stack_pitch}] MY
+put_macro *u_tap_ram_1* [expr {$east_start + 4.0}] $middle_y MY
+put_macro *u_tap_ram_2* [expr {$column_x + $column_width}] [expr {$middle_y - $acc_height / 2.0}] R0
+
+# Observation banks in the south-east corner
+put_macro *u_obs_ram_0* [expr {$core_right - $pair_width}] $core_margin MY
+put_macro *u_obs_ram_1* [expr {$core_right - $bank_width}] $core_margin R0
+
+# Halos and keep-outs
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    set halo [ord::microns_to_dbu $macro_halo]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+  }
+}
+
+# The narrow gaps between neighbouring bank pairs are too short for taps and pin access,
+# so they are closed to cells.
+for {set pair 1} {$pair < 4} {incr pair} {
+  set gap_right [expr {$west_end + $pair * $pair_pitch + $pair_spare / 2.0}]
+  set gap_left [expr {$gap_right - $pair_spare}]
+  create_blockage -region [list $gap_left [expr {$core_top - $bank_height}] $gap_right $core_top]
+}
+
+# The band under the banks carries the reference buses to align, so its cell density is held down.
+set band_density [setting BAND_DENSITY 60]
+create_blockage -region [list $west_end $core_margin $east_start [expr {$core_top - $bank_height}]] \
+  -max_density $band_density
+
+# Pins on the long edges only
+set pin_layer_v M5
+set pin_layer_h M4
+set scan_ports {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  if {$chain == $scan_chain_count / 2 - 1} {
+    lappend scan_ports scan_en
+  }
+}
+set scan_pitch [expr {$core_width / [llength $scan_ports]}]
+set index 0
+foreach port $scan_ports {
+  set x [expr {$core_margin + ($index + 0.5) * $scan_pitch}]
+  place_pin -pin_name $port -layer $pin_layer_v -location [list $x $die_height] -force_to_die_boundary
+  incr index
+}
+
+set middle_x [expr {$die_width / 2.0}]
+set_io_pin_constraint -region top:0-$west_end \
+  -pin_names {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_prdata[*] apb_pready apb_pslverr irq apb_clk apb_rst_n}
+set_io_pin_constraint -region top:[expr {$middle_x - 8}]-[expr {$middle_x + 8}] -pin_names {core_clk core_rst_n}
+set_io_pin_constraint -region top:$column_x-[expr {$column_x + $column_width}] \
+  -pin_names {tx_in_tdata[*] tx_in_tvalid frame_strobe}
+set_io_pin_constraint -region bottom:$column_x-[expr {$column_x + $column_width}] \
+  -pin_names {tx_out_tdata[*] tx_out_tvalid}
+set_io_pin_constraint -region bottom:[expr {$column_x + $column_width}]-$die_width \
+  -pin_names {obs_tdata[*] obs_tvalid obs_clk obs_rst_n}
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -exclude left:* -exclude right:*
+
+# Taps and well ties
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+write_db $flow_dir/2_1_floorplan.odb
+write_def $flow_dir/2_1_floorplan.def

@@ -1,0 +1,74 @@
+# Layout settings shared by the stage scripts
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Inputs and checkpoints
+set design_name dolerite_dpd
+set flow_dir [setting FLOW_DIR build/flow]
+set stack_dir [setting STACK_DIR build/stack]
+set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set netlist_file [setting NETLIST $flow_dir/1_synth.v]
+set sdc_file [setting SDC_FILE sdc/func.sdc]
+set report_dir $flow_dir/reports
+file mkdir $flow_dir $report_dir
+
+# Seven-layer stack
+set tech_lef [setting TECH_LEF $stack_dir/asap7_tech_1x_201209.lef]
+set tracks_tcl [setting MAKE_TRACKS $stack_dir/make_tracks.tcl]
+set layer_rc_tcl [setting SET_RC_TCL $stack_dir/setRC.tcl]
+set rcx_rules [setting RCX_RULES $stack_dir/rcx_patterns.rules]
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_layer M5
+
+# Cells and macros
+set vt_tags {L R SL}
+set cell_lefs [lmap vt $vt_tags { string cat $platform_dir/lef/asap7sc7p5t_28_ $vt _1x_220121a.lef }]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
+set macro_lefs [lmap macro $macro_masters { string cat $platform_dir/lef/ $macro .lef }]
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* ICGx*DC*}
+
+# Slow corner, used for repair
+proc slow_libraries {} {
+  set lib_dir $::platform_dir/lib/NLDM
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]]
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  }
+  foreach macro $::macro_masters {
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
+}
+
+# Floorplan
+set core_utilization 0.50
+set core_aspect 3.5
+set core_margin 2.16
+set row_height 0.27
+set outline_step 2.16
+set macro_halo 1.08
+set pin_channel 10.0
+
+# Power grid
+set feed_pitch 40.0
+set feed_origin_x 10.0
+set feed_origin_y 10.0
+
+# Placement
+set place_density 0.62
+set thread_count [setting FLOW_THREADS 8]
+
+# Scan
+set scan_chain_count 32
+set scan_chain_length 500
