@@ -1,0 +1,251 @@
+"""Unit tests of the reference model."""
+
+import filecmp
+import os
+import random
+import subprocess
+import sys
+import tempfile
+import unittest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+import dpd_model as model
+
+Q14 = 1 << 14
+
+
+def q14(value):
+    return int(round(value * Q14))
+
+
+def linear_residual(f, target, slope):
+    """Accumulator entry of one sample whose residual is slope * (F - F*)."""
+    e_i = int(round(slope * (f[0] - target[0])))
+    e_q = int(round(slope * (f[1] - target[1])))
+    return [e_i, e_q, 1]
+
+
+def random_stream(rng, length, valid_share=0.9):
+    data = []
+    valid = []
+    for _ in range(length):
+        sample = (rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+        data.append(model.pack_complex(sample, 16))
+        valid.append(1 if rng.random() < valid_share else 0)
+    return data, valid
+
+
+class InterpolatorTest(unittest.TestCase):
+
+    def test_table_is_the_lagrange_cubic(self):
+        self.assertEqual(model.lagrange_taps(), model.INTERP_TAPS)
+
+    def test_phase_8_is_exact(self):
+        rng = random.Random(1)
+        xr = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(200)]
+        xr[50] = (-32768, 32767)
+        for k in range(1, 197):
+            self.assertEqual(model.interpolate(xr, k, 8), xr[k])
+
+    def test_half_sample_of_a_ramp(self):
+        xr = [(100 * k, -100 * k) for k in range(8)]
+        self.assertEqual(model.interpolate(xr, 4, 0), (350, -350))
+
+
+class ForwardPathTest(unittest.TestCase):
+
+    def test_identity_tables_return_the_input(self):
+        rng = random.Random(2)
+        data, valid = random_stream(rng, 2000)
+        strobe = [1 if t % 500 == 3 else 0 for t in range(2000)]
+        for env_shift in (0, 25, 31):
+            result = model.forward_path(data, valid, strobe, model.TapTables.identity(), env_shift)
+            for t in range(2000):
+                self.assertEqual(result["valid"][t], valid[t])
+                expected = data[t] if valid[t] else 0
+                self.assertEqual(result["data"][t], expected)
+
+    def test_disabled_path_ignores_the_tables(self):
+        rng = random.Random(3)
+        data, valid = random_stream(rng, 500, valid_share=1.0)
+        tables = model.TapTables()
+        for m in range(model.TAPS):
+            for b in range(model.BINS):
+                tables.write_both(m, b, rng.getrandbits(32))
+        result = model.forward_path(data, valid, [0] * 500, tables, 25, enable=0)
+        self.assertEqual(result["data"], data)
+
+    def test_rounding_and_saturation(self):
+        full = model.forward_sample([(32767, -32768), (0, 0), (0, 0)], [(0x7FFF, 0), (0, 0), (0, 0)])
+        self.assertEqual(full, (32767, -32768))
+        half = model.forward_sample([(1, 0), (0, 0), (0, 0)], [(0x2000, 0), (0, 0), (0, 0)])
+        self.assertEqual(half, (1, 0))
+        below = model.forward_sample([(-1, 0), (0, 0), (0, 0)], [(0x2000, 0), (0, 0), (0, 0)])
+        self.assertEqual(below, (0, 0))
+
+    def test_swap_starts_with_the_strobe_sample(self):
+        old = model.pack_complex((q14(0.5), 0), 16)
+        new = model.pack_complex((q14(0.25), 0), 16)
+        tables = model.TapTables()
+        for b in range(model.BINS):
+            tables.write_both(0, b, old)
+            tables.write_shadow(0, b, new)
+        tables.swap_pending = 1
+        data = [model.pack_complex((4000, -4000), 16)] * 40
+        strobe = [0] * 40
+        strobe[20] = 1
+        result = model.forward_path(data, [1] * 40, strobe, tables, 25)
+        self.assertEqual(result["swap_cycle"], 20)
+        self.assertEqual(model.unpack_complex(result["data"][19], 16), (2000, -2000))
+        self.assertEqual(model.unpack_complex(result["data"][20], 16), (1000, -1000))
+        self.assertEqual(result["tables"].active[0][0], 1)
+        self.assertEqual(result["tables"].pending[0][0], 0)
+
+
+class SearchTest(unittest.TestCase):
+
+    def test_integer_delay_is_found(self):
+        rng = random.Random(4)
+        xr = [(rng.randint(-20000, 20000), rng.randint(-20000, 20000)) for _ in range(model.REF_SAMPLES)]
+        for lag in (0, 37, 63):
+            y = [(xr[6 * n + lag + 2][0] >> 2, xr[6 * n + lag + 2][1] >> 2) for n in range(model.OBS_SAMPLES)]
+            found, lags = model.coarse_search(xr, y)
+            self.assertEqual(found, lag)
+            _, phases = model.fine_search(xr, y, found)
+            self.assertEqual(phases[8][:2], lags[lag][:2])
+
+
+class GainTest(unittest.TestCase):
+
+    def test_muted_observation_ends_with_error_2(self):
+        rng = random.Random(5)
+        xr = [(rng.randint(-20000, 20000), rng.randint(-20000, 20000)) for _ in range(model.REF_SAMPLES)]
+        y = [(0, 0)] * model.OBS_SAMPLES
+        snapshot = model.TapTables.identity().snapshot()
+        words, valid = model.empty_secant_state()
+        result = model.run_iteration(xr, y, dict(model.DEFAULT_CONFIG), snapshot, words, valid)
+        self.assertEqual(result["error"], model.ERROR_CORR)
+        self.assertIsNone(result["acc"])
+        update = result["update"]
+        self.assertTrue(all(step == model.STEP_NONE for row in update["steps"] for step in row))
+        self.assertEqual(update["f_new"], snapshot)
+        self.assertEqual(update["secant_words"], words)
+
+    def test_silent_reference_ends_with_error_1(self):
+        gain = model.gain_stage(0, 0, 0, 0, dict(model.DEFAULT_CONFIG))
+        self.assertEqual(gain["error"], model.ERROR_ENERGY)
+
+    def test_window_and_inverse(self):
+        config = dict(model.DEFAULT_CONFIG)
+        energy = 1 << 36
+        gain = model.gain_stage(energy >> 2, 0, energy, 1 << 60, config)
+        self.assertEqual(gain["error"], model.ERROR_NONE)
+        self.assertEqual(gain["G"], (8192, 0))
+        self.assertEqual(gain["g"], (8192, 0))
+        small = model.gain_stage(energy >> 6, 0, energy, 1 << 60, config)
+        self.assertEqual(small["error"], model.ERROR_GAIN)
+        self.assertEqual(small["g"], (0, 0))
+
+
+class UpdateTest(unittest.TestCase):
+
+    def setUp(self):
+        self.config = dict(model.DEFAULT_CONFIG)
+
+    def step(self, entry, f, secant, secant_valid):
+        return model.update_bin(entry, f, secant, secant_valid, self.config)
+
+    def test_secant_lands_on_the_root(self):
+        target = (q14(1.25), 0)
+        for slope in (0.5, 0.3, 1.7):
+            f0 = (q14(1.0), 0)
+            kind, e0, f1 = self.step(linear_residual(f0, target, slope), f0, 0, 0)
+            self.assertEqual(kind, model.STEP_FIXED)
+            self.assertGreater(f1[0], f0[0])
+
+            secant = model.secant_word(e0, f0)
+            kind, e1, f2 = self.step(linear_residual(f1, target, slope), f1, secant, 1)
+            self.assertEqual(kind, model.STEP_SECANT)
+
+            # one LSB of e moves the slope estimate by 1/dE
+            tolerance = 2 + abs(e1[0]) // abs(e1[0] - e0[0])
+            self.assertLessEqual(abs(f2[0] - target[0]), tolerance)
+            self.assertLessEqual(abs(f2[1] - target[1]), tolerance)
+
+    def test_design_review_case(self):
+        target = (q14(1.25), 0)
+        f0 = (q14(1.0), 0)
+        _, e0, f1 = self.step(linear_residual(f0, target, 0.5), f0, 0, 0)
+        self.assertEqual(f1, (q14(1.03125), 0))
+        _, _, f2 = self.step(linear_residual(f1, target, 0.5), f1, model.secant_word(e0, f0), 1)
+        self.assertEqual(f2, target)
+
+    def test_fixed_step_value(self):
+        f = (q14(1.0), 0)
+        kind, e, f_new = self.step([-2048, 0, 1], f, 0, 0)
+        self.assertEqual((kind, e, f_new), (model.STEP_FIXED, (-2048, 0), (q14(1.0) + 512, 0)))
+
+    def test_equal_residuals_take_the_fixed_step(self):
+        f = (q14(1.1), q14(-0.05))
+        e = (300, -120)
+        secant = model.secant_word(e, (q14(1.0), 0))
+        for threshold in (16, 0):
+            self.config["secant_thresh"] = threshold
+            kind, _, f_new = self.step([e[0] * 5, e[1] * 5, 5], f, secant, 1)
+            self.assertEqual(kind, model.STEP_FIXED)
+            self.assertEqual(f_new, (f[0] - 75, f[1] + 30))
+
+    def test_average_truncates_toward_zero(self):
+        _, e, _ = self.step([-7, 7, 2], (0, 0), 0, 0)
+        self.assertEqual(e, (-3, 3))
+
+    def test_update_stage_touches_only_counted_bins(self):
+        acc = [[[0, 0, 0] for _ in range(model.BINS)] for _ in range(model.TAPS)]
+        acc[1][9] = [400, -400, 4]
+        snapshot = model.TapTables.identity().snapshot()
+        words, valid = model.empty_secant_state()
+        update = model.update_stage(acc, snapshot, words, valid, self.config)
+        touched = [(m, b) for m in range(model.TAPS) for b in range(model.BINS) if update["steps"][m][b]]
+        self.assertEqual(touched, [(1, 9)])
+        self.assertEqual(update["f_new"][1][9], (-25, 25))
+        self.assertEqual(update["secant_words"][64 + 9], model.secant_word((100, -100), (0, 0)))
+        self.assertEqual(update["secant_valid"][1][9], 1)
+
+        tables = model.apply_update(model.TapTables.identity(), update)
+        self.assertEqual(tables.pending[1][9], 1)
+        self.assertEqual(tables.swap_pending, 1)
+        tables.swap()
+        self.assertEqual(tables.active_coefficient(1, 9), (-25, 25))
+        self.assertEqual(tables.active_coefficient(1, 8), (0, 0))
+
+
+class WordFormatTest(unittest.TestCase):
+
+    def test_accumulator_word(self):
+        entry = [-(1 << 25), (1 << 25) - 1, 1024]
+        word = model.accumulator_word(entry)
+        self.assertEqual(word >> 52 & 1, 0)
+        self.assertEqual(model.unpack_accumulator(word), entry)
+
+    def test_observation_word(self):
+        self.assertEqual(model.unpack_observation(model.observation_word((-8192, 8191))), (-8192, 8191))
+
+
+class VectorTest(unittest.TestCase):
+
+    def test_committed_vectors_are_current(self):
+        cases = os.path.join(HERE, "..", "tests", "cases")
+        with tempfile.TemporaryDirectory() as folder:
+            subprocess.run([sys.executable, os.path.join(HERE, "gen_vectors.py"), "--out", folder],
+                           check=True, stdout=subprocess.DEVNULL)
+            for case in sorted(os.listdir(folder)):
+                names = sorted(os.listdir(os.path.join(folder, case)))
+                _, mismatch, errors = filecmp.cmpfiles(os.path.join(folder, case),
+                                                       os.path.join(cases, case), names, shallow=False)
+                self.assertEqual(mismatch + errors, [], case)
+
+
+if __name__ == "__main__":
+    unittest.main()
