@@ -278,6 +278,7 @@ def main():
                                                     model.TapTables.identity(), empty_words, empty_valid))
 
     # (b) lag near 32 with a quarter-sample delay, then (f) the next iteration
+    # The second capture repeats the same transmit frame, so the residual powers compare.
     if wanted("iter_b") or wanted("iter_f"):
         config = iteration_config(quarter_delay=1)
         x = band_limited_signal(random.Random(202), length)
@@ -291,7 +292,6 @@ def main():
             update = result["update"]
             tables = model.apply_update(tables, update)
             tables.swap()
-            x = band_limited_signal(random.Random(206), length)
             xr, y = capture(x, tables, config, 32)
             second = write_iteration_case(root, "iter_f_secant", xr, y, config, tables,
                                           update["secant_words"], update["secant_valid"])
