@@ -199,7 +199,7 @@ def forward_path(data, valid, strobe, tables, env_shift, enable=1):
 
     Entry t of the result is what appears on the output 14 cycles after input cycle t.
     The samples before the stream are taken as zero (the pipeline saw invalid cycles).
-    tables is not changed; the result holds the tables after any swap.
+    The tables passed in are not changed. The result holds the tables after any swap.
     """
     state = tables.copy()
     out_data = []
