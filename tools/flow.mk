@@ -1,0 +1,66 @@
+# Tools of the flow and their options; included by the top Makefile
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQ ?= eqcheck
+
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(wildcard $(foreach group,INVBUF SIMPLE AO OA,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Synthesis writes the netlist, its inner stages for the equivalence check, and the cell counts by unit
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sha256
+	@mkdir -p $(LOG_DIR)
+	rm -rf $(FLOW_DIR)/1_synth_stages
+	$(SYNTH) --run-record $(LOG_DIR)/1_synth.record $(SYNTH_SCRIPT) $(FLOW_DIR) $(RTL_FILES) > $(LOG_DIR)/1_synth.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(LOG_DIR)/1_synth.log
+	@cat $(FLOW_DIR)/1_synth_units.txt
+
+# A layout script in the place-and-route tool, with its log
+define run_layout
+	$(PNR) -no_init -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# Equivalence of the last netlist of the CI flow with the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build
+# folder with its inputs one level down. Scan outputs are taken off both sides and scan_en is held at 0.
+EQ_DIR := $(FLOW_DIR)/eqcheck
+EQ_NETLIST := $(FLOW_DIR)/4_place_global.v
+
+$(EQ_DIR)/in/ref.v: $(FLOW_DIR)/1_synth.v
+	@mkdir -p $(EQ_DIR)/in
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+		--findings $(EQ_DIR)/in/findings.txt -o $@ $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+
+define EQ_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN)'
+verilog_design2_top: '$(DESIGN)'
+liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['core_clk', 'obs_clk', 'apb_clk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/st']
+budget_wall_s: 900
+report_json: 'report.json'
+endef
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+eqcheck: $(EQ_DIR)/in/ref.v $(FLOW_DIR)/4_check.odb
+	rm -rf $(EQ_DIR)/in/st $(EQ_DIR)/out
+	cp -r $(FLOW_DIR)/1_synth_stages $(EQ_DIR)/in/st
+	python3 scripts/drop_ports.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	$(file >$(EQ_DIR)/job.yaml,$(EQ_JOB))
+	cd $$(realpath $(EQ_DIR)) && $(EQ) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+		tail -15 eqcheck.log; \
+		if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
