@@ -28,7 +28,7 @@ endef
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build
 # folder with its inputs one level down. Scan outputs are taken off both sides and scan_en is held at 0.
 EQ_DIR := $(FLOW_DIR)/eqcheck
-EQ_NETLIST := $(FLOW_DIR)/4_place_global.v
+EQ_NETLIST := $(FLOW_DIR)/4_3_place_global.v
 
 $(EQ_DIR)/in/ref.v: $(FLOW_DIR)/1_synth.v
 	@mkdir -p $(EQ_DIR)/in
@@ -56,7 +56,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-eqcheck: $(EQ_DIR)/in/ref.v $(FLOW_DIR)/4_check.odb
+eqcheck: $(EQ_DIR)/in/ref.v $(FLOW_DIR)/4_check_func.ok
 	rm -rf $(EQ_DIR)/in/st $(EQ_DIR)/out
 	cp -r $(FLOW_DIR)/1_synth_stages $(EQ_DIR)/in/st
 	python3 scripts/drop_ports.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
