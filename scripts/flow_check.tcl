@@ -1,0 +1,97 @@
+# Flow checks on the placed design for one mode (CHECK_MODE, SDC_FILE)
+source flow/settings.tcl
+set mode $::env(CHECK_MODE)
+set block [open_stage 4_3_place_global]
+set failures {}
+
+# Constraints that match nothing
+# Each query of the SDC must find something, so an empty one stops the read with its name.
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $command checked_$command
+    proc $command {args} [string map [list COMMAND $command] {
+        set found [checked_COMMAND {*}$args]
+        if {![llength $found]} {
+            error "COMMAND $args matches nothing"
+        }
+        return $found
+    }]
+}
+if {[catch {load_timing} message]} {
+    lappend failures "constraint: $message"
+}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $command {}
+    rename checked_$command $command
+}
+
+# Unconstrained endpoints
+# Gated registers are untimed in shift, because a clock gate with SE at 1 passes no edge here.
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+set endpoints [regexp -all -inline -line {^\s+\S+$} $unconstrained]
+puts "flow check ($mode): [llength $endpoints] unconstrained endpoints"
+if {$mode eq "func" && [llength $endpoints]} {
+    lappend failures "unconstrained endpoints, such as [string trim [lindex $endpoints 0]]"
+}
+
+# Macros
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+        lappend failures "macro $name is not placed"
+    } elseif {[$inst getOrient] ni {R0 MY}} {
+        lappend failures "macro $name is [$inst getOrient], not R0 or MY"
+    } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend failures "macro $name lies outside the core"
+    }
+}
+with_output_to_variable placement { catch {check_placement -verbose} }
+if {[regexp {violation|overlap} $placement]} {
+    lappend failures "placement: [string trim [lindex [split $placement \n] 0]]"
+}
+
+# Supplies
+set supply_pins [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {![dict exists $supply_pins $master_name]} {
+        dict set supply_pins $master_name {}
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                dict lappend supply_pins $master_name [$mterm getName]
+            }
+        }
+    }
+    foreach pin [dict get $supply_pins $master_name] {
+        if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+            lappend failures "supply pin [$inst getName]/$pin is unconnected"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        lappend failures "grid $net: $message"
+    }
+}
+
+if {$mode eq "func"} {
+    set physical {}
+    foreach master [dict keys $supply_pins] {
+        if {[string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master]} {
+            lappend physical $master
+        }
+    }
+    write_verilog -remove_cells $physical $flow_dir/4_3_place_global.v
+}
+
+if {[llength $failures]} {
+    foreach failure [lrange $failures 0 19] {
+        puts "flow check ($mode): $failure"
+    }
+    error "flow check ($mode): [llength $failures] failures"
+}
+puts "flow check ($mode): constraints, endpoints, macros and supplies are clean"

@@ -1,0 +1,130 @@
+include = "signoff/dolerite_dpd.limits.toml"
+design = "design.json"
+
+[vars]
+layout_def = "build/flow/final.def"
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "$layout_def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/shift.sdc"]
+
+# Seven-layer stack from scripts/stack_setup.tcl
+[platform]
+lef = [
+  "build/stack/asap7_tech_1x_201209.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+[[corner]]
+name = "SS"
+rcx = "build/stack/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/stack/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/stack/rcx_patterns.rules"
+
+# Memories, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.v"]
+
+# Port drivers and loads, and the shift mode's budgets at 30% of its period
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Supply feed points on the M7 straps, one of each net every 40 um
+[power]
+sources.VDD = [
+  ["M7", 10.1, 10.0], ["M7", 50.1, 10.0], ["M7", 90.1, 10.0], ["M7", 130.1, 10.0], ["M7", 170.1, 10.0],
+  ["M7", 210.1, 10.0], ["M7", 250.1, 10.0], ["M7", 290.1, 10.0], ["M7", 330.1, 10.0], ["M7", 370.1, 10.0],
+  ["M7", 10.1, 50.0], ["M7", 50.1, 50.0], ["M7", 90.1, 50.0], ["M7", 130.1, 50.0], ["M7", 170.1, 50.0],
+  ["M7", 210.1, 50.0], ["M7", 250.1, 50.0], ["M7", 290.1, 50.0], ["M7", 330.1, 50.0], ["M7", 370.1, 50.0],
+  ["M7", 10.1, 90.0], ["M7", 50.1, 90.0], ["M7", 90.1, 90.0], ["M7", 130.1, 90.0], ["M7", 170.1, 90.0],
+  ["M7", 210.1, 90.0], ["M7", 250.1, 90.0], ["M7", 290.1, 90.0], ["M7", 330.1, 90.0], ["M7", 370.1, 90.0],
+]
+sources.VSS = [
+  ["M7", 20.1, 10.0], ["M7", 60.1, 10.0], ["M7", 100.1, 10.0], ["M7", 140.1, 10.0], ["M7", 180.1, 10.0],
+  ["M7", 220.1, 10.0], ["M7", 260.1, 10.0], ["M7", 300.1, 10.0], ["M7", 340.1, 10.0], ["M7", 380.1, 10.0],
+  ["M7", 20.1, 50.0], ["M7", 60.1, 50.0], ["M7", 100.1, 50.0], ["M7", 140.1, 50.0], ["M7", 180.1, 50.0],
+  ["M7", 220.1, 50.0], ["M7", 260.1, 50.0], ["M7", 300.1, 50.0], ["M7", 340.1, 50.0], ["M7", 380.1, 50.0],
+  ["M7", 20.1, 90.0], ["M7", 60.1, 90.0], ["M7", 100.1, 90.0], ["M7", 140.1, 90.0], ["M7", 180.1, 90.0],
+  ["M7", 220.1, 90.0], ["M7", 260.1, 90.0], ["M7", 300.1, 90.0], ["M7", 340.1, 90.0], ["M7", 380.1, 90.0],
+]
+
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan, and the chains are stitched after the first global placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "obs_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "obs_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "scan_en selects the scan input of every synchronizer stage, so no reset pin reaches a flop while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync/req", "u_cfg_sync/ack", "u_cfg_sync/event_req", "u_cfg_sync/event_ack"]
+reason = "four-phase request and acknowledge lines between apb_clk and core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync/core_down_flag", "u_cfg_sync/core_down_echo"]
+reason = "core reset flag and its echo, which hold each end of the handshakes until both are idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync/ack_error", "u_cfg_sync/sync_ev_*"]
+reason = "acknowledge status and event results, held while ack or the event request is high"
+
+# Pad bits of the observation lanes
+[[allow]]
+what = "unread_input"
+names = ["obs_tdata[0]", "obs_tdata[1]", "obs_tdata[16]", "obs_tdata[17]"]
+reason = "the two low bits of each 16-bit observation lane pad the 14-bit sample and carry no data"
