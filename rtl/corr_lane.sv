@@ -1,0 +1,166 @@
+// One correlator lane: interpolate the reference, correlate it with y and sum its energy.
+// Every cycle the lane picks four neighbouring reference samples out of the window at
+// tap_offset, runs them through the interpolator at the given phase and multiplies the
+// result by conj(y). The coarse search uses phase 8, which passes the sample through
+// unchanged. Sums run over one pass and are captured into the total registers at its end.
+module corr_lane #(
+  parameter int WINDOW = 8
+) (
+  input  logic                clk,
+  input  logic [32*WINDOW-1:0] window,
+  input  logic [3:0]          tap_offset,
+  input  logic [3:0]          phase,
+  input  logic [27:0]         y,
+  input  logic                add_valid,
+  input  logic                add_first,
+  input  logic                capture,
+  output logic [31:0]         tap_before,
+  output logic [31:0]         tap_centre,
+  output logic [31:0]         xi,
+  output logic [41:0]         total_ci,
+  output logic [41:0]         total_cq,
+  output logic [41:0]         total_energy
+);
+
+  // Tap selection and coefficients
+  logic [31:0] taps [4];
+  logic [47:0] coef_word;
+  logic signed [11:0] coef [4];
+
+  interp_coef u_coef (
+    .phase (phase),
+    .coef  (coef_word)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      taps[j] <= window[32*(int'(tap_offset)+j) +: 32];
+      coef[j] <= coef_word[12*j +: 12];
+    end
+  end
+
+  assign tap_before = taps[0];
+  assign tap_centre = taps[1];
+
+  // Interpolator partial products, coefficient split at bit 6
+  logic signed [21:0] interp_pp_high [2][4];
+  logic signed [21:0] interp_pp_low [2][4];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      for (int j = 0; j < 4; j++) begin
+        interp_pp_high[c][j] <= $signed(taps[j][16*c +: 16]) * $signed(coef[j][11:6]);
+        interp_pp_low[c][j] <= $signed(taps[j][16*c +: 16]) * $signed({1'b0, coef[j][5:0]});
+      end
+    end
+  end
+
+  // Interpolator sum with rounding
+  logic signed [27:0] interp_sum [2];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      interp_sum[c] <= 28'sd512
+                     + (28'(interp_pp_high[c][0]) <<< 6) + 28'(interp_pp_low[c][0])
+                     + (28'(interp_pp_high[c][1]) <<< 6) + 28'(interp_pp_low[c][1])
+                     + (28'(interp_pp_high[c][2]) <<< 6) + 28'(interp_pp_low[c][2])
+                     + (28'(interp_pp_high[c][3]) <<< 6) + 28'(interp_pp_low[c][3]);
+    end
+  end
+
+  // Shift and saturate to 16 bits
+  logic signed [17:0] interp_shifted [2];
+  logic signed [15:0] xi_part [2];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      interp_shifted[c] = 18'(interp_sum[c] >>> 10);
+      if (interp_shifted[c] > 18'sd32767) begin
+        xi_part[c] = 16'sh7fff;
+      end else if (interp_shifted[c] < -18'sd32768) begin
+        xi_part[c] = 16'sh8000;
+      end else begin
+        xi_part[c] = interp_shifted[c][15:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    xi <= {xi_part[1], xi_part[0]};
+  end
+
+  // Correlation and energy partial products
+  logic signed [15:0] xi_i;
+  logic signed [15:0] xi_q;
+  logic signed [13:0] y_i;
+  logic signed [13:0] y_q;
+
+  assign xi_i = xi[15:0];
+  assign xi_q = xi[31:16];
+  assign y_i = y[13:0];
+  assign y_q = y[27:14];
+
+  // Index 0 is yI*xI, 1 yQ*xQ, 2 yQ*xI, 3 yI*xQ, with y split at bit 7
+  logic signed [23:0] corr_pp_high [4];
+  logic signed [23:0] corr_pp_low [4];
+  logic signed [23:0] energy_pp_high [2];
+  logic signed [24:0] energy_pp_low [2];
+
+  always_ff @(posedge clk) begin
+    corr_pp_high[0] <= xi_i * $signed(y_i[13:7]);
+    corr_pp_low[0] <= xi_i * $signed({1'b0, y_i[6:0]});
+    corr_pp_high[1] <= xi_q * $signed(y_q[13:7]);
+    corr_pp_low[1] <= xi_q * $signed({1'b0, y_q[6:0]});
+    corr_pp_high[2] <= xi_i * $signed(y_q[13:7]);
+    corr_pp_low[2] <= xi_i * $signed({1'b0, y_q[6:0]});
+    corr_pp_high[3] <= xi_q * $signed(y_i[13:7]);
+    corr_pp_low[3] <= xi_q * $signed({1'b0, y_i[6:0]});
+    energy_pp_high[0] <= xi_i * $signed(xi_i[15:8]);
+    energy_pp_low[0] <= xi_i * $signed({1'b0, xi_i[7:0]});
+    energy_pp_high[1] <= xi_q * $signed(xi_q[15:8]);
+    energy_pp_low[1] <= xi_q * $signed({1'b0, xi_q[7:0]});
+  end
+
+  // Per-sample terms
+  logic signed [30:0] term_i;
+  logic signed [30:0] term_q;
+  logic [31:0]        term_energy;
+
+  always_ff @(posedge clk) begin
+    term_i <= (31'(corr_pp_high[0]) <<< 7) + 31'(corr_pp_low[0])
+            + (31'(corr_pp_high[1]) <<< 7) + 31'(corr_pp_low[1]);
+    term_q <= (31'(corr_pp_high[2]) <<< 7) + 31'(corr_pp_low[2])
+            - (31'(corr_pp_high[3]) <<< 7) - 31'(corr_pp_low[3]);
+    term_energy <= 32'((33'(energy_pp_high[0]) <<< 8) + 33'(energy_pp_low[0])
+                     + (33'(energy_pp_high[1]) <<< 8) + 33'(energy_pp_low[1]));
+  end
+
+  // Pass sums
+  split_accumulator u_acc_i (
+    .clk       (clk),
+    .add_valid (add_valid),
+    .add_first (add_first),
+    .addend    (42'(term_i)),
+    .capture   (capture),
+    .total     (total_ci)
+  );
+
+  split_accumulator u_acc_q (
+    .clk       (clk),
+    .add_valid (add_valid),
+    .add_first (add_first),
+    .addend    (42'(term_q)),
+    .capture   (capture),
+    .total     (total_cq)
+  );
+
+  split_accumulator u_acc_energy (
+    .clk       (clk),
+    .add_valid (add_valid),
+    .add_first (add_first),
+    .addend    ({10'd0, term_energy}),
+    .capture   (capture),
+    .total     (total_energy)
+  );
+
+endmodule
