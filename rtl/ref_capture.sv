@@ -1,0 +1,301 @@
+// Reference capture into the eight 256x128 banks, with the coefficient snapshot kept in their spare words.
+// From the capture strobe it stores xr[j] = x[s-2+j], j = 0 to 6207, four samples a word, word w in bank
+// w mod 8 at address w / 8. A snapshot write goes to word 1552 + b, or to word 1620 + b when the capture
+// writes that bank in the same cycle, and one location bit per bin remembers which. An align read returns
+// words w to w + REF_WORDS - 1 two cycles after the request and a snapshot read returns its 96 bits three
+// cycles after the request. The core reset stops a capture and clears the arm state and the location bits.
+module ref_capture #(
+  parameter int REF_WORDS = 2
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic [31:0]              fwd_sample_s1,
+  input  logic                     fwd_strobe_s1,
+  input  logic                     ctrl_capture_arm,
+  output logic                     ref_capture_start,
+  output logic                     ref_capture_done,
+  input  logic                     ctrl_snap_we,
+  input  logic [5:0]               ctrl_snap_bin,
+  input  logic [95:0]              ctrl_snap_data,
+  input  logic                     align_ref_re,
+  input  logic [10:0]              align_ref_word,
+  output logic [128*REF_WORDS-1:0] ref_words,
+  input  logic                     upd_snap_re,
+  input  logic [5:0]               upd_snap_bin,
+  output logic [95:0]              ref_snap_data
+);
+
+  localparam int LAST_WORD = 1551;
+  localparam logic [7:0] SNAP_ADDRESS = 8'd194;
+  localparam logic [7:0] SNAP_ALT_ADDRESS = 8'd202;
+
+  // Three-sample history. With the sample in stage 1 it forms one word.
+  logic [31:0] history [1:3];
+
+  always_ff @(posedge clk) begin
+    history[1] <= fwd_sample_s1;
+    history[2] <= history[1];
+    history[3] <= history[2];
+  end
+
+  // Capture sequence
+  logic        capturing;
+  logic [1:0]  phase;
+  logic [10:0] word_count;
+  logic        start_now;
+  logic        word_ready;
+
+  assign start_now = ctrl_capture_arm & fwd_strobe_s1 & ~capturing;
+  assign word_ready = capturing & (phase == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capturing <= 1'b0;
+      phase <= '0;
+      word_count <= '0;
+      ref_capture_start <= 1'b0;
+    end else begin
+      ref_capture_start <= start_now;
+      if (start_now) begin
+        capturing <= 1'b1;
+        phase <= '0;
+        word_count <= '0;
+      end else if (capturing) begin
+        phase <= phase + 2'd1;
+        if (word_ready) begin
+          word_count <= word_count + 11'd1;
+          if (word_count == 11'(LAST_WORD)) begin
+            capturing <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Capture write, registered before the banks
+  logic         capture_we;
+  logic         capture_last;
+  logic [2:0]   capture_bank;
+  logic [7:0]   capture_address;
+  logic [127:0] capture_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_we <= 1'b0;
+      capture_last <= 1'b0;
+      ref_capture_done <= 1'b0;
+    end else begin
+      capture_we <= word_ready;
+      capture_last <= word_ready & (word_count == 11'(LAST_WORD));
+      ref_capture_done <= capture_we & capture_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_ready) begin
+      capture_bank <= word_count[2:0];
+      capture_address <= word_count[10:3];
+      capture_data <= {fwd_sample_s1, history[1], history[2], history[3]};
+    end
+  end
+
+  // Snapshot write. The alternate word sits four banks away, so it never
+  // meets the capture write that displaced it.
+  logic        snap_alternate;
+  logic [63:0] snap_location;
+  logic        snap_we;
+  logic [2:0]  snap_bank;
+  logic [7:0]  snap_address;
+  logic [95:0] snap_data;
+
+  assign snap_alternate = word_ready & (word_count[2:0] == ctrl_snap_bin[2:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snap_we <= 1'b0;
+      snap_location <= '0;
+    end else begin
+      snap_we <= ctrl_snap_we;
+      if (ctrl_snap_we) begin
+        snap_location[ctrl_snap_bin] <= snap_alternate;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ctrl_snap_we) begin
+      snap_data <= ctrl_snap_data;
+      if (snap_alternate) begin
+        snap_bank <= {~ctrl_snap_bin[2], ctrl_snap_bin[1:0]};
+        snap_address <= SNAP_ALT_ADDRESS + 8'(ctrl_snap_bin[5:3]) + 8'(ctrl_snap_bin[2]);
+      end else begin
+        snap_bank <= ctrl_snap_bin[2:0];
+        snap_address <= SNAP_ADDRESS + 8'(ctrl_snap_bin[5:3]);
+      end
+    end
+  end
+
+  // Snapshot read request, registered before the banks
+  logic       snap_read;
+  logic [2:0] snap_read_bank;
+  logic [7:0] snap_read_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snap_read <= 1'b0;
+    end else begin
+      snap_read <= upd_snap_re;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (upd_snap_re) begin
+      if (snap_location[upd_snap_bin]) begin
+        snap_read_bank <= {~upd_snap_bin[2], upd_snap_bin[1:0]};
+        snap_read_address <= SNAP_ALT_ADDRESS + 8'(upd_snap_bin[5:3]) + 8'(upd_snap_bin[2]);
+      end else begin
+        snap_read_bank <= upd_snap_bin[2:0];
+        snap_read_address <= SNAP_ADDRESS + 8'(upd_snap_bin[5:3]);
+      end
+    end
+  end
+
+  // Bank ports. Writes win over reads, although the controller never lets them meet.
+  logic [7:0]   bank_ce;
+  logic [7:0]   bank_we;
+  logic [7:0]   bank_address [8];
+  logic [127:0] bank_wdata [8];
+  logic [127:0] bank_rdata [8];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] offset;
+
+      offset = 3'(b) - align_ref_word[2:0];
+      bank_ce[b] = 1'b0;
+      bank_we[b] = 1'b0;
+      bank_address[b] = align_ref_word[10:3];
+      bank_wdata[b] = capture_data;
+
+      if (capture_we && capture_bank == 3'(b)) begin
+        bank_ce[b] = 1'b1;
+        bank_we[b] = 1'b1;
+        bank_address[b] = capture_address;
+      end else if (snap_we && snap_bank == 3'(b)) begin
+        bank_ce[b] = 1'b1;
+        bank_we[b] = 1'b1;
+        bank_address[b] = snap_address;
+        bank_wdata[b] = {32'd0, snap_data};
+      end else if (snap_read && snap_read_bank == 3'(b)) begin
+        bank_ce[b] = 1'b1;
+        bank_address[b] = snap_read_address;
+      end else if (align_ref_re && 32'(offset) < REF_WORDS) begin
+        bank_ce[b] = 1'b1;
+        if (3'(b) < align_ref_word[2:0]) begin
+          bank_address[b] = align_ref_word[10:3] + 8'd1;
+        end
+      end
+    end
+  end
+
+  sram_sp_256x128 u_ref_ram_0 (
+    .clk   (clk),
+    .ce    (bank_ce[0]),
+    .we    (bank_we[0]),
+    .addr  (bank_address[0]),
+    .wdata (bank_wdata[0]),
+    .rdata (bank_rdata[0])
+  );
+
+  sram_sp_256x128 u_ref_ram_1 (
+    .clk   (clk),
+    .ce    (bank_ce[1]),
+    .we    (bank_we[1]),
+    .addr  (bank_address[1]),
+    .wdata (bank_wdata[1]),
+    .rdata (bank_rdata[1])
+  );
+
+  sram_sp_256x128 u_ref_ram_2 (
+    .clk   (clk),
+    .ce    (bank_ce[2]),
+    .we    (bank_we[2]),
+    .addr  (bank_address[2]),
+    .wdata (bank_wdata[2]),
+    .rdata (bank_rdata[2])
+  );
+
+  sram_sp_256x128 u_ref_ram_3 (
+    .clk   (clk),
+    .ce    (bank_ce[3]),
+    .we    (bank_we[3]),
+    .addr  (bank_address[3]),
+    .wdata (bank_wdata[3]),
+    .rdata (bank_rdata[3])
+  );
+
+  sram_sp_256x128 u_ref_ram_4 (
+    .clk   (clk),
+    .ce    (bank_ce[4]),
+    .we    (bank_we[4]),
+    .addr  (bank_address[4]),
+    .wdata (bank_wdata[4]),
+    .rdata (bank_rdata[4])
+  );
+
+  sram_sp_256x128 u_ref_ram_5 (
+    .clk   (clk),
+    .ce    (bank_ce[5]),
+    .we    (bank_we[5]),
+    .addr  (bank_address[5]),
+    .wdata (bank_wdata[5]),
+    .rdata (bank_rdata[5])
+  );
+
+  sram_sp_256x128 u_ref_ram_6 (
+    .clk   (clk),
+    .ce    (bank_ce[6]),
+    .we    (bank_we[6]),
+    .addr  (bank_address[6]),
+    .wdata (bank_wdata[6]),
+    .rdata (bank_rdata[6])
+  );
+
+  sram_sp_256x128 u_ref_ram_7 (
+    .clk   (clk),
+    .ce    (bank_ce[7]),
+    .we    (bank_we[7]),
+    .addr  (bank_address[7]),
+    .wdata (bank_wdata[7]),
+    .rdata (bank_rdata[7])
+  );
+
+  // Read register beside each bank
+  logic [127:0] bank_read [8];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      bank_read[b] <= bank_rdata[b];
+    end
+  end
+
+  // Word order of the align read and bank of the snapshot read
+  logic [2:0] align_bank [2];
+  logic [2:0] snap_out_bank [2];
+
+  always_ff @(posedge clk) begin
+    align_bank[0] <= align_ref_word[2:0];
+    align_bank[1] <= align_bank[0];
+    snap_out_bank[0] <= snap_read_bank;
+    snap_out_bank[1] <= snap_out_bank[0];
+  end
+
+  always_comb begin
+    for (int k = 0; k < REF_WORDS; k++) begin
+      ref_words[128*k +: 128] = bank_read[align_bank[1] + 3'(k)];
+    end
+  end
+
+  assign ref_snap_data = bank_read[snap_out_bank[1]][95:0];
+
+endmodule
