@@ -1,0 +1,501 @@
+// Crossings between apb_clk and core_clk. Register writes, START and table writes go to
+// the core under a four-phase request handshake, and the core's events go back with their
+// results under a second one. A core reset is held as a flag until the APB side has seen
+// it, so that a reset shorter than an APB cycle still aborts the request in flight.
+module cfg_sync (
+  input  logic        apb_clk,
+  input  logic        apb_rst_n,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+
+  input  logic        regs_req,
+  input  logic [1:0]  regs_req_kind,
+  input  logic [9:0]  regs_req_index,
+  input  logic [31:0] regs_req_data,
+  output logic        sync_req_done,
+  output logic        sync_req_error,
+  output logic        sync_ev_valid,
+  output logic [2:0]  sync_ev_flags,
+  output logic [3:0]  sync_ev_error_code,
+  output logic [5:0]  sync_ev_lag,
+  output logic [3:0]  sync_ev_phase,
+  output logic [31:0] sync_ev_gain,
+  output logic [31:0] sync_ev_peak,
+  output logic        sync_busy,
+  output logic        sync_update_ready,
+  output logic        sync_init_done,
+  output logic        sync_core_in_reset,
+
+  output logic        cfg_enable,
+  output logic [4:0]  cfg_env_shift,
+  output logic [7:0]  cfg_obs_delay,
+  output logic [15:0] cfg_alpha,
+  output logic [15:0] cfg_mu,
+  output logic [31:0] cfg_secant_thresh,
+  output logic [31:0] cfg_energy_floor,
+  output logic [31:0] cfg_corr_floor,
+  output logic [15:0] cfg_gain_min,
+  output logic [15:0] cfg_gain_max,
+
+  output logic        sync_start_req,
+  input  logic        ctrl_start_ack,
+  input  logic        ctrl_start_refused,
+  output logic        sync_tbl_req,
+  output logic [1:0]  sync_tbl_tap,
+  output logic [5:0]  sync_tbl_bin,
+  output logic [31:0] sync_tbl_data,
+  input  logic        tt_tbl_done,
+  input  logic        tt_init_done,
+
+  input  logic        ctrl_busy,
+  input  logic        ctrl_update_ready,
+  input  logic        ctrl_ev_ready,
+  input  logic        ctrl_ev_swapped,
+  input  logic        ctrl_ev_error,
+  input  logic [3:0]  ctrl_error_code,
+  input  logic [5:0]  ctrl_result_lag,
+  input  logic [3:0]  ctrl_result_phase,
+  input  logic [31:0] ctrl_result_gain,
+  input  logic [31:0] ctrl_result_peak
+);
+
+  localparam logic [1:0] KIND_REG = 2'd0;
+  localparam logic [1:0] KIND_START = 2'd1;
+  localparam logic [1:0] KIND_TABLE = 2'd2;
+
+  localparam logic [9:0] INDEX_CTRL = 10'h001;
+  localparam logic [9:0] INDEX_ENV_SHIFT = 10'h005;
+  localparam logic [9:0] INDEX_OBS_DELAY = 10'h006;
+  localparam logic [9:0] INDEX_ALPHA = 10'h007;
+  localparam logic [9:0] INDEX_MU = 10'h008;
+  localparam logic [9:0] INDEX_SECANT_THRESH = 10'h009;
+  localparam logic [9:0] INDEX_ENERGY_FLOOR = 10'h00A;
+  localparam logic [9:0] INDEX_CORR_FLOOR = 10'h00B;
+  localparam logic [9:0] INDEX_GAIN_WINDOW = 10'h00C;
+
+  // Reset crossings
+  logic core_down_flag;
+  logic core_down_apb;
+  logic core_down_echo;
+  logic core_down_echo_core;
+  logic apb_up_core;
+
+  // The flag is set by the core reset and cleared only after the APB side has echoed it.
+  // The echo leaves the APB side in the same edge that drops its request, so the core end
+  // never sees the flag clear while a request from before the reset is still up.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_down_flag <= 1'b1;
+    end else if (core_down_echo_core) begin
+      core_down_flag <= 1'b0;
+    end
+  end
+
+  sync_bit u_core_down_sync (
+    .clk   (apb_clk),
+    .rst_n (apb_rst_n),
+    .d     (core_down_flag),
+    .q     (core_down_apb)
+  );
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      core_down_echo <= 1'b0;
+    end else begin
+      core_down_echo <= core_down_apb;
+    end
+  end
+
+  sync_bit u_core_down_echo_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (core_down_echo),
+    .q     (core_down_echo_core)
+  );
+
+  sync_bit u_apb_up_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (apb_rst_n),
+    .q     (apb_up_core)
+  );
+
+  assign sync_core_in_reset = core_down_apb;
+
+  // Level status
+  sync_bit u_busy_sync (
+    .clk   (apb_clk),
+    .rst_n (apb_rst_n),
+    .d     (ctrl_busy),
+    .q     (sync_busy)
+  );
+
+  sync_bit u_update_ready_sync (
+    .clk   (apb_clk),
+    .rst_n (apb_rst_n),
+    .d     (ctrl_update_ready),
+    .q     (sync_update_ready)
+  );
+
+  sync_bit u_init_done_sync (
+    .clk   (apb_clk),
+    .rst_n (apb_rst_n),
+    .d     (tt_init_done),
+    .q     (sync_init_done)
+  );
+
+  // Request handshake, APB end
+  typedef enum logic [1:0] {
+    APB_IDLE,
+    APB_WAIT_ACK,
+    APB_WAIT_RELEASE
+  } apb_state_t;
+
+  apb_state_t apb_state;
+  logic       req;
+  logic       ack;
+  logic       ack_error;
+  logic       ack_apb;
+  logic       ack_error_apb;
+
+  sync_bit u_ack_sync (
+    .clk   (apb_clk),
+    .rst_n (apb_rst_n),
+    .d     (ack),
+    .q     (ack_apb)
+  );
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      apb_state <= APB_IDLE;
+      req <= 1'b0;
+      ack_error_apb <= 1'b0;
+      sync_req_done <= 1'b0;
+      sync_req_error <= 1'b0;
+    end else begin
+      sync_req_done <= 1'b0;
+      sync_req_error <= 1'b0;
+      case (apb_state)
+        APB_IDLE: begin
+          if (regs_req && !sync_req_done) begin
+            if (core_down_apb) begin
+              sync_req_done <= 1'b1;
+              sync_req_error <= 1'b1;
+            end else if (!ack_apb) begin
+              req <= 1'b1;
+              apb_state <= APB_WAIT_ACK;
+            end
+          end
+        end
+        APB_WAIT_ACK: begin
+          if (core_down_apb) begin
+            req <= 1'b0;
+            sync_req_done <= 1'b1;
+            sync_req_error <= 1'b1;
+            apb_state <= APB_IDLE;
+          end else if (ack_apb) begin
+            req <= 1'b0;
+            ack_error_apb <= ack_error;
+            apb_state <= APB_WAIT_RELEASE;
+          end
+        end
+        APB_WAIT_RELEASE: begin
+          if (core_down_apb) begin
+            sync_req_done <= 1'b1;
+            sync_req_error <= 1'b1;
+            apb_state <= APB_IDLE;
+          end else if (!ack_apb) begin
+            sync_req_done <= 1'b1;
+            sync_req_error <= ack_error_apb;
+            apb_state <= APB_IDLE;
+          end
+        end
+        default: begin
+          apb_state <= APB_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Request handshake, core end
+  typedef enum logic [1:0] {
+    CORE_IDLE,
+    CORE_START,
+    CORE_TABLE,
+    CORE_ACK
+  } core_state_t;
+
+  core_state_t core_state;
+  logic        req_core;
+  logic        armed;
+  logic        hold;
+  logic        take;
+  logic        apb_was_down;
+  logic        start_enable;
+
+  sync_bit u_req_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (req),
+    .q     (req_core)
+  );
+
+  assign hold = core_down_flag || !apb_up_core;
+  assign take = (core_state == CORE_IDLE) && armed && req_core && !hold;
+
+  // A request is taken only after it has been seen low once since the last reset on
+  // either side, so a request raised before a reset is never acted on.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      armed <= 1'b0;
+    end else if (!req_core && !core_down_flag) begin
+      armed <= 1'b1;
+    end else if (hold) begin
+      armed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_state <= CORE_IDLE;
+      ack <= 1'b0;
+      ack_error <= 1'b0;
+      apb_was_down <= 1'b0;
+      sync_start_req <= 1'b0;
+      sync_tbl_req <= 1'b0;
+    end else begin
+      sync_start_req <= 1'b0;
+      sync_tbl_req <= 1'b0;
+      case (core_state)
+        CORE_IDLE: begin
+          apb_was_down <= 1'b0;
+          if (take) begin
+            if (!tt_init_done) begin
+              ack <= 1'b1;
+              ack_error <= 1'b1;
+              core_state <= CORE_ACK;
+            end else if (regs_req_kind == KIND_START) begin
+              sync_start_req <= 1'b1;
+              core_state <= CORE_START;
+            end else if (regs_req_kind == KIND_TABLE) begin
+              sync_tbl_req <= 1'b1;
+              core_state <= CORE_TABLE;
+            end else begin
+              ack <= 1'b1;
+              ack_error <= (regs_req_kind != KIND_REG) || !valid_index(regs_req_index);
+              core_state <= CORE_ACK;
+            end
+          end
+        end
+        CORE_START: begin
+          apb_was_down <= apb_was_down || !apb_up_core;
+          if (ctrl_start_ack) begin
+            ack <= !apb_was_down && apb_up_core;
+            ack_error <= ctrl_start_refused;
+            core_state <= (!apb_was_down && apb_up_core) ? CORE_ACK : CORE_IDLE;
+          end
+        end
+        CORE_TABLE: begin
+          apb_was_down <= apb_was_down || !apb_up_core;
+          if (tt_tbl_done) begin
+            ack <= !apb_was_down && apb_up_core;
+            ack_error <= 1'b0;
+            core_state <= (!apb_was_down && apb_up_core) ? CORE_ACK : CORE_IDLE;
+          end
+        end
+        CORE_ACK: begin
+          if (!req_core || hold) begin
+            ack <= 1'b0;
+            core_state <= CORE_IDLE;
+          end
+        end
+        default: begin
+          core_state <= CORE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  function automatic logic valid_index(input logic [9:0] index);
+    case (index)
+      INDEX_CTRL,
+      INDEX_ENV_SHIFT,
+      INDEX_OBS_DELAY,
+      INDEX_ALPHA,
+      INDEX_MU,
+      INDEX_SECANT_THRESH,
+      INDEX_ENERGY_FLOOR,
+      INDEX_CORR_FLOOR,
+      INDEX_GAIN_WINDOW: valid_index = 1'b1;
+      default: valid_index = 1'b0;
+    endcase
+  endfunction
+
+  // Table write payload
+  always_ff @(posedge core_clk) begin
+    if (take) begin
+      sync_tbl_tap <= regs_req_index[7:6];
+      sync_tbl_bin <= regs_req_index[5:0];
+      sync_tbl_data <= regs_req_data;
+      start_enable <= regs_req_data[0];
+    end
+  end
+
+  // Core copies of the configuration
+  logic reg_write;
+
+  assign reg_write = take && tt_init_done && (regs_req_kind == KIND_REG);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cfg_enable <= 1'b0;
+      cfg_env_shift <= 5'd25;
+      cfg_obs_delay <= 8'd40;
+      cfg_alpha <= 16'h8000;
+      cfg_mu <= 16'h2000;
+      cfg_secant_thresh <= 32'd16;
+      cfg_energy_floor <= 32'd1;
+      cfg_corr_floor <= 32'd1;
+      cfg_gain_min <= 16'h0800;
+      cfg_gain_max <= 16'h7FFF;
+    end else if (core_state == CORE_START && ctrl_start_ack && !ctrl_start_refused) begin
+      cfg_enable <= start_enable;
+    end else if (reg_write) begin
+      case (regs_req_index)
+        INDEX_CTRL: cfg_enable <= regs_req_data[0];
+        INDEX_ENV_SHIFT: cfg_env_shift <= regs_req_data[4:0];
+        INDEX_OBS_DELAY: cfg_obs_delay <= regs_req_data[7:0];
+        INDEX_ALPHA: cfg_alpha <= regs_req_data[15:0];
+        INDEX_MU: cfg_mu <= regs_req_data[15:0];
+        INDEX_SECANT_THRESH: cfg_secant_thresh <= regs_req_data;
+        INDEX_ENERGY_FLOOR: cfg_energy_floor <= regs_req_data;
+        INDEX_CORR_FLOOR: cfg_corr_floor <= regs_req_data;
+        INDEX_GAIN_WINDOW: begin
+          cfg_gain_min <= regs_req_data[15:0];
+          cfg_gain_max <= regs_req_data[31:16];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Event handshake, core end. Events stay pending until the APB side acknowledges them.
+  // An APB reset before the acknowledge puts them back, to be sent once it is over.
+  typedef enum logic [1:0] {
+    EVENT_IDLE,
+    EVENT_WAIT_ACK,
+    EVENT_WAIT_RELEASE
+  } event_state_t;
+
+  event_state_t event_state;
+  logic [2:0]   pending;
+  logic [2:0]   event_now;
+  logic         event_req;
+  logic         event_ack;
+  logic         event_ack_core;
+  logic         event_send;
+
+  assign event_now = {ctrl_ev_error, ctrl_ev_swapped, ctrl_ev_ready};
+  assign event_send = (event_state == EVENT_IDLE) && (|pending) && !event_ack_core && !hold;
+
+  sync_bit u_event_ack_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (event_ack),
+    .q     (event_ack_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      event_state <= EVENT_IDLE;
+      event_req <= 1'b0;
+      pending <= '0;
+      sync_ev_flags <= '0;
+      sync_ev_error_code <= '0;
+      sync_ev_lag <= '0;
+      sync_ev_phase <= '0;
+      sync_ev_gain <= '0;
+      sync_ev_peak <= '0;
+    end else begin
+      case (event_state)
+        EVENT_IDLE: begin
+          if (event_send) begin
+            event_req <= 1'b1;
+            pending <= event_now;
+            sync_ev_flags <= pending;
+            sync_ev_error_code <= ctrl_error_code;
+            sync_ev_lag <= ctrl_result_lag;
+            sync_ev_phase <= ctrl_result_phase;
+            sync_ev_gain <= ctrl_result_gain;
+            sync_ev_peak <= ctrl_result_peak;
+            event_state <= EVENT_WAIT_ACK;
+          end else begin
+            pending <= pending | event_now;
+          end
+        end
+        EVENT_WAIT_ACK: begin
+          if (!apb_up_core) begin
+            event_req <= 1'b0;
+            pending <= pending | event_now | sync_ev_flags;
+            event_state <= EVENT_WAIT_RELEASE;
+          end else begin
+            pending <= pending | event_now;
+            if (event_ack_core) begin
+              event_req <= 1'b0;
+              event_state <= EVENT_WAIT_RELEASE;
+            end
+          end
+        end
+        EVENT_WAIT_RELEASE: begin
+          pending <= pending | event_now;
+          if (!event_ack_core) begin
+            event_state <= EVENT_IDLE;
+          end
+        end
+        default: begin
+          event_state <= EVENT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Event handshake, APB end
+  logic event_req_apb;
+  logic event_armed;
+
+  sync_bit u_event_req_sync (
+    .clk   (apb_clk),
+    .rst_n (apb_rst_n),
+    .d     (event_req),
+    .q     (event_req_apb)
+  );
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      event_armed <= 1'b0;
+    end else if (!event_req_apb) begin
+      event_armed <= 1'b1;
+    end else if (core_down_apb) begin
+      event_armed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      event_ack <= 1'b0;
+      sync_ev_valid <= 1'b0;
+    end else begin
+      sync_ev_valid <= 1'b0;
+      if (core_down_apb) begin
+        event_ack <= 1'b0;
+      end else if (event_req_apb && event_armed && !event_ack) begin
+        event_ack <= 1'b1;
+        sync_ev_valid <= 1'b1;
+      end else if (!event_req_apb) begin
+        event_ack <= 1'b0;
+      end
+    end
+  end
+
+endmodule
