@@ -29,6 +29,9 @@ module div_seq #(
   logic                   fits;
   logic [REM_WIDTH-1:0]   reduced;
 
+  // The denominator is not copied, so it must stay stable until done
+  assign divisor = REM_WIDTH'(denominator);
+
   // The compare and subtract is split in two halves with the borrow registered between
   // them, because the remainder is wider than a carry chain can close in one cycle.
   assign high_diff = {1'b0, remainder[REM_WIDTH-1:LOW]} - {1'b0, divisor[REM_WIDTH-1:LOW]}
@@ -44,26 +47,23 @@ module div_seq #(
       done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
-      end else if (busy && second_half) begin
-        if (count == '0) begin
-          if (fits) begin
-            busy <= 1'b0;
-            done <= 1'b1;
-          end
-        end else if (count == COUNT_WIDTH'(QUOT_WIDTH)) begin
-          busy <= 1'b0;
-          done <= 1'b1;
-        end
+      end else if (busy && second_half && count == COUNT_WIDTH'(QUOT_WIDTH)) begin
+        busy <= 1'b0;
+        done <= 1'b1;
       end
     end
   end
+
+  // Step 0 only checks for a quotient of QUOT_WIDTH bits or more. The divider then runs
+  // its full length anyway, so that two dividers started together finish together.
+  logic overflow;
 
   always_ff @(posedge clk) begin
     if (start) begin
       second_half <= 1'b0;
       count <= '0;
+      overflow <= 1'b0;
       remainder <= REM_WIDTH'(numerator[NUM_WIDTH-1:QUOT_WIDTH]);
-      divisor <= REM_WIDTH'(denominator);
       numerator_low <= numerator[QUOT_WIDTH-1:0];
       quotient <= '0;
     end else if (busy) begin
@@ -74,14 +74,15 @@ module div_seq #(
         count <= count + 1'b1;
         numerator_low <= numerator_low << 1;
         if (count == '0) begin
-          // Quotient of QUOT_WIDTH bits or more saturates
-          if (fits) begin
-            quotient <= '1;
-          end
+          overflow <= fits;
           remainder <= {remainder[REM_WIDTH-2:0], numerator_low[QUOT_WIDTH-1]};
         end else begin
-          quotient <= {quotient[QUOT_WIDTH-2:0], fits};
           remainder <= {reduced[REM_WIDTH-2:0], numerator_low[QUOT_WIDTH-1]};
+          if (count == COUNT_WIDTH'(QUOT_WIDTH) && overflow) begin
+            quotient <= '1;
+          end else begin
+            quotient <= {quotient[QUOT_WIDTH-2:0], fits};
+          end
         end
       end
     end

@@ -48,10 +48,12 @@ module gain (
     peak_low <= align_peak[51:20] < corr_floor;
   end
 
-  // Divider operands, magnitudes with the sign of the result kept apart
-  logic [56:0] num_i;
-  logic [56:0] num_q;
+  // Divider operands. The numerators are loaded at the start, the divisor is read
+  // throughout the division and comes from registers that hold still meanwhile.
+  logic [56:0] numerator_i;
+  logic [56:0] numerator_q;
   logic [41:0] divisor;
+  logic        inverse;
   logic        negative_i;
   logic        negative_q;
   logic        div_start;
@@ -68,7 +70,7 @@ module gain (
     .clk         (clk),
     .rst_n       (rst_n),
     .start       (div_start),
-    .numerator   (num_i),
+    .numerator   (numerator_i),
     .denominator (divisor),
     .done        (div_done_i),
     .quotient    (quot_i)
@@ -82,7 +84,7 @@ module gain (
     .clk         (clk),
     .rst_n       (rst_n),
     .start       (div_start),
-    .numerator   (num_q),
+    .numerator   (numerator_q),
     .denominator (divisor),
     .done        (div_done_q),
     .quotient    (quot_q)
@@ -104,9 +106,6 @@ module gain (
   logic signed [25:0] square_pp_low;
   logic [31:0]        square_result;
   logic [31:0]        square_gi;
-  logic [31:0]        square_gq;
-  logic [31:0]        square_min;
-  logic [31:0]        square_max;
   logic [31:0]        gain_power;
   logic               below_window;
   logic               above_window;
@@ -126,23 +125,18 @@ module gain (
     square_result <= 32'((34'(square_pp_high) <<< 8) + 34'(square_pp_low));
   end
 
-  // Results of step s arrive two cycles after it is fed
+  // The square fed at step s arrives at step s + 2
   always_ff @(posedge clk) begin
     case (square_step)
       3'd2: square_gi <= square_result;
-      3'd3: square_gq <= square_result;
-      3'd4: square_min <= square_result;
-      3'd5: square_max <= square_result;
+      3'd3: gain_power <= square_gi + square_result;
+      3'd4: below_window <= gain_power < square_result;
+      3'd5: above_window <= gain_power > square_result;
       default: ;
     endcase
-    gain_power <= square_gi + square_gq;
-    below_window <= gain_power < square_min;
-    above_window <= gain_power > square_max;
   end
 
   // Sequence
-  logic [1:0] window_wait;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -151,7 +145,6 @@ module gain (
       gain_error_code <= '0;
       div_start <= 1'b0;
       square_step <= '0;
-      window_wait <= '0;
     end else begin
       gain_done <= 1'b0;
       div_start <= 1'b0;
@@ -187,22 +180,18 @@ module gain (
           square_step <= square_step + 3'd1;
           if (square_step == 3'd5) begin
             state <= WINDOW;
-            window_wait <= '0;
           end
         end
 
         WINDOW: begin
-          window_wait <= window_wait + 2'd1;
-          if (window_wait == 2'd2) begin
-            if (below_window || above_window) begin
-              state <= IDLE;
-              gain_done <= 1'b1;
-              gain_error <= 1'b1;
-              gain_error_code <= 4'd3;
-            end else begin
-              state <= DIVIDE_INVERSE;
-              div_start <= 1'b1;
-            end
+          if (below_window || above_window) begin
+            state <= IDLE;
+            gain_done <= 1'b1;
+            gain_error <= 1'b1;
+            gain_error_code <= 4'd3;
+          end else begin
+            state <= DIVIDE_INVERSE;
+            div_start <= 1'b1;
           end
         end
 
@@ -231,13 +220,15 @@ module gain (
   assign big_i_magnitude = gain_big_i[15] ? 16'(-gain_big_i) : gain_big_i;
   assign big_q_magnitude = gain_big_q[15] ? 16'(-gain_big_q) : gain_big_q;
 
+  assign inverse = (state == WINDOW) || (state == DIVIDE_INVERSE);
+  assign numerator_i = inverse ? 57'({big_i_magnitude, 26'd0}) : {corr_i_magnitude, 15'd0};
+  assign numerator_q = inverse ? 57'({big_q_magnitude, 26'd0}) : {corr_q_magnitude, 15'd0};
+  assign divisor = inverse ? 42'(gain_power) : align_energy;
+
   always_ff @(posedge clk) begin
     if (state == IDLE && ctrl_gain_start) begin
-      num_i <= {corr_i_magnitude[41:0], 15'd0};
-      num_q <= {corr_q_magnitude[41:0], 15'd0};
       negative_i <= align_corr_i[41];
       negative_q <= align_corr_q[41];
-      divisor <= align_energy;
       gain_big_i <= '0;
       gain_big_q <= '0;
       gain_g_i <= '0;
@@ -245,12 +236,9 @@ module gain (
     end else if (state == DIVIDE_GAIN && div_done_i) begin
       gain_big_i <= signed_result(negative_i, quot_i);
       gain_big_q <= signed_result(negative_q, quot_q);
-    end else if (state == WINDOW && window_wait == 2'd0) begin
-      num_i <= 57'({big_i_magnitude, 26'd0});
-      num_q <= 57'({big_q_magnitude, 26'd0});
+    end else if (state == WINDOW) begin
       negative_i <= gain_big_i[15];
       negative_q <= !gain_big_q[15] && (gain_big_q != 16'd0);
-      divisor <= 42'(gain_power);
     end else if (state == DIVIDE_INVERSE && div_done_i) begin
       gain_g_i <= signed_result(negative_i, quot_i);
       gain_g_q <= signed_result(negative_q, quot_q);
