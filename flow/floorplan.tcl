@@ -51,6 +51,8 @@ set west_end [expr {$core_margin + $core_width * 90.0 / 392.0}]
 set east_start [expr {$core_margin + $core_width * 282.0 / 392.0}]
 set middle_y [expr {$core_margin + $core_height / 2.0}]
 
+set site_width 0.054
+
 proc macro_named {pattern} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -65,9 +67,10 @@ proc macro_named {pattern} {
 }
 
 proc put_macro {pattern x y orient} {
-  set grid 0.432
-  set x [expr {$grid * round($x / $grid)}]
-  place_macro -macro_name [macro_named $pattern] -location [list $x $y] -orientation $orient
+  set x [expr {$::site_width * floor($x / $::site_width + 1e-6)}]
+  set name [macro_named $pattern]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  return $name
 }
 
 # Accumulators flush with the west edge, secant state behind a pin channel.
@@ -82,17 +85,19 @@ for {set tap 0} {$tap < 3} {incr tap} {
 set secant_x [expr {$core_margin + $acc_width + $pin_channel}]
 put_macro *u_secant_ram* $secant_x [expr {$core_top - 42.0}] MY
 
-# Reference banks in pairs along the north edge, pins facing the pair's channel
+# Reference banks in pairs along the north edge, pins facing the pair's channel. Pairs
+# abut back to back, so any room left over widens the channels.
 set bank_width 16.72
 set bank_height 84.0
 set pair_pitch [expr {($east_start - $west_end) / 4.0}]
-set pair_width [expr {2 * $bank_width + $pin_channel}]
-set pair_spare [expr {$pair_pitch - $pair_width}]
+set bank_channel [expr {$pair_pitch - 2 * $bank_width}]
+set left_x $west_end
 for {set pair 0} {$pair < 4} {incr pair} {
-  set left_x [expr {$west_end + $pair * $pair_pitch + $pair_spare / 2.0}]
-  set right_x [expr {$left_x + $bank_width + $pin_channel}]
+  set right_x [expr {$left_x + $bank_width + $bank_channel}]
   put_macro *u_ref_ram_[expr {2 * $pair}]* $left_x [expr {$core_top - $bank_height}] MY
-  put_macro *u_ref_ram_[expr {2 * $pair + 1}]* $right_x [expr {$core_top - $bank_height}] R0
+  set right_bank [put_macro *u_ref_ram_[expr {2 * $pair + 1}]* $right_x [expr {$core_top - $bank_height}] R0]
+  set bank_end [ord::dbu_to_microns [[[$block findInst $right_bank] getBBox] xMax]]
+  set left_x [expr {$site_width * ceil($bank_end / $site_width - 1e-6)}]
 }
 
 # Tap tables at mid-height on both sides of the forward column
@@ -103,7 +108,7 @@ put_macro *u_tap_ram_1* [expr {$east_start + 4.0}] $middle_y MY
 put_macro *u_tap_ram_2* [expr {$column_x + $column_width}] [expr {$middle_y - $acc_height / 2.0}] R0
 
 # Observation banks in the south-east corner
-put_macro *u_obs_ram_0* [expr {$core_right - $pair_width}] $core_margin MY
+put_macro *u_obs_ram_0* [expr {$core_right - 2 * $bank_width - $pin_channel}] $core_margin MY
 put_macro *u_obs_ram_1* [expr {$core_right - $bank_width}] $core_margin R0
 
 # Halos and keep-outs
@@ -115,15 +120,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The narrow gaps between neighbouring bank pairs are too short for taps and pin access,
-# so they are closed to cells.
-for {set pair 1} {$pair < 4} {incr pair} {
-  set gap_right [expr {$west_end + $pair * $pair_pitch + $pair_spare / 2.0}]
-  set gap_left [expr {$gap_right - $pair_spare}]
-  create_blockage -region [list $gap_left [expr {$core_top - $bank_height}] $gap_right $core_top]
-}
-
-# The band under the banks carries the reference buses to align, so its cell density is held down.
+# The band under the banks carries the reference buses to align, so its cell density is held
+# down during global placement. Legalization would read this blockage as hard, so the detailed
+# placement stage removes it.
 set band_density [setting BAND_DENSITY 60]
 create_blockage -region [list $west_end $core_margin $east_start [expr {$core_top - $bank_height}]] \
   -max_density $band_density

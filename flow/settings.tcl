@@ -72,3 +72,28 @@ set thread_count [setting FLOW_THREADS 8]
 # Scan
 set scan_chain_count 32
 set scan_chain_length 500
+
+# Stage checkpoints
+proc open_stage {stage} {
+  foreach lib [slow_libraries] {
+    read_liberty $lib
+  }
+  read_db $::flow_dir/$stage.odb
+  set_thread_count $::thread_count
+  return [ord::get_db_block]
+}
+
+proc save_stage {stage {with_def 0}} {
+  write_db $::flow_dir/$stage.odb
+  if {$with_def} {
+    write_def $::flow_dir/$stage.def
+  }
+}
+
+# Timing at the slow corner with the stack's wire values
+proc load_timing {} {
+  read_sdc $::sdc_file
+  source $::layer_rc_tcl
+  set_wire_rc -clock -layer $::clock_layer
+  set_dont_use $::dont_use_cells
+}

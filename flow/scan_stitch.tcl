@@ -1,0 +1,247 @@
+# Scan chains by location, and the scan enable tree
+source flow/settings.tcl
+set block [open_stage 4_1_place_global]
+set db [ord::get_db]
+
+# Clock domain of a flop: the clock port behind its clock pin, through buffers and clock gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Scan flops by domain
+set domains {}
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL"} {
+    continue
+  }
+  set domain [clock_port [[$inst findITerm CLK] getNet]]
+  if {$domain eq ""} {
+    error "scan flop [$inst getName] has no clock port behind its clock pin"
+  }
+  lassign [centre $inst] x y
+  dict lappend domains $domain [list $inst $x $y]
+}
+
+# Chains per domain: each domain gets the least it needs, and the spare chains go where
+# the chains are longest.
+set chain_counts {}
+set needed 0
+dict for {domain flops} $domains {
+  set count [expr {int(ceil([llength $flops] / double($scan_chain_length)))}]
+  dict set chain_counts $domain $count
+  incr needed $count
+}
+if {$needed > $scan_chain_count} {
+  error "$needed chains needed, $scan_chain_count allowed"
+}
+for {set spare [expr {$scan_chain_count - $needed}]} {$spare > 0} {incr spare -1} {
+  set longest ""
+  set longest_length 0.0
+  dict for {domain flops} $domains {
+    set length [expr {[llength $flops] / double([dict get $chain_counts $domain])}]
+    if {$length > $longest_length} {
+      set longest $domain
+      set longest_length $length
+    }
+  }
+  dict incr chain_counts $longest
+}
+
+# A synchronizer's first stage may go metastable, and a chain must not end on a port's own
+# net, so the last flop of a chain is taken from elsewhere.
+proc can_end_chain {inst} {
+  if {[regexp {(^|[./])stage1($|[$\[])} [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm QN] getNet]
+  expr {$net eq "NULL" || [llength [$net getBTerms]] == 0}
+}
+
+# Each domain is cut into vertical strips of equal flop count. A chain runs down the west
+# half of its strip and back up the east half, so it starts and ends near the north pins.
+set chains {}
+dict for {domain flops} $domains {
+  set count [dict get $chain_counts $domain]
+  set flops [lsort -integer -index 1 $flops]
+  set total [llength $flops]
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set first [expr {$strip * $total / $count}]
+    set last [expr {($strip + 1) * $total / $count - 1}]
+    set members [lrange $flops $first $last]
+    set half [expr {[llength $members] / 2}]
+    set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
+    set up [lsort -integer -increasing -index 2 [lrange $members $half end]]
+    set order [lmap flop [concat $down $up] { lindex $flop 0 }]
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      if {[can_end_chain [lindex $order $index]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "no flop of domain $domain can end a chain"
+    }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    set position [expr {([lindex [centre [lindex $order 0]] 0] + [lindex [centre [lindex $order end]] 0]) / 2}]
+    lappend chains [list $position $domain $order]
+  }
+}
+
+# Chains take the scan ports in order from west to east, as the floorplan placed them
+proc port_net {name} {
+  set port [$::block findBTerm $name]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+proc output_net {inst chain index} {
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block scan_chain_${chain}_$index]
+    $output connect $net
+  }
+  return $net
+}
+
+set chain_report [open $report_dir/4_2_scan_chains.rpt w]
+set chain 0
+foreach entry [lsort -integer -index 0 $chains] {
+  lassign $entry position domain order
+  [[lindex $order 0] findITerm SI] connect [port_net "scan_in\[$chain\]"]
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set previous [lindex $order [expr {$index - 1}]]
+    [[lindex $order $index] findITerm SI] connect [output_net $previous $chain $index]
+  }
+
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect [output_net [lindex $order end] $chain end]
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set tie_loads 0
+    foreach iterm [$tie_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr tie_loads
+      }
+    }
+    if {$tie_loads == 0} {
+      foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+
+  puts $chain_report [format "chain %2d  %-8s %4d flops  %s .. %s" $chain $domain [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+  incr chain
+}
+close $chain_report
+
+# Scan enable tree: leaf buffers over clusters of SE pins in four bands, a middle level
+# over the leaves, and one root buffer next to the port.
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set leaf_fanout 32
+set middle_fanout 16
+set band_count 4
+
+proc add_buffer {driver_net loads name} {
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [centre [$iterm getInst]] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set buffer [odb::dbInst_create $::block $::buffer_master $name]
+  set net [odb::dbNet_create $::block ${name}_out]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc cluster {loads fanout} {
+  set die [$::block getDieArea]
+  set band_height [expr {[$die dy] / $::band_count + 1}]
+  set bands {}
+  foreach iterm $loads {
+    lassign [centre [$iterm getInst]] x y
+    dict lappend bands [expr {$y / $band_height}] [list $iterm $x]
+  }
+  set groups {}
+  dict for {band members} $bands {
+    set members [lsort -integer -index 1 $members]
+    for {set first 0} {$first < [llength $members]} {incr first $fanout} {
+      lappend groups [lmap member [lrange $members $first [expr {$first + $fanout - 1}]] { lindex $member 0 }]
+    }
+  }
+  return $groups
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set pins {}
+foreach iterm [$scan_enable getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend pins $iterm
+  }
+}
+set root [add_buffer $scan_enable $pins scan_enable_root]
+set root_net [[$root findITerm Y] getNet]
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+$root setLocation [$port_box xMin] [expr {[$port_box yMin] - 2000}]
+
+set leaves {}
+set index 0
+foreach group [cluster $pins $leaf_fanout] {
+  set leaf [add_buffer $root_net $group scan_enable_leaf_$index]
+  lappend leaves [$leaf findITerm A]
+  incr index
+}
+set index 0
+foreach group [cluster $leaves $middle_fanout] {
+  add_buffer $root_net $group scan_enable_middle_$index
+  incr index
+}
+puts "scan enable: [llength $pins] pins, [llength $leaves] leaf buffers, $index middle buffers"
+global_connect
+
+save_stage 4_2_scan_stitch 1
