@@ -1,0 +1,591 @@
+// We first read all 192 accumulator words to mark the occupied (tap, bin) pairs, then
+// walk them in the order of the secant RAM address 64m + b. Each pair gets its mean
+// residual e and either the fixed step F - mu e or the secant step F - alpha e dF/dE,
+// with two radix-4 dividers for each division. Fnew goes to the shadow half of the
+// table, and (F, e) to the secant RAM.
+module update (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        ctrl_update_start,
+  output logic        update_done,
+
+  input  logic [15:0] cfg_alpha,
+  input  logic [15:0] cfg_mu,
+  input  logic [31:0] cfg_secant_thresh,
+
+  output logic        upd_acc_re,
+  output logic [1:0]  upd_acc_tap,
+  output logic [5:0]  upd_acc_bin,
+  input  logic [63:0] residual_acc_word,
+
+  output logic        upd_snap_re,
+  output logic [5:0]  upd_snap_bin,
+  input  logic [95:0] ref_snap_data,
+
+  output logic        upd_we,
+  output logic [1:0]  upd_tap,
+  output logic [5:0]  upd_bin,
+  output logic [31:0] upd_data
+);
+
+  // Cycles from upd_snap_re to ref_snap_data, at least 2
+  localparam int SNAP_LATENCY = 3;
+
+  localparam int PAIRS = 192;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    SCAN,
+    SCAN_WAIT,
+    FIND,
+    READ,
+    WAIT_ACC,
+    DIVIDE_E,
+    DELTA,
+    PRODUCTS,
+    DECIDE,
+    MULTIPLY,
+    SCALE,
+    DIVIDE_R,
+    STEP,
+    SATURATE,
+    WRITE
+  } state_t;
+
+  state_t     state;
+  logic [7:0] index;
+  logic       last_pair;
+  logic       second_cycle;
+
+  assign last_pair = (index == 8'(PAIRS - 1));
+
+  // Read requests
+  assign upd_acc_re = (state == SCAN) | (state == READ);
+  assign upd_acc_tap = index[7:6];
+  assign upd_acc_bin = index[5:0];
+  assign upd_snap_re = (state == READ);
+  assign upd_snap_bin = index[5:0];
+
+  logic [2:0]              acc_wait;
+  logic [SNAP_LATENCY-1:0] snap_wait;
+  logic                    secant_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_wait <= '0;
+      snap_wait <= '0;
+      secant_wait <= 1'b0;
+    end else begin
+      acc_wait <= {acc_wait[1:0], upd_acc_re};
+      snap_wait <= {snap_wait[SNAP_LATENCY-2:0], upd_snap_re};
+      secant_wait <= (state == READ);
+    end
+  end
+
+  // Accumulator word as sign and magnitude
+  logic        acc_ready;
+  logic [10:0] count;
+  logic        acc_negative_i;
+  logic        acc_negative_q;
+  logic [25:0] acc_magnitude_i;
+  logic [25:0] acc_magnitude_q;
+
+  assign acc_ready = acc_wait[2];
+
+  always_ff @(posedge clk) begin
+    if (acc_wait[1]) begin
+      count <= residual_acc_word[63:53];
+      acc_negative_i <= residual_acc_word[25];
+      acc_negative_q <= residual_acc_word[51];
+      acc_magnitude_i <= residual_acc_word[25] ? -residual_acc_word[25:0] : residual_acc_word[25:0];
+      acc_magnitude_q <= residual_acc_word[51] ? -residual_acc_word[51:26] : residual_acc_word[51:26];
+    end
+  end
+
+  // Snapshot of this tap
+  logic signed [15:0] f_i;
+  logic signed [15:0] f_q;
+
+  always_ff @(posedge clk) begin
+    if (snap_wait[SNAP_LATENCY-1]) begin
+      case (index[7:6])
+        2'd1:    {f_q, f_i} <= ref_snap_data[63:32];
+        2'd2:    {f_q, f_i} <= ref_snap_data[95:64];
+        default: {f_q, f_i} <= ref_snap_data[31:0];
+      endcase
+    end
+  end
+
+  // Secant state RAM, word 64m + b holds {e_prev, F_prev}
+  logic               secant_ce;
+  logic               secant_we;
+  logic [63:0]        secant_rdata;
+  logic signed [15:0] e_i;
+  logic signed [15:0] e_q;
+  logic signed [15:0] e_prev_i;
+  logic signed [15:0] e_prev_q;
+  logic signed [15:0] f_prev_i;
+  logic signed [15:0] f_prev_q;
+
+  assign secant_ce = (state == READ) | (state == WRITE);
+  assign secant_we = (state == WRITE);
+
+  sram_sp_256x64 u_secant_ram (
+    .clk   (clk),
+    .ce    (secant_ce),
+    .we    (secant_we),
+    .addr  (index),
+    .wdata ({e_q, e_i, f_q, f_i}),
+    .rdata (secant_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (secant_wait)
+      {e_prev_q, e_prev_i, f_prev_q, f_prev_i} <= secant_rdata;
+  end
+
+  logic [PAIRS-1:0] secant_valid;
+
+  // Mean residual e = acc / count
+  logic        divide_e_start;
+  logic        divide_e_done;
+  logic        quotient_overflow_i;
+  logic        quotient_overflow_q;
+  logic [15:0] quotient_i;
+  logic [15:0] quotient_q;
+
+  assign divide_e_start = (state == WAIT_ACC) & acc_ready;
+
+  divider_radix4 #(
+    .DIVIDEND_WIDTH (26),
+    .DIVISOR_WIDTH  (11),
+    .QUOTIENT_WIDTH (16)
+  ) u_divide_e_i (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (divide_e_start),
+    .dividend (acc_magnitude_i),
+    .divisor  (count),
+    .done     (divide_e_done),
+    .overflow (quotient_overflow_i),
+    .quotient (quotient_i)
+  );
+
+  divider_radix4 #(
+    .DIVIDEND_WIDTH (26),
+    .DIVISOR_WIDTH  (11),
+    .QUOTIENT_WIDTH (16)
+  ) u_divide_e_q (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (divide_e_start),
+    .dividend (acc_magnitude_q),
+    .divisor  (count),
+    .done     (),
+    .overflow (quotient_overflow_q),
+    .quotient (quotient_q)
+  );
+
+  always_ff @(posedge clk) begin
+    if (state == DIVIDE_E) begin
+      e_i <= signed_quotient_16(acc_negative_i, quotient_overflow_i, quotient_i);
+      e_q <= signed_quotient_16(acc_negative_q, quotient_overflow_q, quotient_q);
+    end
+  end
+
+  // Differences to the previous update of this bin
+  logic signed [16:0] delta_e_i;
+  logic signed [16:0] delta_e_q;
+  logic signed [16:0] delta_f_i;
+  logic signed [16:0] delta_f_q;
+
+  always_ff @(posedge clk) begin
+    if (state == DELTA) begin
+      delta_e_i <= 17'(e_i) - 17'(e_prev_i);
+      delta_e_q <= 17'(e_q) - 17'(e_prev_q);
+      delta_f_i <= 17'(f_i) - 17'(f_prev_i);
+      delta_f_q <= 17'(f_q) - 17'(f_prev_q);
+    end
+  end
+
+  // D = |dE|^2 and N = dF conj(dE)
+  logic signed [34:0] distance_sum;
+  logic signed [34:0] numerator_i;
+  logic signed [34:0] numerator_q;
+  logic [32:0]        distance;
+
+  product_sum #(
+    .A_WIDTH (17),
+    .B_WIDTH (17)
+  ) u_distance (
+    .clk (clk),
+    .a   (delta_e_i),
+    .b   (delta_e_i),
+    .c   (delta_e_q),
+    .d   (delta_e_q),
+    .sum (distance_sum)
+  );
+
+  product_sum #(
+    .A_WIDTH (17),
+    .B_WIDTH (17)
+  ) u_numerator_i (
+    .clk (clk),
+    .a   (delta_f_i),
+    .b   (delta_e_i),
+    .c   (delta_f_q),
+    .d   (delta_e_q),
+    .sum (numerator_i)
+  );
+
+  product_sum #(
+    .A_WIDTH  (17),
+    .B_WIDTH  (17),
+    .SUBTRACT (1'b1)
+  ) u_numerator_q (
+    .clk (clk),
+    .a   (delta_f_q),
+    .b   (delta_e_i),
+    .c   (delta_f_i),
+    .d   (delta_e_q),
+    .sum (numerator_q)
+  );
+
+  assign distance = distance_sum[32:0];
+
+  // Step choice. The fixed step is taken on a bin's first update and wherever the
+  // residual barely moved, so the secant division never sees a zero divisor.
+  logic               fixed_step;
+  logic               fixed_now;
+  logic               divide_r_start;
+  logic [15:0]        coefficient;
+  logic               numerator_negative_i;
+  logic               numerator_negative_q;
+  logic [32:0]        numerator_magnitude_i;
+  logic [32:0]        numerator_magnitude_q;
+
+  assign fixed_now = !secant_valid[index] || (distance <= {1'b0, cfg_secant_thresh});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      divide_r_start <= 1'b0;
+    else
+      divide_r_start <= (state == DECIDE) & !fixed_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DECIDE) begin
+      fixed_step <= fixed_now;
+      coefficient <= fixed_now ? cfg_mu : cfg_alpha;
+      numerator_negative_i <= numerator_i[34];
+      numerator_negative_q <= numerator_q[34];
+      numerator_magnitude_i <= numerator_i[34] ? 33'(-numerator_i) : numerator_i[32:0];
+      numerator_magnitude_q <= numerator_q[34] ? 33'(-numerator_q) : numerator_q[32:0];
+    end
+  end
+
+  // u = mu e or alpha e, rounded to Q2.14
+  logic signed [16:0] coefficient_signed;
+  logic signed [33:0] scaled_i;
+  logic signed [33:0] scaled_q;
+  logic signed [16:0] u_i;
+  logic signed [16:0] u_q;
+
+  assign coefficient_signed = {1'b0, coefficient};
+
+  product_sum #(
+    .A_WIDTH   (17),
+    .B_WIDTH   (16),
+    .TWO_TERMS (1'b0),
+    .ROUND     (1 << 14)
+  ) u_scale_i (
+    .clk (clk),
+    .a   (coefficient_signed),
+    .b   (e_i),
+    .c   ('0),
+    .d   ('0),
+    .sum (scaled_i)
+  );
+
+  product_sum #(
+    .A_WIDTH   (17),
+    .B_WIDTH   (16),
+    .TWO_TERMS (1'b0),
+    .ROUND     (1 << 14)
+  ) u_scale_q (
+    .clk (clk),
+    .a   (coefficient_signed),
+    .b   (e_q),
+    .c   ('0),
+    .d   ('0),
+    .sum (scaled_q)
+  );
+
+  always_ff @(posedge clk) begin
+    if (state == SCALE) begin
+      u_i <= scaled_i[31:15];
+      u_q <= scaled_q[31:15];
+    end
+  end
+
+  // R = dF / dE in Q10.14
+  logic        divide_r_done;
+  logic        ratio_overflow_i;
+  logic        ratio_overflow_q;
+  logic [23:0] ratio_quotient_i;
+  logic [23:0] ratio_quotient_q;
+  logic signed [23:0] ratio_i;
+  logic signed [23:0] ratio_q;
+
+  divider_radix4 #(
+    .DIVIDEND_WIDTH (47),
+    .DIVISOR_WIDTH  (33),
+    .QUOTIENT_WIDTH (24)
+  ) u_divide_r_i (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (divide_r_start),
+    .dividend ({numerator_magnitude_i, 14'd0}),
+    .divisor  (distance),
+    .done     (divide_r_done),
+    .overflow (ratio_overflow_i),
+    .quotient (ratio_quotient_i)
+  );
+
+  divider_radix4 #(
+    .DIVIDEND_WIDTH (47),
+    .DIVISOR_WIDTH  (33),
+    .QUOTIENT_WIDTH (24)
+  ) u_divide_r_q (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (divide_r_start),
+    .dividend ({numerator_magnitude_q, 14'd0}),
+    .divisor  (distance),
+    .done     (),
+    .overflow (ratio_overflow_q),
+    .quotient (ratio_quotient_q)
+  );
+
+  always_ff @(posedge clk) begin
+    if (state == DIVIDE_R) begin
+      ratio_i <= signed_quotient_24(numerator_negative_i, ratio_overflow_i, ratio_quotient_i);
+      ratio_q <= signed_quotient_24(numerator_negative_q, ratio_overflow_q, ratio_quotient_q);
+    end
+  end
+
+  // Secant step s = u R
+  logic signed [41:0] step_i;
+  logic signed [41:0] step_q;
+
+  product_sum #(
+    .A_WIDTH   (17),
+    .B_WIDTH   (24),
+    .SUBTRACT  (1'b1),
+    .ROUND     (1 << 13)
+  ) u_step_i (
+    .clk (clk),
+    .a   (u_i),
+    .b   (ratio_i),
+    .c   (u_q),
+    .d   (ratio_q),
+    .sum (step_i)
+  );
+
+  product_sum #(
+    .A_WIDTH   (17),
+    .B_WIDTH   (24),
+    .ROUND     (1 << 13)
+  ) u_step_q (
+    .clk (clk),
+    .a   (u_i),
+    .b   (ratio_q),
+    .c   (u_q),
+    .d   (ratio_i),
+    .sum (step_q)
+  );
+
+  // New coefficient
+  logic signed [28:0] change_i;
+  logic signed [28:0] change_q;
+  logic signed [15:0] f_new_i;
+  logic signed [15:0] f_new_q;
+
+  always_comb begin
+    if (state == SCALE) begin
+      change_i = 29'(f_i) - 29'($signed(scaled_i[31:15]));
+      change_q = 29'(f_q) - 29'($signed(scaled_q[31:15]));
+    end else begin
+      change_i = 29'(f_i) - 29'($signed(step_i[41:14]));
+      change_q = 29'(f_q) - 29'($signed(step_q[41:14]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == SCALE && fixed_step) || state == SATURATE) begin
+      f_new_i <= saturate_16(change_i);
+      f_new_q <= saturate_16(change_q);
+    end
+  end
+
+  // Shadow table write
+  assign upd_we = (state == WRITE);
+  assign upd_tap = index[7:6];
+  assign upd_bin = index[5:0];
+  assign upd_data = {f_new_q, f_new_i};
+
+  // Occupancy. A first pass reads every accumulator word and shifts its count != 0
+  // into this register, bit 0 standing for the pair at index. The walk then skips
+  // an empty pair in one cycle and knows at each write whether it is the last.
+  logic [PAIRS-1:0] occupied;
+
+  always_ff @(posedge clk) begin
+    if (acc_wait[1] && (state == SCAN || state == SCAN_WAIT))
+      occupied <= {(residual_acc_word[63:53] != '0), occupied[PAIRS-1:1]};
+    else if (state == FIND && !occupied[0])
+      occupied <= occupied >> 1;
+    else if (state == WRITE)
+      occupied <= occupied >> 1;
+  end
+
+  // Sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      index <= '0;
+      second_cycle <= 1'b0;
+      update_done <= 1'b0;
+      secant_valid <= '0;
+    end else begin
+      update_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (ctrl_update_start) begin
+            index <= '0;
+            state <= SCAN;
+          end
+        end
+        SCAN: begin
+          if (last_pair) begin
+            index <= '0;
+            state <= SCAN_WAIT;
+          end else begin
+            index <= index + 1'b1;
+          end
+        end
+        SCAN_WAIT: begin
+          if (!acc_wait[0])
+            state <= FIND;
+        end
+        FIND: begin
+          if (occupied == '0) begin
+            update_done <= 1'b1;
+            state <= IDLE;
+          end else if (occupied[0]) begin
+            state <= READ;
+          end else begin
+            index <= index + 1'b1;
+          end
+        end
+        READ: begin
+          state <= WAIT_ACC;
+        end
+        WAIT_ACC: begin
+          if (acc_ready)
+            state <= DIVIDE_E;
+        end
+        DIVIDE_E: begin
+          if (divide_e_done)
+            state <= DELTA;
+        end
+        DELTA: begin
+          second_cycle <= 1'b0;
+          state <= PRODUCTS;
+        end
+        PRODUCTS: begin
+          second_cycle <= !second_cycle;
+          if (second_cycle)
+            state <= DECIDE;
+        end
+        DECIDE: begin
+          second_cycle <= 1'b0;
+          state <= MULTIPLY;
+        end
+        MULTIPLY: begin
+          second_cycle <= !second_cycle;
+          if (second_cycle)
+            state <= SCALE;
+        end
+        SCALE: begin
+          if (fixed_step)
+            state <= WRITE;
+          else
+            state <= DIVIDE_R;
+        end
+        DIVIDE_R: begin
+          second_cycle <= 1'b0;
+          if (divide_r_done)
+            state <= STEP;
+        end
+        STEP: begin
+          second_cycle <= !second_cycle;
+          if (second_cycle)
+            state <= SATURATE;
+        end
+        SATURATE: begin
+          state <= WRITE;
+        end
+        WRITE: begin
+          secant_valid[index] <= 1'b1;
+          index <= index + 1'b1;
+          if (occupied[PAIRS-1:1] == '0) begin
+            update_done <= 1'b1;
+            state <= IDLE;
+          end else begin
+            state <= FIND;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  function automatic logic [15:0] signed_quotient_16(
+    input logic        negative,
+    input logic        overflow,
+    input logic [15:0] magnitude
+  );
+    if (!negative)
+      return (overflow || magnitude[15]) ? 16'h7FFF : magnitude;
+    else if (overflow || magnitude > 16'h8000)
+      return 16'h8000;
+    else
+      return -magnitude;
+  endfunction
+
+  function automatic logic [23:0] signed_quotient_24(
+    input logic        negative,
+    input logic        overflow,
+    input logic [23:0] magnitude
+  );
+    if (!negative)
+      return (overflow || magnitude[23]) ? 24'h7FFFFF : magnitude;
+    else if (overflow || magnitude > 24'h800000)
+      return 24'h800000;
+    else
+      return -magnitude;
+  endfunction
+
+  function automatic logic [15:0] saturate_16(input logic signed [28:0] value);
+    if (value > 29'sd32767)
+      return 16'h7FFF;
+    else if (value < -29'sd32768)
+      return 16'h8000;
+    else
+      return value[15:0];
+  endfunction
+
+endmodule
