@@ -1,0 +1,343 @@
+#!/usr/bin/env python3
+"""Holds the floorplan and the placed design to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+UTILIZATION_TOLERANCE = 0.02
+MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
+FORBIDDEN_LAYERS = {"M8", "M9", "V7", "V8", "Pad"}
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+
+# Interfaces by edge, as the specification's floorplan puts them
+NORTH_PORTS = ["tx_in_*", "frame_strobe", "apb_*", "irq", "core_clk", "core_rst_n", "apb_clk", "apb_rst_n", "scan_*"]
+SOUTH_PORTS = ["tx_out_*", "obs_*"]
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_cell_sizes(lef_paths):
+    sizes = {}
+    blocks = set()
+    for path in lef_paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+            elif words[0] == "SIZE" and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+            elif words[0] == "CLASS" and name and words[1] == "BLOCK":
+                blocks.add(name)
+    return sizes, blocks
+
+
+def statements(lines):
+    words = []
+    for line in lines:
+        for word in line.split():
+            if word == ";":
+                yield words
+                words = []
+            elif word.endswith(";"):
+                words.append(word[:-1])
+                yield words
+                words = []
+            else:
+                words.append(word)
+
+
+class Def:
+    def __init__(self, path):
+        self.units = 1000.0
+        self.die = None
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.blockages = []
+        self.layers = set()
+        section = None
+        body = []
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "UNITS":
+                    self.units = float(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                    self.die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+                elif words[0] == "TRACKS":
+                    self.layers.add(words[-1].rstrip(";"))
+                elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
+                    section = words[0]
+                    body = []
+            elif words[0] == "END" and words[1] == section:
+                self.parse(section, body)
+                section = None
+            else:
+                body.append(line)
+
+    def parse(self, section, body):
+        for words in statements(body):
+            if not words or words[0] != "-":
+                continue
+            if section == "COMPONENTS":
+                name, master = words[1], words[2]
+                entry = {"master": master, "status": None, "halo": None}
+                for index, word in enumerate(words):
+                    if word in ("PLACED", "FIXED", "COVER"):
+                        entry["status"] = word
+                        entry["x"] = float(words[index + 2])
+                        entry["y"] = float(words[index + 3])
+                        entry["orient"] = words[index + 5]
+                    elif word == "HALO":
+                        entry["halo"] = [float(value) for value in words[index + 1:index + 5]]
+                self.components[name] = entry
+            elif section == "PINS":
+                entry = {"name": words[1], "status": None, "layers": set(), "use": "SIGNAL"}
+                for index, word in enumerate(words):
+                    if word == "USE":
+                        entry["use"] = words[index + 1]
+                    elif word == "LAYER":
+                        entry["layers"].add(words[index + 1])
+                    elif word in ("PLACED", "FIXED"):
+                        entry["status"] = word
+                        entry["x"] = float(words[index + 2])
+                        entry["y"] = float(words[index + 3])
+                self.pins[words[1]] = entry
+            elif section == "NETS":
+                connections = []
+                index = 2
+                while index + 3 < len(words) and words[index] == "(":
+                    connections.append((words[index + 1], words[index + 2]))
+                    index += 4
+                self.nets[words[1]] = connections
+                self.layers.update(word for word in words if word in FORBIDDEN_LAYERS)
+            elif section == "SPECIALNETS":
+                self.layers.update(word for word in words if re.fullmatch(r"M\d|V\d|Pad", word))
+            elif section == "BLOCKAGES":
+                self.blockages.append(words)
+
+
+class Checker:
+    def __init__(self):
+        self.failures = []
+
+    def expect(self, condition, message):
+        if not condition:
+            self.failures.append(message)
+        return condition
+
+
+def edge_of(pin, die, tolerance):
+    x0, y0, x1, y1 = die
+    if pin["y"] >= y1 - tolerance:
+        return "north"
+    if pin["y"] <= y0 + tolerance:
+        return "south"
+    if pin["x"] <= x0 + tolerance:
+        return "west"
+    if pin["x"] >= x1 - tolerance:
+        return "east"
+    return "inside"
+
+
+def check_floorplan(layout, sizes, blocks, settings, checker):
+    cell_area = 0.0
+    macro_area = 0.0
+    for entry in layout.components.values():
+        width, height = sizes[entry["master"]]
+        if entry["master"] in blocks:
+            macro_area += width * height
+        elif not entry["master"].startswith("TAPCELL"):
+            cell_area += width * height
+    margin = float(settings["core_margin"])
+    x0, y0, x1, y1 = [value / layout.units for value in layout.die]
+    core_area = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin)
+    utilization = (cell_area + macro_area) / core_area
+    target = float(settings["core_utilization"])
+    checker.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                   f"utilization at the floorplan is {utilization:.3f}, target {target} +- {UTILIZATION_TOLERANCE}")
+    aspect = (x1 - x0 - 2 * margin) / (y1 - y0 - 2 * margin)
+    checker.expect(abs(aspect - float(settings["core_aspect"])) <= 0.1,
+                   f"core aspect is {aspect:.2f}, target {settings['core_aspect']}")
+    return utilization
+
+
+def check_placed(layout, sizes, blocks, settings, checker):
+    units = layout.units
+    x0, y0, x1, y1 = layout.die
+    margin = float(settings["core_margin"]) * units
+
+    # Macros: orientation, inside the core, halo
+    macros = {name: entry for name, entry in layout.components.items() if entry["master"] in blocks}
+    checker.expect(len(macros) == 17, f"{len(macros)} macros placed, 17 expected")
+    halo = float(settings["macro_halo"]) * units
+    for name, entry in macros.items():
+        checker.expect(entry["status"] in ("FIXED", "PLACED"), f"macro {name} is not placed")
+        if entry["status"] is None:
+            continue
+        checker.expect(entry["orient"] in MACRO_ORIENTATIONS,
+                       f"macro {name} is oriented {entry['orient']}, only R0 (N) and MY (FN) are allowed")
+        width, height = sizes[entry["master"]]
+        inside = (entry["x"] >= x0 + margin and entry["y"] >= y0 + margin
+                  and entry["x"] + width * units <= x1 - margin and entry["y"] + height * units <= y1 - margin)
+        checker.expect(inside, f"macro {name} lies outside the core")
+        checker.expect(entry["halo"] is not None and min(entry["halo"]) >= halo,
+                       f"macro {name} has no halo of {settings['macro_halo']} um")
+
+    # Pins on their edges, none on the short edges
+    tolerance = 0.5 * units
+    for name, pin in layout.pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not checker.expect(pin["status"] is not None, f"pin {name} is not placed"):
+            continue
+        edge = edge_of(pin, layout.die, tolerance)
+        checker.expect(edge in ("north", "south"), f"pin {name} lies on the {edge} edge")
+        base = name.split("[")[0]
+        if any(fnmatch.fnmatch(base, pattern) for pattern in NORTH_PORTS):
+            checker.expect(edge == "north", f"pin {name} lies on the {edge} edge, its interface is north")
+        elif any(fnmatch.fnmatch(base, pattern) for pattern in SOUTH_PORTS):
+            checker.expect(edge == "south", f"pin {name} lies on the {edge} edge, its interface is south")
+        else:
+            checker.expect(False, f"pin {name} belongs to no interface of the floorplan")
+
+    # Routing layers
+    top = settings["max_routing_layer"]
+    checker.expect(top == "M7", f"the flow routes up to {top}, the stack ends at M7")
+    forbidden = layout.layers & FORBIDDEN_LAYERS
+    checker.expect(not forbidden, f"layers above the stack are used: {sorted(forbidden)}")
+    for name, pin in layout.pins.items():
+        checker.expect(not (pin["layers"] & FORBIDDEN_LAYERS), f"pin {name} is on {sorted(pin['layers'])}")
+
+
+def check_chains(layout, settings, checker):
+    loads = {}
+    drivers = {}
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            if component == "PIN":
+                continue
+            if pin in OUTPUT_PINS:
+                drivers[net] = (component, pin)
+            loads.setdefault(net, []).append((component, pin))
+    pin_nets = {}
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            if component == "PIN":
+                pin_nets.setdefault(pin, []).append(net)
+    net_of = {}
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            net_of[(component, pin)] = net
+
+    def clock_port(net):
+        for _ in range(16):
+            for component, pin in layout.nets.get(net, []):
+                if component == "PIN":
+                    return pin
+            if net not in drivers:
+                return None
+            component, pin = drivers[net]
+            source = net_of.get((component, "CLK")) or net_of.get((component, "A"))
+            if source is None:
+                return None
+            net = source
+        return None
+
+    def next_in_chain(net, depth=0):
+        for component, pin in layout.nets.get(net, []):
+            if component == "PIN" and pin.startswith("scan_out["):
+                return ("PIN", pin)
+        for component, pin in loads.get(net, []):
+            if pin == "SI":
+                return (component, pin)
+        if depth < 8:
+            for component, pin in loads.get(net, []):
+                master = layout.components[component]["master"]
+                if pin == "A" and re.match(r"(BUF|INV|HB)", master):
+                    found = next_in_chain(net_of.get((component, "Y")), depth + 1)
+                    if found:
+                        return found
+        return None
+
+    chain_limit = int(settings["scan_chain_count"])
+    length_limit = int(settings["scan_chain_length"])
+    scan_inputs = sorted((name for name in layout.pins if name.startswith("scan_in[")),
+                         key=lambda name: int(name[8:-1]))
+    scan_flops = {name for name, entry in layout.components.items() if entry["master"].startswith("SDF")}
+    chained = set()
+    chain_count = 0
+    for port in scan_inputs:
+        nets = pin_nets.get(port, [])
+        step = next_in_chain(nets[0]) if nets else None
+        if step is None:
+            continue
+        chain_count += 1
+        flops = []
+        while step is not None and step[0] != "PIN":
+            flop = step[0]
+            if flop in chained or len(flops) > length_limit * 4:
+                checker.expect(False, f"chain from {port} loops at {flop}")
+                break
+            chained.add(flop)
+            flops.append(flop)
+            output = net_of.get((flop, "QN"))
+            step = next_in_chain(output) if output else None
+        if not checker.expect(step is not None, f"chain from {port} does not reach a scan output"):
+            continue
+        checker.expect(len(flops) <= length_limit, f"chain from {port} has {len(flops)} flops, at most {length_limit}")
+        domains = {clock_port(net_of.get((flop, "CLK"))) for flop in flops}
+        checker.expect(len(domains) == 1 and None not in domains,
+                       f"chain from {port} mixes clock domains {sorted(str(domain) for domain in domains)}")
+        checker.expect(not re.search(r"(^|[./])stage1($|[$\\\[])", flops[-1]),
+                       f"chain from {port} ends on a synchronizer's first stage, {flops[-1]}")
+    checker.expect(chain_count <= chain_limit, f"{chain_count} chains, at most {chain_limit}")
+    unchained = scan_flops - chained
+    checker.expect(not unchained, f"{len(unchained)} scan flops on no chain, such as {sorted(unchained)[:3]}")
+    return chain_count
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
+    parser.add_argument("--placed", required=True, help="DEF of a placed stage")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--chains", action="store_true", help="the placed DEF has stitched chains")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    sizes, blocks = read_cell_sizes(arguments.lef)
+    checker = Checker()
+    utilization = check_floorplan(Def(arguments.floorplan), sizes, blocks, settings, checker)
+    placed = Def(arguments.placed)
+    check_placed(placed, sizes, blocks, settings, checker)
+    chains = check_chains(placed, settings, checker) if arguments.chains else 0
+
+    for failure in checker.failures[:50]:
+        print(f"check_floorplan: FAIL {failure}")
+    if checker.failures:
+        print(f"check_floorplan: {len(checker.failures)} failures")
+        return 1
+    signal_pins = sum(1 for pin in placed.pins.values() if pin["use"] not in ("POWER", "GROUND"))
+    print(f"check_floorplan: pass (utilization {utilization:.3f}, {signal_pins} pins, {chains} chains)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,38 @@
+#!/usr/bin/env python3
+"""The floorplan check must fail on a placed DEF with one pin moved to the east edge."""
+
+import re
+import subprocess
+import sys
+
+MOVED_PIN = "tx_in_tvalid"
+
+
+def main():
+    arguments = sys.argv[1:]
+    placed = arguments[arguments.index("--placed") + 1]
+    bad = placed.replace(".def", "_pin_east.def")
+
+    text = open(placed).read()
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    east = int(die.group(3))
+    pin = re.compile(r"(- " + re.escape(MOVED_PIN) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )\w+", re.S)
+    moved, count = pin.subn(lambda match: f"{match.group(1)}{east} {int(die.group(4)) // 2}{match.group(4)}W", text)
+    if count != 1:
+        print(f"test_check_floorplan: pin {MOVED_PIN} not found in {placed}")
+        return 1
+    open(bad, "w").write(moved)
+
+    arguments[arguments.index("--placed") + 1] = bad
+    result = subprocess.run([sys.executable, "scripts/check_floorplan.py"] + arguments, capture_output=True, text=True)
+    expected = f"pin {MOVED_PIN} lies on the east edge"
+    if result.returncode == 0 or expected not in result.stdout:
+        print(result.stdout)
+        print(f"test_check_floorplan: the check did not refuse {MOVED_PIN} on the east edge")
+        return 1
+    print(f"test_check_floorplan: refused as expected: {expected}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
