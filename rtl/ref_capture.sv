@@ -279,23 +279,25 @@ module ref_capture #(
     end
   end
 
-  // Word order of the align read and bank of the snapshot read
-  logic [2:0] align_bank [2];
-  logic [2:0] snap_out_bank [2];
+  // Bank order of the words read. A snapshot read comes out as word 0, a
+  // cycle later than an align read because its request is registered first.
+  logic [2:0] first_bank [2];
 
   always_ff @(posedge clk) begin
-    align_bank[0] <= align_ref_word[2:0];
-    align_bank[1] <= align_bank[0];
-    snap_out_bank[0] <= snap_read_bank;
-    snap_out_bank[1] <= snap_out_bank[0];
+    if (snap_read) begin
+      first_bank[0] <= snap_read_bank;
+    end else begin
+      first_bank[0] <= align_ref_word[2:0];
+    end
+    first_bank[1] <= first_bank[0];
   end
 
   always_comb begin
     for (int k = 0; k < REF_WORDS; k++) begin
-      ref_words[128*k +: 128] = bank_read[align_bank[1] + 3'(k)];
+      ref_words[128*k +: 128] = bank_read[first_bank[1] + 3'(k)];
     end
   end
 
-  assign ref_snap_data = bank_read[snap_out_bank[1]][95:0];
+  assign ref_snap_data = ref_words[95:0];
 
 endmodule
