@@ -93,29 +93,29 @@ module residual (
     .A_WIDTH   (16),
     .B_WIDTH   (14),
     .LOW_WIDTH (7),
-    .SUBTRACT  (1'b1),
-    .ROUND     (1 << 10)
+    .SUBTRACT  (1'b1)
   ) u_scale_i (
-    .clk (clk),
-    .a   (g_i),
-    .b   (in_y_i),
-    .c   (g_q),
-    .d   (in_y_q),
-    .sum (scaled_i)
+    .clk  (clk),
+    .a    (g_i),
+    .b    (in_y_i),
+    .c    (g_q),
+    .d    (in_y_q),
+    .bias (31'sd1024),
+    .sum  (scaled_i)
   );
 
   product_sum #(
     .A_WIDTH   (16),
     .B_WIDTH   (14),
-    .LOW_WIDTH (7),
-    .ROUND     (1 << 10)
+    .LOW_WIDTH (7)
   ) u_scale_q (
-    .clk (clk),
-    .a   (g_i),
-    .b   (in_y_q),
-    .c   (g_q),
-    .d   (in_y_i),
-    .sum (scaled_q)
+    .clk  (clk),
+    .a    (g_i),
+    .b    (in_y_q),
+    .c    (g_q),
+    .d    (in_y_i),
+    .bias (31'sd1024),
+    .sum  (scaled_q)
   );
 
   logic signed [15:0] xi_i_1;
@@ -173,12 +173,13 @@ module residual (
       .A_WIDTH (16),
       .B_WIDTH (16)
     ) u_envelope (
-      .clk (clk),
-      .a   (x_i),
-      .b   (x_i),
-      .c   (x_q),
-      .d   (x_q),
-      .sum (envelope)
+      .clk  (clk),
+      .a    (x_i),
+      .b    (x_i),
+      .c    (x_q),
+      .d    (x_q),
+      .bias ('0),
+      .sum  (envelope)
     );
 
     // Bin, stage 3
@@ -205,12 +206,13 @@ module residual (
       .A_WIDTH (18),
       .B_WIDTH (16)
     ) u_correlate_i (
-      .clk (clk),
-      .a   (r_i),
-      .b   (x_i_3),
-      .c   (r_q),
-      .d   (x_q_3),
-      .sum (product_i)
+      .clk  (clk),
+      .a    (r_i),
+      .b    (x_i_3),
+      .c    (r_q),
+      .d    (x_q_3),
+      .bias ('0),
+      .sum  (product_i)
     );
 
     product_sum #(
@@ -218,12 +220,13 @@ module residual (
       .B_WIDTH  (16),
       .SUBTRACT (1'b1)
     ) u_correlate_q (
-      .clk (clk),
-      .a   (r_q),
-      .b   (x_i_3),
-      .c   (r_i),
-      .d   (x_q_3),
-      .sum (product_q)
+      .clk  (clk),
+      .a    (r_q),
+      .b    (x_i_3),
+      .c    (r_i),
+      .d    (x_q_3),
+      .bias ('0),
+      .sum  (product_q)
     );
 
     assign corr_i_5[m] = product_i[34:16];
@@ -287,7 +290,7 @@ module residual (
     assign read_address = upd_acc_re ? upd_acc_bin : bin_5[m];
 
     sram_2p_64x64 u_acc_ram (
-      .clk   (clk),
+      .clk  (clk),
       .re    (read_enable),
       .raddr (read_address),
       .rdata (read_data),

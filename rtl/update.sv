@@ -34,7 +34,7 @@ module update (
 
   localparam int PAIRS = 192;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     SCAN,
     SCAN_WAIT,
@@ -43,20 +43,24 @@ module update (
     WAIT_ACC,
     DIVIDE_E,
     DELTA,
-    PRODUCTS,
+    NUMERATOR_I,
+    NUMERATOR_Q,
     DECIDE,
-    MULTIPLY,
-    SCALE,
+    SCALE_Q,
+    WAIT_SCALE,
+    STEP_I,
+    STEP_Q,
     DIVIDE_R,
-    STEP,
-    SATURATE,
+    RATIO_Q,
+    WAIT_RATIO,
+    SECANT_I,
+    SECANT_Q,
     WRITE
   } state_t;
 
   state_t     state;
   logic [7:0] index;
   logic       last_pair;
-  logic       second_cycle;
 
   assign last_pair = (index == 8'(PAIRS - 1));
 
@@ -199,144 +203,98 @@ module update (
   logic signed [16:0] delta_e_q;
   logic signed [16:0] delta_f_i;
   logic signed [16:0] delta_f_q;
+  logic signed [16:0] next_delta_e_i;
+  logic signed [16:0] next_delta_e_q;
+
+  assign next_delta_e_i = 17'(e_i) - 17'(e_prev_i);
+  assign next_delta_e_q = 17'(e_q) - 17'(e_prev_q);
 
   always_ff @(posedge clk) begin
     if (state == DELTA) begin
-      delta_e_i <= 17'(e_i) - 17'(e_prev_i);
-      delta_e_q <= 17'(e_q) - 17'(e_prev_q);
+      delta_e_i <= next_delta_e_i;
+      delta_e_q <= next_delta_e_q;
       delta_f_i <= 17'(f_i) - 17'(f_prev_i);
       delta_f_q <= 17'(f_q) - 17'(f_prev_q);
     end
   end
 
-  // D = |dE|^2 and N = dF conj(dE)
-  logic signed [34:0] distance_sum;
-  logic signed [34:0] numerator_i;
-  logic signed [34:0] numerator_q;
-  logic [32:0]        distance;
+  // One shared a*b + c*d serves every product of a bin, issued in this order:
+  // D = |dE|^2, N = dF conj(dE) as I then Q, u = mu e or alpha e as I then Q, and
+  // for a secant step s = u R as I then Q. A result is ready three cycles after its
+  // operands are loaded.
+  logic signed [17:0] operand_a;
+  logic signed [23:0] operand_b;
+  logic signed [17:0] operand_c;
+  logic signed [23:0] operand_d;
+  logic signed [42:0] operand_bias;
+  logic signed [42:0] product;
 
   product_sum #(
-    .A_WIDTH (17),
-    .B_WIDTH (17)
-  ) u_distance (
-    .clk (clk),
-    .a   (delta_e_i),
-    .b   (delta_e_i),
-    .c   (delta_e_q),
-    .d   (delta_e_q),
-    .sum (distance_sum)
+    .A_WIDTH   (18),
+    .B_WIDTH   (24),
+    .LOW_WIDTH (12)
+  ) u_product (
+    .clk  (clk),
+    .a    (operand_a),
+    .b    (operand_b),
+    .c    (operand_c),
+    .d    (operand_d),
+    .bias (operand_bias),
+    .sum  (product)
   );
-
-  product_sum #(
-    .A_WIDTH (17),
-    .B_WIDTH (17)
-  ) u_numerator_i (
-    .clk (clk),
-    .a   (delta_f_i),
-    .b   (delta_e_i),
-    .c   (delta_f_q),
-    .d   (delta_e_q),
-    .sum (numerator_i)
-  );
-
-  product_sum #(
-    .A_WIDTH  (17),
-    .B_WIDTH  (17),
-    .SUBTRACT (1'b1)
-  ) u_numerator_q (
-    .clk (clk),
-    .a   (delta_f_q),
-    .b   (delta_e_i),
-    .c   (delta_f_i),
-    .d   (delta_e_q),
-    .sum (numerator_q)
-  );
-
-  assign distance = distance_sum[32:0];
 
   // Step choice. The fixed step is taken on a bin's first update and wherever the
   // residual barely moved, so the secant division never sees a zero divisor.
-  logic               fixed_step;
-  logic               fixed_now;
-  logic               divide_r_start;
-  logic [15:0]        coefficient;
-  logic               numerator_negative_i;
-  logic               numerator_negative_q;
-  logic [32:0]        numerator_magnitude_i;
-  logic [32:0]        numerator_magnitude_q;
+  logic        fixed_step;
+  logic        fixed_now;
+  logic [15:0] coefficient;
+  logic [15:0] next_coefficient;
+  logic [32:0] distance;
 
-  assign fixed_now = !secant_valid[index] || (distance <= {1'b0, cfg_secant_thresh});
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      divide_r_start <= 1'b0;
-    else
-      divide_r_start <= (state == DECIDE) & !fixed_now;
-  end
+  assign fixed_now = !secant_valid[index] || (product[32:0] <= {1'b0, cfg_secant_thresh});
+  assign next_coefficient = fixed_now ? cfg_mu : cfg_alpha;
 
   always_ff @(posedge clk) begin
     if (state == DECIDE) begin
+      distance <= product[32:0];
       fixed_step <= fixed_now;
-      coefficient <= fixed_now ? cfg_mu : cfg_alpha;
-      numerator_negative_i <= numerator_i[34];
-      numerator_negative_q <= numerator_q[34];
-      numerator_magnitude_i <= numerator_i[34] ? 33'(-numerator_i) : numerator_i[32:0];
-      numerator_magnitude_q <= numerator_q[34] ? 33'(-numerator_q) : numerator_q[32:0];
+      coefficient <= next_coefficient;
     end
   end
 
-  // u = mu e or alpha e, rounded to Q2.14
-  logic signed [16:0] coefficient_signed;
-  logic signed [33:0] scaled_i;
-  logic signed [33:0] scaled_q;
-  logic signed [16:0] u_i;
-  logic signed [16:0] u_q;
+  // Numerator as sign and magnitude
+  logic        numerator_negative_i;
+  logic        numerator_negative_q;
+  logic [32:0] numerator_magnitude_i;
+  logic [32:0] numerator_magnitude_q;
+  logic [32:0] product_magnitude;
 
-  assign coefficient_signed = {1'b0, coefficient};
-
-  product_sum #(
-    .A_WIDTH   (17),
-    .B_WIDTH   (16),
-    .TWO_TERMS (1'b0),
-    .ROUND     (1 << 14)
-  ) u_scale_i (
-    .clk (clk),
-    .a   (coefficient_signed),
-    .b   (e_i),
-    .c   ('0),
-    .d   ('0),
-    .sum (scaled_i)
-  );
-
-  product_sum #(
-    .A_WIDTH   (17),
-    .B_WIDTH   (16),
-    .TWO_TERMS (1'b0),
-    .ROUND     (1 << 14)
-  ) u_scale_q (
-    .clk (clk),
-    .a   (coefficient_signed),
-    .b   (e_q),
-    .c   ('0),
-    .d   ('0),
-    .sum (scaled_q)
-  );
+  assign product_magnitude = product[42] ? 33'(-product) : product[32:0];
 
   always_ff @(posedge clk) begin
-    if (state == SCALE) begin
-      u_i <= scaled_i[31:15];
-      u_q <= scaled_q[31:15];
+    if (state == SCALE_Q) begin
+      numerator_negative_i <= product[42];
+      numerator_magnitude_i <= product_magnitude;
+    end
+    if (state == WAIT_SCALE) begin
+      numerator_negative_q <= product[42];
+      numerator_magnitude_q <= product_magnitude;
     end
   end
 
   // R = dF / dE in Q10.14
-  logic        divide_r_done;
-  logic        ratio_overflow_i;
-  logic        ratio_overflow_q;
-  logic [23:0] ratio_quotient_i;
-  logic [23:0] ratio_quotient_q;
+  logic               divide_r_start;
+  logic               divide_r_done;
+  logic               ratio_overflow_i;
+  logic               ratio_overflow_q;
+  logic [23:0]        ratio_quotient_i;
+  logic [23:0]        ratio_quotient_q;
+  logic signed [23:0] next_ratio_i;
+  logic signed [23:0] next_ratio_q;
   logic signed [23:0] ratio_i;
   logic signed [23:0] ratio_q;
+
+  assign divide_r_start = (state == STEP_I) & !fixed_step;
 
   divider_radix4 #(
     .DIVIDEND_WIDTH (47),
@@ -368,65 +326,98 @@ module update (
     .quotient (ratio_quotient_q)
   );
 
+  assign next_ratio_i = signed_quotient_24(numerator_negative_i, ratio_overflow_i, ratio_quotient_i);
+  assign next_ratio_q = signed_quotient_24(numerator_negative_q, ratio_overflow_q, ratio_quotient_q);
+
   always_ff @(posedge clk) begin
-    if (state == DIVIDE_R) begin
-      ratio_i <= signed_quotient_24(numerator_negative_i, ratio_overflow_i, ratio_quotient_i);
-      ratio_q <= signed_quotient_24(numerator_negative_q, ratio_overflow_q, ratio_quotient_q);
+    if (state == DIVIDE_R && divide_r_done) begin
+      ratio_i <= next_ratio_i;
+      ratio_q <= next_ratio_q;
     end
   end
 
-  // Secant step s = u R
-  logic signed [41:0] step_i;
-  logic signed [41:0] step_q;
+  // u, kept for the secant step
+  logic signed [16:0] u_i;
+  logic signed [16:0] u_q;
 
-  product_sum #(
-    .A_WIDTH   (17),
-    .B_WIDTH   (24),
-    .SUBTRACT  (1'b1),
-    .ROUND     (1 << 13)
-  ) u_step_i (
-    .clk (clk),
-    .a   (u_i),
-    .b   (ratio_i),
-    .c   (u_q),
-    .d   (ratio_q),
-    .sum (step_i)
-  );
+  always_ff @(posedge clk) begin
+    if (state == STEP_I)
+      u_i <= product[31:15];
+    if (state == STEP_Q)
+      u_q <= product[31:15];
+  end
 
-  product_sum #(
-    .A_WIDTH   (17),
-    .B_WIDTH   (24),
-    .ROUND     (1 << 13)
-  ) u_step_q (
-    .clk (clk),
-    .a   (u_i),
-    .b   (ratio_q),
-    .c   (u_q),
-    .d   (ratio_i),
-    .sum (step_q)
-  );
+  // Operands by state
+  always_ff @(posedge clk) begin
+    operand_bias <= '0;
+    case (state)
+      DELTA: begin
+        operand_a <= 18'(next_delta_e_i);
+        operand_b <= 24'(next_delta_e_i);
+        operand_c <= 18'(next_delta_e_q);
+        operand_d <= 24'(next_delta_e_q);
+      end
+      NUMERATOR_I: begin
+        operand_a <= 18'(delta_f_i);
+        operand_b <= 24'(delta_e_i);
+        operand_c <= 18'(delta_f_q);
+        operand_d <= 24'(delta_e_q);
+      end
+      NUMERATOR_Q: begin
+        operand_a <= 18'(delta_f_q);
+        operand_b <= 24'(delta_e_i);
+        operand_c <= -18'(delta_f_i);
+        operand_d <= 24'(delta_e_q);
+      end
+      DECIDE: begin
+        operand_a <= 18'(next_coefficient);
+        operand_b <= 24'(e_i);
+        operand_c <= '0;
+        operand_d <= '0;
+        operand_bias <= 43'sd16384;
+      end
+      SCALE_Q: begin
+        operand_a <= 18'(coefficient);
+        operand_b <= 24'(e_q);
+        operand_c <= '0;
+        operand_d <= '0;
+        operand_bias <= 43'sd16384;
+      end
+      DIVIDE_R: begin
+        operand_a <= 18'(u_i);
+        operand_b <= next_ratio_i;
+        operand_c <= -18'(u_q);
+        operand_d <= next_ratio_q;
+        operand_bias <= 43'sd8192;
+      end
+      RATIO_Q: begin
+        operand_a <= 18'(u_i);
+        operand_b <= ratio_q;
+        operand_c <= 18'(u_q);
+        operand_d <= ratio_i;
+        operand_bias <= 43'sd8192;
+      end
+      default: begin
+      end
+    endcase
+  end
 
-  // New coefficient
-  logic signed [28:0] change_i;
-  logic signed [28:0] change_q;
+  // New coefficient, I then Q
+  logic signed [15:0] f_sel;
+  logic signed [28:0] step_sel;
+  logic signed [29:0] change;
   logic signed [15:0] f_new_i;
   logic signed [15:0] f_new_q;
 
-  always_comb begin
-    if (state == SCALE) begin
-      change_i = 29'(f_i) - 29'($signed(scaled_i[31:15]));
-      change_q = 29'(f_q) - 29'($signed(scaled_q[31:15]));
-    end else begin
-      change_i = 29'(f_i) - 29'($signed(step_i[41:14]));
-      change_q = 29'(f_q) - 29'($signed(step_q[41:14]));
-    end
-  end
+  assign f_sel = (state == STEP_I || state == SECANT_I) ? f_i : f_q;
+  assign step_sel = (state == STEP_I || state == STEP_Q) ? 29'($signed(product[31:15])) : product[42:14];
+  assign change = 30'(f_sel) - 30'(step_sel);
 
   always_ff @(posedge clk) begin
-    if ((state == SCALE && fixed_step) || state == SATURATE) begin
-      f_new_i <= saturate_16(change_i);
-      f_new_q <= saturate_16(change_q);
-    end
+    if (state == SECANT_I || (state == STEP_I && fixed_step))
+      f_new_i <= saturate_16(change);
+    if (state == SECANT_Q || (state == STEP_Q && fixed_step))
+      f_new_q <= saturate_16(change);
   end
 
   // Shadow table write
@@ -454,7 +445,6 @@ module update (
     if (!rst_n) begin
       state <= IDLE;
       index <= '0;
-      second_cycle <= 1'b0;
       update_done <= 1'b0;
       secant_valid <= '0;
     end else begin
@@ -500,40 +490,46 @@ module update (
             state <= DELTA;
         end
         DELTA: begin
-          second_cycle <= 1'b0;
-          state <= PRODUCTS;
+          state <= NUMERATOR_I;
         end
-        PRODUCTS: begin
-          second_cycle <= !second_cycle;
-          if (second_cycle)
-            state <= DECIDE;
+        NUMERATOR_I: begin
+          state <= NUMERATOR_Q;
+        end
+        NUMERATOR_Q: begin
+          state <= DECIDE;
         end
         DECIDE: begin
-          second_cycle <= 1'b0;
-          state <= MULTIPLY;
+          state <= SCALE_Q;
         end
-        MULTIPLY: begin
-          second_cycle <= !second_cycle;
-          if (second_cycle)
-            state <= SCALE;
+        SCALE_Q: begin
+          state <= WAIT_SCALE;
         end
-        SCALE: begin
+        WAIT_SCALE: begin
+          state <= STEP_I;
+        end
+        STEP_I: begin
+          state <= STEP_Q;
+        end
+        STEP_Q: begin
           if (fixed_step)
             state <= WRITE;
           else
             state <= DIVIDE_R;
         end
         DIVIDE_R: begin
-          second_cycle <= 1'b0;
           if (divide_r_done)
-            state <= STEP;
+            state <= RATIO_Q;
         end
-        STEP: begin
-          second_cycle <= !second_cycle;
-          if (second_cycle)
-            state <= SATURATE;
+        RATIO_Q: begin
+          state <= WAIT_RATIO;
         end
-        SATURATE: begin
+        WAIT_RATIO: begin
+          state <= SECANT_I;
+        end
+        SECANT_I: begin
+          state <= SECANT_Q;
+        end
+        SECANT_Q: begin
           state <= WRITE;
         end
         WRITE: begin
@@ -579,10 +575,10 @@ module update (
       return -magnitude;
   endfunction
 
-  function automatic logic [15:0] saturate_16(input logic signed [28:0] value);
-    if (value > 29'sd32767)
+  function automatic logic [15:0] saturate_16(input logic signed [29:0] value);
+    if (value > 30'sd32767)
       return 16'h7FFF;
-    else if (value < -29'sd32768)
+    else if (value < -30'sd32768)
       return 16'h8000;
     else
       return value[15:0];
