@@ -18,6 +18,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test
+# scan_en is held low in functional mode, so every scan flop takes its D input.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads

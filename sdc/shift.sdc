@@ -13,6 +13,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test
+# scan_en is held high while shifting, so every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
