@@ -1,4 +1,5 @@
-// Signed a*b + c*d (or a*b - c*d) plus a bias, in two register stages
+// Signed a*b + c*d (or a*b - c*d) plus a bias, in two register stages. The bias is
+// added in the second stage, so it must come one cycle after a, b, c and d.
 module product_sum #(
   parameter int A_WIDTH   = 16,
   parameter int B_WIDTH   = 16,
@@ -21,7 +22,6 @@ module product_sum #(
   logic signed [A_WIDTH+HIGH_WIDTH-1:0] ab_high;
   logic signed [A_WIDTH+LOW_WIDTH:0]    cd_low;
   logic signed [A_WIDTH+HIGH_WIDTH-1:0] cd_high;
-  logic signed [SUM_WIDTH-1:0]          bias_1;
   logic signed [SUM_WIDTH-1:0]          ab;
   logic signed [SUM_WIDTH-1:0]          cd;
 
@@ -32,7 +32,6 @@ module product_sum #(
     ab_high <= a * $signed(b[B_WIDTH-1:LOW_WIDTH]);
     cd_low <= c * $signed({1'b0, d[LOW_WIDTH-1:0]});
     cd_high <= c * $signed(d[B_WIDTH-1:LOW_WIDTH]);
-    bias_1 <= bias;
   end
 
   // Recombine
@@ -41,9 +40,9 @@ module product_sum #(
 
   always_ff @(posedge clk) begin
     if (SUBTRACT)
-      sum <= ab - cd + bias_1;
+      sum <= ab - cd + bias;
     else
-      sum <= ab + cd + bias_1;
+      sum <= ab + cd + bias;
   end
 
 endmodule

@@ -152,7 +152,7 @@ module residual (
   for (genvar m = 0; m < TAPS; m++) begin : g_tap
     logic signed [15:0] x_i;
     logic signed [15:0] x_q;
-    logic signed [32:0] envelope;
+    logic [31:0]        envelope;
     logic [31:0]        shifted;
     logic [5:0]         bin_3;
     logic [5:0]         bin_4;
@@ -169,21 +169,15 @@ module residual (
     assign x_q = in_x[m][31:16];
 
     // Envelope, stages 1 and 2
-    product_sum #(
-      .A_WIDTH (16),
-      .B_WIDTH (16)
-    ) u_envelope (
-      .clk  (clk),
-      .a    (x_i),
-      .b    (x_i),
-      .c    (x_q),
-      .d    (x_q),
-      .bias ('0),
-      .sum  (envelope)
+    square_sum u_envelope (
+      .clk      (clk),
+      .sample_i (x_i),
+      .sample_q (x_q),
+      .envelope (envelope)
     );
 
     // Bin, stage 3
-    assign shifted = envelope[31:0] >> cfg_env_shift;
+    assign shifted = envelope >> cfg_env_shift;
 
     always_ff @(posedge clk) begin
       bin_3 <= (shifted[31:6] != '0) ? 6'd63 : shifted[5:0];

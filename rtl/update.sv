@@ -46,6 +46,7 @@ module update (
     NUMERATOR_I,
     NUMERATOR_Q,
     DECIDE,
+    SCALE_I,
     SCALE_Q,
     WAIT_SCALE,
     STEP_I,
@@ -221,11 +222,12 @@ module update (
   // One shared a*b + c*d serves every product of a bin, issued in this order:
   // D = |dE|^2, N = dF conj(dE) as I then Q, u = mu e or alpha e as I then Q, and
   // for a secant step s = u R as I then Q. A result is ready three cycles after its
-  // operands are loaded.
+  // operands are loaded, and its rounding constant follows them by one cycle.
   logic signed [17:0] operand_a;
   logic signed [23:0] operand_b;
   logic signed [17:0] operand_c;
   logic signed [23:0] operand_d;
+  logic signed [42:0] operand_round;
   logic signed [42:0] operand_bias;
   logic signed [42:0] product;
 
@@ -245,20 +247,21 @@ module update (
 
   // Step choice. The fixed step is taken on a bin's first update and wherever the
   // residual barely moved, so the secant division never sees a zero divisor.
+  logic        bin_valid;
   logic        fixed_step;
-  logic        fixed_now;
   logic [15:0] coefficient;
-  logic [15:0] next_coefficient;
   logic [32:0] distance;
+  logic        close_enough;
 
-  assign fixed_now = !secant_valid[index] || (product[32:0] <= {1'b0, cfg_secant_thresh});
-  assign next_coefficient = fixed_now ? cfg_mu : cfg_alpha;
+  assign close_enough = (product[32:0] <= {1'b0, cfg_secant_thresh});
 
   always_ff @(posedge clk) begin
+    if (state == READ)
+      bin_valid <= secant_valid[index];
     if (state == DECIDE) begin
       distance <= product[32:0];
-      fixed_step <= fixed_now;
-      coefficient <= next_coefficient;
+      fixed_step <= !bin_valid || close_enough;
+      coefficient <= (!bin_valid || close_enough) ? cfg_mu : cfg_alpha;
     end
   end
 
@@ -272,11 +275,11 @@ module update (
   assign product_magnitude = product[42] ? 33'(-product) : product[32:0];
 
   always_ff @(posedge clk) begin
-    if (state == SCALE_Q) begin
+    if (state == SCALE_I) begin
       numerator_negative_i <= product[42];
       numerator_magnitude_i <= product_magnitude;
     end
-    if (state == WAIT_SCALE) begin
+    if (state == SCALE_Q) begin
       numerator_negative_q <= product[42];
       numerator_magnitude_q <= product_magnitude;
     end
@@ -294,7 +297,7 @@ module update (
   logic signed [23:0] ratio_i;
   logic signed [23:0] ratio_q;
 
-  assign divide_r_start = (state == STEP_I) & !fixed_step;
+  assign divide_r_start = (state == WAIT_SCALE) & !fixed_step;
 
   divider_radix4 #(
     .DIVIDEND_WIDTH (47),
@@ -349,7 +352,8 @@ module update (
 
   // Operands by state
   always_ff @(posedge clk) begin
-    operand_bias <= '0;
+    operand_round <= '0;
+    operand_bias <= operand_round;
     case (state)
       DELTA: begin
         operand_a <= 18'(next_delta_e_i);
@@ -369,33 +373,33 @@ module update (
         operand_c <= -18'(delta_f_i);
         operand_d <= 24'(delta_e_q);
       end
-      DECIDE: begin
-        operand_a <= 18'(next_coefficient);
+      SCALE_I: begin
+        operand_a <= 18'(coefficient);
         operand_b <= 24'(e_i);
         operand_c <= '0;
         operand_d <= '0;
-        operand_bias <= 43'sd16384;
+        operand_round <= 43'sd16384;
       end
       SCALE_Q: begin
         operand_a <= 18'(coefficient);
         operand_b <= 24'(e_q);
         operand_c <= '0;
         operand_d <= '0;
-        operand_bias <= 43'sd16384;
+        operand_round <= 43'sd16384;
       end
       DIVIDE_R: begin
         operand_a <= 18'(u_i);
         operand_b <= next_ratio_i;
         operand_c <= -18'(u_q);
         operand_d <= next_ratio_q;
-        operand_bias <= 43'sd8192;
+        operand_round <= 43'sd8192;
       end
       RATIO_Q: begin
         operand_a <= 18'(u_i);
         operand_b <= ratio_q;
         operand_c <= 18'(u_q);
         operand_d <= ratio_i;
-        operand_bias <= 43'sd8192;
+        operand_round <= 43'sd8192;
       end
       default: begin
       end
@@ -499,6 +503,9 @@ module update (
           state <= DECIDE;
         end
         DECIDE: begin
+          state <= SCALE_I;
+        end
+        SCALE_I: begin
           state <= SCALE_Q;
         end
         SCALE_Q: begin
