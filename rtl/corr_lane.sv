@@ -22,10 +22,16 @@ module corr_lane #(
   output logic [41:0]         total_energy
 );
 
-  // Tap selection and coefficients
-  logic [31:0] taps [4];
-  logic [47:0] coef_word;
-  logic signed [11:0] coef [4];
+  // Tap selection and coefficients. The window is padded to 16 samples so that no
+  // offset can read past its end.
+  logic [32*16-1:0]   window_padded;
+  logic [31:0]        taps [4];
+  logic [27:0]        coef_word;
+  logic signed [9:0]  coef_before;
+  logic signed [9:0]  coef_after;
+  logic signed [7:0]  coef_second;
+
+  assign window_padded = (32*16)'(window);
 
   interp_coef u_coef (
     .phase (phase),
@@ -34,24 +40,46 @@ module corr_lane #(
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      taps[j] <= window[32*(int'(tap_offset)+j) +: 32];
-      coef[j] <= coef_word[12*j +: 12];
+      taps[j] <= window_padded[32*(4'(tap_offset + 4'(j))) +: 32];
     end
+    coef_before <= coef_word[9:0];
+    coef_after <= coef_word[19:10];
+    coef_second <= coef_word[27:20];
   end
 
   assign tap_before = taps[0];
   assign tap_centre = taps[1];
 
-  // Interpolator partial products, coefficient split at bit 6
-  logic signed [21:0] interp_pp_high [2][4];
-  logic signed [21:0] interp_pp_low [2][4];
+  // Interpolator partial products on the differences to the centre tap, each
+  // coefficient split in two halves
+  logic signed [16:0] diff_before [2];
+  logic signed [16:0] diff_after [2];
+  logic signed [16:0] diff_second [2];
+  logic signed [21:0] pp_before_high [2];
+  logic signed [21:0] pp_before_low [2];
+  logic signed [21:0] pp_after_high [2];
+  logic signed [21:0] pp_after_low [2];
+  logic signed [20:0] pp_second_high [2];
+  logic signed [20:0] pp_second_low [2];
+  logic signed [15:0] centre [2];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      diff_before[c] = 17'($signed(taps[0][16*c +: 16])) - 17'($signed(taps[1][16*c +: 16]));
+      diff_after[c] = 17'($signed(taps[2][16*c +: 16])) - 17'($signed(taps[1][16*c +: 16]));
+      diff_second[c] = 17'($signed(taps[3][16*c +: 16])) - 17'($signed(taps[1][16*c +: 16]));
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      for (int j = 0; j < 4; j++) begin
-        interp_pp_high[c][j] <= $signed(taps[j][16*c +: 16]) * $signed(coef[j][11:6]);
-        interp_pp_low[c][j] <= $signed(taps[j][16*c +: 16]) * $signed({1'b0, coef[j][5:0]});
-      end
+      pp_before_high[c] <= diff_before[c] * $signed(coef_before[9:5]);
+      pp_before_low[c] <= diff_before[c] * $signed({1'b0, coef_before[4:0]});
+      pp_after_high[c] <= diff_after[c] * $signed(coef_after[9:5]);
+      pp_after_low[c] <= diff_after[c] * $signed({1'b0, coef_after[4:0]});
+      pp_second_high[c] <= diff_second[c] * $signed(coef_second[7:4]);
+      pp_second_low[c] <= diff_second[c] * $signed({1'b0, coef_second[3:0]});
+      centre[c] <= taps[1][16*c +: 16];
     end
   end
 
@@ -60,11 +88,10 @@ module corr_lane #(
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      interp_sum[c] <= 28'sd512
-                     + (28'(interp_pp_high[c][0]) <<< 6) + 28'(interp_pp_low[c][0])
-                     + (28'(interp_pp_high[c][1]) <<< 6) + 28'(interp_pp_low[c][1])
-                     + (28'(interp_pp_high[c][2]) <<< 6) + 28'(interp_pp_low[c][2])
-                     + (28'(interp_pp_high[c][3]) <<< 6) + 28'(interp_pp_low[c][3]);
+      interp_sum[c] <= (28'(centre[c]) <<< 10) + 28'sd512
+                     + (28'(pp_before_high[c]) <<< 5) + 28'(pp_before_low[c])
+                     + (28'(pp_after_high[c]) <<< 5) + 28'(pp_after_low[c])
+                     + (28'(pp_second_high[c]) <<< 4) + 28'(pp_second_low[c]);
     end
   end
 
@@ -103,8 +130,6 @@ module corr_lane #(
   // Index 0 is yI*xI, 1 yQ*xQ, 2 yQ*xI, 3 yI*xQ, with y split at bit 7
   logic signed [23:0] corr_pp_high [4];
   logic signed [23:0] corr_pp_low [4];
-  logic signed [23:0] energy_pp_high [2];
-  logic signed [24:0] energy_pp_low [2];
 
   always_ff @(posedge clk) begin
     corr_pp_high[0] <= xi_i * $signed(y_i[13:7]);
@@ -115,10 +140,26 @@ module corr_lane #(
     corr_pp_low[2] <= xi_i * $signed({1'b0, y_q[6:0]});
     corr_pp_high[3] <= xi_q * $signed(y_i[13:7]);
     corr_pp_low[3] <= xi_q * $signed({1'b0, y_i[6:0]});
-    energy_pp_high[0] <= xi_i * $signed(xi_i[15:8]);
-    energy_pp_low[0] <= xi_i * $signed({1'b0, xi_i[7:0]});
-    energy_pp_high[1] <= xi_q * $signed(xi_q[15:8]);
-    energy_pp_low[1] <= xi_q * $signed({1'b0, xi_q[7:0]});
+  end
+
+  // Energy as (256 a + b)^2 = a^2 << 16 + ab << 9 + b^2 per component, a signed, b unsigned
+  logic signed [7:0]  energy_high [2];
+  logic [7:0]         energy_low [2];
+  logic [14:0]        energy_hh [2];
+  logic signed [15:0] energy_hl [2];
+  logic [15:0]        energy_ll [2];
+
+  assign energy_high[0] = xi_i[15:8];
+  assign energy_low[0] = xi_i[7:0];
+  assign energy_high[1] = xi_q[15:8];
+  assign energy_low[1] = xi_q[7:0];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      energy_hh[c] <= 15'(16'(energy_high[c] * energy_high[c]));
+      energy_hl[c] <= energy_high[c] * $signed({1'b0, energy_low[c]});
+      energy_ll[c] <= energy_low[c] * energy_low[c];
+    end
   end
 
   // Per-sample terms
@@ -131,8 +172,8 @@ module corr_lane #(
             + (31'(corr_pp_high[1]) <<< 7) + 31'(corr_pp_low[1]);
     term_q <= (31'(corr_pp_high[2]) <<< 7) + 31'(corr_pp_low[2])
             - (31'(corr_pp_high[3]) <<< 7) - 31'(corr_pp_low[3]);
-    term_energy <= 32'((33'(energy_pp_high[0]) <<< 8) + 33'(energy_pp_low[0])
-                     + (33'(energy_pp_high[1]) <<< 8) + 33'(energy_pp_low[1]));
+    term_energy <= 32'((33'(energy_hh[0]) << 16) + (33'(energy_hl[0]) <<< 9) + 33'(energy_ll[0])
+                     + (33'(energy_hh[1]) << 16) + (33'(energy_hl[1]) <<< 9) + 33'(energy_ll[1]));
   end
 
   // Pass sums
