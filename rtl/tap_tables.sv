@@ -28,7 +28,8 @@ module tap_tables (
 
   localparam logic [31:0] UNITY = 32'h0000_4000;
 
-  // Initialisation
+  // Initialisation. tt_init_done follows the last write by one cycle, because a
+  // read at the edge of that write still returns the old word.
   logic [6:0] init_count;
   logic       init_write;
 
@@ -86,7 +87,9 @@ module tap_tables (
   logic        override;
 
   // The swap pulse blocks a second strobe in the next cycle, before the
-  // controller has dropped ctrl_swap_pending.
+  // controller has dropped ctrl_swap_pending. ctrl_swap_pending must rise two
+  // cycles or more after the last update write, so that the read feeding the
+  // swapped sample already sees it.
   assign swap_now = fwd_strobe_s7 & ctrl_swap_pending & ~tt_swapped;
   assign override = ~cfg_enable | ~tt_init_done;
 
