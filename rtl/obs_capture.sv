@@ -1,9 +1,8 @@
-// Observation capture on the read side of the FIFO, into the two 256x64 banks.
-// The FIFO is drained in every cycle. After ctrl_obs_start the samples of the next cfg_obs_delay
-// cycles are dropped, and the 1024 after that are stored two a word, word i in bank i mod 2 at
-// address i / 2. If the observation side goes into reset while the capture waits or stores, the
-// capture stops with obs_capture_error. An align read returns its sample two cycles after the
-// request. The core reset stops a capture.
+// Observation capture from the FIFO into the two 256x64 banks. After ctrl_obs_start the FIFO output
+// of the next cfg_obs_delay cycles is dropped, and the 1024 samples after that are stored two a word,
+// word i in bank i mod 2 at address i / 2. An observation reset while the capture waits or stores ends
+// it with obs_capture_error, and the core reset ends it silently. An align read returns its sample two
+// cycles after the request.
 module obs_capture (
   input  logic        clk,
   input  logic        rst_n,

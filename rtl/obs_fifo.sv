@@ -1,8 +1,8 @@
-// Eight-entry asynchronous FIFO that carries observation samples from obs_clk to core_clk.
-// Pointers cross in Gray code through two-flop synchronizers, so a written sample reaches rd_valid
-// two to three core cycles after the write edge. The core drains it in every cycle, so there is no
-// full flag. The two sides keep a request and acknowledge link, and each side holds its pointer at
-// zero while the link is down, so a reset of either domain alone empties both ends.
+// Eight-entry asynchronous FIFO that carries observation samples from obs_clk to core_clk, with
+// Gray pointers through two-flop synchronizers. A written sample shows at rd_valid two to three core
+// cycles after its write edge, and there is no full flag because the core reads in every cycle.
+// The two sides keep a request and acknowledge link and hold their pointers at zero while it is down,
+// so a reset of either domain alone empties both ends.
 module obs_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst_n,

@@ -1,9 +1,9 @@
-// Reference capture into the eight 256x128 banks, with the coefficient snapshot kept in their spare words.
-// From the capture strobe it stores xr[j] = x[s-2+j], j = 0 to 6207, four samples a word, word w in bank
-// w mod 8 at address w / 8. A snapshot write goes to word 1552 + b, or to word 1620 + b when the capture
-// writes that bank in the same cycle, and one location bit per bin remembers which. An align read returns
-// words w to w + REF_WORDS - 1 two cycles after the request and a snapshot read returns its 96 bits three
-// cycles after the request. The core reset stops a capture and clears the arm state and the location bits.
+// Reference capture into the eight 256x128 banks, with the coefficient snapshot in their spare words.
+// From the capture strobe on, xr[j] = x[s-2+j] (j = 0 to 6207) is stored four samples a word, word w in
+// bank w mod 8 at address w / 8. A snapshot of bin b goes to word 1552 + b, or to word 1620 + b when the
+// capture holds that bank in the same cycle, and a location bit per bin remembers which. Align reads
+// return two cycles after the request and snapshot reads three. The core reset stops a capture and
+// clears the location bits.
 module ref_capture #(
   parameter int REF_WORDS = 2
 ) (
