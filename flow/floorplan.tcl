@@ -53,10 +53,13 @@ set middle_y [expr {$core_margin + $core_height / 2.0}]
 
 set site_width 0.054
 
+# A macro in a generate loop carries its index before the instance name
+# (g_accumulate[1].u_acc_ram), so the index is moved behind the name before matching.
 proc macro_named {pattern} {
   set found {}
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+    regsub -all {\\?\[(\d+)\\?\][./](u_\w+)} [$inst getName] {.\2_\1} name
+    if {[[$inst getMaster] isBlock] && [string match $pattern $name]} {
       lappend found [$inst getName]
     }
   }
