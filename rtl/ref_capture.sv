@@ -75,17 +75,19 @@ module ref_capture #(
   // Capture write, registered before the banks
   logic         capture_we;
   logic         capture_last;
-  logic [2:0]   capture_bank;
+  logic [7:0]   capture_select;
   logic [7:0]   capture_address;
   logic [127:0] capture_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_we <= 1'b0;
+      capture_select <= '0;
       capture_last <= 1'b0;
       ref_capture_done <= 1'b0;
     end else begin
       capture_we <= word_ready;
+      capture_select <= word_ready ? (8'd1 << word_count[2:0]) : 8'd0;
       capture_last <= word_ready & (word_count == 11'(LAST_WORD));
       ref_capture_done <= capture_we & capture_last;
     end
@@ -93,7 +95,6 @@ module ref_capture #(
 
   always_ff @(posedge clk) begin
     if (word_ready) begin
-      capture_bank <= word_count[2:0];
       capture_address <= word_count[10:3];
       capture_data <= {fwd_sample_s1, history[1], history[2], history[3]};
     end
@@ -102,20 +103,21 @@ module ref_capture #(
   // Snapshot write. The alternate word sits four banks away, so it never
   // meets the capture write that displaced it.
   logic        snap_alternate;
-  logic [63:0] snap_location;
-  logic        snap_we;
   logic [2:0]  snap_bank;
+  logic [63:0] snap_location;
+  logic [7:0]  snap_select;
   logic [7:0]  snap_address;
   logic [95:0] snap_data;
 
   assign snap_alternate = word_ready & (word_count[2:0] == ctrl_snap_bin[2:0]);
+  assign snap_bank = snap_alternate ? {~ctrl_snap_bin[2], ctrl_snap_bin[1:0]} : ctrl_snap_bin[2:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      snap_we <= 1'b0;
+      snap_select <= '0;
       snap_location <= '0;
     end else begin
-      snap_we <= ctrl_snap_we;
+      snap_select <= ctrl_snap_we ? (8'd1 << snap_bank) : 8'd0;
       if (ctrl_snap_we) begin
         snap_location[ctrl_snap_bin] <= snap_alternate;
       end
@@ -126,10 +128,8 @@ module ref_capture #(
     if (ctrl_snap_we) begin
       snap_data <= ctrl_snap_data;
       if (snap_alternate) begin
-        snap_bank <= {~ctrl_snap_bin[2], ctrl_snap_bin[1:0]};
         snap_address <= SNAP_ALT_ADDRESS + 8'(ctrl_snap_bin[5:3]) + 8'(ctrl_snap_bin[2]);
       end else begin
-        snap_bank <= ctrl_snap_bin[2:0];
         snap_address <= SNAP_ADDRESS + 8'(ctrl_snap_bin[5:3]);
       end
     end
@@ -138,23 +138,28 @@ module ref_capture #(
   // Snapshot read request, registered before the banks
   logic       snap_read;
   logic [2:0] snap_read_bank;
+  logic [2:0] read_bank;
+  logic [7:0] snap_read_select;
   logic [7:0] snap_read_address;
+
+  assign read_bank = snap_location[upd_snap_bin] ? {~upd_snap_bin[2], upd_snap_bin[1:0]} : upd_snap_bin[2:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snap_read <= 1'b0;
+      snap_read_select <= '0;
     end else begin
       snap_read <= upd_snap_re;
+      snap_read_select <= upd_snap_re ? (8'd1 << read_bank) : 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (upd_snap_re) begin
+      snap_read_bank <= read_bank;
       if (snap_location[upd_snap_bin]) begin
-        snap_read_bank <= {~upd_snap_bin[2], upd_snap_bin[1:0]};
         snap_read_address <= SNAP_ALT_ADDRESS + 8'(upd_snap_bin[5:3]) + 8'(upd_snap_bin[2]);
       end else begin
-        snap_read_bank <= upd_snap_bin[2:0];
         snap_read_address <= SNAP_ADDRESS + 8'(upd_snap_bin[5:3]);
       end
     end
@@ -175,18 +180,17 @@ module ref_capture #(
       bank_ce[b] = 1'b0;
       bank_we[b] = 1'b0;
       bank_address[b] = align_ref_word[10:3];
-      bank_wdata[b] = capture_data;
+      bank_wdata[b] = snap_select[b] ? {32'd0, snap_data} : capture_data;
 
-      if (capture_we && capture_bank == 3'(b)) begin
+      if (capture_select[b]) begin
         bank_ce[b] = 1'b1;
         bank_we[b] = 1'b1;
         bank_address[b] = capture_address;
-      end else if (snap_we && snap_bank == 3'(b)) begin
+      end else if (snap_select[b]) begin
         bank_ce[b] = 1'b1;
         bank_we[b] = 1'b1;
         bank_address[b] = snap_address;
-        bank_wdata[b] = {32'd0, snap_data};
-      end else if (snap_read && snap_read_bank == 3'(b)) begin
+      end else if (snap_read_select[b]) begin
         bank_ce[b] = 1'b1;
         bank_address[b] = snap_read_address;
       end else if (align_ref_re && 32'(offset) < REF_WORDS) begin
