@@ -42,7 +42,9 @@ scan_out           out   32      shift      scan chain outputs
 
 No stream has a ready signal: the block takes one transmit sample in every core cycle and
 one observation sample in every obs_clk cycle with obs_tvalid high. Bits [1:0] and
-[17:16] of obs_tdata are never read.
+[17:16] of obs_tdata are never read. Observation samples are dropped while either
+obs_rst_n or core_rst_n is low, and for about six obs_clk cycles after the later of the
+two rises.
 
 Transmit path
 =============

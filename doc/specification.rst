@@ -225,6 +225,12 @@ For each p the lanes correlate y with xi_p as in the coarse search, and also sum
 reference energy E(p) = sum (xiI^2 + xiQ^2). p* is the smallest p with the largest M. The
 search keeps C = C(d*, p*), E = E(p*) and M = M(d*, p*).
 
+Note that the pick compares M without dividing by E(p). The interpolator's gain at mid
+frequencies is slightly above one for phases 1 to 7, so on a band-limited signal with a
+whole-sample delay the pick can lean one or two phases toward the middle (the reference
+model shows p* of 6 to 10 where 8 is exact). This limits the residual to about -34 dB. It
+is a known weakness of the method as planned, not of the implementation.
+
 Gain
 ----
 
@@ -381,7 +387,9 @@ core_rst_n      The forward path empties, and tx_out_tvalid stays low until the 
                 initialising ends with PSLVERR.
 obs_rst_n       Both ends of the observation FIFO are reset, because each domain's reset
                 is carried into the other. A capture that is waiting for or storing
-                observation samples ends the iteration with error code 4.
+                observation samples ends the iteration with error code 4. Samples in
+                about the first six obs_clk cycles after obs_rst_n rises are dropped
+                while the link between the two ends comes back.
 apb_rst_n       The registers return to their defaults and PREADY stays low. The core
                 keeps its configuration and finishes an iteration in progress, whose
                 events are delivered once the APB side is out of reset.
