@@ -71,12 +71,12 @@ proc driver_location {net} {
 
 foreach entry $macro_clock_pins {
   lassign $entry iterm net_name
-  lassign [[$iterm getInst] getLocation] macro_x macro_y
+  lassign [$iterm getAvgXY] found pin_x pin_y
   set best [$block findNet $net_name]
   set best_distance inf
   foreach leaf [tree_leaves $net_name] {
     lassign [driver_location $leaf] x y
-    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best $leaf
       set best_distance $distance
