@@ -60,34 +60,49 @@ module residual (
     in_x[2] <= align_stream_x2;
   end
 
-  // Gain held for the whole pass
+  // Gain and envelope shift held for the whole pass
   logic signed [15:0] g_i;
   logic signed [15:0] g_q;
+  logic [4:0]         env_shift;
 
   always_ff @(posedge clk) begin
     if (ctrl_residual_start) begin
       g_i <= gain_g_i;
       g_q <= gain_g_q;
+      env_shift <= cfg_env_shift;
     end
   end
 
   // Control pipeline after the input register
-  logic [7:1] valid_pipe;
-  logic [8:1] last_pipe;
+  logic [5:1] valid_pipe;
+  logic [6:1] last_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_pipe <= '0;
       last_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[6:1], in_valid};
-      last_pipe <= {last_pipe[7:1], in_last};
+      valid_pipe <= {valid_pipe[4:1], in_valid};
+      last_pipe <= {last_pipe[5:1], in_last};
     end
   end
 
-  // Scaled observation, stages 1 and 2
+  // g y - xi, stages 1 and 2. The interpolated reference enters as the bias,
+  // 2^10 - xi 2^11, so the shift by 11 that follows already yields the residual.
+  logic signed [15:0] xi_i_1;
+  logic signed [15:0] xi_q_1;
+  logic signed [30:0] bias_i;
+  logic signed [30:0] bias_q;
   logic signed [30:0] scaled_i;
   logic signed [30:0] scaled_q;
+
+  always_ff @(posedge clk) begin
+    xi_i_1 <= in_xi_i;
+    xi_q_1 <= in_xi_q;
+  end
+
+  assign bias_i = 31'sd1024 - (31'(xi_i_1) <<< 11);
+  assign bias_q = 31'sd1024 - (31'(xi_q_1) <<< 11);
 
   product_sum #(
     .A_WIDTH   (16),
@@ -100,7 +115,7 @@ module residual (
     .b    (in_y_i),
     .c    (g_q),
     .d    (in_y_q),
-    .bias (31'sd1024),
+    .bias (bias_i),
     .sum  (scaled_i)
   );
 
@@ -114,38 +129,28 @@ module residual (
     .b    (in_y_q),
     .c    (g_q),
     .d    (in_y_i),
-    .bias (31'sd1024),
+    .bias (bias_q),
     .sum  (scaled_q)
   );
 
-  logic signed [15:0] xi_i_1;
-  logic signed [15:0] xi_q_1;
-  logic signed [15:0] xi_i_2;
-  logic signed [15:0] xi_q_2;
-
-  always_ff @(posedge clk) begin
-    xi_i_1 <= in_xi_i;
-    xi_q_1 <= in_xi_q;
-    xi_i_2 <= xi_i_1;
-    xi_q_2 <= xi_q_1;
-  end
-
   // Residual, stage 3
-  logic signed [20:0] difference_i;
-  logic signed [20:0] difference_q;
   logic signed [17:0] r_i;
   logic signed [17:0] r_q;
+  logic signed [18:0] r_sum;
+  logic signed [17:0] next_r_i;
+  logic signed [17:0] next_r_q;
 
-  assign difference_i = 21'(scaled_i >>> 11) - 21'(xi_i_2);
-  assign difference_q = 21'(scaled_q >>> 11) - 21'(xi_q_2);
+  assign next_r_i = saturate_18(scaled_i[30:11]);
+  assign next_r_q = saturate_18(scaled_q[30:11]);
 
   always_ff @(posedge clk) begin
-    r_i <= saturate_18(difference_i);
-    r_q <= saturate_18(difference_q);
+    r_i <= next_r_i;
+    r_q <= next_r_q;
+    r_sum <= 19'(next_r_i) + 19'(next_r_q);
   end
 
   // Per tap: envelope bin and correlation with the residual
-  logic [TAPS-1:0][5:0]         bin_5;
+  logic [TAPS-1:0][5:0]         bin_3;
   logic [TAPS-1:0][18:0]        corr_i_5;
   logic [TAPS-1:0][18:0]        corr_q_5;
 
@@ -154,14 +159,13 @@ module residual (
     logic signed [15:0] x_q;
     logic [31:0]        envelope;
     logic [31:0]        shifted;
-    logic [5:0]         bin_3;
-    logic [5:0]         bin_4;
     logic signed [15:0] x_i_1;
     logic signed [15:0] x_q_1;
     logic signed [15:0] x_i_2;
     logic signed [15:0] x_q_2;
     logic signed [15:0] x_i_3;
-    logic signed [15:0] x_q_3;
+    logic signed [16:0] x_sum_3;
+    logic signed [16:0] x_difference_3;
     logic signed [34:0] product_i;
     logic signed [34:0] product_q;
 
@@ -177,50 +181,34 @@ module residual (
     );
 
     // Bin, stage 3
-    assign shifted = envelope >> cfg_env_shift;
+    assign shifted = envelope >> env_shift;
 
     always_ff @(posedge clk) begin
-      bin_3 <= (shifted[31:6] != '0) ? 6'd63 : shifted[5:0];
-      bin_4 <= bin_3;
-      bin_5[m] <= bin_4;
+      bin_3[m] <= (shifted[31:6] != '0) ? 6'd63 : shifted[5:0];
     end
 
-    // Tap sample delayed to meet the residual
+    // Tap sample delayed to meet the residual, with its sum and difference
     always_ff @(posedge clk) begin
       x_i_1 <= x_i;
       x_q_1 <= x_q;
       x_i_2 <= x_i_1;
       x_q_2 <= x_q_1;
       x_i_3 <= x_i_2;
-      x_q_3 <= x_q_2;
+      x_sum_3 <= 17'(x_i_2) + 17'(x_q_2);
+      x_difference_3 <= 17'(x_i_2) - 17'(x_q_2);
     end
 
     // r * conj(x), stages 4 and 5
-    product_sum #(
-      .A_WIDTH (18),
-      .B_WIDTH (16)
-    ) u_correlate_i (
-      .clk  (clk),
-      .a    (r_i),
-      .b    (x_i_3),
-      .c    (r_q),
-      .d    (x_q_3),
-      .bias ('0),
-      .sum  (product_i)
-    );
-
-    product_sum #(
-      .A_WIDTH  (18),
-      .B_WIDTH  (16),
-      .SUBTRACT (1'b1)
-    ) u_correlate_q (
-      .clk  (clk),
-      .a    (r_q),
-      .b    (x_i_3),
-      .c    (r_i),
-      .d    (x_q_3),
-      .bias ('0),
-      .sum  (product_q)
+    conj_product u_correlate (
+      .clk          (clk),
+      .r_i          (r_i),
+      .r_q          (r_q),
+      .r_sum        (r_sum),
+      .x_i          (x_i_3),
+      .x_sum        (x_sum_3),
+      .x_difference (x_difference_3),
+      .product_i    (product_i),
+      .product_q    (product_q)
     );
 
     assign corr_i_5[m] = product_i[34:16];
@@ -245,32 +233,29 @@ module residual (
     end
   end
 
-  // Read-modify-write per tap. The read is made at stage 5, the RAM word is registered
-  // at stage 7 and the new word is written at stage 8. The three slots ahead of a sample
-  // (stages 8, 9 and 10) may hold writes to its bin that its read did not see, so their
-  // address matches are registered at stage 6 and the newest match wins at stage 7.
+  // Read-modify-write per tap. The read is made with the bin at stage 3, the RAM word
+  // is registered at stage 5 where the correlation is ready, and the new word is written
+  // at stage 6. The three slots ahead of a sample (stages 6, 7 and 8) may hold writes to
+  // its bin that its read did not see, so their address matches are registered at
+  // stage 4 and the newest match wins at stage 5.
   logic [TAPS-1:0][63:0] ram_word;
 
   for (genvar m = 0; m < TAPS; m++) begin : g_accumulate
     logic               read_enable;
     logic [5:0]         read_address;
     logic [63:0]        read_data;
-    logic [5:0]         bin_6;
-    logic [5:0]         bin_7;
-    logic signed [18:0] corr_i_6;
-    logic signed [18:0] corr_q_6;
-    logic signed [18:0] corr_i_7;
-    logic signed [18:0] corr_q_7;
+    logic [5:0]         bin_4;
+    logic [5:0]         bin_5;
     logic               write_enable;
     logic [5:0]         write_address;
     logic [63:0]        write_data;
-    logic               written_9;
-    logic [5:0]         address_9;
-    logic [63:0]        data_9;
-    logic [63:0]        data_10;
+    logic               written_7;
+    logic [5:0]         address_7;
+    logic [63:0]        data_7;
+    logic [63:0]        data_8;
+    logic               match_6;
+    logic               match_7;
     logic               match_8;
-    logic               match_9;
-    logic               match_10;
     logic [63:0]        base;
     logic signed [26:0] sum_i;
     logic signed [26:0] sum_q;
@@ -280,11 +265,11 @@ module residual (
     logic [5:0]         next_address;
 
     // Read port, shared with the update
-    assign read_enable = upd_acc_re ? (upd_acc_tap == 2'(m)) : valid_pipe[5];
-    assign read_address = upd_acc_re ? upd_acc_bin : bin_5[m];
+    assign read_enable = upd_acc_re ? (upd_acc_tap == 2'(m)) : valid_pipe[3];
+    assign read_address = upd_acc_re ? upd_acc_bin : bin_3[m];
 
     sram_2p_64x64 u_acc_ram (
-      .clk  (clk),
+      .clk   (clk),
       .re    (read_enable),
       .raddr (read_address),
       .rdata (read_data),
@@ -298,47 +283,43 @@ module residual (
       ram_word[m] <= read_data;
     end
 
-    // Operand delay and bypass selects
+    // Bin delay and bypass selects
     always_ff @(posedge clk) begin
-      bin_6 <= bin_5[m];
-      bin_7 <= bin_6;
-      corr_i_6 <= corr_i_5[m];
-      corr_q_6 <= corr_q_5[m];
-      corr_i_7 <= corr_i_6;
-      corr_q_7 <= corr_q_6;
-      match_8 <= next_write & (bin_6 == next_address);
-      match_9 <= write_enable & (bin_6 == write_address);
-      match_10 <= written_9 & (bin_6 == address_9);
+      bin_4 <= bin_3[m];
+      bin_5 <= bin_4;
+      match_6 <= next_write & (bin_4 == next_address);
+      match_7 <= write_enable & (bin_4 == write_address);
+      match_8 <= written_7 & (bin_4 == address_7);
     end
 
     always_comb begin
-      if (match_8)
+      if (match_6)
         base = write_data;
-      else if (match_9)
-        base = data_9;
-      else if (match_10)
-        base = data_10;
+      else if (match_7)
+        base = data_7;
+      else if (match_8)
+        base = data_8;
       else
         base = ram_word[m];
     end
 
     // Accumulate
-    assign sum_i = 27'($signed(base[25:0])) + 27'(corr_i_7);
-    assign sum_q = 27'($signed(base[51:26])) + 27'(corr_q_7);
+    assign sum_i = 27'($signed(base[25:0])) + 27'($signed(corr_i_5[m]));
+    assign sum_q = 27'($signed(base[51:26])) + 27'($signed(corr_q_5[m]));
     assign count = base[63:53] + 1'b1;
     assign next_word = {count, 1'b0, saturate_26(sum_q), saturate_26(sum_i)};
 
     // Write stage, also used by the clear
-    assign next_write = clearing | valid_pipe[7];
-    assign next_address = clearing ? clear_address : bin_7;
+    assign next_write = clearing | valid_pipe[5];
+    assign next_address = clearing ? clear_address : bin_5;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_enable <= 1'b0;
-        written_9 <= 1'b0;
+        written_7 <= 1'b0;
       end else begin
         write_enable <= next_write;
-        written_9 <= write_enable;
+        written_7 <= write_enable;
       end
     end
 
@@ -348,9 +329,9 @@ module residual (
         write_data <= '0;
       else
         write_data <= next_word;
-      address_9 <= write_address;
-      data_9 <= write_data;
-      data_10 <= data_9;
+      address_7 <= write_address;
+      data_7 <= write_data;
+      data_8 <= data_7;
     end
   end
 
@@ -359,7 +340,7 @@ module residual (
     if (!rst_n)
       residual_done <= 1'b0;
     else
-      residual_done <= last_pipe[8];
+      residual_done <= last_pipe[6];
   end
 
   // Update read port, two cycles
@@ -379,10 +360,10 @@ module residual (
     endcase
   end
 
-  function automatic logic [17:0] saturate_18(input logic signed [20:0] value);
-    if (value > 21'sd131071)
+  function automatic logic [17:0] saturate_18(input logic signed [19:0] value);
+    if (value > 20'sd131071)
       return 18'h1FFFF;
-    else if (value < -21'sd131072)
+    else if (value < -20'sd131072)
       return 18'h20000;
     else
       return value[17:0];

@@ -52,6 +52,7 @@ module update (
     STEP_I,
     STEP_Q,
     DIVIDE_R,
+    RATIO_I,
     RATIO_Q,
     WAIT_RATIO,
     SECANT_I,
@@ -64,6 +65,19 @@ module update (
   logic       last_pair;
 
   assign last_pair = (index == 8'(PAIRS - 1));
+
+  // Step settings held for the whole walk
+  logic [15:0] alpha;
+  logic [15:0] mu;
+  logic [31:0] secant_thresh;
+
+  always_ff @(posedge clk) begin
+    if (ctrl_update_start) begin
+      alpha <= cfg_alpha;
+      mu <= cfg_mu;
+      secant_thresh <= cfg_secant_thresh;
+    end
+  end
 
   // Read requests
   assign upd_acc_re = (state == SCAN) | (state == READ);
@@ -253,7 +267,7 @@ module update (
   logic [32:0] distance;
   logic        close_enough;
 
-  assign close_enough = (product[32:0] <= {1'b0, cfg_secant_thresh});
+  assign close_enough = (product[32:0] <= {1'b0, secant_thresh});
 
   always_ff @(posedge clk) begin
     if (state == READ)
@@ -261,7 +275,7 @@ module update (
     if (state == DECIDE) begin
       distance <= product[32:0];
       fixed_step <= !bin_valid || close_enough;
-      coefficient <= (!bin_valid || close_enough) ? cfg_mu : cfg_alpha;
+      coefficient <= (!bin_valid || close_enough) ? mu : alpha;
     end
   end
 
@@ -387,11 +401,11 @@ module update (
         operand_d <= '0;
         operand_round <= 43'sd16384;
       end
-      DIVIDE_R: begin
+      RATIO_I: begin
         operand_a <= 18'(u_i);
-        operand_b <= next_ratio_i;
+        operand_b <= ratio_i;
         operand_c <= -18'(u_q);
-        operand_d <= next_ratio_q;
+        operand_d <= ratio_q;
         operand_round <= 43'sd8192;
       end
       RATIO_Q: begin
@@ -525,7 +539,10 @@ module update (
         end
         DIVIDE_R: begin
           if (divide_r_done)
-            state <= RATIO_Q;
+            state <= RATIO_I;
+        end
+        RATIO_I: begin
+          state <= RATIO_Q;
         end
         RATIO_Q: begin
           state <= WAIT_RATIO;
@@ -545,6 +562,8 @@ module update (
           if (occupied[PAIRS-1:1] == '0) begin
             update_done <= 1'b1;
             state <= IDLE;
+          end else if (occupied[1]) begin
+            state <= READ;
           end else begin
             state <= FIND;
           end
