@@ -16,7 +16,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := sdc/func.sdc sdc/shift.sdc sdc/crossings.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all stack test-stack synth floorplan place ci-flow early eqcheck test model-test signoff-design clean-flow FORCE
+.PHONY: all stack test-stack synth floorplan place ci-flow early eqcheck test model-test signoff-design clean-flow FORCE \
+	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views
 all: place
 
 # Content stamps
@@ -96,6 +97,83 @@ $(eval $(call check_stage,shift))
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
 ci-flow: $(FLOW_DIR)/4_check_func.ok $(FLOW_DIR)/4_check_shift.ok
 place: $(FLOW_DIR)/6_repair.odb
+
+# Clock trees, routing and the last repairs on the routed layout
+$(eval $(call layout_stage,7_cts,6_repair.odb,cts))
+$(eval $(call layout_stage,8_route,7_cts.odb,route))
+$(eval $(call layout_stage,9_eco,8_route.odb,eco))
+$(FLOW_DIR)/7_cts.sha256 $(FLOW_DIR)/8_route.sha256 $(FLOW_DIR)/9_eco.sha256: flow/corners.tcl
+
+cts: $(FLOW_DIR)/7_cts.odb
+route: $(FLOW_DIR)/8_route.odb
+eco: $(FLOW_DIR)/9_eco.odb
+
+# Final layout and its stream
+# The cells keep their own layouts as instances. The memories have none and stay black boxes.
+PYTHON_EXE ?= python3
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+LAYOUT_LEFS := $(STACK_DIR)/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/9_eco.odb
+	@test -f $@
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $< --lyt $(KLAYOUT_TECH) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+		$(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake(ram|regfile)_.*' --out $@ > $(LOG_DIR)/final_gds.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/final_gds.log; exit 1; }
+
+gds: $(FLOW_DIR)/final.gds
+
+# Own checks of the finished layout
+layout-checks: check-gds-layers check-grid-share clock-report
+
+check-gds-layers: $(FLOW_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_gds_layers.py --lyt $(KLAYOUT_TECH) $<
+
+check-grid-share: $(FLOW_DIR)/9_eco.odb
+	LAYOUT_DB=$< GRID_SHARE_REPORT=$(FLOW_DIR)/reports/grid_share.rpt \
+		$(call run_layout,scripts/grid_share.tcl,$(LOG_DIR)/grid_share.log)
+	@cat $(FLOW_DIR)/reports/grid_share.rpt
+
+clock-report: $(FLOW_DIR)/9_eco.odb
+	for corner in SS FF; do \
+		CLOCK_CORNER=$$corner LAYOUT_DB=$< LAYOUT_SPEF=$(FLOW_DIR)/9_eco.spef CLOCK_REPORT=$(FLOW_DIR)/reports/clock_$$corner.rpt \
+			$(call run_layout,scripts/clock_report.tcl,$(LOG_DIR)/clock_$$corner.log); \
+		cat $(FLOW_DIR)/reports/clock_$$corner.rpt; \
+	done
+
+# Each check must refuse its bad input
+BAD_DIR := build/checks_bad
+
+test-layout-checks:
+	@mkdir -p $(BAD_DIR)
+	@if $(PYTHON_EXE) scripts/check_gds_layers.py --lyt $(KLAYOUT_TECH) tests/cases/gds_upper_metal.txt > $(BAD_DIR)/gds.log 2>&1; then \
+		echo "test-layout-checks: a GDS with M8 and V7 shapes was accepted"; exit 1; fi
+	@grep -q "shapes on M8" $(BAD_DIR)/gds.log || { cat $(BAD_DIR)/gds.log; exit 1; }
+	@if (LAYOUT_DB=tests/cases/grid_dense_m5.def TECH_LEF=$(STACK_DIR)/asap7_tech_1x_201209.lef \
+		$(call run_layout,scripts/grid_share.tcl,$(BAD_DIR)/grid.log)) > /dev/null; then \
+		echo "test-layout-checks: a grid on half the M5 tracks was accepted"; exit 1; fi
+	@grep -q "tracks on M5" $(BAD_DIR)/grid.log || { cat $(BAD_DIR)/grid.log; exit 1; }
+	@if (LAYOUT_DB=tests/cases/clock_no_tree.def SDC_FILE=tests/cases/clock_no_tree.sdc \
+		$(call run_layout,scripts/clock_report.tcl,$(BAD_DIR)/clock.log)) > /dev/null; then \
+		echo "test-layout-checks: a clock without a tree was accepted"; exit 1; fi
+	@grep -q "core_clk has 2 sinks without a tree" $(BAD_DIR)/clock.log || { cat $(BAD_DIR)/clock.log; exit 1; }
+	@echo "test-layout-checks: each check refused its bad input"
+
+# Hand-off views
+VIEW_DIR := $(FLOW_DIR)/views
+VIEW_FILES := $(addprefix $(VIEW_DIR)/$(DESIGN).,lef v spef sdc)
+
+$(VIEW_FILES) &: $(FLOW_DIR)/9_eco.odb flow/views.tcl
+	$(call run_layout,flow/views.tcl,$(LOG_DIR)/views.log)
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/9_eco.odb $(VIEW_DIR)/$(DESIGN).spef flow/timing_model.tcl flow/corners.tcl
+	VIEW_CORNER=$* $(call run_layout,flow/timing_model.tcl,$(LOG_DIR)/timing_model_$*.log)
+
+views: $(VIEW_FILES) $(foreach corner,SS TT FF,$(VIEW_DIR)/$(DESIGN)_$(corner).lib) $(FLOW_DIR)/final.gds
 
 # Constraints and taps on the placed design
 early: ci-flow
