@@ -10,6 +10,9 @@ read_def $::env(LAYOUT_DEF)
 # About 2,000 pixels across the strip
 set die [[ord::get_db_block] getDieArea]
 set resolution [expr {[ord::dbu_to_microns [$die dx]] / 2000.0}]
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/*" visible true
-save_image -resolution $resolution $::env(LAYOUT_PNG)
+# Cells and macros over the rails, with the straps and signal layers hidden
+save_image -resolution $resolution \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/M2 false} -display_option {Layers/M5 false} \
+  -display_option {Layers/M6 false} -display_option {Layers/M7 false} \
+  $::env(LAYOUT_PNG)
