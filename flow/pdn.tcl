@@ -32,7 +32,7 @@ while {$m7_offset < 0} {
   set m7_offset [expr {$m7_offset + $m7_pitch}]
 }
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
-  -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -offset $m7_offset
+  -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -offset $m7_offset -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
