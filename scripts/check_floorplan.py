@@ -10,6 +10,7 @@ UTILIZATION_TOLERANCE = 0.02
 MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 FORBIDDEN_LAYERS = {"M8", "M9", "V7", "V8", "Pad"}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+REPEATERS = re.compile(r"(BUF|HB\d|INV|CKINV)")
 
 # Interfaces by edge, as the specification's floorplan puts them
 NORTH_PORTS = ["tx_in_*", "frame_strobe", "apb_*", "irq", "core_clk", "core_rst_n", "apb_clk", "apb_rst_n", "scan_*"]
@@ -259,20 +260,24 @@ def check_chains(layout, settings, checker):
             net = source
         return None
 
-    def next_in_chain(net, depth=0):
-        for component, pin in layout.nets.get(net, []):
-            if component == "PIN" and pin.startswith("scan_out["):
-                return ("PIN", pin)
-        for component, pin in loads.get(net, []):
-            if pin == "SI":
-                return (component, pin)
-        if depth < 8:
+    def next_in_chain(net):
+        # Repair may put a tree of buffers and inverters between a flop and its successor
+        pending = [net]
+        seen = set()
+        while pending:
+            net = pending.pop(0)
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for component, pin in layout.nets.get(net, []):
+                if component == "PIN" and pin.startswith("scan_out["):
+                    return ("PIN", pin)
             for component, pin in loads.get(net, []):
-                master = layout.components[component]["master"]
-                if pin == "A" and re.match(r"(BUF|INV|HB)", master):
-                    found = next_in_chain(net_of.get((component, "Y")), depth + 1)
-                    if found:
-                        return found
+                if pin == "SI":
+                    return (component, pin)
+            for component, pin in loads.get(net, []):
+                if pin == "A" and REPEATERS.match(layout.components[component]["master"]):
+                    pending.append(net_of.get((component, "Y")))
         return None
 
     chain_limit = int(settings["scan_chain_count"])
