@@ -231,6 +231,7 @@ module cfg_sync (
   logic        hold;
   logic        take;
   logic        apb_was_down;
+  logic        apb_still_up;
   logic        start_enable;
 
   sync_bit u_req_sync (
@@ -242,6 +243,10 @@ module cfg_sync (
 
   assign hold = core_down_flag || !apb_up_core;
   assign take = (core_state == CORE_IDLE) && armed && req_core && !hold;
+
+  // An APB reset during a START or table write leaves that request unanswered, because
+  // the APB side has forgotten it.
+  assign apb_still_up = !apb_was_down && apb_up_core;
 
   // A request is taken only after it has been seen low once since the last reset on
   // either side, so a request raised before a reset is never acted on.
@@ -290,17 +295,25 @@ module cfg_sync (
         CORE_START: begin
           apb_was_down <= apb_was_down || !apb_up_core;
           if (ctrl_start_ack) begin
-            ack <= !apb_was_down && apb_up_core;
+            ack <= apb_still_up;
             ack_error <= ctrl_start_refused;
-            core_state <= (!apb_was_down && apb_up_core) ? CORE_ACK : CORE_IDLE;
+            if (apb_still_up) begin
+              core_state <= CORE_ACK;
+            end else begin
+              core_state <= CORE_IDLE;
+            end
           end
         end
         CORE_TABLE: begin
           apb_was_down <= apb_was_down || !apb_up_core;
           if (tt_tbl_done) begin
-            ack <= !apb_was_down && apb_up_core;
+            ack <= apb_still_up;
             ack_error <= 1'b0;
-            core_state <= (!apb_was_down && apb_up_core) ? CORE_ACK : CORE_IDLE;
+            if (apb_still_up) begin
+              core_state <= CORE_ACK;
+            end else begin
+              core_state <= CORE_IDLE;
+            end
           end
         end
         CORE_ACK: begin
