@@ -140,8 +140,10 @@ module adapt_ctrl (
         end
       end
       CAPTURE: begin
-        if (capture_finished) begin
-          state_next = obs_error_seen ? IDLE : SEARCH;
+        if (capture_finished && obs_error_seen) begin
+          state_next = IDLE;
+        end else if (capture_finished) begin
+          state_next = SEARCH;
         end
       end
       SEARCH: begin
@@ -150,8 +152,10 @@ module adapt_ctrl (
         end
       end
       GAIN: begin
-        if (gain_done && !entry) begin
-          state_next = gain_error ? IDLE : CLEAR;
+        if (gain_done && !entry && gain_error) begin
+          state_next = IDLE;
+        end else if (gain_done && !entry) begin
+          state_next = CLEAR;
         end
       end
       CLEAR: begin
