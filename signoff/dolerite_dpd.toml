@@ -110,17 +110,42 @@ reason = "scan_en selects the scan input of every synchronizer stage, so no rese
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync/req", "u_cfg_sync/ack", "u_cfg_sync/event_req", "u_cfg_sync/event_ack"]
+from = ["u_cfg_sync.req", "u_cfg_sync.ack", "u_cfg_sync.event_req", "u_cfg_sync.event_ack"]
 reason = "four-phase request and acknowledge lines between apb_clk and core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync/core_down_flag", "u_cfg_sync/core_down_echo"]
+from = ["u_cfg_sync.core_down_flag", "u_cfg_sync.core_down_echo"]
 reason = "core reset flag and its echo, which hold each end of the handshakes until both are idle"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_sync.rst_n_out"]
+reason = "the APB domain's reset, carried into the core so that the core end of each handshake waits for it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adapt_ctrl.ctrl_busy", "u_adapt_ctrl.ctrl_update_ready", "u_tap_tables.tt_init_done"]
+reason = "core status levels read in the APB STATUS register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_obs_fifo.write_gray", "u_obs_fifo.write_idle", "u_obs_fifo.link_request"]
+reason = "observation FIFO write pointer in Gray code, and the link lines that empty both ends after either reset"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_cfg_sync/ack_error", "u_cfg_sync/sync_ev_*"]
+from = ["u_obs_fifo.entry"]
+reason = "FIFO entries, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.regs_req_kind", "u_apb_regs.regs_req_index", "u_apb_regs.regs_req_data"]
+reason = "request payload, held stable while req is high and taken by the core only behind its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.ack_error", "u_cfg_sync.sync_ev_*"]
 reason = "acknowledge status and event results, held while ack or the event request is high"
 
 # Pad bits of the observation lanes
