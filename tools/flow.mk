@@ -43,7 +43,7 @@ verilog_design1_top: '$(DESIGN)'
 verilog_design2_top: '$(DESIGN)'
 liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['core_clk', 'obs_clk', 'apb_clk']
 control_rule: off
@@ -59,7 +59,7 @@ space := $(empty) $(empty)
 eqcheck: $(EQ_DIR)/in/ref.v $(FLOW_DIR)/4_check_func.ok
 	rm -rf $(EQ_DIR)/in/st $(EQ_DIR)/out
 	cp -r $(FLOW_DIR)/1_synth_stages $(EQ_DIR)/in/st
-	python3 scripts/drop_ports.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	python3 scripts/drop_ports.py $(DESIGN) scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	$(file >$(EQ_DIR)/job.yaml,$(EQ_JOB))
 	cd $$(realpath $(EQ_DIR)) && $(EQ) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 		tail -15 eqcheck.log; \
