@@ -31,9 +31,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -buf_list [list $clock_buffer] -root_buf $clock_root_buffer -max_skew 30
 
-# Memory clock pins onto the nearest leaf of their own tree
+# Memory clock pins onto their own tree
 # A leaf is a net of the tree, reached from the old net through tree buffers only, that drives
 # register clock pins. Clock gates end the walk, so a memory stays in its own gated domain.
+# Each memory clock pin gets a leaf buffer of its own at the pin, fed from the net that feeds the
+# nearest leaf buffer, so that it sees about the same insertion delay as the registers around it.
 proc tree_leaves {net_name} {
   set leaves {}
   set queue [list [$::block findNet $net_name]]
@@ -60,29 +62,39 @@ proc tree_leaves {net_name} {
   return $leaves
 }
 
-proc driver_location {net} {
+proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return [$iterm getInst]
     }
   }
-  return {0 0}
+  return NULL
 }
 
+set index 0
 foreach entry $macro_clock_pins {
   lassign $entry iterm net_name
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best [$block findNet $net_name]
+  set feed [$block findNet $net_name]
   set best_distance inf
   foreach leaf [tree_leaves $net_name] {
-    lassign [driver_location $leaf] x y
+    set leaf_buffer [driver $leaf]
+    if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      continue
+    }
+    lassign [$leaf_buffer getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $leaf
+      set feed [[$leaf_buffer findITerm A] getNet]
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  $iterm connect $feed
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pin_name] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name macro_clock_$index -net_name macro_clock_net_$index
+  incr index
 }
 
 # Clocks left without a tree

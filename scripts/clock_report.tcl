@@ -46,21 +46,25 @@ proc on_tree {iterm} {
 }
 
 set lines [list [format "corner %s, %s" $corner $layout]]
-lappend lines [format "%-8s %6s %6s %5s %9s %9s %9s %7s %7s" \
-  clock sinks flops macro insert_min insert_avg insert_max skew bare]
+lappend lines [format "%-8s %6s %6s %5s %9s %9s %9s %7s %9s %9s %5s" \
+  clock sinks flops macro insert_min insert_avg insert_max skew macro_min macro_max bare]
 set failed {}
+set extreme_lines {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set latencies {}
-  set macro_pins 0
+  set macro_latencies {}
+  set extremes {}
   set bare 0
   foreach pin [all_registers -clock $clock_name -clock_pins] {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    lappend latencies [expr {($early + $late) / 2.0}]
+    set latency [expr {($early + $late) / 2.0}]
+    lappend latencies $latency
+    lappend extremes [list $latency [get_full_name $pin]]
     set iterm [$block findITerm [get_full_name $pin]]
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      incr macro_pins
+      lappend macro_latencies $latency
     }
     if {![on_tree $iterm]} {
       incr bare
@@ -73,13 +77,23 @@ foreach clock [all_clocks] {
   set minimum [tcl::mathfunc::min {*}$latencies]
   set maximum [tcl::mathfunc::max {*}$latencies]
   set mean [expr {[tcl::mathop::+ {*}$latencies] / $count}]
-  lappend lines [format "%-8s %6d %6d %5d %9.1f %9.1f %9.1f %7.1f %7d" $clock_name $count \
-    [expr {$count - $macro_pins}] $macro_pins $minimum $mean $maximum [expr {$maximum - $minimum}] $bare]
+  set macro_count [llength $macro_latencies]
+  set macro_range {- -}
+  if {$macro_count} {
+    set macro_range [list [format %.1f [tcl::mathfunc::min {*}$macro_latencies]] \
+      [format %.1f [tcl::mathfunc::max {*}$macro_latencies]]]
+  }
+  lappend lines [format "%-8s %6d %6d %5d %9.1f %9.1f %9.1f %7.1f %9s %9s %5d" $clock_name $count \
+    [expr {$count - $macro_count}] $macro_count $minimum $mean $maximum [expr {$maximum - $minimum}] \
+    {*}$macro_range $bare]
+  set extremes [lsort -real -index 0 $extremes]
+  lappend extreme_lines "$clock_name earliest [lindex $extremes 0 1], latest [lindex $extremes end 1]"
   if {$bare} {
     lappend failed "$clock_name has $bare sinks without a tree"
   }
 }
 
+set lines [concat $lines $extreme_lines]
 puts [join $lines \n]
 if {$report_file ne ""} {
   set report [open $report_file w]

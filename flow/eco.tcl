@@ -1,0 +1,87 @@
+# Last setup, hold and electrical repairs on the routed layout
+source flow/settings.tcl
+source flow/corners.tcl
+set block [open_stage_corners 8_route]
+set ::clock_tree_built 1
+load_timing
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $flow_dir/9_eco_before.spef
+read_spef $flow_dir/9_eco_before.spef
+report_clock_slacks $report_dir/9_eco_before_slack.rpt
+
+# Cell, place and nets of every instance, to find what the repairs touch
+proc layout_state {} {
+  set state {}
+  foreach inst [$::block getInsts] {
+    set nets [lmap iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      expr {$net eq "NULL" ? "" : [$net getName]}
+    }]
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $state
+}
+
+remove_fillers
+set before [layout_state]
+
+# Repairs
+# The fill comes out first, so that new and larger cells find room in the rows.
+set setup_margin 0
+set hold_margin 10
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use {HB*_ASAP7_75t_*}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Nets of new, removed, resized or moved cells lose their wires and are routed again
+set touched {}
+set after [layout_state]
+dict for {name entry} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
+    foreach net_name [lindex $entry 2] {
+      dict set touched $net_name 1
+    }
+  }
+}
+dict for {name entry} $before {
+  if {![dict exists $after $name] || [dict get $after $name] ne [dict get $before $name]} {
+    foreach net_name [lindex $entry 2] {
+      dict set touched $net_name 1
+    }
+  }
+}
+set rerouted 0
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
+global_route -end_incremental
+
+# Refill and route what changed
+set fill_cells [lmap vt $vt_tags { string cat FILLER_ASAP7_75t_ $vt }]
+lappend fill_cells {*}[lmap vt $vt_tags { string cat FILLERxp5_ASAP7_75t_ $vt }]
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $report_dir/9_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+check_antennas -report_file $report_dir/9_eco_antenna.rpt
+
+save_stage 9_eco
+write_def $flow_dir/final.def
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $flow_dir/9_eco.spef
+read_spef $flow_dir/9_eco.spef
+report_clock_slacks $report_dir/9_eco_slack.rpt

@@ -1,0 +1,18 @@
+# Abstract, netlist, parasitics and constraints of the finished block
+source flow/settings.tcl
+set block [open_stage 9_eco]
+set ::clock_tree_built 1
+load_timing
+
+set view_dir $flow_dir/views
+file mkdir $view_dir
+
+# The stack ends at M7, so the abstract can hold nothing above it
+write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
+
+write_verilog -remove_cells {FILLER* TAPCELL*} $view_dir/$design_name.v
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $view_dir/$design_name.spef
+
+write_sdc $view_dir/$design_name.sdc
