@@ -144,11 +144,11 @@ module cfg_sync (
     .q     (sync_init_done)
   );
 
-  // Request handshake, APB end
-  typedef enum logic [1:0] {
+  // Request handshake, APB end. The access completes as soon as the acknowledge is seen,
+  // and the next request waits for the acknowledge to fall.
+  typedef enum logic {
     APB_IDLE,
-    APB_WAIT_ACK,
-    APB_WAIT_RELEASE
+    APB_WAIT_ACK
   } apb_state_t;
 
   apb_state_t apb_state;
@@ -156,7 +156,6 @@ module cfg_sync (
   logic       ack;
   logic       ack_error;
   logic       ack_apb;
-  logic       ack_error_apb;
 
   sync_bit u_ack_sync (
     .clk   (apb_clk),
@@ -169,7 +168,6 @@ module cfg_sync (
     if (!apb_rst_n) begin
       apb_state <= APB_IDLE;
       req <= 1'b0;
-      ack_error_apb <= 1'b0;
       sync_req_done <= 1'b0;
       sync_req_error <= 1'b0;
     end else begin
@@ -195,18 +193,8 @@ module cfg_sync (
             apb_state <= APB_IDLE;
           end else if (ack_apb) begin
             req <= 1'b0;
-            ack_error_apb <= ack_error;
-            apb_state <= APB_WAIT_RELEASE;
-          end
-        end
-        APB_WAIT_RELEASE: begin
-          if (core_down_apb) begin
             sync_req_done <= 1'b1;
-            sync_req_error <= 1'b1;
-            apb_state <= APB_IDLE;
-          end else if (!ack_apb) begin
-            sync_req_done <= 1'b1;
-            sync_req_error <= ack_error_apb;
+            sync_req_error <= ack_error;
             apb_state <= APB_IDLE;
           end
         end
