@@ -118,6 +118,9 @@ module adapt_ctrl (
   assign start_accept = sync_start_req && (state == IDLE) && tt_init_done;
   assign capture_begin = fwd_strobe_s1 && ctrl_capture_arm;
   assign snap_idle = !snap_on && !first_valid && !second_valid && !ctrl_snap_we;
+
+  // After an observation error we still wait for the reference capture and the snapshot,
+  // so that the banks are quiet before another START can arm them.
   assign capture_finished = ref_done_seen && (obs_done_seen || obs_error_seen) && snap_idle;
   assign gain_failed = gain_done && gain_error;
 
