@@ -48,6 +48,18 @@ foreach inst [$block getInsts] {
 puts $report [format "cells %d, cell area %.1f um2, utilization %.1f %%" $cell_count $cell_area \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
+# Threshold voltage mix, against the 32 % cap on SLVT
+set flavours {L 0 R 0 SL 0}
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set flavour_total [tcl::mathop::+ {*}[dict values $flavours]]
+puts $report [format "LVT %.1f %%, RVT %.1f %%, SLVT %.1f %% of %d cells" \
+  [expr {100.0 * [dict get $flavours L] / $flavour_total}] [expr {100.0 * [dict get $flavours R] / $flavour_total}] \
+  [expr {100.0 * [dict get $flavours SL] / $flavour_total}] $flavour_total]
+
 # Band under the reference banks: cell density, and wire demand (RUDY) against the
 # track supply of M2 to M7 in tiles of 10 um
 set banks {}
