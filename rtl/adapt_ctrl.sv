@@ -303,7 +303,7 @@ module adapt_ctrl (
       ctrl_error_code <= '0;
     end else begin
       ctrl_busy <= (state_next != IDLE);
-      ctrl_update_ready <= (state_next == READY);
+      ctrl_update_ready <= (state == READY) && (state_next == READY);
       ctrl_ev_ready <= (state == UPDATE) && (state_next == READY);
       ctrl_ev_swapped <= (state == READY) && (state_next == IDLE);
       ctrl_ev_error <= (state != IDLE) && (state_next == IDLE) && (state != READY);

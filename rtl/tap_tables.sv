@@ -47,6 +47,28 @@ module tap_tables (
     end
   end
 
+  // Update write, registered on arrival. The update runs at the west edge, so its
+  // request crosses the strip in a cycle of its own before the half select and the
+  // write-port multiplexer. A write therefore lands one cycle after upd_we.
+  logic        update_we;
+  logic [1:0]  update_tap;
+  logic [5:0]  update_bin;
+  logic [31:0] update_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_we <= 1'b0;
+    end else begin
+      update_we <= upd_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_tap <= upd_tap;
+    update_bin <= upd_bin;
+    update_data <= upd_data;
+  end
+
   // Held APB write
   logic        apb_valid;
   logic [1:0]  apb_tap;
@@ -54,7 +76,7 @@ module tap_tables (
   logic [31:0] apb_data;
   logic        apb_go;
 
-  assign apb_go = apb_valid & ~init_write & ~(upd_we & (upd_tap == apb_tap));
+  assign apb_go = apb_valid & ~init_write & ~(update_we & (update_tap == apb_tap));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,8 +110,8 @@ module tap_tables (
 
   // The swap pulse blocks a second strobe in the next cycle, before the
   // controller has dropped ctrl_swap_pending. ctrl_swap_pending must rise two
-  // cycles or more after the last update write, so that the read feeding the
-  // swapped sample already sees it.
+  // cycles or more after the last write lands, three after the last upd_we, so
+  // that the read feeding the swapped sample already sees it.
   assign swap_now = fwd_strobe_s7 & ctrl_swap_pending & ~tt_swapped;
   assign override = ~cfg_enable | ~tt_init_done;
 
@@ -108,7 +130,7 @@ module tap_tables (
 
   always_comb begin
     for (int m = 0; m < 3; m++) begin
-      upd_hit[m] = upd_we & (upd_tap == 2'(m));
+      upd_hit[m] = update_we & (update_tap == 2'(m));
       write_enable[m] = init_write | upd_hit[m] | (apb_go & (apb_tap == 2'(m)));
 
       if (init_write) begin
@@ -116,9 +138,9 @@ module tap_tables (
         write_data[m] = (m == 0) ? {UNITY, UNITY} : 64'd0;
         write_mask[m] = '1;
       end else if (upd_hit[m]) begin
-        write_address[m] = upd_bin;
-        write_data[m] = {upd_data, upd_data};
-        if (active[m][upd_bin]) begin
+        write_address[m] = update_bin;
+        write_data[m] = {update_data, update_data};
+        if (active[m][update_bin]) begin
           write_mask[m] = {32'd0, 32'hFFFF_FFFF};
         end else begin
           write_mask[m] = {32'hFFFF_FFFF, 32'd0};
@@ -204,7 +226,7 @@ module tap_tables (
           pending[m] <= '0;
         end
         if (upd_hit[m]) begin
-          pending[m][upd_bin] <= 1'b1;
+          pending[m][update_bin] <= 1'b1;
         end
       end
     end
