@@ -55,7 +55,6 @@ proc slow_libraries {} {
 set core_utilization 0.50
 set core_aspect 3.5
 set core_margin 2.16
-set row_height 0.27
 set outline_step 2.16
 set macro_halo 1.08
 set pin_channel 10.0
@@ -63,7 +62,6 @@ set pin_channel 10.0
 # Power grid
 set feed_pitch 40.0
 set feed_origin_x 10.0
-set feed_origin_y 10.0
 
 # Placement
 set place_density 0.62
