@@ -25,33 +25,53 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 
 # Unconstrained endpoints
+# The timer lists endpoints that only a set_max_delay bounds, such as the scan inputs and the reset
+# synchronizers, so an endpoint counts as unconstrained only if no path to it is timed at all.
 # Gated registers are untimed in shift, because a clock gate with SE at 1 passes no edge here.
-with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
-set endpoints [regexp -all -inline -line {^\s+\S+$} $unconstrained]
-puts "flow check ($mode): [llength $endpoints] unconstrained endpoints"
-if {$mode eq "func" && [llength $endpoints]} {
-    lappend failures "unconstrained endpoints, such as [string trim [lindex $endpoints 0]]"
+with_output_to_variable listed { check_setup -verbose -unconstrained_endpoints }
+set unconstrained {}
+foreach line [regexp -all -inline -line {^\s+\S+$} $listed] {
+    set endpoint [string trim $line]
+    with_output_to_variable paths { report_checks -to [get_pins $endpoint] -format end }
+    if {[string match "*No paths found*" $paths]} {
+        lappend unconstrained $endpoint
+    }
+}
+puts "flow check ($mode): [llength $unconstrained] unconstrained endpoints"
+if {$mode eq "func" && [llength $unconstrained]} {
+    lappend failures "unconstrained endpoints, such as [lindex $unconstrained 0]"
 }
 
 # Macros
+# Cells are not yet legal after global placement, so only the macros are held to their rows here.
 set core [$block getCoreArea]
+set macros {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} continue
-    set box [$inst getBBox]
-    set name [$inst getName]
-    if {![$inst isPlaced]} {
-        lappend failures "macro $name is not placed"
-    } elseif {[$inst getOrient] ni {R0 MY}} {
-        lappend failures "macro $name is [$inst getOrient], not R0 or MY"
-    } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend failures "macro $name lies outside the core"
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
     }
 }
-with_output_to_variable placement { catch {check_placement -verbose} }
-if {[regexp {violation|overlap} $placement]} {
-    lappend failures "placement: [string trim [lindex [split $placement \n] 0]]"
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend failures "macro $name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+        lappend failures "macro $name is [$inst getOrient], not R0 or MY"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend failures "macro $name lies outside the core"
+    }
+    foreach other $macros {
+        if {$other eq $inst || [$other getName] < $name} continue
+        set far [$other getBBox]
+        if {[$box xMin] < [$far xMax] && [$far xMin] < [$box xMax] && [$box yMin] < [$far yMax] && [$far yMin] < [$box yMax]} {
+            lappend failures "macros $name and [$other getName] overlap"
+        }
+    }
 }
+puts "flow check ($mode): [llength $macros] macros"
 
 # Supplies
 set supply_pins [dict create]
@@ -72,8 +92,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The grid itself, straps and macro pins, must be in one piece on each net.
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
         lappend failures "grid $net: $message"
     }
 }

@@ -72,20 +72,20 @@ output_ns = [0.0, 3.0]
 # Supply feed points on the M7 straps, one of each net every 40 um
 [power]
 sources.VDD = [
-  ["M7", 10.1, 10.0], ["M7", 50.1, 10.0], ["M7", 90.1, 10.0], ["M7", 130.1, 10.0], ["M7", 170.1, 10.0],
-  ["M7", 210.1, 10.0], ["M7", 250.1, 10.0], ["M7", 290.1, 10.0], ["M7", 330.1, 10.0], ["M7", 370.1, 10.0],
-  ["M7", 10.1, 50.0], ["M7", 50.1, 50.0], ["M7", 90.1, 50.0], ["M7", 130.1, 50.0], ["M7", 170.1, 50.0],
-  ["M7", 210.1, 50.0], ["M7", 250.1, 50.0], ["M7", 290.1, 50.0], ["M7", 330.1, 50.0], ["M7", 370.1, 50.0],
-  ["M7", 10.1, 90.0], ["M7", 50.1, 90.0], ["M7", 90.1, 90.0], ["M7", 130.1, 90.0], ["M7", 170.1, 90.0],
-  ["M7", 210.1, 90.0], ["M7", 250.1, 90.0], ["M7", 290.1, 90.0], ["M7", 330.1, 90.0], ["M7", 370.1, 90.0],
+  ["M7", 10.0, 10.0], ["M7", 50.0, 10.0], ["M7", 90.0, 10.0], ["M7", 130.0, 10.0], ["M7", 170.0, 10.0],
+  ["M7", 210.0, 10.0], ["M7", 250.0, 10.0], ["M7", 290.0, 10.0], ["M7", 330.0, 10.0], ["M7", 370.0, 10.0],
+  ["M7", 10.0, 50.0], ["M7", 50.0, 50.0], ["M7", 90.0, 50.0], ["M7", 130.0, 50.0], ["M7", 170.0, 50.0],
+  ["M7", 210.0, 50.0], ["M7", 250.0, 50.0], ["M7", 290.0, 50.0], ["M7", 330.0, 50.0], ["M7", 370.0, 50.0],
+  ["M7", 10.0, 90.0], ["M7", 50.0, 90.0], ["M7", 90.0, 90.0], ["M7", 130.0, 90.0], ["M7", 170.0, 90.0],
+  ["M7", 210.0, 90.0], ["M7", 250.0, 90.0], ["M7", 290.0, 90.0], ["M7", 330.0, 90.0], ["M7", 370.0, 90.0],
 ]
 sources.VSS = [
-  ["M7", 20.1, 10.0], ["M7", 60.1, 10.0], ["M7", 100.1, 10.0], ["M7", 140.1, 10.0], ["M7", 180.1, 10.0],
-  ["M7", 220.1, 10.0], ["M7", 260.1, 10.0], ["M7", 300.1, 10.0], ["M7", 340.1, 10.0], ["M7", 380.1, 10.0],
-  ["M7", 20.1, 50.0], ["M7", 60.1, 50.0], ["M7", 100.1, 50.0], ["M7", 140.1, 50.0], ["M7", 180.1, 50.0],
-  ["M7", 220.1, 50.0], ["M7", 260.1, 50.0], ["M7", 300.1, 50.0], ["M7", 340.1, 50.0], ["M7", 380.1, 50.0],
-  ["M7", 20.1, 90.0], ["M7", 60.1, 90.0], ["M7", 100.1, 90.0], ["M7", 140.1, 90.0], ["M7", 180.1, 90.0],
-  ["M7", 220.1, 90.0], ["M7", 260.1, 90.0], ["M7", 300.1, 90.0], ["M7", 340.1, 90.0], ["M7", 380.1, 90.0],
+  ["M7", 20.0, 10.0], ["M7", 60.0, 10.0], ["M7", 100.0, 10.0], ["M7", 140.0, 10.0], ["M7", 180.0, 10.0],
+  ["M7", 220.0, 10.0], ["M7", 260.0, 10.0], ["M7", 300.0, 10.0], ["M7", 340.0, 10.0], ["M7", 380.0, 10.0],
+  ["M7", 20.0, 50.0], ["M7", 60.0, 50.0], ["M7", 100.0, 50.0], ["M7", 140.0, 50.0], ["M7", 180.0, 50.0],
+  ["M7", 220.0, 50.0], ["M7", 260.0, 50.0], ["M7", 300.0, 50.0], ["M7", 340.0, 50.0], ["M7", 380.0, 50.0],
+  ["M7", 20.0, 90.0], ["M7", 60.0, 90.0], ["M7", 100.0, 90.0], ["M7", 140.0, 90.0], ["M7", 180.0, 90.0],
+  ["M7", 220.0, 90.0], ["M7", 260.0, 90.0], ["M7", 300.0, 90.0], ["M7", 340.0, 90.0], ["M7", 380.0, 90.0],
 ]
 
 # Scan is stitched in the layout
@@ -145,7 +145,10 @@ reason = "request payload, held stable while req is high and taken by the core o
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_sync.ack_error", "u_cfg_sync.sync_ev_*"]
+from = [
+  "u_cfg_sync.ack_error", "u_cfg_sync.sync_ev_flags", "u_cfg_sync.sync_ev_error_code", "u_cfg_sync.sync_ev_lag",
+  "u_cfg_sync.sync_ev_phase", "u_cfg_sync.sync_ev_gain", "u_cfg_sync.sync_ev_peak",
+]
 reason = "acknowledge status and event results, held while ack or the event request is high"
 
 # Pad bits of the observation lanes
