@@ -47,7 +47,11 @@ from apb_clk flops.
 
 The band under the reference banks holds 2,132 um2 of cells in 7,783 um2 (27%). Its wire
 demand (RUDY in 10 um tiles) is 0.12 of the M2 to M7 track supply on average and 0.24 at
-worst, so the band has room for the reference buses. The grid takes 13.3% of the M5
+worst, so the band has room for the reference buses. A trial global route of stage 6 on M2
+to M7, without layer adjustments, ended with no overflow. Its tightest spot is the north
+mouth of the channel between ``u_ref_ram_2`` and ``u_ref_ram_3`` (120% of what detailed
+routing can fill), and 5.1% of the die is above 100%, so the channel mouths are the place
+to watch at routing. The grid takes 13.3% of the M5
 tracks, 14.7% of M6, 5.7% of M7 and none of M4.
 
 Scan
@@ -67,4 +71,6 @@ helper modules of the units. A static drop estimate at TT, with a uniform activi
 and the macro powers of the requirements, gave at most 1.6% away from the clock gates
 when the feed points cover the whole die at y = 20, 60 and 100 um. The clock gates
 themselves showed 7%, because each still drives thousands of clock pins without a tree.
-Sign-off's own drop analysis has not run.
+Sign-off's own drop analysis has not run. An early sign-off run on the DEF of stage 4_3
+passed the tap rule, ``constrained`` and ``sdc``, and failed ``exceptions`` on the crossing
+constraints (one exception without a reason, eight that match no path).
