@@ -20,36 +20,88 @@
     "rtl/adapt_ctrl.sv",
     "rtl/apb_regs.sv",
     "rtl/cfg_sync.sv",
+    "rtl/mult_16x16.sv",
+    "rtl/square_sum.sv",
+    "rtl/conj_product.sv",
+    "rtl/product_sum.sv",
+    "rtl/split_accumulator.sv",
+    "rtl/interp_coef.sv",
+    "rtl/corr_lane.sv",
+    "rtl/peak_search.sv",
+    "rtl/div_seq.sv",
+    "rtl/divider_radix4.sv",
     "rtl/dolerite_dpd.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.904224, "target_ns": 0.904224},
-    {"port": "obs_clk", "period_ns": 5.425347, "target_ns": 5.425347},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.904224,
+      "target_ns": 0.904224
+    },
+    {
+      "port": "obs_clk",
+      "period_ns": 5.425347,
+      "target_ns": 5.425347
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "obs_rst_n", "active": "low", "sync": false},
-    {"port": "apb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "obs_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dolerite_dpd_tb",
-    "files": ["tb/dolerite_dpd_tb.sv"],
+    "files": [
+      "tb/dolerite_dpd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dpd_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["sdc/func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "sdc/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": [
-    "Adaptive Digital Predistortion for Linearization of Power Amplifiers",
-    "Low Power Pre-Distorter Design For 5G Radio Using Machine Learning"
-  ]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Adaptive Digital Predistortion for Linearization of Power Amplifiers",
+      "Low Power Pre-Distorter Design For 5G Radio Using Machine Learning"
+    ]
+  }
 }
