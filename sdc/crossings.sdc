@@ -15,11 +15,34 @@ set_false_path -hold -from $reset_pins -to $reset_inputs
 # Every path from another clock into the first stage of a sync_bit is a crossing. We bound it by the core
 # period, the shortest clock, so that the bits of a Gray pointer cannot skew by a cycle of either FIFO
 # clock, and drop its hold check. The same-domain reset of each stage keeps its ordinary checks.
-set sync_inputs [get_pins -hierarchical {*sync.stage1*/D}]
-foreach {launch capture} {obs_clk core_clk core_clk obs_clk apb_clk core_clk core_clk apb_clk} {
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -through $sync_inputs -to [get_clocks $capture]
-    set_false_path -hold -from [get_clocks $launch] -through $sync_inputs -to [get_clocks $capture]
+proc sync_inputs_of {clock} {
+    set domain [dict create]
+    foreach pin [all_registers -clock $clock -data_pins] {
+        dict set domain [get_full_name $pin] 1
+    }
+    set found {}
+    foreach pin [get_pins -hierarchical {*sync.stage1*/D}] {
+        if {[dict exists $domain [get_full_name $pin]]} {
+            lappend found $pin
+        }
+    }
+    return $found
 }
+
+# Into core_clk from the other two clocks
+set core_sync_inputs [sync_inputs_of core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {obs_clk apb_clk}] -to $core_sync_inputs
+set_false_path -hold -from [get_clocks {obs_clk apb_clk}] -to $core_sync_inputs
+
+# Into obs_clk from the core
+set obs_sync_inputs [sync_inputs_of obs_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $obs_sync_inputs
+set_false_path -hold -from [get_clocks core_clk] -to $obs_sync_inputs
+
+# Into apb_clk from the core
+set apb_sync_inputs [sync_inputs_of apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $apb_sync_inputs
+set_false_path -hold -from [get_clocks core_clk] -to $apb_sync_inputs
 
 # Observation FIFO data, obs to core
 # An entry is written at least two core cycles before its pointer passes the synchronizer, and the core
@@ -38,6 +61,9 @@ set_false_path -hold -from $request_payload -to [get_clocks core_clk]
 # Acknowledge status and events, core to APB
 # The acknowledge error and the event results are held while ack or the event request is high, and are read
 # on the APB side only behind the matching synchronizer, so one APB period bounds them.
-set event_payload [get_cells {u_cfg_sync/ack_error$* u_cfg_sync/sync_ev_*}]
+set event_payload [get_cells {
+    u_cfg_sync/ack_error$* u_cfg_sync/sync_ev_flags* u_cfg_sync/sync_ev_error_code* u_cfg_sync/sync_ev_lag*
+    u_cfg_sync/sync_ev_phase* u_cfg_sync/sync_ev_gain* u_cfg_sync/sync_ev_peak*
+}]
 set_max_delay $apb_period -ignore_clock_latency -from $event_payload -to [get_clocks apb_clk]
 set_false_path -hold -from $event_payload -to [get_clocks apb_clk]
