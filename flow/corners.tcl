@@ -1,4 +1,4 @@
-# Slow and fast corners for the stages from the clock tree on
+# Corners and reports for the stages from the clock tree on
 
 # Liberty of one corner. SIMPLE_RVT has two FF releases, and the older one matches the other corners.
 proc corner_libraries {corner} {
@@ -53,5 +53,29 @@ proc report_clock_slacks {file_name} {
       puts $report [format "%-8s %-6s %10s %10s %10s %10s" {*}$row]
     }
   }
+  close $report
+}
+
+# Cell count and threshold voltage mix, fill and taps left out
+proc report_cell_mix {file_name} {
+  set counts {L 0 R 0 SL 0}
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match FILLER* $name] || [string match TAPCELL* $name]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
+      dict incr counts $vt
+    }
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set report [open $file_name w]
+  puts $report [format "cells %d, cell area %.1f um2" $total $area]
+  puts $report [format "LVT %.1f %%, RVT %.1f %%, SLVT %.1f %%" \
+    [expr {100.0 * [dict get $counts L] / $total}] [expr {100.0 * [dict get $counts R] / $total}] \
+    [expr {100.0 * [dict get $counts SL] / $total}]]
   close $report
 }

@@ -149,6 +149,6 @@ check_placement
 
 estimate_parasitics -placement
 report_clock_slacks $report_dir/7_cts_slack.rpt
-report_design_area > $report_dir/7_cts_area.rpt
+report_cell_mix $report_dir/7_cts_cells.rpt
 
 save_stage 7_cts

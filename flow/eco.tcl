@@ -80,6 +80,7 @@ check_antennas -report_file $report_dir/9_eco_antenna.rpt
 
 save_stage 9_eco
 write_def $flow_dir/final.def
+report_cell_mix $report_dir/9_eco_cells.rpt
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $flow_dir/9_eco.spef
