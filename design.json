@@ -70,16 +70,29 @@
   "bench": {
     "top": "dolerite_dpd_tb",
     "files": [
+      "tb/dpd_reference.sv",
+      "tb/pa_model.sv",
       "tb/dolerite_dpd_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/fwd_tables"
     ],
-    "seconds": 30,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forward",
+      "+test=align_d0",
+      "+test=align_d32",
+      "+test=align_d63",
+      "+test=secant",
+      "+test=muted",
+      "+test=swap",
+      "+test=backtoback",
+      "+test=resets_core",
+      "+test=resets_obs_apb",
+      "+test=apb"
     ]
   },
   "spec": "doc/specification.rst",
