@@ -28,9 +28,11 @@ remove_fillers
 set before [layout_state]
 
 # Repairs
-# The fill comes out first, so that new and larger cells find room in the rows.
+# The fill comes out first, so that new and larger cells find room in the rows. Hold keeps 5 ps here
+# against the 15 ps of the clock tree stage, because at 10 ps a routed layout took over a thousand
+# buffers to lift 30 endpoints.
 set setup_margin 0
-set hold_margin 10
+set hold_margin 5
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
