@@ -60,12 +60,14 @@ module dolerite_dpd_tb;
 
   // Clocks and resets
   real  core_period;
+  int   core_half_ps;
   real  core_half;
   real  obs_half;
   real  obs_phase;
-  logic core_clk;
-  logic obs_clk;
-  logic apb_clk;
+  // Declared low, so that a four-state simulator sees no falling edge at time 0
+  logic core_clk = 1'b0;
+  logic obs_clk = 1'b0;
+  logic apb_clk = 1'b0;
   logic core_rst_n;
   logic obs_rst_n;
   logic apb_rst_n;
@@ -232,22 +234,21 @@ module dolerite_dpd_tb;
 
   // Clocks
   initial begin
-    core_clk = 1'b0;
-    obs_clk = 1'b0;
-    apb_clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.904224;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
 
-    // Half periods are whole picoseconds, so obs_clk stays at exactly six core cycles
-    core_half = real'($rtoi(core_period * 500.0 + 0.5)) / 1000.0;
-    obs_half = 6.0 * core_half;
+    // Half periods are whole picoseconds, so obs_clk stays at exactly six core cycles. The quarter
+    // picosecond keeps a simulator that truncates delays on the same picosecond as one that rounds.
+    core_half_ps = $rtoi(core_period * 500.0 + 0.5);
+    core_half = (real'(core_half_ps) + 0.25) / 1000.0;
+    obs_half = (real'(6 * core_half_ps) + 0.25) / 1000.0;
     obs_phase = 0.3;
 
     // One run lets the observation clock drift through every phase of core_clk
     if (test_name == "resets_obs_apb") begin
-      obs_half = 2.713;
+      obs_half = 2.71325;
       obs_phase = 1.17;
     end
     fork
@@ -697,6 +698,10 @@ module dolerite_dpd_tb;
 
     wait (op_go);
     write = (op_kind == OP_WRITE);
+
+    // irq may follow a write of IRQ_STATUS or IRQ_ENABLE at any edge of the transfer
+    if (write && (op_addr[11:2] == 10'd3 || op_addr[11:2] == 10'd4))
+      irq_settle = apb_cycle + 1000;
     if (apb_aligned)
       apb_aligned = 1'b0;
     else
@@ -737,6 +742,8 @@ module dolerite_dpd_tb;
       fail($sformatf("read of %h with PSLVERR returned %h, not 0", op_addr, op_read_data));
     if (write && !op_error)
       commit_write(op_addr, op_data, op_strobe);
+    if (write && (op_addr[11:2] == 10'd3 || op_addr[11:2] == 10'd4))
+      irq_settle = apb_cycle + 4;
     index = int'(op_addr[11:2]);
     case (op_kind)
       OP_CHECK: begin
@@ -761,8 +768,10 @@ module dolerite_dpd_tb;
             fail($sformatf("IRQ_STATUS bit %0d set without its event", i));
           if (op_read_data[i] !== 1'b1 && irq_state[i] == EVENT_SET)
             fail($sformatf("IRQ_STATUS bit %0d lost", i));
-          if (op_read_data[i] === 1'b1)
+          if (op_read_data[i] === 1'b1 && irq_state[i] != EVENT_SET) begin
             irq_state[i] = EVENT_SET;
+            irq_settle = apb_cycle + 3;
+          end
         end
       end
       default: ;
