@@ -1,0 +1,54 @@
+# Testbench runs in the simulator (poppy) and in Verilator; included by the top Makefile
+
+SIM ?= poppy
+SIM_DIR ?= build/sim
+SIM_SEED ?= 1
+SIM_MODELS := $(wildcard macros/*.v) tb/cells/ICGx1_ASAP7_75t_L.v
+
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: sim sim-verilator
+
+# A run passes when its last bench line is BENCH PASS and it printed no BENCH FAIL
+define judge_runs
+	@failed=0; for run in $(BENCH_RUNS); do \
+		log=$(1)/$$run.log; \
+		if grep -q "BENCH FAIL" $$log || [ "$$(grep -v '^- ' $$log | grep -v '^FIGURE ' | grep . | tail -1)" != "BENCH PASS" ]; then \
+			echo "$$run: FAIL, $$(grep -m1 'BENCH FAIL' $$log)"; failed=$$((failed + 1)); \
+		else echo "$$run: pass"; fi; \
+	done; \
+	echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
+endef
+
+# Four-state runs in poppy, with the kit's clock gate modelled in tb/cells
+$(SIM_DIR)/poppy/files.f: design.json $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
+	@mkdir -p $(dir $@)
+	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $@
+
+sim: $(SIM_DIR)/poppy/files.f
+	@for run in $(BENCH_RUNS); do \
+		$(SIM) sim -f $< --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$$run +period_ns=$(BENCH_PERIOD) \
+			> $(SIM_DIR)/poppy/$$run.log 2>&1 || true; \
+	done
+	$(call judge_runs,$(SIM_DIR)/poppy)
+
+# The same runs in Verilator, built as sign-off builds them
+SIM_VERILATOR_FLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups 4
+
+$(SIM_DIR)/verilator/obj/bench: design.json $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
+	@mkdir -p $(SIM_DIR)/verilator
+	verilator $(SIM_VERILATOR_FLAGS) --prefix Vbench --top-module $(BENCH_TOP) -o bench --Mdir $(SIM_DIR)/verilator/obj \
+		-Irtl $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(SIM_DIR)/verilator/build.log 2>&1 \
+		|| { grep -m 10 '%Error' $(SIM_DIR)/verilator/build.log; exit 1; }
+	$(MAKE) -s -C $(SIM_DIR)/verilator/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+		> $(SIM_DIR)/verilator/compile.log 2>&1
+
+sim-verilator: $(SIM_DIR)/verilator/obj/bench
+	@for run in $(BENCH_RUNS); do \
+		$< +verilator+seed+$(SIM_SEED) +test=$$run +period_ns=$(BENCH_PERIOD) > $(SIM_DIR)/verilator/$$run.log 2>&1 || true; \
+	done
+	$(call judge_runs,$(SIM_DIR)/verilator)
