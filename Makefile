@@ -8,9 +8,10 @@ DESIGN := dolerite_dpd
 FLOW_DIR := build/flow
 STACK_DIR := build/stack
 LOG_DIR := $(FLOW_DIR)/logs
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS ?= 8
-export FLOW_DIR STACK_DIR PLATFORM_DIR FLOW_THREADS
+export FLOW_HOME FLOW_DIR STACK_DIR PLATFORM_DIR FLOW_THREADS
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := sdc/func.sdc sdc/shift.sdc sdc/crossings.sdc
