@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := sdc/func.sdc sdc/shift.sdc sdc/crossings.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all stack test-stack synth floorplan place ci-flow early eqcheck test model-test signoff-design clean-flow FORCE \
+.PHONY: all stack test-stack synth floorplan place ci-flow check-floorplan early eqcheck test model-test signoff-design clean-flow FORCE \
 	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views
 all: place
 
@@ -176,6 +176,15 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/9_eco.odb $(VIEW_DIR)/$(DESIGN).spef fl
 
 views: $(VIEW_FILES) $(foreach corner,SS TT FF,$(VIEW_DIR)/$(DESIGN)_$(corner).lib) $(FLOW_DIR)/final.gds
 
+# Floorplan and scan targets on the placed design, and the check's refusal of a pin on the east edge
+FLOORPLAN_CHECK_ARGS := --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLOW_DIR)/4_3_place_global.def --chains \
+	--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+check-floorplan: ci-flow
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS)
+	python3 scripts/test_check_floorplan.py $(FLOORPLAN_CHECK_ARGS)
+
 # Constraints and taps on the placed design
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_3_place_global.def
@@ -187,7 +196,7 @@ model-test:
 	python3 model/test_model.py
 
 # What CI runs
-test: signoff-design model-test test-stack ci-flow eqcheck early
+test: signoff-design model-test test-stack ci-flow check-floorplan eqcheck early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
