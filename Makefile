@@ -189,7 +189,7 @@ check-floorplan: ci-flow
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_3_place_global.def
 
-signoff-design:
+signoff-design: stack
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 model-test:
