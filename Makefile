@@ -45,6 +45,7 @@ stack: $(STACK_FILES)
 
 # The set-up must refuse a technology file that stops at M8
 test-stack:
+	@mkdir -p build
 	@if tclsh scripts/stack_setup.tcl -lef tests/cases/stack_tech_without_m9.lef -out build/stack_bad 2> build/stack_bad.log; then \
 		echo "test-stack: the set-up accepted a LEF without M9"; exit 1; fi
 	@grep -q "expected layer V8 after M8" build/stack_bad.log || { cat build/stack_bad.log; exit 1; }
