@@ -1,7 +1,5 @@
 #!/usr/bin/env tclsh
 # Seven-layer ASAP7 stack: the kit's technology, routing and extraction set-up without M8, M9, V7 and V8
-#
-#   tclsh scripts/stack_setup.tcl ?-platform DIR? ?-out DIR? ?-lef FILE? ?-rules FILE? ?-rc FILE? ?-tracks FILE?
 
 set platform [file join $::env(FLOW_HOME) platforms asap7]
 set out build/stack
