@@ -267,7 +267,12 @@ module apb_regs (
     end
   end
 
-  // Status and results arrive with the ready and error events
+  // Status and results arrive with the ready and error events. A START that the
+  // core has taken clears the error of the previous iteration.
+  logic start_taken;
+
+  assign start_taken = core_done && !sync_req_error && (regs_req_kind == KIND_START);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_error <= 1'b0;
@@ -283,6 +288,9 @@ module apb_regs (
       result_phase <= sync_ev_phase;
       result_gain <= sync_ev_gain;
       result_peak <= sync_ev_peak;
+    end else if (start_taken) begin
+      status_error <= 1'b0;
+      status_error_code <= '0;
     end
   end
 
