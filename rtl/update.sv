@@ -164,6 +164,7 @@ module update (
       {e_prev_q, e_prev_i, f_prev_q, f_prev_i} <= secant_rdata;
   end
 
+  // Pairs updated since reset
   logic [PAIRS-1:0] secant_valid;
 
   // Mean residual e = acc / count
