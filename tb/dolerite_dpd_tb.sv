@@ -1193,6 +1193,8 @@ module dolerite_dpd_tb;
     run_iteration(0);
     window_cycles = cycle - window_start;
 
+    // The iteration is counted at the ports, from the cycle that carries the capture strobe to the
+    // first core cycle with irq high, so it includes the event's crossing to apb_clk (a few APB cycles)
     $display("FIGURE latency_cycles %0d", first_valid_out - first_valid_in);
     $display("FIGURE iteration_cycles %0d", last_iteration_cycles);
     $display("FIGURE forward_samples_per_cycle %0.4f", real'(valid_outputs - window_valid) / real'(window_cycles));
@@ -1260,12 +1262,20 @@ module dolerite_dpd_tb;
     pa_quarter_delay = quarter;
     pa_loop_delay = 100 - target_lag;
     frame_period = 2400;
-    write_ok(ADDR_CTRL, 32'h1);
+    write_ok(ADDR_CTRL, (target_lag == 63) ? 32'h0 : 32'h1);
     traffic = TRAFFIC_STREAM;
     wait_core(50);
     run_iteration(0);
     if (u_ref.lag != target_lag)
       fail($sformatf("lag %0d, the loop delay aims at %0d", u_ref.lag, target_lag));
+
+    // A true lag of 65, just outside the window
+    if (target_lag == 63) begin
+      quiet_write(ADDR_CTRL, 32'h1);
+      wait_core(2000);
+      pa_loop_delay = 35;
+      run_iteration(-1);
+    end
     if (quarter != 0 && u_ref.phase == 8)
       fail("fractional delay gave phase 8");
   endtask
@@ -1299,7 +1309,10 @@ module dolerite_dpd_tb;
     pa_mode = 1;
     pa_valid_gaps = 1'b1;
     run_iteration(2);
+    // Uncorrelated observation stored from the capture strobe on, so that the observation capture
+    // ends before the reference capture
     pa_mode = 2;
+    write_ok(ADDR_OBS_DELAY, 32'd0);
     run_iteration(-1);
     if (u_ref.error_code == 0)
       fail("uncorrelated observation passed the gain checks");
@@ -1377,6 +1390,7 @@ module dolerite_dpd_tb;
     write_ok(ADDR_CTRL, 32'h1);
     write_ok(ADDR_MU, 32'h0);
     write_ok(ADDR_SECANT_THRESH, 32'h0);
+    write_ok(ADDR_GAIN_WINDOW, 32'h3000_1200);
     traffic = TRAFFIC_STREAM;
     wait_core(50);
     run_iteration(0);
@@ -1457,6 +1471,15 @@ module dolerite_dpd_tb;
     traffic = TRAFFIC_STREAM;
     wait_core(50);
 
+    // Observation reset while idle: no event
+    @(negedge obs_clk);
+    obs_rst_n = 1'b0;
+    repeat (5) @(negedge obs_clk);
+    obs_rst_n = 1'b1;
+    wait_core(300);
+    read_irq_status(bits);
+    check_status(STATUS_INIT_DONE, 32'hFF);
+
     // Observation reset while the capture stores samples
     start_iteration();
     while (!capture_taken)
@@ -1494,6 +1517,7 @@ module dolerite_dpd_tb;
     apb_rst_n = 1'b1;
     reset_register_model();
     expect_event(IRQ_READY);
+    apb_aligned = 1'b1;
     check_reg(ADDR_ID);
     check_reg(ADDR_ENV_SHIFT);
     check_reg(ADDR_IRQ_ENABLE);
@@ -1623,6 +1647,21 @@ module dolerite_dpd_tb;
     reg_write(ADDR_CTRL, 32'h100, 4'hF, EXPECT_ERROR, taken);
     finish_iteration(1, 1'b1);
     check_reg(ADDR_CTRL);
+
+    // APB reset while idle; the core keeps ENABLE and ENV_SHIFT, which the stream shows
+    quiet_write(ADDR_TABLE + 12'h0A0, 32'h0200_5000);
+    wait_core(500);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    wait_apb(5);
+    apb_rst_n = 1'b1;
+    reset_register_model();
+    apb_aligned = 1'b1;
+    check_reg(ADDR_ENV_SHIFT);
+    check_reg(ADDR_CTRL);
+    check_reg(ADDR_IRQ_ENABLE);
+    check_reg(ADDR_RESULT_PEAK);
+    wait_core(2000);
   endtask
 
   // Main sequence with its watchdog
