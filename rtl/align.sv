@@ -84,6 +84,10 @@ module align #(
     if (!rst_n) begin
       state <= IDLE;
       issue_valid <= 1'b0;
+      issue_mode <= MODE_COARSE;
+      issue_n <= '0;
+      issue_sample <= '0;
+      issue_base <= '0;
       align_search_done <= 1'b0;
       align_lag <= '0;
       align_phase <= '0;

@@ -1,8 +1,7 @@
-// One correlator lane: interpolate the reference, correlate it with y and sum its energy.
-// Every cycle the lane picks four neighbouring reference samples out of the window at
-// tap_offset, runs them through the interpolator at the given phase and multiplies the
-// result by conj(y). The coarse search uses phase 8, which passes the sample through
-// unchanged. Sums run over one pass and are captured into the total registers at its end.
+// One correlator lane. Each cycle it picks four neighbouring reference samples from the
+// window at tap_offset, interpolates them at the given phase and multiplies the result by
+// conj(y), and it also sums the energy of the result. The coarse search runs at phase 8,
+// which passes the sample through unchanged, and the sums of a pass go to the totals at its end.
 module corr_lane #(
   parameter int WINDOW = 8
 ) (

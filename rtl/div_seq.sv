@@ -43,13 +43,23 @@ module div_seq #(
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
+      second_half <= 1'b0;
+      count <= '0;
     end else begin
       done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
-      end else if (busy && second_half && count == COUNT_WIDTH'(QUOT_WIDTH)) begin
-        busy <= 1'b0;
-        done <= 1'b1;
+        second_half <= 1'b0;
+        count <= '0;
+      end else if (busy) begin
+        second_half <= !second_half;
+        if (second_half) begin
+          count <= count + 1'b1;
+          if (count == COUNT_WIDTH'(QUOT_WIDTH)) begin
+            busy <= 1'b0;
+            done <= 1'b1;
+          end
+        end
       end
     end
   end
@@ -60,18 +70,14 @@ module div_seq #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      second_half <= 1'b0;
-      count <= '0;
       overflow <= 1'b0;
       remainder <= REM_WIDTH'(numerator[NUM_WIDTH-1:QUOT_WIDTH]);
       numerator_low <= numerator[QUOT_WIDTH-1:0];
       quotient <= '0;
     end else if (busy) begin
-      second_half <= !second_half;
       if (!second_half) begin
         low_diff <= {1'b0, remainder[LOW-1:0]} - {1'b0, divisor[LOW-1:0]};
       end else begin
-        count <= count + 1'b1;
         numerator_low <= numerator_low << 1;
         if (count == '0) begin
           overflow <= fits;
