@@ -150,7 +150,7 @@ clock-report: $(FLOW_DIR)/9_eco.odb
 # Each check must refuse its bad input
 BAD_DIR := build/checks_bad
 
-test-layout-checks:
+test-layout-checks: $(STACK_FILES)
 	@mkdir -p $(BAD_DIR)
 	@if $(PYTHON_EXE) scripts/check_gds_layers.py --lyt $(KLAYOUT_TECH) tests/cases/gds_upper_metal.txt > $(BAD_DIR)/gds.log 2>&1; then \
 		echo "test-layout-checks: a GDS with M8 and V7 shapes was accepted"; exit 1; fi
