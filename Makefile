@@ -188,10 +188,13 @@ check-floorplan: ci-flow
 
 # Constraints and taps on the placed design
 early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_3_place_global.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_3_place_global.def --out build/signoff/early
+
+# Mutants run on every landing since the bench first passed
+SIGNOFF_JOBS ?= 12
 
 signoff-design: stack
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/design
 
 model-test:
 	python3 model/test_model.py
