@@ -1285,8 +1285,7 @@ module dolerite_dpd_tb;
     pa_loop_delay = 44;
     frame_period = 2400;
     write_ok(ADDR_CTRL, 32'h1);
-    write_ok(ADDR_MU, 32'h6000);
-    write_ok(ADDR_ALPHA, 32'h7000);
+    write_ok(ADDR_ALPHA, 32'h4000);
     amplitude = 200;
     traffic = TRAFFIC_STREAM;
     wait_core(50);
@@ -1294,8 +1293,8 @@ module dolerite_dpd_tb;
       run_iteration(0);
     if (u_ref.bins_secant == 0)
       fail("no secant step in the last iteration");
-    if (!(residual_history[2] < residual_history[0]))
-      fail($sformatf("residual did not fall: %0d then %0d", residual_history[0], residual_history[2]));
+    if (!(residual_history[1] < residual_history[0] && residual_history[2] < residual_history[1]))
+      fail($sformatf("residual did not fall: %0d, %0d, %0d", residual_history[0], residual_history[1], residual_history[2]));
   endtask
 
   task automatic test_muted();
