@@ -5,6 +5,7 @@ module divider_radix4 #(
   parameter int QUOTIENT_WIDTH = 16
 ) (
   input  logic                      clk,
+  input  logic                      rst_n,
   input  logic                      start,
   input  logic [DIVIDEND_WIDTH-1:0] dividend,
   input  logic [DIVISOR_WIDTH-1:0]  divisor,
@@ -30,16 +31,25 @@ module divider_radix4 #(
   // Overflow when the quotient needs more than QUOTIENT_WIDTH bits
   assign dividend_top = dividend[DIVIDEND_WIDTH-1:QUOTIENT_WIDTH];
 
-  // Step count. It has no reset because start loads it and the caller reads done
-  // only while it waits for a division that it started.
-  assign busy = (steps_left != '0);
-
+  // Control
   always_ff @(posedge clk) begin
-    if (start)
-      steps_left <= COUNT_WIDTH'(STEPS);
-    else if (busy)
-      steps_left <= steps_left - 1'b1;
-    done <= (steps_left == COUNT_WIDTH'(1));
+    if (!rst_n) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      steps_left <= '0;
+    end else begin
+      done <= 1'b0;
+      if (start) begin
+        busy <= 1'b1;
+        steps_left <= COUNT_WIDTH'(STEPS);
+      end else if (busy) begin
+        steps_left <= steps_left - 1'b1;
+        if (steps_left == COUNT_WIDTH'(1)) begin
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+      end
+    end
   end
 
   // One radix-4 digit

@@ -183,6 +183,7 @@ module update (
     .QUOTIENT_WIDTH (16)
   ) u_divide_e_i (
     .clk      (clk),
+    .rst_n    (rst_n),
     .start    (divide_e_start),
     .dividend (acc_magnitude_i),
     .divisor  (count),
@@ -197,6 +198,7 @@ module update (
     .QUOTIENT_WIDTH (16)
   ) u_divide_e_q (
     .clk      (clk),
+    .rst_n    (rst_n),
     .start    (divide_e_start),
     .dividend (acc_magnitude_q),
     .divisor  (count),
@@ -318,6 +320,7 @@ module update (
     .QUOTIENT_WIDTH (24)
   ) u_divide_r_i (
     .clk      (clk),
+    .rst_n    (rst_n),
     .start    (divide_r_start),
     .dividend ({numerator_magnitude_i, 14'd0}),
     .divisor  (distance),
@@ -332,6 +335,7 @@ module update (
     .QUOTIENT_WIDTH (24)
   ) u_divide_r_q (
     .clk      (clk),
+    .rst_n    (rst_n),
     .start    (divide_r_start),
     .dividend ({numerator_magnitude_q, 14'd0}),
     .divisor  (distance),
