@@ -239,6 +239,46 @@ module residual (
   // its bin that its read did not see, so their address matches are registered at
   // stage 4 and the newest match wins at stage 5.
   logic [TAPS-1:0][63:0] ram_word;
+  logic [TAPS-1:0]       ram_read_enable;
+  logic [TAPS-1:0][5:0]  ram_read_address;
+  logic [TAPS-1:0][63:0] ram_read_data;
+  logic [TAPS-1:0]       ram_write_enable;
+  logic [TAPS-1:0][5:0]  ram_write_address;
+  logic [TAPS-1:0][63:0] ram_write_data;
+
+  // Accumulator memories, one per tap
+  sram_2p_64x64 u_acc_ram_0 (
+    .clk   (clk),
+    .re    (ram_read_enable[0]),
+    .raddr (ram_read_address[0]),
+    .rdata (ram_read_data[0]),
+    .we    (ram_write_enable[0]),
+    .waddr (ram_write_address[0]),
+    .wdata (ram_write_data[0]),
+    .wmask ({64{1'b1}})
+  );
+
+  sram_2p_64x64 u_acc_ram_1 (
+    .clk   (clk),
+    .re    (ram_read_enable[1]),
+    .raddr (ram_read_address[1]),
+    .rdata (ram_read_data[1]),
+    .we    (ram_write_enable[1]),
+    .waddr (ram_write_address[1]),
+    .wdata (ram_write_data[1]),
+    .wmask ({64{1'b1}})
+  );
+
+  sram_2p_64x64 u_acc_ram_2 (
+    .clk   (clk),
+    .re    (ram_read_enable[2]),
+    .raddr (ram_read_address[2]),
+    .rdata (ram_read_data[2]),
+    .we    (ram_write_enable[2]),
+    .waddr (ram_write_address[2]),
+    .wdata (ram_write_data[2]),
+    .wmask ({64{1'b1}})
+  );
 
   for (genvar m = 0; m < TAPS; m++) begin : g_accumulate
     logic               read_enable;
@@ -268,16 +308,12 @@ module residual (
     assign read_enable = upd_acc_re ? (upd_acc_tap == 2'(m)) : valid_pipe[3];
     assign read_address = upd_acc_re ? upd_acc_bin : bin_3[m];
 
-    sram_2p_64x64 u_acc_ram (
-      .clk   (clk),
-      .re    (read_enable),
-      .raddr (read_address),
-      .rdata (read_data),
-      .we    (write_enable),
-      .waddr (write_address),
-      .wdata (write_data),
-      .wmask ({64{1'b1}})
-    );
+    assign ram_read_enable[m] = read_enable;
+    assign ram_read_address[m] = read_address;
+    assign read_data = ram_read_data[m];
+    assign ram_write_enable[m] = write_enable;
+    assign ram_write_address[m] = write_address;
+    assign ram_write_data[m] = write_data;
 
     always_ff @(posedge clk) begin
       ram_word[m] <= read_data;
