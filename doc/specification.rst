@@ -246,7 +246,7 @@ first reference). With y in Q1.13 and x in Q1.15:
 Three checks guard the divisions. The iteration ends with an error, before G is divided
 out, when E >> 16 is below max(ENERGY_FLOOR, 1) (code 1) or when M >> 20 is below
 max(CORR_FLOOR, 1) (code 2). It ends with code 3, before g is divided out, when S lies
-below GAIN_MIN squared or above GAIN_MAX squared. A muted observation therefore never
+below max(GAIN_MIN squared, 1) or above GAIN_MAX squared. A muted observation therefore never
 reaches a division by zero.
 
 Residual

@@ -286,7 +286,7 @@ def gain_stage(corr_i, corr_q, energy, metric, config):
     square = big_i * big_i + big_q * big_q
     result["G"] = (big_i, big_q)
     result["S"] = square
-    if square < config["gain_min"] ** 2 or square > config["gain_max"] ** 2:
+    if square < max(config["gain_min"] ** 2, 1) or square > config["gain_max"] ** 2:
         result["error"] = ERROR_GAIN
         return result
 

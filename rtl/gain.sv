@@ -130,7 +130,7 @@ module gain (
     case (square_step)
       3'd2: square_gi <= square_result;
       3'd3: gain_power <= square_gi + square_result;
-      3'd4: below_window <= gain_power < square_result;
+      3'd4: below_window <= (gain_power < square_result) || (gain_power == 32'd0);
       3'd5: above_window <= gain_power > square_result;
       default: ;
     endcase

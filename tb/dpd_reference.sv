@@ -315,7 +315,7 @@ module dpd_reference;
     big_i = int'(saturate((corr_i * 32768) / energy, 16));
     big_q = int'(saturate((corr_q * 32768) / energy, 16));
     s = longint'(big_i) * big_i + longint'(big_q) * big_q;
-    if (s < gain_min * gain_min || s > gain_max * gain_max) begin
+    if (s == 0 || s < gain_min * gain_min || s > gain_max * gain_max) begin
       error_code = 3;
       return;
     end
