@@ -79,3 +79,12 @@ proc report_cell_mix {file_name} {
     [expr {100.0 * [dict get $counts SL] / $total}]]
   close $report
 }
+
+# Fill for every gap in the rows, with cells that carry only the supply rails
+proc fill_rows {} {
+  set fill_cells [lmap vt $::vt_tags { string cat FILLER_ASAP7_75t_ $vt }]
+  lappend fill_cells {*}[lmap vt $::vt_tags { string cat FILLERxp5_ASAP7_75t_ $vt }]
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+}

@@ -28,7 +28,6 @@ puts "macro clock pins off the tree: [llength $macro_clock_pins]"
 # Trees
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -buf_list [list $clock_buffer] -root_buf $clock_root_buffer -max_skew 30
 
 # Memory clock pins onto their own tree
@@ -134,7 +133,6 @@ report_clock_skew -digits 1 > $report_dir/7_cts_tree.rpt
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
-set_wire_rc -clock -layer $clock_layer
 
 # Setup at SS, hold at SS and FF
 # HB delay cells are barred before the tree because they are slow, and freed here for hold.

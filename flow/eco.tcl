@@ -52,7 +52,7 @@ dict for {name entry} $after {
   }
 }
 dict for {name entry} $before {
-  if {![dict exists $after $name] || [dict get $after $name] ne [dict get $before $name]} {
+  if {![dict exists $after $name] || [dict get $after $name] ne $entry} {
     foreach net_name [lindex $entry 2] {
       dict set touched $net_name 1
     }
@@ -71,11 +71,7 @@ puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
 global_route -end_incremental
 
 # Refill and route what changed
-set fill_cells [lmap vt $vt_tags { string cat FILLER_ASAP7_75t_ $vt }]
-lappend fill_cells {*}[lmap vt $vt_tags { string cat FILLERxp5_ASAP7_75t_ $vt }]
-filler_placement $fill_cells
-global_connect
-check_placement
+fill_rows
 detailed_route -output_drc $report_dir/9_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
 check_antennas -report_file $report_dir/9_eco_antenna.rpt

@@ -7,7 +7,8 @@ load_timing
 
 # Global route
 # A quarter of each layer is held back for the router's own detours, as the platform does.
-# Global routing stops with an error on any overflow, so a congested layout never reaches detailed routing.
+# Without -allow_congestion global routing stops on overflow, so a congested layout never reaches
+# detailed routing.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -congestion_report_file $report_dir/8_route_congestion.rpt -verbose
@@ -20,13 +21,8 @@ repair_antennas
 check_antennas -report_file $report_dir/8_route_antenna_global.rpt
 
 # Fill
-# Fill goes in ahead of detailed routing, so that the router sees the final rows. The fill cells carry
-# only the supply rails, and every gap of one site or more takes one.
-set fill_cells [lmap vt $vt_tags { string cat FILLER_ASAP7_75t_ $vt }]
-lappend fill_cells {*}[lmap vt $vt_tags { string cat FILLERxp5_ASAP7_75t_ $vt }]
-filler_placement $fill_cells
-global_connect
-check_placement
+# Fill goes in ahead of detailed routing, so that the router sees the final rows.
+fill_rows
 
 # Detailed route
 detailed_route -output_drc $report_dir/8_route_drc.rpt -bottom_routing_layer $min_routing_layer \
