@@ -2,7 +2,10 @@
 First placement of the full design
 =====================================
 
-This run took the complete RTL through synthesis, floorplan, scan replacement, power grid,
+This run was made in a development folder on the RTL as it stood at commit 153e7df, with
+every file of ``rtl/`` synthesized by hand because the design's file list still lacked the
+units' helper modules. Its figures are superseded by run r02, made by ``make place`` from a
+commit. This run took the complete RTL through synthesis, floorplan, scan replacement, power grid,
 global placement, chain stitching, timing-driven placement, legalization and repair at the
 slow corner (stage 6). It fixed the outline from the synthesized area. Clocks are still
 ideal and no hold repair has run, so the hold figures only show that nothing is badly wrong

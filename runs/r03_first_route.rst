@@ -2,7 +2,9 @@
 First route of the full design
 ==============================
 
-This run took the repaired placement of the first full placement (stage 6) through the
+This run was made in a development folder, on the placement of run r01, with the clock
+tree, route and ECO scripts as committed at 69925ca. This run took the repaired placement
+of the first full placement (stage 6) through the
 clock trees, routing and the ECO round, then streamed the GDS and ran the layout checks,
 all by ``make cts route eco gds layout-checks``. The stages ran with 4 threads up to the
 clock tree and 8 for routing. Figures at SS and FF come from our own extraction, not from

@@ -1,0 +1,51 @@
+====
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are core_clk's at SS unless
+the row says otherwise. Area is the standard-cell area without fill and taps. Figures that
+rest on the macros' typical-only view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - 153e7df
+     - repair (stage 6)
+     - +16.1
+     - 0
+     - +17.7, ideal clocks
+     - none in a trial global route
+     - not run
+     - 12,814
+     - r01_first_placement.rst
+   * - r02
+     - f021773
+     - repair (stage 6)
+     - +24.4
+     - 0
+     - +23.0, ideal clocks
+     - not run
+     - not run
+     - 12,887
+     - r02_placement.rst
+   * - r03
+     - 69925ca
+     - ECO after detailed route
+     - +21.2
+     - 0
+     - +12.1 at FF
+     - none over the real track count
+     - 3 router markers
+     - not recorded
+     - r03_first_route.rst
