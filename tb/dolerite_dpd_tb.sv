@@ -1316,6 +1316,16 @@ module dolerite_dpd_tb;
     if (u_ref.error_code == 0)
       fail("uncorrelated observation passed the gain checks");
 
+    // A loop gain above four saturates G both ways
+    pa_mode = 3;
+    pa_valid_gaps = 1'b0;
+    amplitude = 20;
+    traffic = TRAFFIC_STREAM;
+    write_ok(ADDR_OBS_DELAY, 32'd90);
+    run_iteration(3);
+    if (u_ref.big_i != -32768 || u_ref.big_q != 32767)
+      fail($sformatf("model G %0d,%0d, the scenario needs both parts saturated", u_ref.big_i, u_ref.big_q));
+
     // Strobes after an error must not swap anything
     wait_core(3 * frame_period);
   endtask

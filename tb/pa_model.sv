@@ -15,6 +15,7 @@ module pa_model (
   localparam int MODE_PA = 0;
   localparam int MODE_MUTED = 1;
   localparam int MODE_NOISE = 2;
+  localparam int MODE_HOT = 3;
 
   // Memory term -0.08 + 0.055j and linear gain 0.85 + 0.24j, Q2.14
   localparam longint MEMORY_I = -1300;
@@ -129,6 +130,11 @@ module pa_model (
       MODE_NOISE: begin
         y_i = int'($signed(noise_state[13:1]));
         y_q = int'($signed(noise_state[29:17]));
+      end
+      // Loop gain of -4 + 8j on top of the PA, beyond the gain window
+      MODE_HOT: begin
+        y_i = int'(clamp(-4 * longint'(ring_i[(cycle - loop_delay) & 1023]) - 8 * longint'(ring_q[(cycle - loop_delay) & 1023]), 14));
+        y_q = int'(clamp(8 * longint'(ring_i[(cycle - loop_delay) & 1023]) - 4 * longint'(ring_q[(cycle - loop_delay) & 1023]), 14));
       end
       default: begin
         y_i = ring_i[(cycle - loop_delay) & 1023];
