@@ -91,8 +91,12 @@ TAP_TABLE     0x400 WO     identity     0x400 + 0x100 m + 4b: tap m (0 to 2), bi
 
 Registers marked (core) are copied to the core's clock domain. A write to one of them, a
 write of START and a table write travel to the core under a handshake, and the access
-ends when the core has answered, after about 8 to 12 APB cycles. The values a read
-returns are the APB side's copies.
+ends when the core has answered, after about six wait states. A local register answers
+after one wait state. The values a read
+returns are the APB side's copies. The forward path uses ENV_SHIFT and ENABLE as soon as
+they arrive. The residual pass takes ENV_SHIFT at its start and the update takes ALPHA, MU
+and SECANT_THRESH at its start, so ENV_SHIFT should only change while no iteration runs,
+or the bins of the capture and of the residual differ.
 
 A write honours apb_pstrb byte by byte. A write to a read-only register is ignored and
 ends without error. A table write needs apb_pstrb = 4'hF.
