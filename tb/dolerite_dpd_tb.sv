@@ -1269,6 +1269,22 @@ module dolerite_dpd_tb;
     if (u_ref.lag != target_lag)
       fail($sformatf("lag %0d, the loop delay aims at %0d", u_ref.lag, target_lag));
 
+    // A constant sample through a loop gain of exactly 1 + j ties every lag and phase, so d and p
+    // are 0, and G is exact, with nothing left over in either division
+    if (target_lag == 0) begin
+      quiet_write(ADDR_CTRL, 32'h0);
+      fixed_sample = 32'h0000_2000;
+      traffic = TRAFFIC_FIXED;
+      pa_mode = 4;
+      wait_core(400);
+      run_iteration(0);
+      if (result_lag !== 32'h0 || result_gain !== 32'h2000_2000)
+        fail($sformatf("constant sample gives RESULT_LAG %h and RESULT_GAIN %h, expected 0 and 20002000", result_lag,
+                       result_gain));
+      pa_mode = 0;
+      traffic = TRAFFIC_STREAM;
+    end
+
     // A true lag of 65, just outside the window
     if (target_lag == 63) begin
       quiet_write(ADDR_CTRL, 32'h1);

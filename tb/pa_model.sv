@@ -16,6 +16,7 @@ module pa_model (
   localparam int MODE_MUTED = 1;
   localparam int MODE_NOISE = 2;
   localparam int MODE_HOT = 3;
+  localparam int MODE_EXACT = 4;
 
   // Memory term -0.08 + 0.055j and linear gain 0.85 + 0.24j, Q2.14
   localparam longint MEMORY_I = -1300;
@@ -25,6 +26,8 @@ module pa_model (
 
   int     ring_i [0:1023];
   int     ring_q [0:1023];
+  int     exact_i [0:1023];
+  int     exact_q [0:1023];
   int     cycle;
   longint last_i;
   longint last_q;
@@ -37,6 +40,8 @@ module pa_model (
     for (int i = 0; i < 1024; i++) begin
       ring_i[i] = 0;
       ring_q[i] = 0;
+      exact_i[i] = 0;
+      exact_q[i] = 0;
     end
     cycle = 0;
     last_i = 0;
@@ -111,6 +116,10 @@ module pa_model (
     cycle = cycle + 1;
     ring_i[cycle & 1023] = int'(clamp((o_i + 2) >>> 2, 14));
     ring_q[cycle & 1023] = int'(clamp((o_q + 2) >>> 2, 14));
+
+    // Loop gain of exactly 1 + j with no compression, memory or fractional delay
+    exact_i[cycle & 1023] = int'(clamp((u_i - u_q) >>> 2, 14));
+    exact_q[cycle & 1023] = int'(clamp((u_i + u_q) >>> 2, 14));
   end
 
   // Observation receiver, one sample per obs_clk
@@ -135,6 +144,10 @@ module pa_model (
       MODE_HOT: begin
         y_i = int'(clamp(-4 * longint'(ring_i[(cycle - loop_delay) & 1023]) - 8 * longint'(ring_q[(cycle - loop_delay) & 1023]), 14));
         y_q = int'(clamp(8 * longint'(ring_i[(cycle - loop_delay) & 1023]) - 4 * longint'(ring_q[(cycle - loop_delay) & 1023]), 14));
+      end
+      MODE_EXACT: begin
+        y_i = exact_i[(cycle - loop_delay) & 1023];
+        y_q = exact_q[(cycle - loop_delay) & 1023];
       end
       default: begin
         y_i = ring_i[(cycle - loop_delay) & 1023];
