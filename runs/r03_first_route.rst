@@ -2,11 +2,11 @@
 First route of the full design
 ==============================
 
-This run was made in a development folder, on the placement of run r01, with the clock
-tree, route and ECO scripts as committed at 69925ca. This run took the repaired placement
-of the first full placement (stage 6) through the
-clock trees, routing and the ECO round, then streamed the GDS and ran the layout checks,
-all by ``make cts route eco gds layout-checks``. The stages ran with 4 threads up to the
+This run was made in a development folder, on the repaired placement of run r01 (stage 6),
+with the clock tree, route and ECO scripts as committed at 63fd4da. It took that placement
+through the clock trees, routing and the ECO round, then streamed the GDS and ran the layout
+checks, all by ``make cts route eco gds layout-checks``. A second run at f021773 gave the
+same figures. The stages ran with 4 threads up to the
 clock tree and 8 for routing. Figures at SS and FF come from our own extraction, not from
 sign-off, and the macros have a typical view only, so every figure that involves them is an
 estimate.
@@ -49,6 +49,7 @@ apb_clk setup / hold FF   +2,997 /   +2,908 /   +2,921 /   +2,924 /
                           +15.2 ps   +14.8 ps   +15.2 ps   +15.2 ps
 Setup TNS, every clock    0          0          0          0
 Cells (no fill or taps)   85,620                           86,254
+Cell area (um2)           12,860                           12,897
 ========================  =========  =========  =========  =========
 
 The hold misses at global route come from its wire estimate and were gone once the routed
@@ -86,10 +87,36 @@ The first ECO kept 10 ps of hold margin and added 1,282 buffers to lift 30 endpo
 5 ps it added 634, most of them padding that the repair adds on its own for endpoints that
 meet hold narrowly.
 
+Sign-off on this layout
+=======================
+
+Sign-off ran its routing, DRC and LVS checks on this layout (``--only decks,routing``).
+
+::
+
+    ERROR routing      5 of 6 items passed, 484 s
+            error rules: openroad exited with 1: [ERROR DRT-0233] V9 does not have any vias.
+    PASS  lvs          7 of 7 items passed, 568 s
+    FAIL  drc          3 of 4 items passed, 2658 s
+            fail rule/V1.S.2: 3492 of 'Min. corner-to-corner spacing between two V1 instances—both
+            with a 5 nm M2 end-cap : 23nm' ... stock blocks have none
+
+The routing check stops because the seven-layer technology LEF still holds the cut layer V9
+and the Pad layer above it, while the only via on V9 went out with M9. With V9 and Pad also
+taken out of a copy of the LEF, and the Pad tracks and the Pad line of the clock tree's
+non-default rule taken out of a copy of the DEF, the same check passed all 6 items on the
+layout with the wider bank gap, so the router's checker finds no marker there.
+
+Each of the 350 V1.S.2 markers that we looked at (every tenth) is a router via on the M1
+part of an ``FAx1`` pin, 18 nm from the V1 that the cell's own pin holds. The LEF gives V1 a
+spacing of 18 nm and says nothing of the 23 nm corner rule, so the router cannot see it.
+Synthesis with ``FAx1`` barred gave 89,745 cells against 77,638 on the same RTL, 14% more
+cell area and a slack estimate of +19 ps against +3 ps. That netlist, placed with the wider
+bank gap, routed with no router marker and met timing after the ECO (core_clk +20.9 ps at
+SS, +12.9 ps hold at FF), with 97,847 cells and 14,464 um2 on a die of 442.80 by 129.60 um.
+
 Not checked
 ===========
 
-Sign-off has not run on this layout. Antenna checks found nothing, but the kit's LEF has no
-antenna rules, so they say nothing here. The kit's DRC deck was run once on a layout of the
-stand-in netlist, where every marker that stock blocks do not have was V1.S.2 (5,961), a
-router via beside the V1 inside an ``FAx1`` pin.
+Antenna checks found nothing, but the kit's LEF has no antenna rules, so they say nothing
+here. Sign-off's timing, power and drop checks have not run on a routed layout.
