@@ -213,6 +213,7 @@ module dolerite_dpd_tb;
   int          irq_settle;
   bit          irq_check_on;
   bit          apb_aligned;
+  bit          apb_burst;
   logic [31:0] result_lag;
   logic [31:0] result_gain;
   logic [31:0] result_peak;
@@ -312,6 +313,7 @@ module dolerite_dpd_tb;
     irq_settle = 0;
     irq_check_on = 1'b0;
     apb_aligned = 1'b0;
+    apb_burst = 1'b0;
     for (int i = 0; i < 3; i++)
       irq_state[i] = EVENT_CLEAR;
     result_lag = '0;
@@ -785,6 +787,9 @@ module dolerite_dpd_tb;
     apb_paddr = random_gap[13:2];
     apb_pwdata = random_i;
     apb_pstrb = random_q[3:0];
+
+    // In a burst the next transfer's setup phase replaces the idle cycle
+    apb_aligned = apb_burst;
     op_go = 1'b0;
   end
 
@@ -1332,7 +1337,7 @@ module dolerite_dpd_tb;
     if (u_ref.error_code == 0)
       fail("uncorrelated observation passed the gain checks");
 
-    // A loop gain above four saturates G both ways
+    // A loop gain near 16 overflows both divisions of G, and both parts saturate
     pa_mode = 3;
     pa_valid_gaps = 1'b0;
     amplitude = 20;
@@ -1348,6 +1353,7 @@ module dolerite_dpd_tb;
 
   task automatic test_swap();
     bit taken;
+    logic [2:0] bits;
     int bin;
     logic [31:0] sample;
     logic [31:0] old_output;
@@ -1390,7 +1396,25 @@ module dolerite_dpd_tb;
     strobe_request = 1'b1;
     wait_core(10);
     traffic = TRAFFIC_STREAM;
-    finish_swap();
+
+    // APB reset while the SWAPPED event crosses. The event may land before the reset, which
+    // clears it, or be sent again after it, so either outcome is accepted.
+    expect_event(IRQ_SWAPPED);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    wait_apb(5);
+    apb_rst_n = 1'b1;
+    reset_register_model();
+    expect_event(IRQ_SWAPPED);
+    apb_aligned = 1'b1;
+    check_reg(ADDR_IRQ_ENABLE);
+    wait_apb(20);
+    read_irq_status(bits);
+    $display("SWAPPED after the APB reset: %b", bits[IRQ_SWAPPED]);
+    clear_irq(bits);
+    forget_event(IRQ_SWAPPED);
+    check_status(32'h4, 32'hFF);
+    write_ok(ADDR_IRQ_ENABLE, 32'h7);
 
     // Strobes with nothing pending, back to back and without a valid sample
     traffic = TRAFFIC_GAPS;
@@ -1611,6 +1635,18 @@ module dolerite_dpd_tb;
     check_reg(ADDR_RESULT_LAG);
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, EXPECT_OK, taken);
     check_status(32'h4, 32'hFF);
+
+    // Back-to-back transfers, each setup phase right after the access phase before it
+    apb_burst = 1'b1;
+    reg_write(ADDR_ALPHA, 32'h0000_6000, 4'hF, EXPECT_OK, taken);
+    reg_write(ADDR_MU, 32'h0000_1000, 4'hF, EXPECT_OK, taken);
+    reg_write(ADDR_TABLE + 12'h0FC, 32'h0000_4000, 4'hF, EXPECT_OK, taken);
+    check_reg(ADDR_ALPHA);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0, 4'hF, EXPECT_OK, taken);
+    read_reg(ADDR_TABLE, EXPECT_ERROR, data);
+    reg_write(ADDR_OBS_DELAY, 32'd40, 4'hF, EXPECT_OK, taken);
+    apb_burst = 1'b0;
+    check_reg(ADDR_MU);
 
     // Unmapped locations and table reads
     read_reg(12'h034, EXPECT_ERROR, data);

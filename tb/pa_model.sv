@@ -140,10 +140,10 @@ module pa_model (
         y_i = int'($signed(noise_state[13:1]));
         y_q = int'($signed(noise_state[29:17]));
       end
-      // Loop gain of -4 + 8j on top of the PA, beyond the gain window
+      // Loop gain of -8 + 16j on top of the PA, so that both divisions of G overflow
       MODE_HOT: begin
-        y_i = int'(clamp(-4 * longint'(ring_i[(cycle - loop_delay) & 1023]) - 8 * longint'(ring_q[(cycle - loop_delay) & 1023]), 14));
-        y_q = int'(clamp(8 * longint'(ring_i[(cycle - loop_delay) & 1023]) - 4 * longint'(ring_q[(cycle - loop_delay) & 1023]), 14));
+        y_i = int'(clamp(-8 * longint'(ring_i[(cycle - loop_delay) & 1023]) - 16 * longint'(ring_q[(cycle - loop_delay) & 1023]), 14));
+        y_q = int'(clamp(16 * longint'(ring_i[(cycle - loop_delay) & 1023]) - 8 * longint'(ring_q[(cycle - loop_delay) & 1023]), 14));
       end
       MODE_EXACT: begin
         y_i = exact_i[(cycle - loop_delay) & 1023];
