@@ -52,6 +52,7 @@ test-stack:
 	@echo "test-stack: a LEF without M9 was refused: $$(cat build/stack_bad.log)"
 
 include tools/flow.mk
+include checks.mk
 -include tools/sim.mk
 
 # Synthesis
