@@ -52,3 +52,39 @@ sim-verilator: $(SIM_DIR)/verilator/obj/bench
 		$< +verilator+seed+$(SIM_SEED) +test=$$run +period_ns=$(BENCH_PERIOD) > $(SIM_DIR)/verilator/$$run.log 2>&1 || true; \
 	done
 	$(call judge_runs,$(SIM_DIR)/verilator)
+
+# Four-state reset runs in poppy: from X, every reset with the clocks running, a scan shift of random data,
+# and the resets again, after which no control output may be unknown
+RESET_X_DIR := $(CHECK_DIR)/reset_x
+RESET_X_NETLIST ?= $(FLOW_DIR)/1_synth.v
+RESET_X_STITCHED ?= $(FLOW_DIR)/4_3_place_global.v
+RESET_X_FLAGS := --top reset_x_tb --seed $(SIM_SEED) --timescale 1ns/1ps --threads 4
+
+.PHONY: reset-x-sim reset-x-sim-stitched test-reset-x-sim
+
+# A run passes when poppy exits 0 and the bench printed its pass line
+define reset_x_run
+	@mkdir -p $(RESET_X_DIR)
+	@printf '%s\n' $(2) tb/reset_x_tb.sv > $(RESET_X_DIR)/$(1).f
+	@$(SIM) sim -f $(RESET_X_DIR)/$(1).f $(RESET_X_FLAGS) > $(RESET_X_DIR)/$(1).log 2>&1 \
+		&& grep -q "RESET X PASS" $(RESET_X_DIR)/$(1).log \
+		|| { grep -E "RESET X|rror" $(RESET_X_DIR)/$(1).log | head -20; echo "reset-x-sim $(1): FAIL"; exit 1; }
+	@echo "reset-x-sim $(1): $$(grep 'RESET X PASS' $(RESET_X_DIR)/$(1).log)"
+endef
+
+reset-x-sim: $(CHECK_CELLS)
+	$(call reset_x_run,rtl,$(SIM_MODELS) $(RTL_FILES))
+	$(call reset_x_run,netlist,$(CHECK_CELLS) $(SIM_MODELS) $(RESET_X_NETLIST))
+
+reset-x-sim-stitched: $(CHECK_CELLS)
+	$(call reset_x_run,stitched,$(CHECK_CELLS) $(SIM_MODELS) $(RESET_X_STITCHED))
+
+# The bad input is the RTL with a reset synchronizer that never passes the reset on
+test-reset-x-sim:
+	@mkdir -p $(RESET_X_DIR)
+	@printf '%s\n' $(SIM_MODELS) $(filter-out rtl/reset_sync.sv,$(RTL_FILES)) tests/cases/reset_sync_dropped.sv \
+		tb/reset_x_tb.sv > $(RESET_X_DIR)/dropped_reset.f
+	@if $(SIM) sim -f $(RESET_X_DIR)/dropped_reset.f $(RESET_X_FLAGS) > $(RESET_X_DIR)/dropped_reset.log 2>&1; then \
+		echo "test-reset-x-sim: a design whose resets never arrive passed"; exit 1; fi
+	@grep -q "irq is unknown after reset" $(RESET_X_DIR)/dropped_reset.log || { tail -20 $(RESET_X_DIR)/dropped_reset.log; exit 1; }
+	@echo "test-reset-x-sim: a design whose resets never arrive was refused: $$(grep -m1 'RESET X FAIL' $(RESET_X_DIR)/dropped_reset.log)"
