@@ -42,8 +42,9 @@ the finding. Run records are kept in runs/.
      - high
      - Events cross under four-phase handshakes and stay pending until delivered. Each end
        is held in reset by the other's reset until both lines are low.
-     - bench run resets (core reset alone mid-iteration and idle, APB reset alone
-       mid-iteration and idle, irq checked)
+     - bench runs resets_core (core reset alone in the coarse search and idle) and
+       resets_obs_apb (observation reset idle and mid-capture, APB reset mid-iteration and
+       idle), irq checked in every APB cycle
    * - DR-4
      - At power-up or after a scan shift, adapt_ctrl holds the clock gates of align, gain,
        residual and update off, so their state machines keep X or scan data and can write
@@ -58,8 +59,9 @@ the finding. Run records are kept in runs/.
      - high
      - Floors on E and abs(C), a window on abs(G), an error status with no update or swap.
        The fixed step is taken at or below a non-zero threshold. F saturates.
-     - bench run muted (muted and uncorrelated observation, error status, tables
-       unchanged); model unit test of equal residuals; bench run secant
+     - bench run muted (muted and noise-only observation, a loop gain above the window,
+       error status, tables unchanged); bench run backtoback (exactly equal residuals take
+       the fixed step); model unit test of equal residuals
    * - DR-6
      - A table write is raised just before core_rst_n falls. The core later takes the held
        request while the APB side has already returned PSLVERR, or the write lands after
@@ -67,8 +69,8 @@ the finding. Run records are kept in runs/.
      - medium
      - The core reset holds the APB end of each handshake. The core takes a request only
        after seeing it low and answers with an error while in reset or initialising.
-     - bench run resets (table write in flight at the core reset, another in the first
-       cycle after it ends)
+     - bench run resets_core (table write in flight at the core reset, another in the
+       first cycle after it ends)
    * - DR-7
      - The swap flipped the active bits when the strobe arrived, but they are read at stage
        8, so the last five or six samples of the old frame left with the new table.
