@@ -92,6 +92,9 @@ class Netlist:
         if not match:
             sys.exit(f"scan_shift_sim: cannot read statement '{statement[:80]}'")
         cell, name, body = match.groups()
+        # Tap, fill and decap cells have no model and no signal pins
+        if cell not in outputs and not PIN.search(body):
+            return
         if cell not in outputs:
             sys.exit(f"scan_shift_sim: no model of cell {cell} ({name})")
         pins = {pin: (net or "").strip() for pin, net in PIN.findall(body)}
