@@ -53,7 +53,7 @@ test-stack:
 
 include tools/flow.mk
 include checks.mk
--include tools/sim.mk
+include tools/sim.mk
 
 # Synthesis
 $(FLOW_DIR)/1_synth.sha256: design.json $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(STACK_DIR)/stack.sha256 FORCE
@@ -201,7 +201,7 @@ model-test:
 	python3 model/test_model.py
 
 # What CI runs
-test: signoff-design model-test test-stack ci-flow check-floorplan eqcheck early
+test: signoff-design model-test test-stack test-scan-shift test-vt-share test-reset-x-sim ci-flow check-floorplan eqcheck early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
