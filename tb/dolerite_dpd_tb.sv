@@ -1431,7 +1431,7 @@ module dolerite_dpd_tb;
   endtask
 
   task automatic test_backtoback();
-    power_on(24, 100, 3'b111);
+    power_on(20, 100, 3'b111);
     pa_loop_delay = 40;
     frame_period = 1800;
     replay = 1'b1;
@@ -1449,6 +1449,14 @@ module dolerite_dpd_tb;
     run_iteration(0);
     if (u_ref.bins_secant != 0 || u_ref.bins_fixed == 0)
       fail("equal residuals must take the fixed step in every bin");
+
+    // Tap 2 of bin 0 moves by 1.0, but its samples are so small that the residual moves by a
+    // few LSB, and the secant ratio saturates
+    quiet_write(ADDR_TABLE + 12'h200, 32'h0000_4000);
+    run_iteration(0);
+    if (u_ref.ratios_saturated == 0)
+      fail("no secant ratio saturated");
+    wait_core(3000);
   endtask
 
   task automatic test_resets_core();

@@ -53,6 +53,7 @@ module dpd_reference;
   int          bins_fixed;
   int          bins_secant;
   int          bins_changed;
+  int          ratios_saturated;
 
   // Accumulators of the residual pass
   longint      acc_i [0:2][0:63];
@@ -391,6 +392,7 @@ module dpd_reference;
     bins_fixed = 0;
     bins_secant = 0;
     bins_changed = 0;
+    ratios_saturated = 0;
     for (int m = 0; m < 3; m++) begin
       for (int b = 0; b < 64; b++) begin
         if (acc_count[m][b] == 0)
@@ -414,6 +416,8 @@ module dpd_reference;
           num_q = df_q * de_i - df_i * de_q;
           ratio_i = saturate((num_i * 16384) / distance, 24);
           ratio_q = saturate((num_q * 16384) / distance, 24);
+          if (ratio_i != (num_i * 16384) / distance || ratio_q != (num_q * 16384) / distance)
+            ratios_saturated++;
           u_i = (alpha * e_i + 16384) >>> 15;
           u_q = (alpha * e_q + 16384) >>> 15;
           step_i = (u_i * ratio_i - u_q * ratio_q + 8192) >>> 14;
@@ -440,6 +444,7 @@ module dpd_reference;
     bins_fixed = 0;
     bins_secant = 0;
     bins_changed = 0;
+    ratios_saturated = 0;
     residual_energy = 0;
     search();
     gain_stage();
