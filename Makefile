@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := sdc/func.sdc sdc/shift.sdc sdc/crossings.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all stack test-stack synth floorplan place ci-flow check-floorplan early eqcheck test model-test signoff-design clean-flow FORCE \
+.PHONY: signoff check-floorplan-final all stack test-stack synth floorplan place ci-flow check-floorplan early eqcheck test model-test signoff-design clean-flow FORCE \
 	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views
 all: place
 
@@ -199,6 +199,27 @@ signoff-design: stack
 
 model-test:
 	python3 model/test_model.py
+
+# Full sign-off of the finished layout: every check of the command in both modes and three
+# corners, then the project's own checks. Every step runs even when one before it fails, and
+# the target fails if any did. Misses stand in signoff/pending.
+SIGNOFF_FULL_JOBS ?= 4
+FINAL_NETLIST := $(VIEW_DIR)/$(DESIGN).v
+OWN_CHECKS := scan-shift reset-x-sim vt-share check-grid-share check-gds-layers clock-report check-floorplan-final
+
+check-floorplan-final: $(FLOW_DIR)/final.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLOW_DIR)/final.def --chains \
+		--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+signoff: views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST) VT_SHARE_DESIGN=$(FLOW_DIR)/final.def \
+			|| { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # What CI runs
 test: signoff-design model-test test-stack test-scan-shift test-vt-share test-reset-x-sim ci-flow check-floorplan eqcheck early
