@@ -114,6 +114,10 @@ Synthesis with ``FAx1`` barred gave 89,745 cells against 77,638 on the same RTL,
 cell area and a slack estimate of +19 ps against +3 ps. That netlist, placed with the wider
 bank gap, routed with no router marker and met timing after the ECO (core_clk +20.9 ps at
 SS, +12.9 ps hold at FF), with 97,847 cells and 14,464 um2 on a die of 442.80 by 129.60 um.
+Sign-off's DRC then passed on its GDS, on 117 of the die's 585 windows::
+
+    PASS  drc          3 of 3 items passed, 3025 s
+            note: 86544 markers lie in 12 rules that stock blocks break too, and are not judged
 
 Not checked
 ===========
