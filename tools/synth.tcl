@@ -25,11 +25,14 @@ read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 # Cells that the layout cannot take
 # Every flop must have a scan twin with the same clock edge and no asynchronous pins, which leaves DFFHQN,
 # and flops stay in LVT. Clock gates are not inferred, so only the instantiated ones see scan_en.
+# FAx1 is barred because the router lands vias 18 nm from the V1 inside its pins, which breaks the
+# deck's 23 nm corner rule V1.S.2 that the technology LEF does not carry.
 set_dont_use {
     DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
     DFFHQNx*_ASAP7_75t_R DFFHQNx*_ASAP7_75t_SL
     DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* SDF*_ASAP7_75t_*
     *x1p*_ASAP7* *xp*_ASAP7*
+    FAx1_ASAP7_75t_*
 }
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
