@@ -100,7 +100,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
   put_macro *u_ref_ram_[expr {2 * $pair}]* $left_x [expr {$core_top - $bank_height}] MY
   set right_bank [put_macro *u_ref_ram_[expr {2 * $pair + 1}]* $right_x [expr {$core_top - $bank_height}] R0]
   set bank_end [ord::dbu_to_microns [[[$block findInst $right_bank] getBBox] xMax]]
-  set left_x [expr {$site_width * ceil($bank_end / $site_width - 1e-6)}]
+  # Wide M4 in the macro obstructions needs 72 nm of spacing, so the next pair starts at least
+  # 0.1 um clear of this one before rounding to the site grid.
+  set left_x [expr {$site_width * ceil(($bank_end + 0.1) / $site_width - 1e-6)}]
 }
 
 # Tap tables at mid-height on both sides of the forward column

@@ -33,7 +33,7 @@ set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 set macro_lefs [lmap macro $macro_masters { string cat $platform_dir/lef/ $macro .lef }]
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* FAx1_ASAP7*}
 
 # Slow corner, used for repair
 proc slow_libraries {} {
