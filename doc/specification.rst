@@ -412,6 +412,18 @@ The adaptation units (align, gain, residual, update) are clock gated between ite
 Every clock gate's enable is ORed with its domain's reset, so that the gated flops see
 the synchronous reset, also after a scan shift. The forward path is never gated.
 
+Metal stack
+===========
+
+The product drops M8 and M9 to save mask cost, so signals and the power grid share M1 to
+M7. A build-time script (``scripts/stack_setup.tcl``) writes copies of the kit's technology
+LEF, routing set-up and extraction rules with M8, M9, V7 and V8 removed. It also removes
+the cut layer V9 and the Pad layer above it, whose only purpose is to join M9 to a bump.
+With M9 gone V9 keeps no via, and the router's checker stops on a cut layer without one
+(DRT-0233), so the two go with M9. Nothing else changes: the script checks that the layers
+above M7 are exactly V7, M8, V8, M9, V9 and Pad, and stops on any other input. The grid may
+take at most a quarter of the tracks of each layer from M4 to M7.
+
 Timing budget
 =============
 

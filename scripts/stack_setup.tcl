@@ -1,5 +1,6 @@
 #!/usr/bin/env tclsh
-# Seven-layer ASAP7 stack: the kit's technology, routing and extraction set-up without M8, M9, V7 and V8
+# Seven-layer ASAP7 stack: the kit's technology, routing and extraction set-up without M8, M9, V7 and V8,
+# and without V9 and Pad, which hang on M9
 
 set platform [file join $::env(FLOW_HOME) platforms asap7]
 set out build/stack
@@ -25,7 +26,9 @@ foreach {key name} {
     if {![dict exists $inputs $key]} { dict set inputs $key [file join $platform $name] }
 }
 
-set removed {M8 M9 V7 V8}
+# V9 and the Pad layer above it only join M9 to the bump pad. Without M9 the cut layer keeps no via,
+# which stops the router's checker (DRT-0233), so both go with M9.
+set removed {M8 M9 V7 V8 V9 Pad}
 
 proc fail {message} {
     puts stderr "stack_setup: $message"
@@ -93,7 +96,7 @@ foreach block $blocks {
     lappend layers $name $type
 }
 set order [dict keys $layers]
-set expected {M7 ROUTING V7 CUT M8 ROUTING V8 CUT M9 ROUTING}
+set expected {M7 ROUTING V7 CUT M8 ROUTING V8 CUT M9 ROUTING V9 CUT Pad ROUTING}
 set at [lsearch -exact $order M7]
 if {$at < 0} { fail "$lef_path: no layer M7" }
 foreach {name type} $expected {
@@ -129,7 +132,7 @@ foreach name $removed {
     if {[regexp "\\m$name\\M" $lef_text]} { fail "$lef_path: $name is still named after removal" }
 }
 
-# Extraction rules: routing levels 8 and 9 go, and the levels above move down by two
+# Extraction rules: routing levels 8, 9 and 10 (Pad) go
 set rules_path [dict get $inputs rules]
 set rules [split [read_file $rules_path] "\n"]
 if {![regexp -line {^LayerCount\s+(\d+)} [join $rules "\n"] -> count]} { fail "$rules_path: no LayerCount" }
@@ -137,13 +140,12 @@ set stack_levels [llength [lsearch -all -regexp $order {^M[0-9]+$|^Pad$}]]
 if {$count != $stack_levels} {
     fail "$rules_path: LayerCount $count, but the LEF has $stack_levels routing layers"
 }
-foreach level {7 8 9} {
+foreach level {7 8 9 10} {
     if {[lsearch -regexp $rules "^Metal $level RESOVER"] < 0} { fail "$rules_path: no rules for routing level $level" }
 }
 
 proc level_map {level} {
-    if {$level == 8 || $level == 9} { return "" }
-    if {$level > 9} { return [expr {$level - 2}] }
+    if {$level >= 8} { return "" }
     return $level
 }
 
@@ -151,7 +153,7 @@ set result {}
 set skip 0
 foreach line $rules {
     if {[regexp {^LayerCount\s+(\d+)(.*)$} $line -> value rest]} {
-        lappend result "LayerCount [expr {$value - 2}]$rest"
+        lappend result "LayerCount [expr {$value - 3}]$rest"
         continue
     }
     if {[regexp {^Metal\s} $line]} {
@@ -178,7 +180,7 @@ foreach line $rules {
 }
 set rules_text [join $result "\n"]
 foreach {line level} [regexp -all -inline -line {^Metal (\d+) } $rules_text] {
-    if {$level > $count - 2} { fail "$rules_path: level $level left above the new top" }
+    if {$level > $count - 3} { fail "$rules_path: level $level left above the new top" }
 }
 
 # Routing RC and tracks
@@ -206,13 +208,13 @@ foreach line [split [read_file $tracks_path] "\n"] {
     }
     lappend tracks $line
 }
-foreach name {M8 M9} {
+foreach name {M8 M9 Pad} {
     if {$name ni $found} { fail "$tracks_path: no tracks for $name" }
 }
 
 # Global routing set-up names no layer, so it is copied as it is
 set route_text [read_file [dict get $inputs route]]
-if {[regexp {\m(M8|M9|V7|V8)\M} $route_text]} { fail "[dict get $inputs route]: names a removed layer" }
+if {[regexp {\m(M8|M9|V7|V8|V9|Pad)\M} $route_text]} { fail "[dict get $inputs route]: names a removed layer" }
 
 # Write
 file mkdir $out
