@@ -222,7 +222,7 @@ signoff: views
 	exit $$status
 
 # What CI runs
-test: signoff-design model-test test-stack test-scan-shift test-vt-share test-reset-x-sim ci-flow check-floorplan eqcheck early
+test: signoff-design model-test test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks ci-flow check-floorplan eqcheck early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
