@@ -47,5 +47,5 @@ rest on the macros' typical-only view are estimates.
      - +12.1 at FF
      - none over the real track count
      - 3 router markers
-     - not recorded
+     - 12,897
      - r03_first_route.rst
