@@ -1,5 +1,7 @@
 include = "signoff/dolerite_dpd.limits.toml"
 design = "design.json"
+# About 100,000 cells with fill and a DRC over a fifth of the 10 um windows: every tool gets three times its time
+patience = 3
 
 [vars]
 layout_def = "build/flow/final.def"
@@ -69,23 +71,20 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# Supply feed points on the M7 straps, one of each net every 40 um
+# Supply feed points on the M7 straps, one of each net every 40 um in both directions. The straps
+# stand every 20 um, VDD at x = 10 + 20k and VSS at x = 20 + 20k, from y = 2.2 to 127.4 um.
 [power]
 sources.VDD = [
-  ["M7", 10.0, 10.0], ["M7", 50.0, 10.0], ["M7", 90.0, 10.0], ["M7", 130.0, 10.0], ["M7", 170.0, 10.0],
-  ["M7", 210.0, 10.0], ["M7", 250.0, 10.0], ["M7", 290.0, 10.0], ["M7", 330.0, 10.0], ["M7", 370.0, 10.0],
-  ["M7", 10.0, 50.0], ["M7", 50.0, 50.0], ["M7", 90.0, 50.0], ["M7", 130.0, 50.0], ["M7", 170.0, 50.0],
-  ["M7", 210.0, 50.0], ["M7", 250.0, 50.0], ["M7", 290.0, 50.0], ["M7", 330.0, 50.0], ["M7", 370.0, 50.0],
-  ["M7", 10.0, 90.0], ["M7", 50.0, 90.0], ["M7", 90.0, 90.0], ["M7", 130.0, 90.0], ["M7", 170.0, 90.0],
-  ["M7", 210.0, 90.0], ["M7", 250.0, 90.0], ["M7", 290.0, 90.0], ["M7", 330.0, 90.0], ["M7", 370.0, 90.0],
+  ["M7", 10.0, 5.0], ["M7", 50.0, 5.0], ["M7", 90.0, 5.0], ["M7", 130.0, 5.0], ["M7", 170.0, 5.0], ["M7", 210.0, 5.0], ["M7", 250.0, 5.0], ["M7", 290.0, 5.0], ["M7", 330.0, 5.0], ["M7", 370.0, 5.0], ["M7", 410.0, 5.0],
+  ["M7", 10.0, 45.0], ["M7", 50.0, 45.0], ["M7", 90.0, 45.0], ["M7", 130.0, 45.0], ["M7", 170.0, 45.0], ["M7", 210.0, 45.0], ["M7", 250.0, 45.0], ["M7", 290.0, 45.0], ["M7", 330.0, 45.0], ["M7", 370.0, 45.0], ["M7", 410.0, 45.0],
+  ["M7", 10.0, 85.0], ["M7", 50.0, 85.0], ["M7", 90.0, 85.0], ["M7", 130.0, 85.0], ["M7", 170.0, 85.0], ["M7", 210.0, 85.0], ["M7", 250.0, 85.0], ["M7", 290.0, 85.0], ["M7", 330.0, 85.0], ["M7", 370.0, 85.0], ["M7", 410.0, 85.0],
+  ["M7", 10.0, 125.0], ["M7", 50.0, 125.0], ["M7", 90.0, 125.0], ["M7", 130.0, 125.0], ["M7", 170.0, 125.0], ["M7", 210.0, 125.0], ["M7", 250.0, 125.0], ["M7", 290.0, 125.0], ["M7", 330.0, 125.0], ["M7", 370.0, 125.0], ["M7", 410.0, 125.0],
 ]
 sources.VSS = [
-  ["M7", 20.0, 10.0], ["M7", 60.0, 10.0], ["M7", 100.0, 10.0], ["M7", 140.0, 10.0], ["M7", 180.0, 10.0],
-  ["M7", 220.0, 10.0], ["M7", 260.0, 10.0], ["M7", 300.0, 10.0], ["M7", 340.0, 10.0], ["M7", 380.0, 10.0],
-  ["M7", 20.0, 50.0], ["M7", 60.0, 50.0], ["M7", 100.0, 50.0], ["M7", 140.0, 50.0], ["M7", 180.0, 50.0],
-  ["M7", 220.0, 50.0], ["M7", 260.0, 50.0], ["M7", 300.0, 50.0], ["M7", 340.0, 50.0], ["M7", 380.0, 50.0],
-  ["M7", 20.0, 90.0], ["M7", 60.0, 90.0], ["M7", 100.0, 90.0], ["M7", 140.0, 90.0], ["M7", 180.0, 90.0],
-  ["M7", 220.0, 90.0], ["M7", 260.0, 90.0], ["M7", 300.0, 90.0], ["M7", 340.0, 90.0], ["M7", 380.0, 90.0],
+  ["M7", 20.0, 5.0], ["M7", 60.0, 5.0], ["M7", 100.0, 5.0], ["M7", 140.0, 5.0], ["M7", 180.0, 5.0], ["M7", 220.0, 5.0], ["M7", 260.0, 5.0], ["M7", 300.0, 5.0], ["M7", 340.0, 5.0], ["M7", 380.0, 5.0], ["M7", 420.0, 5.0],
+  ["M7", 20.0, 45.0], ["M7", 60.0, 45.0], ["M7", 100.0, 45.0], ["M7", 140.0, 45.0], ["M7", 180.0, 45.0], ["M7", 220.0, 45.0], ["M7", 260.0, 45.0], ["M7", 300.0, 45.0], ["M7", 340.0, 45.0], ["M7", 380.0, 45.0], ["M7", 420.0, 45.0],
+  ["M7", 20.0, 85.0], ["M7", 60.0, 85.0], ["M7", 100.0, 85.0], ["M7", 140.0, 85.0], ["M7", 180.0, 85.0], ["M7", 220.0, 85.0], ["M7", 260.0, 85.0], ["M7", 300.0, 85.0], ["M7", 340.0, 85.0], ["M7", 380.0, 85.0], ["M7", 420.0, 85.0],
+  ["M7", 20.0, 125.0], ["M7", 60.0, 125.0], ["M7", 100.0, 125.0], ["M7", 140.0, 125.0], ["M7", 180.0, 125.0], ["M7", 220.0, 125.0], ["M7", 260.0, 125.0], ["M7", 300.0, 125.0], ["M7", 340.0, 125.0], ["M7", 380.0, 125.0], ["M7", 420.0, 125.0],
 ]
 
 # Scan is stitched in the layout
