@@ -49,3 +49,13 @@ rest on the macros' typical-only view are estimates.
      - 3 router markers
      - 12,897
      - r03_first_route.rst
+   * - r04
+     - b566546
+     - ECO after detailed route, GDS, views
+     - +13.4
+     - 0
+     - +12.1 at FF
+     - none over the real track count
+     - 0 router markers
+     - 14,530
+     - r04_full_flow.rst

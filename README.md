@@ -8,9 +8,9 @@ swap at a frame boundary). The block is closed flat on ASAP7 with M1 to M7 only,
 SRAM macros. The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-![Placed block, run r02](doc/images/placed.png)
+![Routed block, run r04](doc/images/routed.png)
 
-The strip is 434 um wide and 125 um high. North, from the west: the accumulators and the
+The strip is 442.8 um wide and 129.6 um high. North, from the west: the accumulators and the
 secant RAM, the eight reference banks in pairs, and the forward-path column with its
 three tap tables. The observation banks sit by the south-east pins.
 
