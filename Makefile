@@ -191,11 +191,11 @@ check-floorplan: ci-flow
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_3_place_global.def --out build/signoff/early
 
-# Mutants run on every landing since the bench first passed
+# Mutants run on every landing since the bench first passed, and coverage since the RTL freeze
 SIGNOFF_JOBS ?= 12
 
 signoff-design: stack
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/design
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/design
 
 model-test:
 	python3 model/test_model.py
