@@ -1,6 +1,6 @@
-=================================
+====================================
 Dolerite-DPD interface specification
-=================================
+====================================
 
 This document gives what is seen at the ports and registers of ``dolerite_dpd``. A
 testbench can be written from it alone. Numbers and formats of the function are in the

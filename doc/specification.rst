@@ -1,6 +1,6 @@
-=========================
+==========================
 Dolerite-DPD specification
-=========================
+==========================
 
 Dolerite-DPD predistorts one transmit chain of a handset transceiver. It applies a
 three-tap lookup-table memory polynomial to the transmit stream, one complex sample per
@@ -464,3 +464,89 @@ Crossings between the three clocks are bounded by set_max_delay with
 -ignore_clock_latency and have no hold check. Each bound is one period of the receiving
 clock, which keeps the skew between the bits of a held handshake word and of the Gray
 pointer well below one receiving cycle.
+
+Floorplan
+=========
+
+The block is a strip of 3.5 to 1 in the transmit column, with its long edges north and
+south. The outline follows from the synthesized cells and the macros at 50% utilization.
+At the RTL freeze (run r04) synthesis gave 12,657 um2 of cells, and the 17 macros take
+14,747 um2, so the core needs 54,808 um2. At 3.5 to 1 that is 125.1 um high, which rounds
+to 116 rows (125.28 um), and 437.5 um wide, which rounds up to 438.48 um on the 2.16 um
+outline step. A margin of 2.16 um on each side gives the die.
+
+============== ====================== ===========================================
+item           size                   area or share
+============== ====================== ===========================================
+core           438.48 x 125.28 um     54,933 um2
+die            442.80 x 129.60 um     57,387 um2
+utilization                           49.9% at the floorplan, 52.9% after repair
+============== ====================== ===========================================
+
+The regions keep the plan's proportions, scaled from a 392 um core to the real one.
+
+========= ===================== ===========================================================
+region    x from the core's     contents
+          west edge
+========= ===================== ===========================================================
+west      0 to 101 um           apb_regs, cfg_sync, adapt_ctrl, gain, update and residual,
+                                with u_acc_ram_0 to 2 stacked flush with the west edge (MY)
+                                and u_secant_ram behind a 10 um pin channel (MY)
+bank row  101 to 315 um         u_ref_ram_0 to 7 flush with the north edge, in four pairs
+                                whose pins face the pair's channel (MY, R0), with align in
+                                the band below
+east      315 to 438 um         fwd_path as a column from the north pins to the south pins,
+                                u_tap_ram_0 to 2 at mid-height beside it, ref_capture by the
+                                north pins, and obs_front, obs_capture, u_obs_ram_0 and 1 in
+                                the south-east corner
+========= ===================== ===========================================================
+
+Macros are placed R0 or MY only, because their pins lie on M4 along one long edge and
+their supply stripes run on M4. Neighbouring bank pairs stand at least 0.1 um apart, since
+the wide M4 of the macro obstructions needs 72 nm of spacing. On the north edge the APB
+pins, irq, apb_clk and apb_rst_n face the west region, core_clk and core_rst_n lie near the
+middle, tx_in_* and frame_strobe lie over the forward column, and the scan pins are spread
+along the edge. On the south edge tx_out_* lie under the forward column and the
+observation pins east of them. The short edges carry no pins.
+
+Power grid
+==========
+
+============ ============================ =========================== =============
+layer        use                          width and pitch             track share
+============ ============================ =========================== =============
+M1, M2       rails on every row           0.018 um
+M4           macros' own supply stripes
+M5           vertical straps, also on the 0.12 um, a pair every 2.16  13.3%
+             macros' M4 stripes           um
+M6           horizontal straps            0.288 um, a pair every 4.32 14.8%
+                                          um
+M7           vertical feed straps         0.544 um, VDD at 10 + 20k   5.8%
+                                          um, VSS at 20 + 20k um
+============ ============================ =========================== =============
+
+One VDD and one VSS feed point stand every 40 um in each direction on the M7 straps, at
+y = 5, 45, 85 and 125 um. The grid takes at most a quarter of the tracks of M4 to M7, and M4
+carries no grid of the block's own. The M6 to M7 vias are spread at 0.08 um, because the
+default arrays break the V6 spacing rule. The static drop must stay within 3% of the supply
+with the macro powers of the requirements (1.5 mW for each single-port macro, 0.8 mW for
+each register file).
+
+Clock trees
+===========
+
+core_clk enters near the middle of the north edge. The tree builder runs on the register
+sinks alone, with the 17 memory clock pins disconnected, and each memory clock pin then gets
+a leaf buffer of its own next to the pin, fed from the net that feeds the nearest register
+leaf. This keeps the memories inside the register spread instead of on a separate macro
+tree. The four clock gates get trees of their own below them. Clock wires are estimated on
+M5, and the buffers are LVT. Skew and insertion delay are reported per clock at SS and FF
+by ``scripts/clock_report.tcl``.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit c9ee146, the last commit that changed ``rtl/`` or ``macros/``.
+The outline is fixed at 442.80 by 129.60 um (57,387 um2), with a core of 438.48 by
+125.28 um and 49.9% utilization at the floorplan. After the freeze an RTL change needs a
+reason from a report, a review or a failing test.

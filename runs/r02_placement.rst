@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Synthesis and placement from commit f021773
-=========================================
+===========================================
 
 ``make place`` from commit f021773 on a clean build folder: synthesis, floorplan, scan
 replacement, power grid, global placement, chain stitching, timing-driven placement,
@@ -70,7 +70,7 @@ Results
 ========================  ===========  ===========  ===========
 Figure                    core_clk     obs_clk      apb_clk
 ========================  ===========  ===========  ===========
-Setup WNS, stage 4_3      -114.1 ps (all clocks, before repair)
+Worst slack, stage 4_3    -114.1 ps    (all clocks, before repair)
 Setup WNS, stage 6        +24.4 ps     +2,478.7 ps  +2,971.5 ps
 Setup TNS, stage 6        0            0            0
 Hold WNS, ideal clocks    +23.0 ps     -7.5 ps      +41.2 ps
