@@ -70,13 +70,14 @@ Results
 ========================  ===========  ===========  ===========
 Figure                    core_clk     obs_clk      apb_clk
 ========================  ===========  ===========  ===========
-Worst slack, stage 4_3    -114.1 ps    (all clocks, before repair)
+Worst slack, stage 4_3    -114.1 ps    not split    not split
 Setup WNS, stage 6        +24.4 ps     +2,478.7 ps  +2,971.5 ps
 Setup TNS, stage 6        0            0            0
 Hold WNS, ideal clocks    +23.0 ps     -7.5 ps      +41.2 ps
 ========================  ===========  ===========  ===========
 
-Repair inserted 954 buffers and resized 7,010 cells, 5,659 of them by threshold voltage.
+The worst slack before repair (stage 4_3) is the worst over all clocks. Repair inserted
+954 buffers and resized 7,010 cells, 5,659 of them by threshold voltage.
 Of the 91,358 cells 31.1% are LVT, 61.5% RVT and 7.3% SLVT. The APB port paths meet
 with 2,971 ps to spare on the inputs (``apb_paddr`` to the PSLVERR flop) and 4,268 ps on the
 outputs, since PRDATA, PREADY and PSLVERR come from flops (DR-13).
