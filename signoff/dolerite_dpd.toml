@@ -102,12 +102,6 @@ modes = ["func"]
 reason = "each reset pin enters its own two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "obs_rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "scan_en selects the scan input of every synchronizer stage, so no reset pin reaches a flop while shifting"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_sync.req", "u_cfg_sync.ack", "u_cfg_sync.event_req", "u_cfg_sync.event_ack"]
 reason = "four-phase request and acknowledge lines between apb_clk and core_clk"
@@ -155,3 +149,9 @@ reason = "acknowledge status and event results, held while ack or the event requ
 what = "unread_input"
 names = ["obs_tdata[0]", "obs_tdata[1]", "obs_tdata[16]", "obs_tdata[17]"]
 reason = "the two low bits of each 16-bit observation lane pad the 14-bit sample and carry no data"
+
+# Byte offset of the APB address
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within a word is ignored, as the interface specification states"
