@@ -56,7 +56,7 @@ include checks.mk
 include tools/sim.mk
 
 # Synthesis
-$(FLOW_DIR)/1_synth.sha256: design.json $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(STACK_DIR)/stack.sha256 FORCE
+$(FLOW_DIR)/1_synth.sha256: design.json $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(STACK_FILES) FORCE
 	$(call stamp)
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -65,7 +65,7 @@ synth: $(FLOW_DIR)/1_synth.v
 FLOW_SETTINGS := flow/settings.tcl
 
 define layout_stage
-$(FLOW_DIR)/$(1).sha256: $(FLOW_DIR)/$(2) flow/$(3).tcl $(FLOW_SETTINGS) $(SDC_FILES) $(STACK_DIR)/stack.sha256 FORCE
+$(FLOW_DIR)/$(1).sha256: $(FLOW_DIR)/$(2) flow/$(3).tcl $(FLOW_SETTINGS) $(SDC_FILES) $(STACK_FILES) FORCE
 	$$(call stamp)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha256
