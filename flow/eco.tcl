@@ -3,13 +3,19 @@ source flow/settings.tcl
 source flow/corners.tcl
 set block [open_stage_corners 8_route]
 set ::clock_tree_built 1
-load_timing
+
+# Shift mode first, in a constraint set of its own, because the functional constraints
+# drop the hold checks of the scan inputs, which reach the first flop of each chain
+# straight from the port while the clock arrives 300 ps later.
+read_sdc sdc/shift.sdc
+source $::layer_rc_tcl
+set_wire_rc -clock -layer $::clock_layer
+set_dont_use $::dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $flow_dir/9_eco_before.spef
 read_spef $flow_dir/9_eco_before.spef
-report_clock_slacks $report_dir/9_eco_before_slack.rpt
 
 # Cell, place and nets of every instance, to find what the repairs touch
 proc layout_state {} {
@@ -27,13 +33,34 @@ proc layout_state {} {
 remove_fillers
 set before [layout_state]
 
+global_route -start_incremental
+
+# Port buffers
+# Every port that switches gets a buffer of its own next to its pin, so the board's driver
+# and load never meet the block's logic. Clock ports keep their trees.
+buffer_ports -inputs -outputs
+
+# Shift-mode hold
+unset_dont_use {HB*_ASAP7_75t_*}
+repair_timing -hold -hold_margin 5
+set_dont_use {HB*_ASAP7_75t_*}
+
+# Functional mode from here on
+load_timing
+
+# scan_en slews
+# Case analysis holds scan_en at 0, so the repair would not see the slew of its buffer tree.
+# The case is lifted for the electrical repair alone.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # Repairs
 # The fill comes out first, so that new and larger cells find room in the rows. Hold keeps 5 ps here
 # against the 15 ps of the clock tree stage, because at 10 ps a routed layout took over a thousand
 # buffers to lift 30 endpoints.
 set setup_margin 0
 set hold_margin 5
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use {HB*_ASAP7_75t_*}

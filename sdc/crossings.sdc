@@ -47,9 +47,12 @@ set_false_path -hold -from [get_clocks core_clk] -to $apb_sync_inputs
 # Observation FIFO data, obs to core
 # An entry is written at least two core cycles before its pointer passes the synchronizer, and the core
 # reads it through the entry mux, so one core period bounds the read.
+# The bound ends at registers alone, since in the shift mode an entry can end a scan chain and
+# drive scan_out, whose budget counts from core_clk.
 set fifo_entries [get_cells {u_obs_fifo/entry*}]
-set_max_delay $core_period -ignore_clock_latency -from $fifo_entries -to [get_clocks core_clk]
-set_false_path -hold -from $fifo_entries -to [get_clocks core_clk]
+set core_data_pins [all_registers -clock core_clk -data_pins]
+set_max_delay $core_period -ignore_clock_latency -from $fifo_entries -to $core_data_pins
+set_false_path -hold -from $fifo_entries -to $core_data_pins
 
 # Register and table requests, APB to core
 # The request payload is held stable while req is high, and the core samples it only after req has passed
