@@ -21,11 +21,12 @@ set m6_pitch 4.32
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $m6_pitch \
   -spacing [expr {$m6_pitch / 2.0 - 0.288}] -offset 0.81
 
-# M7 straps lie on a fixed 20 um pitch from the die origin (VDD centred at 10 + 20k um,
-# VSS at 20 + 20k um), so that every second strap of each net carries a feed point on the
-# 40 um grid given to sign-off.
+# M7 straps lie on a fixed 10 um pitch from the die origin (VDD centred at 10 + 10k um,
+# VSS at 15 + 10k um), so that every fourth strap of each net carries a feed point on the
+# 40 um grid given to sign-off. At a 20 um pitch the static drop reached 3.4% at the tap
+# tables in the forward column, whose multipliers switch in every cycle.
 set m7_width 0.544
-set m7_pitch [expr {$feed_pitch / 2.0}]
+set m7_pitch [expr {$feed_pitch / 4.0}]
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set m7_offset [expr {$feed_origin_x - $core_x}]
 while {$m7_offset < 0} {

@@ -72,7 +72,7 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # Supply feed points on the M7 straps, one of each net every 40 um in both directions. The straps
-# stand every 20 um, VDD at x = 10 + 20k and VSS at x = 20 + 20k, from y = 2.2 to 127.4 um.
+# stand every 10 um, VDD at x = 10 + 10k and VSS at x = 15 + 10k, from y = 2.2 to 127.4 um.
 [power]
 sources.VDD = [
   ["M7", 10.0, 5.0], ["M7", 50.0, 5.0], ["M7", 90.0, 5.0], ["M7", 130.0, 5.0], ["M7", 170.0, 5.0], ["M7", 210.0, 5.0], ["M7", 250.0, 5.0], ["M7", 290.0, 5.0], ["M7", 330.0, 5.0], ["M7", 370.0, 5.0], ["M7", 410.0, 5.0],
@@ -81,10 +81,10 @@ sources.VDD = [
   ["M7", 10.0, 125.0], ["M7", 50.0, 125.0], ["M7", 90.0, 125.0], ["M7", 130.0, 125.0], ["M7", 170.0, 125.0], ["M7", 210.0, 125.0], ["M7", 250.0, 125.0], ["M7", 290.0, 125.0], ["M7", 330.0, 125.0], ["M7", 370.0, 125.0], ["M7", 410.0, 125.0],
 ]
 sources.VSS = [
-  ["M7", 20.0, 5.0], ["M7", 60.0, 5.0], ["M7", 100.0, 5.0], ["M7", 140.0, 5.0], ["M7", 180.0, 5.0], ["M7", 220.0, 5.0], ["M7", 260.0, 5.0], ["M7", 300.0, 5.0], ["M7", 340.0, 5.0], ["M7", 380.0, 5.0], ["M7", 420.0, 5.0],
-  ["M7", 20.0, 45.0], ["M7", 60.0, 45.0], ["M7", 100.0, 45.0], ["M7", 140.0, 45.0], ["M7", 180.0, 45.0], ["M7", 220.0, 45.0], ["M7", 260.0, 45.0], ["M7", 300.0, 45.0], ["M7", 340.0, 45.0], ["M7", 380.0, 45.0], ["M7", 420.0, 45.0],
-  ["M7", 20.0, 85.0], ["M7", 60.0, 85.0], ["M7", 100.0, 85.0], ["M7", 140.0, 85.0], ["M7", 180.0, 85.0], ["M7", 220.0, 85.0], ["M7", 260.0, 85.0], ["M7", 300.0, 85.0], ["M7", 340.0, 85.0], ["M7", 380.0, 85.0], ["M7", 420.0, 85.0],
-  ["M7", 20.0, 125.0], ["M7", 60.0, 125.0], ["M7", 100.0, 125.0], ["M7", 140.0, 125.0], ["M7", 180.0, 125.0], ["M7", 220.0, 125.0], ["M7", 260.0, 125.0], ["M7", 300.0, 125.0], ["M7", 340.0, 125.0], ["M7", 380.0, 125.0], ["M7", 420.0, 125.0],
+  ["M7", 15.0, 5.0], ["M7", 55.0, 5.0], ["M7", 95.0, 5.0], ["M7", 135.0, 5.0], ["M7", 175.0, 5.0], ["M7", 215.0, 5.0], ["M7", 255.0, 5.0], ["M7", 295.0, 5.0], ["M7", 335.0, 5.0], ["M7", 375.0, 5.0], ["M7", 415.0, 5.0],
+  ["M7", 15.0, 45.0], ["M7", 55.0, 45.0], ["M7", 95.0, 45.0], ["M7", 135.0, 45.0], ["M7", 175.0, 45.0], ["M7", 215.0, 45.0], ["M7", 255.0, 45.0], ["M7", 295.0, 45.0], ["M7", 335.0, 45.0], ["M7", 375.0, 45.0], ["M7", 415.0, 45.0],
+  ["M7", 15.0, 85.0], ["M7", 55.0, 85.0], ["M7", 95.0, 85.0], ["M7", 135.0, 85.0], ["M7", 175.0, 85.0], ["M7", 215.0, 85.0], ["M7", 255.0, 85.0], ["M7", 295.0, 85.0], ["M7", 335.0, 85.0], ["M7", 375.0, 85.0], ["M7", 415.0, 85.0],
+  ["M7", 15.0, 125.0], ["M7", 55.0, 125.0], ["M7", 95.0, 125.0], ["M7", 135.0, 125.0], ["M7", 175.0, 125.0], ["M7", 215.0, 125.0], ["M7", 255.0, 125.0], ["M7", 295.0, 125.0], ["M7", 335.0, 125.0], ["M7", 375.0, 125.0], ["M7", 415.0, 125.0],
 ]
 
 # Scan is stitched in the layout
