@@ -16,6 +16,9 @@ SCAN_OUT = re.compile(r"scan_out\[(\d+)\]$")
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)?\s*\)")
 
 
+CLOCK_GATE = re.compile(r"ICG\w+_ASAP7_75t_(L|R|SL)$")
+CLOCK_GATE_MODEL = "ICGx1_ASAP7_75t_L"
+
 def statements(text):
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
@@ -54,6 +57,7 @@ class Netlist:
         self.instances = {}
         self.outputs = outputs
         self.declarations = []
+        self.gate_sizes = set()
         self.text = {}
         module = None
         for statement in statements(Path(path).read_text()):
@@ -95,6 +99,11 @@ class Netlist:
         # Tap, fill and decap cells have no model and no signal pins
         if cell not in outputs and not PIN.search(body):
             return
+        # Repair resizes the clock gates, and every size of the kit's gate behaves as the one
+        # modelled, so a larger size gets a wrapper around that model.
+        if cell not in outputs and CLOCK_GATE.match(cell) and CLOCK_GATE_MODEL in outputs:
+            outputs[cell] = outputs[CLOCK_GATE_MODEL]
+            self.gate_sizes.add(cell)
         if cell not in outputs:
             sys.exit(f"scan_shift_sim: no model of cell {cell} ({name})")
         pins = {pin: (net or "").strip() for pin, net in PIN.findall(body)}
@@ -153,6 +162,10 @@ def write_cone(path, netlist, top, kept):
             statement = re.sub(r"\.D\s*\(\s*(\\\S+|[^()\s]+)?\s*\)", ".D()", statement)
         lines.append(f"  {statement} ;")
     lines.append("endmodule")
+    for cell in sorted(netlist.gate_sizes):
+        lines.append(f"module {cell} (input CLK, input ENA, input SE, output GCLK);")
+        lines.append(f"  {CLOCK_GATE_MODEL} u_model (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));")
+        lines.append("endmodule")
     path.write_text("\n".join(lines) + "\n")
 
 
