@@ -104,7 +104,8 @@ check                        what it does
 ``make eqcheck``             equivalence of the stitched, placed netlist with the RTL
 ============================ ================================================================
 
-Each of these was seen to refuse a bad input (``make test-scan-shift``,
+On the routed netlist of the final layout, all 32 chains shift their 13,933 flops with no
+wrong bit (run r06). Each of these was seen to refuse a bad input (``make test-scan-shift``,
 ``test-reset-x-sim``, ``test-vt-share``), and CI runs those tests on every landing. On the
 stitched netlist, 13 of the 32 scan outputs are unknown after reset in functional mode,
 because those chains end on data flops without a reset. The scan outputs carry no

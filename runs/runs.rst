@@ -59,3 +59,23 @@ rest on the macros' typical-only view are estimates.
      - 0 router markers
      - 14,530
      - r04_full_flow.rst
+   * - r05
+     - 119b643
+     - full sign-off of the r04 layout
+     - +21.1 (sign-off)
+     - 0 in func
+     - +11.8 at FF (sign-off)
+     - none
+     - 0 (deck on 117 of 585 windows), LVS pass
+     - 14,530
+     - r05_first_signoff.rst
+   * - r06, r07
+     - 5593c40
+     - partial sign-off of the final layout
+     - all func slack items pass
+     - 0 in func
+     - -1.2 at FF in shift, one endpoint
+     - none
+     - 0 router markers
+     - not recorded
+     - r06_final_layout.rst
