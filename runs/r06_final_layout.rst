@@ -31,8 +31,22 @@ electrical      fail      11 of 13; port buffers now pass, one SE pin at 322.1 p
                           slew against 320 ps (u_residual_cg.u_icg), in both modes at SS
 ir              fail      VDD 2.96% (pass), VSS 3.08% at u_tap_ram_1 (r07)
 corners,        pass
-parasitics
+parasitics,
+clocks, sdc,
+constrained,
+exceptions
 =============== ========= =========================================================
+
+=========================== ================ ================ ================
+figure (r06)                SS               TT               FF
+=========================== ================ ================ ================
+setup slack, func           +21.9 ps         +265.2 ps        +341.5 ps
+hold slack, func            +31.0 ps         +19.6 ps         +11.8 ps
+setup slack, shift          +186.4 ps        +418.8 ps        +533.1 ps
+hold slack, shift           +17.8 ps         +6.7 ps          -1.2 ps
+=========================== ================ ================ ================
+
+Clock skew is 41.6 ps, clock slew 27.7 ps and port skew 24.1 ps.
 
 Against r05, the shift mode's setup miss of 2,331 ps and its hold misses of up to 97 ps
 on 29 endpoints are gone but for 1.2 ps at FF, 85 unbuffered ports and 18 of the 19 slew

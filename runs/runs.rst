@@ -72,7 +72,7 @@ rest on the macros' typical-only view are estimates.
    * - r06, r07
      - 5593c40
      - partial sign-off of the final layout
-     - all func slack items pass
+     - +21.9 (sign-off)
      - 0 in func
      - -1.2 at FF in shift, one endpoint
      - none

@@ -22,9 +22,9 @@ r06 and r07 on the final layout at this commit. Runs are listed in `runs/runs.rs
 
 | target (SS, 0.63 V, 100 C, 5% OCV) | required | measured | run |
 |---|---|---|---|
-| core_clk setup, func | 904.224 ps, 27.2 ps uncertainty | +21.1 ps at SS; every func slack item passes on the final layout | r05, r06 |
-| hold, func, SS and FF | 8 ps uncertainty | +22.0 ps at SS, +11.8 ps at FF; passes on the final layout | r05, r06 |
-| shift mode, setup and hold | 10 ns | setup met; hold -1.2 ps at FF on one of 29,777 endpoints (open) | r06 |
+| core_clk setup, func | 904.224 ps, 27.2 ps uncertainty | +21.9 ps at SS | r06 |
+| hold, func, SS and FF | 8 ps uncertainty | +31.0 ps at SS, +11.8 ps at FF | r06 |
+| shift mode, setup and hold | 10 ns | setup +186.4 ps; hold -1.2 ps at FF on one of 29,777 endpoints (open) | r06 |
 | slew, capacitance, port buffers | Liberty and SDC limits | one pin at 322 ps against 320 ps of slew (open); all else passes | r06 |
 | transmit latency | at most 14 cycles, fixed | 14 on every sample | r05 (bench) |
 | iteration | at most 60,000 cycles | 56,133 | r05 (bench) |
