@@ -41,8 +41,10 @@ global_route -start_incremental
 buffer_ports -inputs -outputs
 
 # Shift-mode hold
+# The margin is 15 ps because sign-off's own extraction read the fast corner's shift hold
+# about 6 ps worse than this stage did, and a 5 ps margin left one scan input 1.2 ps short.
 unset_dont_use {HB*_ASAP7_75t_*}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 set_dont_use {HB*_ASAP7_75t_*}
 
 # Functional mode from here on
@@ -50,9 +52,10 @@ load_timing
 
 # scan_en slews
 # Case analysis holds scan_en at 0, so the repair would not see the slew of its buffer tree.
-# The case is lifted for the electrical repair alone.
+# The case is lifted for the electrical repair alone. A 10% slew margin covers the difference
+# between this extraction and sign-off's, which left one clock gate's SE pin 2 ps over.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Repairs
