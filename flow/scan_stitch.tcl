@@ -77,9 +77,15 @@ for {set spare [expr {$scan_chain_count - $needed}]} {$spare > 0} {incr spare -1
 }
 
 # A synchronizer's first stage may go metastable, and a chain must not end on a port's own
-# net, so the last flop of a chain is taken from elsewhere.
-proc can_end_chain {inst} {
-  if {[regexp {(^|[./])stage1($|[$\[])} [$inst getName]]} {
+# net, so the last flop of a chain is taken from elsewhere. It is also a flop with a reset
+# (a synchronous-reset flop of synthesis, $_SDFF*), so that scan_out is known after reset in
+# the functional mode. A data flop there would leave scan_out unknown until the first shift.
+proc can_end_chain {inst need_reset} {
+  set name [$inst getName]
+  if {[regexp {(^|[./])stage1($|[$\[])} $name]} {
+    return 0
+  }
+  if {$need_reset && ![string match {*$_SDFF*} $name]} {
     return 0
   }
   set net [[$inst findITerm QN] getNet]
@@ -101,10 +107,16 @@ dict for {domain flops} $domains {
     set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
     set up [lsort -integer -increasing -index 2 [lrange $members $half end]]
     set order [lmap flop [concat $down $up] { lindex $flop 0 }]
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-      if {[can_end_chain [lindex $order $index]]} {
+    foreach need_reset {1 0} {
+      for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {[can_end_chain [lindex $order $index] $need_reset]} {
+          break
+        }
+      }
+      if {$index >= 0} {
         break
       }
+      puts "scan: no flop with a reset can end chain $strip of domain $domain"
     }
     if {$index < 0} {
       error "no flop of domain $domain can end a chain"
