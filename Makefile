@@ -204,8 +204,10 @@ model-test:
 # corners, then the project's own checks. Every step runs even when one before it fails, and
 # the target fails if any did. Misses stand in signoff/pending.
 SIGNOFF_FULL_JOBS ?= 4
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from a run that is to be committed
+SIGNOFF_RECORD ?=
 FINAL_NETLIST := $(VIEW_DIR)/$(DESIGN).v
-OWN_CHECKS := scan-shift reset-x-sim vt-share check-grid-share check-gds-layers clock-report check-floorplan-final
+OWN_CHECKS := scan-shift reset-x-sim reset-x-sim-stitched vt-share check-grid-share check-gds-layers clock-report check-floorplan-final
 
 check-floorplan-final: $(FLOW_DIR)/final.def
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLOW_DIR)/final.def --chains \
@@ -214,9 +216,10 @@ check-floorplan-final: $(FLOW_DIR)/final.def
 
 signoff: views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST) VT_SHARE_DESIGN=$(FLOW_DIR)/final.def \
+		$(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST) RESET_X_STITCHED=$(FINAL_NETLIST) \
+			VT_SHARE_DESIGN=$(FLOW_DIR)/final.def \
 			|| { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
