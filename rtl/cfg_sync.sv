@@ -73,6 +73,29 @@ module cfg_sync (
   localparam logic [9:0] INDEX_CORR_FLOOR = 10'h00B;
   localparam logic [9:0] INDEX_GAIN_WINDOW = 10'h00C;
 
+  localparam logic        DEFAULT_ENABLE = 1'b0;
+  localparam logic [4:0]  DEFAULT_ENV_SHIFT = 5'd25;
+  localparam logic [7:0]  DEFAULT_OBS_DELAY = 8'd40;
+  localparam logic [15:0] DEFAULT_ALPHA = 16'h8000;
+  localparam logic [15:0] DEFAULT_MU = 16'h2000;
+  localparam logic [31:0] DEFAULT_SECANT_THRESH = 32'd16;
+  localparam logic [31:0] DEFAULT_ENERGY_FLOOR = 32'd1;
+  localparam logic [31:0] DEFAULT_CORR_FLOOR = 32'd1;
+  localparam logic [15:0] DEFAULT_GAIN_MIN = 16'h0800;
+  localparam logic [15:0] DEFAULT_GAIN_MAX = 16'h7FFF;
+
+  // Bit positions of the (core) registers in the stale and written vectors
+  localparam int REG_ENABLE = 0;
+  localparam int REG_ENV_SHIFT = 1;
+  localparam int REG_OBS_DELAY = 2;
+  localparam int REG_ALPHA = 3;
+  localparam int REG_MU = 4;
+  localparam int REG_SECANT_THRESH = 5;
+  localparam int REG_ENERGY_FLOOR = 6;
+  localparam int REG_CORR_FLOOR = 7;
+  localparam int REG_GAIN_WINDOW = 8;
+  localparam int REG_COUNT = 9;
+
   // Reset crossings
   logic core_down_flag;
   logic core_down_apb;
@@ -221,6 +244,9 @@ module cfg_sync (
   logic        apb_was_down;
   logic        apb_still_up;
   logic        start_enable;
+  logic        env_shift_write;
+  logic        locked;
+  logic        refused;
 
   sync_bit u_req_sync (
     .clk   (core_clk),
@@ -235,6 +261,12 @@ module cfg_sync (
   // An APB reset during a START or table write leaves that request unanswered, because
   // the APB side has forgotten it.
   assign apb_still_up = !apb_was_down && apb_up_core;
+
+  // From START to the swap or an error, ENV_SHIFT and the tables are refused, so that the
+  // capture, the snapshot and the residual pass all see the same bins and coefficients.
+  assign env_shift_write = (regs_req_kind == KIND_REG) && (regs_req_index == INDEX_ENV_SHIFT);
+  assign locked = ctrl_busy && ((regs_req_kind == KIND_TABLE) || env_shift_write);
+  assign refused = !tt_init_done || locked;
 
   // A request is taken only after it has been seen low once since the last reset on
   // either side, so a request raised before a reset is never acted on.
@@ -263,7 +295,7 @@ module cfg_sync (
         CORE_IDLE: begin
           apb_was_down <= 1'b0;
           if (take) begin
-            if (!tt_init_done) begin
+            if (refused) begin
               ack <= 1'b1;
               ack_error <= 1'b1;
               core_state <= CORE_ACK;
@@ -343,41 +375,118 @@ module cfg_sync (
   end
 
   // Core copies of the configuration
-  logic reg_write;
+  logic                 reg_write;
+  logic                 start_taken;
+  logic [REG_COUNT-1:0] written;
+  logic [REG_COUNT-1:0] stale;
+  logic [REG_COUNT-1:0] restore;
 
-  assign reg_write = take && tt_init_done && (regs_req_kind == KIND_REG);
+  assign reg_write = take && !refused && (regs_req_kind == KIND_REG);
+  assign start_taken = (core_state == CORE_START) && ctrl_start_ack && !ctrl_start_refused;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      cfg_enable <= 1'b0;
-      cfg_env_shift <= 5'd25;
-      cfg_obs_delay <= 8'd40;
-      cfg_alpha <= 16'h8000;
-      cfg_mu <= 16'h2000;
-      cfg_secant_thresh <= 32'd16;
-      cfg_energy_floor <= 32'd1;
-      cfg_corr_floor <= 32'd1;
-      cfg_gain_min <= 16'h0800;
-      cfg_gain_max <= 16'h7FFF;
-    end else if (core_state == CORE_START && ctrl_start_ack && !ctrl_start_refused) begin
-      cfg_enable <= start_enable;
-    end else if (reg_write) begin
+  always_comb begin
+    written = '0;
+    if (reg_write) begin
       case (regs_req_index)
-        INDEX_CTRL: cfg_enable <= regs_req_data[0];
-        INDEX_ENV_SHIFT: cfg_env_shift <= regs_req_data[4:0];
-        INDEX_OBS_DELAY: cfg_obs_delay <= regs_req_data[7:0];
-        INDEX_ALPHA: cfg_alpha <= regs_req_data[15:0];
-        INDEX_MU: cfg_mu <= regs_req_data[15:0];
-        INDEX_SECANT_THRESH: cfg_secant_thresh <= regs_req_data;
-        INDEX_ENERGY_FLOOR: cfg_energy_floor <= regs_req_data;
-        INDEX_CORR_FLOOR: cfg_corr_floor <= regs_req_data;
-        INDEX_GAIN_WINDOW: begin
-          cfg_gain_min <= regs_req_data[15:0];
-          cfg_gain_max <= regs_req_data[31:16];
-        end
+        INDEX_CTRL: written[REG_ENABLE] = 1'b1;
+        INDEX_ENV_SHIFT: written[REG_ENV_SHIFT] = 1'b1;
+        INDEX_OBS_DELAY: written[REG_OBS_DELAY] = 1'b1;
+        INDEX_ALPHA: written[REG_ALPHA] = 1'b1;
+        INDEX_MU: written[REG_MU] = 1'b1;
+        INDEX_SECANT_THRESH: written[REG_SECANT_THRESH] = 1'b1;
+        INDEX_ENERGY_FLOOR: written[REG_ENERGY_FLOOR] = 1'b1;
+        INDEX_CORR_FLOOR: written[REG_CORR_FLOOR] = 1'b1;
+        INDEX_GAIN_WINDOW: written[REG_GAIN_WINDOW] = 1'b1;
         default: begin
         end
       endcase
+    end
+    // A START that an APB reset has made the APB side forget leaves ENABLE stale, as CTRL
+    // reads its default again
+    if (start_taken && apb_still_up) begin
+      written[REG_ENABLE] = 1'b1;
+    end
+  end
+
+  // An APB reset marks every register stale. The stale ones go back to their defaults once
+  // the core is idle, so an iteration in progress finishes with the values it started with,
+  // and a register written since the reset keeps its value.
+  assign restore = ctrl_busy ? '0 : stale;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stale <= '0;
+    end else if (!apb_up_core) begin
+      stale <= '1;
+    end else begin
+      stale <= stale & ~written & ~restore;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cfg_enable <= DEFAULT_ENABLE;
+      cfg_env_shift <= DEFAULT_ENV_SHIFT;
+      cfg_obs_delay <= DEFAULT_OBS_DELAY;
+      cfg_alpha <= DEFAULT_ALPHA;
+      cfg_mu <= DEFAULT_MU;
+      cfg_secant_thresh <= DEFAULT_SECANT_THRESH;
+      cfg_energy_floor <= DEFAULT_ENERGY_FLOOR;
+      cfg_corr_floor <= DEFAULT_CORR_FLOOR;
+      cfg_gain_min <= DEFAULT_GAIN_MIN;
+      cfg_gain_max <= DEFAULT_GAIN_MAX;
+    end else begin
+      // Stale defaults, overridden below by a write in the same cycle
+      if (restore[REG_ENABLE]) begin
+        cfg_enable <= DEFAULT_ENABLE;
+      end
+      if (restore[REG_ENV_SHIFT]) begin
+        cfg_env_shift <= DEFAULT_ENV_SHIFT;
+      end
+      if (restore[REG_OBS_DELAY]) begin
+        cfg_obs_delay <= DEFAULT_OBS_DELAY;
+      end
+      if (restore[REG_ALPHA]) begin
+        cfg_alpha <= DEFAULT_ALPHA;
+      end
+      if (restore[REG_MU]) begin
+        cfg_mu <= DEFAULT_MU;
+      end
+      if (restore[REG_SECANT_THRESH]) begin
+        cfg_secant_thresh <= DEFAULT_SECANT_THRESH;
+      end
+      if (restore[REG_ENERGY_FLOOR]) begin
+        cfg_energy_floor <= DEFAULT_ENERGY_FLOOR;
+      end
+      if (restore[REG_CORR_FLOOR]) begin
+        cfg_corr_floor <= DEFAULT_CORR_FLOOR;
+      end
+      if (restore[REG_GAIN_WINDOW]) begin
+        cfg_gain_min <= DEFAULT_GAIN_MIN;
+        cfg_gain_max <= DEFAULT_GAIN_MAX;
+      end
+
+      // Writes
+      if (start_taken) begin
+        cfg_enable <= start_enable;
+      end else if (reg_write) begin
+        case (regs_req_index)
+          INDEX_CTRL: cfg_enable <= regs_req_data[0];
+          INDEX_ENV_SHIFT: cfg_env_shift <= regs_req_data[4:0];
+          INDEX_OBS_DELAY: cfg_obs_delay <= regs_req_data[7:0];
+          INDEX_ALPHA: cfg_alpha <= regs_req_data[15:0];
+          INDEX_MU: cfg_mu <= regs_req_data[15:0];
+          INDEX_SECANT_THRESH: cfg_secant_thresh <= regs_req_data;
+          INDEX_ENERGY_FLOOR: cfg_energy_floor <= regs_req_data;
+          INDEX_CORR_FLOOR: cfg_corr_floor <= regs_req_data;
+          INDEX_GAIN_WINDOW: begin
+            cfg_gain_min <= regs_req_data[15:0];
+            cfg_gain_max <= regs_req_data[31:16];
+          end
+          default: begin
+          end
+        endcase
+      end
     end
   end
 
