@@ -359,7 +359,9 @@ def update_bin(entry, f, secant, secant_valid, config):
     de = (e[0] - e_prev[0], e[1] - e_prev[1])
     distance = de[0] * de[0] + de[1] * de[1]
 
-    if not secant_valid or distance <= config["secant_thresh"]:
+    # With F equal to F_prev the secant step is zero for any e, so a bin whose
+    # last step rounded away, or saturated twice, would never move again.
+    if not secant_valid or distance <= config["secant_thresh"] or tuple(f) == f_prev:
         mu = config["mu"]
         step = ((mu * e[0] + (1 << 14)) >> 15, (mu * e[1] + (1 << 14)) >> 15)
         f_new = (saturate(f[0] - step[0], 16), saturate(f[1] - step[1], 16))

@@ -197,6 +197,64 @@ class UpdateTest(unittest.TestCase):
             self.assertEqual(kind, model.STEP_FIXED)
             self.assertEqual(f_new, (f[0] - 75, f[1] + 30))
 
+    def secant_only(self, e, f, e_prev, f_prev):
+        """F_new by the secant formula alone, whatever the step choice would be."""
+        de = (e[0] - e_prev[0], e[1] - e_prev[1])
+        df = (f[0] - f_prev[0], f[1] - f_prev[1])
+        distance = de[0] * de[0] + de[1] * de[1]
+        ratio = (model.saturate(model.divide_trunc((df[0] * de[0] + df[1] * de[1]) << 14, distance), 24),
+                 model.saturate(model.divide_trunc((df[1] * de[0] - df[0] * de[1]) << 14, distance), 24))
+        alpha = self.config["alpha"]
+        u = ((alpha * e[0] + (1 << 14)) >> 15, (alpha * e[1] + (1 << 14)) >> 15)
+        step = ((u[0] * ratio[0] - u[1] * ratio[1] + (1 << 13)) >> 14,
+                (u[0] * ratio[1] + u[1] * ratio[0] + (1 << 13)) >> 14)
+        return (model.saturate(f[0] - step[0], 16), model.saturate(f[1] - step[1], 16))
+
+    def test_frozen_bin_takes_the_fixed_step(self):
+        # First update with a residual too small for mu e to reach one LSB
+        start = (q14(0.9), q14(0.1))
+        kind, e, f = self.step([1, -1, 1], start, 0, 0)
+        self.assertEqual((kind, f), (model.STEP_FIXED, start))
+
+        # The residual then moves by far more than the threshold every iteration.
+        # Without the rule each secant step is zero and the bin never leaves start.
+        mu = self.config["mu"]
+        secant = model.secant_word(e, f)
+        frozen_point = (e, start)
+        for growth in (40, 80, 120):
+            residual = (growth, -growth // 2)
+            _, f_prev = model.unpack_secant(secant)
+            kind, e, f_new = self.step([residual[0], residual[1], 1], f, secant, 1)
+            if f == f_prev:
+                self.assertEqual(kind, model.STEP_FIXED)
+                self.assertEqual(f_new, (f[0] - ((mu * e[0] + (1 << 14)) >> 15),
+                                         f[1] - ((mu * e[1] + (1 << 14)) >> 15)))
+            else:
+                self.assertEqual(kind, model.STEP_SECANT)
+            self.assertNotEqual(f_new, f)
+            self.assertEqual(self.secant_only(residual, start, *frozen_point), start)
+            frozen_point = (residual, start)
+            secant = model.secant_word(e, f)
+            f = f_new
+
+        # Equal I alone is not enough
+        f_prev = (f[0], f[1] + 50)
+        kind, _, _ = self.step([500, 300, 1], f, model.secant_word((0, 0), f_prev), 1)
+        self.assertEqual(kind, model.STEP_SECANT)
+
+    def test_bin_saturated_twice_takes_the_fixed_step(self):
+        top = (32767, 0)
+        kind, e0, f1 = self.step([-8000, 0, 1], (32000, 0), 0, 0)
+        self.assertEqual((kind, f1), (model.STEP_FIXED, top))
+        kind, e1, f2 = self.step([-7000, 0, 1], f1, model.secant_word(e0, (32000, 0)), 1)
+        self.assertEqual((kind, f2), (model.STEP_SECANT, top))
+
+        # At full scale in both points, a residual of the other sign must bring F back
+        secant = model.secant_word(e1, f1)
+        kind, e2, f3 = self.step([3000, 0, 1], f2, secant, 1)
+        self.assertEqual(self.secant_only(e2, f2, e1, f1), top)
+        self.assertEqual((kind, f3), (model.STEP_FIXED, (32767 - 750, 0)))
+
     def test_average_truncates_toward_zero(self):
         _, e, _ = self.step([-7, 7, 2], (0, 0), 0, 0)
         self.assertEqual(e, (-3, 3))
