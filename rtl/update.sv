@@ -221,6 +221,7 @@ module update (
   logic signed [16:0] delta_f_q;
   logic signed [16:0] next_delta_e_i;
   logic signed [16:0] next_delta_e_q;
+  logic               f_unchanged;
 
   assign next_delta_e_i = 17'(e_i) - 17'(e_prev_i);
   assign next_delta_e_q = 17'(e_q) - 17'(e_prev_q);
@@ -231,6 +232,7 @@ module update (
       delta_e_q <= next_delta_e_q;
       delta_f_i <= 17'(f_i) - 17'(f_prev_i);
       delta_f_q <= 17'(f_q) - 17'(f_prev_q);
+      f_unchanged <= (f_i == f_prev_i) && (f_q == f_prev_q);
     end
   end
 
@@ -261,22 +263,26 @@ module update (
   );
 
   // Step choice. The fixed step is taken on a bin's first update and wherever the
-  // residual barely moved, so the secant division never sees a zero divisor.
+  // residual barely moved, so the secant division never sees a zero divisor. It is
+  // also taken where F equals F_prev, because dF = 0 makes the secant step zero for
+  // any e and a bin whose last step rounded away or saturated would never move again.
   logic        bin_valid;
   logic        fixed_step;
   logic [15:0] coefficient;
   logic [32:0] distance;
   logic        close_enough;
+  logic        take_fixed;
 
   assign close_enough = (product[32:0] <= {1'b0, secant_thresh});
+  assign take_fixed = !bin_valid || close_enough || f_unchanged;
 
   always_ff @(posedge clk) begin
     if (state == READ)
       bin_valid <= secant_valid[index];
     if (state == DECIDE) begin
       distance <= product[32:0];
-      fixed_step <= !bin_valid || close_enough;
-      coefficient <= (!bin_valid || close_enough) ? mu : alpha;
+      fixed_step <= take_fixed;
+      coefficient <= take_fixed ? mu : alpha;
     end
   end
 
