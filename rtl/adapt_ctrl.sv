@@ -1,7 +1,9 @@
 // Adaptation sequencer. An accepted START arms the reference capture, and the capture
 // strobe starts the observation capture and the coefficient snapshot. The units then run
 // one after the other (search, gain, residual, update), each on its own gated clock, and
-// the finished iteration waits with UPDATE_READY until the swap at a frame strobe.
+// the finished iteration waits with UPDATE_READY until the swap at a frame strobe. An
+// observation reset, a gap in either stream or a late observation capture ends the
+// iteration after the capture with an error.
 module adapt_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,6 +30,7 @@ module adapt_ctrl (
 
   output logic        ctrl_capture_arm,
   output logic        ctrl_obs_start,
+  output logic        ctrl_obs_abort,
   output logic        ctrl_snap_we,
   output logic [5:0]  ctrl_snap_bin,
   output logic [95:0] ctrl_snap_data,
@@ -44,8 +47,10 @@ module adapt_ctrl (
   input  logic        fwd_strobe_s1,
   input  logic        ref_capture_start,
   input  logic        ref_capture_done,
+  input  logic        ref_capture_gap,
   input  logic        obs_capture_done,
   input  logic        obs_capture_error,
+  input  logic        obs_capture_gap,
   input  logic        align_search_done,
   input  logic [5:0]  align_lag,
   input  logic [3:0]  align_phase,
@@ -69,7 +74,13 @@ module adapt_ctrl (
   // stream is started 72 cycles after it.
   localparam int STREAM_DELAY = 72;
 
+  // The observation capture needs at most 255 + 6 x 1,024 cycles and about 20 of FIFO and
+  // synchronizer latency at the nominal rate, so 8,192 cycles leave a wide margin.
+  localparam int OBS_DEADLINE = 8192;
+
   localparam logic [3:0] OBS_RESET_CODE = 4'd4;
+  localparam logic [3:0] GAP_CODE = 4'd5;
+  localparam logic [3:0] TIMEOUT_CODE = 4'd6;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -88,9 +99,14 @@ module adapt_ctrl (
   logic   entry;
 
   logic ref_done_seen;
-  logic obs_done_seen;
+  logic obs_finished;
   logic obs_error_seen;
+  logic gap_seen;
+  logic timeout_seen;
+  logic obs_late;
   logic capture_finished;
+  logic capture_failed;
+  logic [3:0] capture_error_code;
   logic [6:0] clear_count;
 
   // Iteration length from the capture strobe to UPDATE_READY, read by the testbench
@@ -119,9 +135,10 @@ module adapt_ctrl (
   assign capture_begin = fwd_strobe_s1 && ctrl_capture_arm;
   assign snap_idle = !snap_on && !first_valid && !second_valid && !ctrl_snap_we;
 
-  // After an observation error we still wait for the reference capture and the snapshot,
+  // After a capture error we still wait for the reference capture and the snapshot,
   // so that the banks are quiet before another START can arm them.
-  assign capture_finished = ref_done_seen && (obs_done_seen || obs_error_seen) && snap_idle;
+  assign capture_finished = ref_done_seen && obs_finished && snap_idle;
+  assign capture_failed = obs_error_seen || gap_seen || timeout_seen;
   assign gain_failed = gain_done && gain_error;
 
   // The capture strobe is taken from stage 1 directly, because ref_capture_start is
@@ -143,7 +160,7 @@ module adapt_ctrl (
         end
       end
       CAPTURE: begin
-        if (capture_finished && obs_error_seen) begin
+        if (capture_finished && capture_failed) begin
           state_next = IDLE;
         end else if (capture_finished) begin
           state_next = SEARCH;
@@ -233,16 +250,40 @@ module adapt_ctrl (
     end
   end
 
-  // Capture completion
+  // Capture completion and errors
+  assign obs_late = (state == CAPTURE) && !obs_finished && (iteration_cycles == 17'(OBS_DEADLINE));
+
   always_ff @(posedge clk) begin
     if (!rst_n || capture_begin) begin
       ref_done_seen <= 1'b0;
-      obs_done_seen <= 1'b0;
+      obs_finished <= 1'b0;
       obs_error_seen <= 1'b0;
+      gap_seen <= 1'b0;
+      timeout_seen <= 1'b0;
     end else if (state == CAPTURE) begin
       ref_done_seen <= ref_done_seen || ref_capture_done;
-      obs_done_seen <= obs_done_seen || obs_capture_done;
+      obs_finished <= obs_finished || obs_capture_done || obs_capture_error || obs_capture_gap || obs_late;
       obs_error_seen <= obs_error_seen || obs_capture_error;
+      gap_seen <= gap_seen || obs_capture_gap || (ref_capture_done && ref_capture_gap);
+      timeout_seen <= timeout_seen || obs_late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_obs_abort <= 1'b0;
+    end else begin
+      ctrl_obs_abort <= obs_late;
+    end
+  end
+
+  always_comb begin
+    if (obs_error_seen) begin
+      capture_error_code = OBS_RESET_CODE;
+    end else if (gap_seen) begin
+      capture_error_code = GAP_CODE;
+    end else begin
+      capture_error_code = TIMEOUT_CODE;
     end
   end
 
@@ -307,8 +348,8 @@ module adapt_ctrl (
       ctrl_ev_ready <= (state == UPDATE) && (state_next == READY);
       ctrl_ev_swapped <= (state == READY) && (state_next == IDLE);
       ctrl_ev_error <= (state != IDLE) && (state_next == IDLE) && (state != READY);
-      if (state == CAPTURE && capture_finished && obs_error_seen) begin
-        ctrl_error_code <= OBS_RESET_CODE;
+      if (state == CAPTURE && capture_finished && capture_failed) begin
+        ctrl_error_code <= capture_error_code;
       end else if (state == GAIN && !entry && gain_failed) begin
         ctrl_error_code <= gain_error_code;
       end else if (state == UPDATE && state_next == READY) begin

@@ -78,6 +78,7 @@ module dolerite_dpd #(
 
   // Forward path
   logic [31:0] fwd_sample_s1;
+  logic        fwd_valid_s1;
   logic        fwd_strobe_s1;
   logic [17:0] fwd_addr_s6;
   logic        fwd_strobe_s7;
@@ -114,6 +115,7 @@ module dolerite_dpd #(
   logic        ctrl_en_update;
   logic        ctrl_capture_arm;
   logic        ctrl_obs_start;
+  logic        ctrl_obs_abort;
   logic        ctrl_snap_we;
   logic [5:0]  ctrl_snap_bin;
   logic [95:0] ctrl_snap_data;
@@ -126,16 +128,18 @@ module dolerite_dpd #(
   // Capture
   logic        ref_capture_start;
   logic        ref_capture_done;
+  logic        ref_capture_gap;
   logic [128*REF_WORDS-1:0] ref_words;
   logic [95:0] ref_snap_data;
   logic        front_wr_en;
-  logic [27:0] front_wr_data;
+  logic [28:0] front_wr_data;
   logic        fifo_rd_valid;
-  logic [27:0] fifo_rd_data;
+  logic [28:0] fifo_rd_data;
   logic        fifo_rd_en;
   logic        obs_in_reset;
   logic        obs_capture_done;
   logic        obs_capture_error;
+  logic        obs_capture_gap;
   logic [27:0] obs_sample;
 
   // Alignment and gain
@@ -225,6 +229,7 @@ module dolerite_dpd #(
     .tx_out_tdata  (tx_out_tdata),
     .tx_out_tvalid (tx_out_tvalid),
     .fwd_sample_s1 (fwd_sample_s1),
+    .fwd_valid_s1  (fwd_valid_s1),
     .fwd_strobe_s1 (fwd_strobe_s1),
     .fwd_addr_s6   (fwd_addr_s6),
     .fwd_strobe_s7 (fwd_strobe_s7),
@@ -261,10 +266,12 @@ module dolerite_dpd #(
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .fwd_sample_s1     (fwd_sample_s1),
+    .fwd_valid_s1      (fwd_valid_s1),
     .fwd_strobe_s1     (fwd_strobe_s1),
     .ctrl_capture_arm  (ctrl_capture_arm),
     .ref_capture_start (ref_capture_start),
     .ref_capture_done  (ref_capture_done),
+    .ref_capture_gap   (ref_capture_gap),
     .ctrl_snap_we      (ctrl_snap_we),
     .ctrl_snap_bin     (ctrl_snap_bin),
     .ctrl_snap_data    (ctrl_snap_data),
@@ -307,9 +314,11 @@ module dolerite_dpd #(
     .fifo_rd_en        (fifo_rd_en),
     .obs_in_reset      (obs_in_reset),
     .ctrl_obs_start    (ctrl_obs_start),
+    .ctrl_obs_abort    (ctrl_obs_abort),
     .cfg_obs_delay     (cfg_obs_delay),
     .obs_capture_done  (obs_capture_done),
     .obs_capture_error (obs_capture_error),
+    .obs_capture_gap   (obs_capture_gap),
     .align_obs_re      (align_obs_re),
     .align_obs_index   (align_obs_index),
     .obs_sample        (obs_sample)
@@ -432,6 +441,7 @@ module dolerite_dpd #(
     .ctrl_en_update      (ctrl_en_update),
     .ctrl_capture_arm    (ctrl_capture_arm),
     .ctrl_obs_start      (ctrl_obs_start),
+    .ctrl_obs_abort      (ctrl_obs_abort),
     .ctrl_snap_we        (ctrl_snap_we),
     .ctrl_snap_bin       (ctrl_snap_bin),
     .ctrl_snap_data      (ctrl_snap_data),
@@ -447,8 +457,10 @@ module dolerite_dpd #(
     .fwd_strobe_s1       (fwd_strobe_s1),
     .ref_capture_start   (ref_capture_start),
     .ref_capture_done    (ref_capture_done),
+    .ref_capture_gap     (ref_capture_gap),
     .obs_capture_done    (obs_capture_done),
     .obs_capture_error   (obs_capture_error),
+    .obs_capture_gap     (obs_capture_gap),
     .align_search_done   (align_search_done),
     .align_lag           (align_lag),
     .align_phase         (align_phase),

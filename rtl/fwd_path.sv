@@ -13,6 +13,7 @@ module fwd_path (
   output logic [31:0] tx_out_tdata,
   output logic        tx_out_tvalid,
   output logic [31:0] fwd_sample_s1,
+  output logic        fwd_valid_s1,
   output logic        fwd_strobe_s1,
   output logic [17:0] fwd_addr_s6,
   output logic        fwd_strobe_s7,
@@ -36,6 +37,7 @@ module fwd_path (
   end
 
   assign tx_out_tvalid = valid[DEPTH];
+  assign fwd_valid_s1 = valid[1];
   assign fwd_strobe_s1 = strobe[1];
   assign fwd_strobe_s7 = strobe[7];
 

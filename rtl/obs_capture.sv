@@ -1,19 +1,21 @@
 // Observation capture from the FIFO into the two 256x64 banks. After ctrl_obs_start the FIFO output
 // of the next cfg_obs_delay cycles is dropped, and the 1024 samples after that are stored two a word,
-// word i in bank i mod 2 at address i / 2. An observation reset while the capture waits or stores ends
-// it with obs_capture_error, and the core reset ends it silently. An align read returns its sample two
-// cycles after the request.
+// word i in bank i mod 2 at address i / 2. The capture ends early with obs_capture_error on an
+// observation reset and with obs_capture_gap on a gap bit in any stored sample after the first, and
+// ctrl_obs_abort or the core reset end it silently. An align read returns its sample two cycles later.
 module obs_capture (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        fifo_rd_valid,
-  input  logic [27:0] fifo_rd_data,
+  input  logic [28:0] fifo_rd_data,
   output logic        fifo_rd_en,
   input  logic        obs_in_reset,
   input  logic        ctrl_obs_start,
+  input  logic        ctrl_obs_abort,
   input  logic [7:0]  cfg_obs_delay,
   output logic        obs_capture_done,
   output logic        obs_capture_error,
+  output logic        obs_capture_gap,
   input  logic        align_obs_re,
   input  logic [9:0]  align_obs_index,
   output logic [27:0] obs_sample
@@ -29,9 +31,11 @@ module obs_capture (
   logic [7:0]  delay_count;
   logic [9:0]  sample_count;
   logic        store;
+  logic        gap;
 
   assign fifo_rd_en = 1'b1;
-  assign store = (state == STORING) & fifo_rd_valid;
+  assign store = (state == STORING) & fifo_rd_valid & ~ctrl_obs_abort;
+  assign gap = store & fifo_rd_data[28] & (sample_count != 10'd0);
 
   // Capture sequence
   always_ff @(posedge clk) begin
@@ -40,8 +44,10 @@ module obs_capture (
       delay_count <= '0;
       sample_count <= '0;
       obs_capture_error <= 1'b0;
+      obs_capture_gap <= 1'b0;
     end else begin
       obs_capture_error <= 1'b0;
+      obs_capture_gap <= 1'b0;
       if (ctrl_obs_start) begin
         delay_count <= cfg_obs_delay;
         sample_count <= '0;
@@ -53,6 +59,8 @@ module obs_capture (
       end else if (state != IDLE && obs_in_reset) begin
         state <= IDLE;
         obs_capture_error <= 1'b1;
+      end else if (ctrl_obs_abort) begin
+        state <= IDLE;
       end else if (state == WAITING) begin
         delay_count <= delay_count - 8'd1;
         if (delay_count == 8'd1) begin
@@ -60,7 +68,10 @@ module obs_capture (
         end
       end else if (store) begin
         sample_count <= sample_count + 10'd1;
-        if (sample_count == 10'd1023) begin
+        if (gap) begin
+          state <= IDLE;
+          obs_capture_gap <= 1'b1;
+        end else if (sample_count == 10'd1023) begin
           state <= IDLE;
         end
       end
@@ -77,7 +88,7 @@ module obs_capture (
 
   always_ff @(posedge clk) begin
     if (store && !sample_count[0]) begin
-      first_sample <= fifo_rd_data;
+      first_sample <= fifo_rd_data[27:0];
     end
   end
 
@@ -88,7 +99,7 @@ module obs_capture (
       obs_capture_done <= 1'b0;
     end else begin
       write_enable <= store & sample_count[0];
-      write_last <= store & (sample_count == 10'd1023);
+      write_last <= store & ~gap & (sample_count == 10'd1023);
       obs_capture_done <= write_enable & write_last;
     end
   end
@@ -97,7 +108,7 @@ module obs_capture (
     if (store && sample_count[0]) begin
       write_bank <= sample_count[1];
       write_address <= sample_count[9:2];
-      write_data <= {4'd0, fifo_rd_data, 4'd0, first_sample};
+      write_data <= {4'd0, fifo_rd_data[27:0], 4'd0, first_sample};
     end
   end
 

@@ -7,12 +7,12 @@ module obs_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        wr_en,
-  input  logic [27:0] wr_data,
+  input  logic [28:0] wr_data,
   input  logic        rd_clk,
   input  logic        rd_rst_n,
   input  logic        rd_en,
   output logic        rd_valid,
-  output logic [27:0] rd_data,
+  output logic [28:0] rd_data,
   output logic        rd_wr_in_reset
 );
 
@@ -74,7 +74,7 @@ module obs_fifo (
   assign write_accept = wr_en & wr_rst_n & ~write_idle & write_active;
 
   // Storage and write pointer
-  logic [27:0] entry [8];
+  logic [28:0] entry [8];
   logic [3:0]  write_pointer;
   logic [3:0]  write_next;
   logic [3:0]  write_gray;

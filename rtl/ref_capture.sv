@@ -10,10 +10,12 @@ module ref_capture #(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic [31:0]              fwd_sample_s1,
+  input  logic                     fwd_valid_s1,
   input  logic                     fwd_strobe_s1,
   input  logic                     ctrl_capture_arm,
   output logic                     ref_capture_start,
   output logic                     ref_capture_done,
+  output logic                     ref_capture_gap,
   input  logic                     ctrl_snap_we,
   input  logic [5:0]               ctrl_snap_bin,
   input  logic [95:0]              ctrl_snap_data,
@@ -31,11 +33,20 @@ module ref_capture #(
 
   // Three-sample history. With the sample in stage 1 it forms one word.
   logic [31:0] history [1:3];
+  logic [3:1]  valid_history;
 
   always_ff @(posedge clk) begin
     history[1] <= fwd_sample_s1;
     history[2] <= history[1];
     history[3] <= history[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_history <= '0;
+    end else begin
+      valid_history <= {valid_history[2:1], fwd_valid_s1};
+    end
   end
 
   // Capture sequence
@@ -69,6 +80,16 @@ module ref_capture #(
           end
         end
       end
+    end
+  end
+
+  // Stream gap. Every stored sample passes here once with its valid flag, the two lead
+  // samples included, and the flag is settled when ref_capture_done pulses.
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_now) begin
+      ref_capture_gap <= 1'b0;
+    end else if (word_ready && !(fwd_valid_s1 && (&valid_history))) begin
+      ref_capture_gap <= 1'b1;
     end
   end
 
