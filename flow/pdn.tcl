@@ -17,9 +17,14 @@ set m5_pitch 2.16
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $m5_pitch \
   -spacing [expr {$m5_pitch / 2.0 - 0.12}] -offset 0.54
 
+# M6 straps are 0.416 um wide, the next width the PDK allows above 0.288. The tap tables
+# draw about 7 mW each at the east end of the forward column, and the narrower straps left
+# 3.08% of static drop there against the limit of 3%. The grid then takes about 24% of the
+# M6 tracks, within the quarter allowed.
 set m6_pitch 4.32
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $m6_pitch \
-  -spacing [expr {$m6_pitch / 2.0 - 0.288}] -offset 0.81
+set m6_width 0.416
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch \
+  -spacing [expr {$m6_pitch / 2.0 - $m6_width}] -offset 0.81
 
 # M7 straps lie on a fixed 10 um pitch from the die origin (VDD centred at 10 + 10k um,
 # VSS at 15 + 10k um), so that every fourth strap of each net carries a feed point on the
