@@ -41,10 +41,10 @@ global_route -start_incremental
 buffer_ports -inputs -outputs
 
 # Shift-mode hold
-# The margin is 15 ps because sign-off's own extraction read the fast corner's shift hold
+# The margin is 10 ps because sign-off's own extraction read the fast corner's shift hold
 # about 6 ps worse than this stage did, and a 5 ps margin left one scan input 1.2 ps short.
 unset_dont_use {HB*_ASAP7_75t_*}
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10
 set_dont_use {HB*_ASAP7_75t_*}
 
 # Functional mode from here on
