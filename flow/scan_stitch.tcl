@@ -99,6 +99,7 @@ dict for {domain flops} $domains {
   set count [dict get $chain_counts $domain]
   set flops [lsort -integer -index 1 $flops]
   set total [llength $flops]
+  set orders {}
   for {set strip 0} {$strip < $count} {incr strip} {
     set first [expr {$strip * $total / $count}]
     set last [expr {($strip + 1) * $total / $count - 1}]
@@ -106,22 +107,65 @@ dict for {domain flops} $domains {
     set half [expr {[llength $members] / 2}]
     set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
     set up [lsort -integer -increasing -index 2 [lrange $members $half end]]
-    set order [lmap flop [concat $down $up] { lindex $flop 0 }]
-    foreach need_reset {1 0} {
+    lappend orders [lmap flop [concat $down $up] { lindex $flop 0 }]
+  }
+
+  # A strip without a flop that has a reset takes the nearest one from a strip that has
+  # two or more, and ends on it. The end already chosen for an earlier strip stays there.
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set order [lindex $orders $strip]
+    set index -1
+    for {set candidate [expr {[llength $order] - 1}]} {$candidate >= 0} {incr candidate -1} {
+      if {[can_end_chain [lindex $order $candidate] 1]} {
+        set index $candidate
+        break
+      }
+    }
+    if {$index < 0} {
+      lassign [centre [lindex $order end]] end_x end_y
+      set best ""
+      for {set other 0} {$other < $count} {incr other} {
+        set other_order [lindex $orders $other]
+        set eligible [lsearch -all -inline -exact [lmap flop $other_order { can_end_chain $flop 1 }] 1]
+        if {$other == $strip || [llength $eligible] < 2} {
+          continue
+        }
+        foreach flop $other_order {
+          if {($other < $strip && $flop eq [lindex $other_order end]) || ![can_end_chain $flop 1]} {
+            continue
+          }
+          lassign [centre $flop] x y
+          set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $other $flop]
+          }
+        }
+      }
+      if {$best ne ""} {
+        lassign $best distance other flop
+        set other_order [lindex $orders $other]
+        set position [lsearch -exact $other_order $flop]
+        lset orders $other [lreplace $other_order $position $position]
+        lappend order $flop
+        set index [expr {[llength $order] - 1}]
+        puts "scan: chain $strip of domain $domain ends on [$flop getName], taken from chain $other"
+      }
+    }
+    if {$index < 0} {
+      puts "scan: no flop with a reset can end chain $strip of domain $domain"
       for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {[can_end_chain [lindex $order $index] $need_reset]} {
+        if {[can_end_chain [lindex $order $index] 0]} {
           break
         }
       }
-      if {$index >= 0} {
-        break
-      }
-      puts "scan: no flop with a reset can end chain $strip of domain $domain"
     }
     if {$index < 0} {
       error "no flop of domain $domain can end a chain"
     }
-    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    lset orders $strip [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  }
+
+  foreach order $orders {
     set position [expr {([lindex [centre [lindex $order 0]] 0] + [lindex [centre [lindex $order end]] 0]) / 2}]
     lappend chains [list $position $domain $order]
   }
