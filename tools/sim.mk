@@ -76,8 +76,11 @@ reset-x-sim: $(CHECK_CELLS)
 	$(call reset_x_run,rtl,$(SIM_MODELS) $(RTL_FILES))
 	$(call reset_x_run,netlist,$(CHECK_CELLS) $(SIM_MODELS) $(RESET_X_NETLIST))
 
+# Repair resizes the clock gates, so the larger sizes get wrappers around the modelled one
 reset-x-sim-stitched: $(CHECK_CELLS)
-	$(call reset_x_run,stitched,$(CHECK_CELLS) $(SIM_MODELS) $(RESET_X_STITCHED))
+	@mkdir -p $(RESET_X_DIR)
+	python3 scripts/clock_gate_wrappers.py $(RESET_X_STITCHED) --out $(RESET_X_DIR)/clock_gates.v
+	$(call reset_x_run,stitched,$(CHECK_CELLS) $(SIM_MODELS) $(RESET_X_DIR)/clock_gates.v $(RESET_X_STITCHED))
 
 # The bad input is the RTL with a reset synchronizer that never passes the reset on
 test-reset-x-sim:
