@@ -44,7 +44,9 @@ No stream has a ready signal: the block takes one transmit sample in every core 
 one observation sample in every obs_clk cycle with obs_tvalid high. Bits [1:0] and
 [17:16] of obs_tdata are never read. Observation samples are dropped while either
 obs_rst_n or core_rst_n is low, and for about six obs_clk cycles after the later of the
-two rises.
+two rises. An iteration's capture needs both streams without a gap: a cycle with
+tx_in_tvalid low among the 6,208 captured cycles, or an obs_clk cycle with obs_tvalid low
+between two stored observation samples, ends the iteration with ERROR_CODE 5.
 
 Transmit path
 =============
@@ -94,9 +96,9 @@ write of START and a table write travel to the core under a handshake, and the a
 ends when the core has answered, after about six wait states. A local register answers
 after one wait state. The values a read
 returns are the APB side's copies. The forward path uses ENV_SHIFT and ENABLE as soon as
-they arrive. The residual pass takes ENV_SHIFT at its start and the update takes ALPHA, MU
-and SECANT_THRESH at its start, so ENV_SHIFT should only change while no iteration runs,
-or the bins of the capture and of the residual differ.
+they arrive. A write of ENV_SHIFT or TAP_TABLE is refused while an iteration runs
+(STATUS.BUSY), so the bins of the capture and of the residual pass never differ. The
+update takes ALPHA, MU and SECANT_THRESH at its start.
 
 A write honours apb_pstrb byte by byte. A write to a read-only register is ignored and
 ends without error. A table write needs apb_pstrb = 4'hF.
@@ -108,7 +110,11 @@ irq is high while any IRQ_STATUS bit and its IRQ_ENABLE bit are both set. READY 
 an iteration reaches UPDATE_READY, SWAPPED when the swap has happened and ERROR when an
 iteration ends with an error. RESULT_LAG, RESULT_GAIN and RESULT_PEAK are updated with
 READY or with an ERROR from the gain checks. STATUS.ERROR and ERROR_CODE hold the last
-error until the next START is taken.
+error until the next START is taken. ERROR_CODE is 1 for the energy floor, 2 for the
+correlation floor, 3 for the gain window, 4 for an observation reset during the capture,
+5 for a gap in either stream during the capture and 6 for an observation capture that has
+not finished 8,192 core cycles after the capture strobe. The specification gives the
+rules.
 
 Errors
 ======
@@ -119,6 +125,8 @@ PSLVERR is returned, and nothing is written, for:
 - a read of TAP_TABLE;
 - a table write with apb_pstrb other than 4'hF;
 - START while an iteration is in progress, including the wait for the swap;
+- a write of ENV_SHIFT or a table write while an iteration is in progress, including the
+  wait for the swap;
 - any access that needs the core (a (core) register write, START, a table write) while
   the core is in reset or initialising its tables.
 
@@ -157,5 +165,6 @@ more to initialise its tables. STATUS.INIT_DONE then rises on the APB side a few
 later. Software should wait for INIT_DONE, write the configuration and then START.
 
 The effect of each reset alone is listed in the specification. After a core reset the
-(core) registers read as their reset values. After an APB reset they read as their reset
-values while the core keeps its own values, so software writes them again.
+(core) registers read as their reset values, which the core uses too. After an APB reset
+they read as their reset values at once, and the core takes the same values as soon as
+any iteration in progress has ended, except for registers written since the APB reset.

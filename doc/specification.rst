@@ -150,7 +150,7 @@ Sequence
 ========================= ==========================================================
 step                      work
 ========================= ==========================================================
-start                     software writes CTRL.START; taken only while idle
+start                     software writes CTRL.START, taken only while idle
 capture                   at the next frame strobe, reference and observation
 coarse search             64 whole lags d
 fine search               16 phases p at the best d
@@ -163,6 +163,32 @@ swap                      at the next frame strobe that reaches stage 8
 
 An iteration that fails a validity check ends with STATUS.ERROR and ERROR_CODE, raises the
 ERROR cause, and changes no table and no secant state.
+
+========== ===========================================================================
+ERROR_CODE cause
+========== ===========================================================================
+1          reference energy below ENERGY_FLOOR
+2          correlation peak below CORR_FLOOR
+3          loop gain outside GAIN_WINDOW
+4          observation reset while the observation capture waits or stores
+5          a gap in either stream during the capture
+6          observation capture not finished 8,192 core cycles after the capture strobe
+========== ===========================================================================
+
+Where several causes meet in one iteration, code 4 is reported before 5 and 5 before 6.
+After any error the block still waits for the reference capture and the snapshot to end,
+so that the banks are quiet before the next START.
+
+An iteration runs from the moment START is taken until the swap or an error (STATUS.BUSY).
+START is refused with PSLVERR in that time, including the wait for the swap, so the
+capture strobe of one iteration is never the strobe that swaps the last one in, and every
+snapshot is taken after the swap. In the same time a write of ENV_SHIFT or of TAP_TABLE is
+refused with PSLVERR and changes nothing on either side. The bins and the table entries
+are then the same for the capture, the snapshot and the residual pass. The other (core)
+registers are taken where they are used: OBS_DELAY at the capture strobe, the floors and
+the window at the gain step, ALPHA, MU and SECANT_THRESH at the start of the update, and
+ENABLE at once. Software should keep ENABLE set through an iteration, because the snapshot
+holds the table's coefficients and not the unity that a cleared ENABLE transmits.
 
 Capture
 -------
@@ -182,6 +208,18 @@ observation bank i mod 2 at address i / 2.
 The forward path, the FIFO and the loop outside the block delay y by D core cycles, so
 OBS_DELAY is set near D + 32. y[n] then lines up with xr[6n + d + 2] for a lag d in 0 to
 63 and a fraction.
+
+The capture needs both streams without a break, because a missing sample would shift
+every later y[n] by six reference samples, and the transmitted value in a cycle without
+tx_in_tvalid is not the zero that the reference holds. If tx_in_tvalid is low in any of
+the 6,208 captured cycles, x[s - 2] to x[s + 6205], the iteration ends with code 5. The
+observation input marks each sample that follows an obs_clk cycle with obs_tvalid low, or
+the observation reset, with a gap bit that travels through the FIFO with it. A marked
+sample stored as y[1] to y[1023] ends the iteration with code 5, while the mark on y[0]
+and on discarded samples is ignored. If the observation stream stops, the observation
+capture is stopped 8,192 core cycles after the capture strobe and the iteration ends with
+code 6. The capture needs at most 255 + 6 x 1,024 cycles and about 20 of FIFO latency,
+about 6,420 in all, so the bound leaves a wide margin at the nominal 1:6 rate.
 
 Coarse search
 -------------
@@ -283,9 +321,11 @@ For every tap m and bin b with a count above zero:
 
 The update reads all 192 accumulator words first, to find the pairs with samples, and
 then steps through those alone. A fixed step takes about 23 cycles and a secant step about
-39, so 192 secant steps take 7,684 cycles. The fixed step is taken on a bin's first update and wherever D is at or below
-SECANT_THRESHOLD, whose reset value is not zero, so equal residuals never divide by
-zero. F is the bin's coefficient as the forward path used it during the capture, from the
+39, so 192 secant steps take 7,684 cycles. The fixed step is taken on a bin's first update,
+wherever D is at or below SECANT_THRESHOLD, whose reset value is not zero, so equal
+residuals never divide by zero, and wherever F equals F_prev in both parts. With dF = 0
+the secant step is zero whatever e is, so a bin whose last step rounded to nothing, or
+that saturated twice, would otherwise stay where it is while its residual grows. F is the bin's coefficient as the forward path used it during the capture, from the
 snapshot. F_new goes to the shadow half of the entry, and {e, F} becomes the bin's new
 secant state in word 64m + b of the secant RAM, as {eQ, eI, FQ, FI} from the top.
 
@@ -374,6 +414,12 @@ other domain's reset, carried across by a synchronizer, and the core takes a req
 after it has seen the request low after its own reset. The busy, ready and
 initialisation-done levels cross by single-bit synchronizers.
 
+A core reset is held on the core side as a flag until the APB side has echoed it back.
+A reset of four core cycles (3.6 ns) can fall between two apb_clk edges, and without the
+flag the APB end would keep its request up for an acknowledge that the reset core never
+sends. With it, an access waiting for the core ends with PSLVERR, and accesses that need
+the core end the same way until INIT_DONE is set.
+
 What each reset alone does
 --------------------------
 
@@ -393,8 +439,12 @@ obs_rst_n       Both ends of the observation FIFO are reset, because each domain
                 about the first six obs_clk cycles after obs_rst_n rises are dropped
                 while the link between the two ends comes back.
 apb_rst_n       The registers return to their defaults and PREADY stays low. The core
-                keeps its configuration and finishes an iteration in progress, whose
-                events are delivered once the APB side is out of reset.
+                keeps its configuration while an iteration is in progress, up to the
+                swap or an error, so the iteration finishes with the settings it started
+                with, and its events are delivered once the APB side is out of reset.
+                As soon as the core is idle, every (core) register not written since the
+                APB reset takes its default in the core too, and one written since keeps
+                the written value. The core then runs with what the registers read.
 =============== ========================================================================
 
 Scan and clock gating
@@ -517,20 +567,23 @@ layer        use                          width and pitch             track shar
 ============ ============================ =========================== =============
 M1, M2       rails on every row           0.018 um
 M4           macros' own supply stripes
-M5           vertical straps, also on the 0.12 um, a pair every 2.16  13.3%
+M5           vertical straps, also on the 0.12 um, a pair every 2.16  15.5%
              macros' M4 stripes           um
-M6           horizontal straps            0.288 um, a pair every 4.32 14.8%
+M6           horizontal straps            0.416 um, a pair every 4.32 23.6%
                                           um
-M7           vertical feed straps         0.544 um, VDD at 10 + 20k   5.8%
-                                          um, VSS at 20 + 20k um
+M7           vertical feed straps         0.544 um, VDD at 10 + 10k   12.5%
+                                          um, VSS at 15 + 10k um
 ============ ============================ =========================== =============
 
-One VDD and one VSS feed point stand every 40 um in each direction on the M7 straps, at
-y = 5, 45, 85 and 125 um. The grid takes at most a quarter of the tracks of M4 to M7, and M4
+One VDD and one VSS feed point stand every 40 um in each direction on the M7 straps (VDD at
+x = 10 + 40i um, VSS at x = 15 + 40i um), at y = 5, 45, 85 and 125 um. The grid takes at most a quarter of the tracks of M4 to M7, and M4
 carries no grid of the block's own. The M6 to M7 vias are spread at 0.08 um, because the
 default arrays break the V6 spacing rule. The static drop must stay within 3% of the supply
 with the macro powers of the requirements (1.5 mW for each single-port macro, 0.8 mW for
-each register file).
+each register file) added to each macro's own power on the workload. The three tap tables
+are read in every cycle and draw about 7 mW each at the east end of the forward column,
+which sets the strap widths. The track shares are those of the routed database, measured
+by ``scripts/grid_share.tcl`` (run r08).
 
 Clock trees
 ===========
@@ -550,3 +603,9 @@ The RTL is frozen at commit c9ee146, the last commit that changed ``rtl/`` or ``
 The outline is fixed at 442.80 by 129.60 um (57,387 um2), with a core of 438.48 by
 125.28 um and 49.9% utilization at the floorplan. After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
+
+One change was made after the freeze, for the cases of a second review of the plan (see
+the design review, DR-15 to DR-20): the fixed step where F equals F_prev, the stream gap
+and observation deadline errors (codes 5 and 6), the register defaults in the core after
+an APB reset, and the refusal of ENV_SHIFT and table writes during an iteration. It came
+in at commit 6407976 and kept the outline.
