@@ -79,3 +79,14 @@ rest on the macros' typical-only view are estimates.
      - 0 router markers
      - not recorded
      - r06_final_layout.rst
+   * - r08
+     - d68f3ee
+     - full flow with the second review's RTL; partial sign-off (timing, electrical,
+       power, ir)
+     - +17.4 (sign-off)
+     - 0 in func
+     - +12.7 at FF (sign-off), shift passes
+     - none
+     - 0 router markers
+     - 14,605
+     - r08_review_changes.rst
