@@ -130,6 +130,8 @@ module dolerite_dpd_tb;
   int pa_quarter_delay;
   int pa_mode;
   bit pa_valid_gaps;
+  int pa_drop_requests;
+  bit pa_stopped;
 
   pa_model u_pa (
     .core_clk      (core_clk),
@@ -140,6 +142,8 @@ module dolerite_dpd_tb;
     .quarter_delay (pa_quarter_delay),
     .mode          (pa_mode),
     .valid_gaps    (pa_valid_gaps),
+    .drop_requests (pa_drop_requests),
+    .stopped       (pa_stopped),
     .obs_tdata     (obs_tdata),
     .obs_tvalid    (obs_tvalid)
   );
@@ -174,6 +178,7 @@ module dolerite_dpd_tb;
   bit capture_armed;
   bit capture_taken;
   int capture_cycle;
+  int capture_obs_delay;
   bit iteration_open;
   int irq_rise_cycle;
   logic irq_last;
@@ -187,10 +192,28 @@ module dolerite_dpd_tb;
   int          first_valid_in;
   int          first_valid_out;
 
-  // Core reset requests from the sequence: 1 assert, 2 release
+  // Core reset requests from the sequence: 1 assert, 2 release. A request with a length
+  // releases the reset by itself after that many cycles.
   int core_reset_request;
+  int core_reset_length;
+  int core_reset_countdown;
   int core_reset_low_cycle;
   int core_reset_high_cycle;
+  int apb_rise_count;
+  int apb_rises_at_reset;
+  int apb_rises_in_reset;
+
+  // Stream disturbances placed relative to the capture strobe
+  bit tx_gap_on [0:1];
+  int tx_gap_offset [0:1];
+  bit obs_gap_on;
+  int obs_gap_offset;
+  bit obs_stop_on;
+  int obs_stop_offset;
+
+  // Every valid output must equal the input 14 cycles earlier
+  bit passthrough_check;
+  int passthrough_outputs;
 
   // Captured streams
   logic [31:0] x_ring [0:X_RING-1];
@@ -209,6 +232,7 @@ module dolerite_dpd_tb;
 
   // APB side of the register model
   logic [31:0] reg_value [0:18];
+  bit          core_stale [0:18];
   int          irq_state [0:2];
   int          irq_settle;
   bit          irq_check_on;
@@ -291,6 +315,7 @@ module dolerite_dpd_tb;
     capture_armed = 1'b0;
     capture_taken = 1'b0;
     capture_cycle = 0;
+    capture_obs_delay = 40;
     iteration_open = 1'b0;
     irq_rise_cycle = 0;
     irq_last = 1'b0;
@@ -304,8 +329,23 @@ module dolerite_dpd_tb;
     first_valid_in = -1;
     first_valid_out = -1;
     core_reset_request = 0;
+    core_reset_length = 0;
+    core_reset_countdown = 0;
     core_reset_low_cycle = 0;
     core_reset_high_cycle = -100;
+    apb_rise_count = 0;
+    apb_rises_at_reset = 0;
+    apb_rises_in_reset = 0;
+    for (int i = 0; i < 2; i++) begin
+      tx_gap_on[i] = 1'b0;
+      tx_gap_offset[i] = 0;
+    end
+    obs_gap_on = 1'b0;
+    obs_gap_offset = 0;
+    obs_stop_on = 1'b0;
+    obs_stop_offset = 0;
+    passthrough_check = 1'b0;
+    passthrough_outputs = 0;
     obs_count = 0;
     vector_index = 0;
     vector_out_index = 0;
@@ -327,6 +367,10 @@ module dolerite_dpd_tb;
     pa_quarter_delay = 0;
     pa_mode = 0;
     pa_valid_gaps = 1'b0;
+    pa_drop_requests = 0;
+    pa_stopped = 1'b0;
+    for (int i = 0; i < 19; i++)
+      core_stale[i] = 1'b0;
 
     core_rst_n = 1'b0;
     obs_rst_n = 1'b0;
@@ -429,6 +473,13 @@ module dolerite_dpd_tb;
       vector_out_index++;
     end
 
+    if (passthrough_check && tx_out_tvalid === 1'b1) begin
+      passthrough_outputs++;
+      if (tx_out_tdata !== x_ring[(cycle - LATENCY) % X_RING])
+        fail($sformatf("tx_out_tdata %h, but the predistorter is off and tx_in was %h", tx_out_tdata,
+                       x_ring[(cycle - LATENCY) % X_RING]));
+    end
+
     if (first_valid_in >= 0 && first_valid_out < 0 && tx_out_tvalid === 1'b1)
       first_valid_out = cycle;
   endtask
@@ -461,9 +512,17 @@ module dolerite_dpd_tb;
     irq_last = irq;
 
     // Reset requests
+    if (core_reset_countdown > 0) begin
+      core_reset_countdown--;
+      if (core_reset_countdown == 0)
+        core_reset_request = 2;
+    end
     if (core_reset_request == 1) begin
       core_rst_n = 1'b0;
       core_reset_low_cycle = cycle;
+      apb_rises_at_reset = apb_rise_count;
+      core_reset_countdown = core_reset_length;
+      core_reset_length = 0;
       core_reset_request = 0;
       for (int c = 0; c < LATENCY; c++) begin
         slot = (cycle + c) & 31;
@@ -477,6 +536,7 @@ module dolerite_dpd_tb;
     end else if (core_reset_request == 2) begin
       core_rst_n = 1'b1;
       core_reset_high_cycle = cycle;
+      apb_rises_in_reset = apb_rise_count - apb_rises_at_reset;
       core_reset_request = 0;
     end
 
@@ -528,7 +588,30 @@ module dolerite_dpd_tb;
         capture_armed = 1'b0;
         capture_taken = 1'b1;
         capture_cycle = cycle;
+        capture_obs_delay = u_ref.obs_delay;
       end
+    end
+
+    // Gaps around the capture strobe. A negative offset lies before the strobe, so it is
+    // placed on the strobe grid that the armed capture will take.
+    for (int g = 0; g < 2; g++) begin
+      if (!tx_gap_on[g])
+        continue;
+      if ((tx_gap_offset[g] < 0 && capture_armed && frame_period > 0 &&
+           ((cycle - tx_gap_offset[g] - strobe_base) % frame_period) == 0) ||
+          (tx_gap_offset[g] >= 0 && capture_taken && cycle == capture_cycle + tx_gap_offset[g])) begin
+        valid = 1'b0;
+        sample = random_gap;
+        tx_gap_on[g] = 1'b0;
+      end
+    end
+    if (obs_gap_on && capture_taken && cycle == capture_cycle + obs_gap_offset) begin
+      pa_drop_requests++;
+      obs_gap_on = 1'b0;
+    end
+    if (obs_stop_on && capture_taken && cycle == capture_cycle + obs_stop_offset) begin
+      pa_stopped = 1'b1;
+      obs_stop_on = 1'b0;
     end
 
     x_ring[cycle % X_RING] = valid ? sample : 32'h0;
@@ -550,6 +633,9 @@ module dolerite_dpd_tb;
     tx_in_tvalid = valid;
     frame_strobe = strobe;
   end
+
+  always @(posedge apb_clk)
+    apb_rise_count++;
 
   // Observation samples as the block samples them
   always @(posedge obs_clk) begin
@@ -575,16 +661,61 @@ module dolerite_dpd_tb;
     irq_settle = apb_cycle + 4;
   endtask
 
+  function automatic logic [31:0] core_default(input int index);
+    case (index)
+      5: return 32'd25;
+      6: return 32'd40;
+      7: return 32'h8000;
+      8: return 32'h2000;
+      9: return 32'd16;
+      10, 11: return 32'd1;
+      12: return 32'h7FFF_0800;
+      default: return 32'h0;
+    endcase
+  endfunction
+
   task automatic reset_core_registers();
-    reg_value[1] = '0;
-    reg_value[5] = 32'd25;
-    reg_value[6] = 32'd40;
-    reg_value[7] = 32'h8000;
-    reg_value[8] = 32'h2000;
-    reg_value[9] = 32'd16;
-    reg_value[10] = 32'd1;
-    reg_value[11] = 32'd1;
-    reg_value[12] = 32'h7FFF_0800;
+    for (int i = 1; i <= 12; i++) begin
+      if (is_core_register(i)) begin
+        reg_value[i] = core_default(i);
+        core_stale[i] = 1'b0;
+      end
+    end
+  endtask
+
+  // The core's copy of one (core) register, as the reference uses it
+  task automatic set_core_copy(input int index, input logic [31:0] value);
+    case (index)
+      1: u_ref.enable = value[0];
+      5: u_ref.env_shift = int'(value);
+      6: u_ref.obs_delay = int'(value);
+      7: u_ref.alpha = longint'(value);
+      8: u_ref.mu = longint'(value);
+      9: u_ref.secant_thresh = longint'(value);
+      10: u_ref.energy_floor = longint'(value);
+      11: u_ref.corr_floor = longint'(value);
+      12: begin
+        u_ref.gain_min = longint'(value[15:0]);
+        u_ref.gain_max = longint'(value[31:16]);
+      end
+      default: ;
+    endcase
+  endtask
+
+  // After an APB reset the core keeps its copies until it is idle, and then takes the
+  // default of every register that was not written since the reset
+  task automatic mark_core_stale();
+    for (int i = 1; i <= 12; i++)
+      core_stale[i] = is_core_register(i);
+  endtask
+
+  task automatic apply_stale_defaults();
+    for (int i = 1; i <= 12; i++) begin
+      if (core_stale[i]) begin
+        set_core_copy(i, core_default(i));
+        core_stale[i] = 1'b0;
+      end
+    end
   endtask
 
   function automatic logic [31:0] field_mask(input int index);
@@ -673,21 +804,8 @@ module dolerite_dpd_tb;
     reg_value[index] = merged;
     if (index == 4)
       irq_settle = apb_cycle + 4;
-    case (index)
-      1: u_ref.enable = merged[0];
-      5: u_ref.env_shift = int'(merged);
-      6: u_ref.obs_delay = int'(merged);
-      7: u_ref.alpha = longint'(merged);
-      8: u_ref.mu = longint'(merged);
-      9: u_ref.secant_thresh = longint'(merged);
-      10: u_ref.energy_floor = longint'(merged);
-      11: u_ref.corr_floor = longint'(merged);
-      12: begin
-        u_ref.gain_min = longint'(merged[15:0]);
-        u_ref.gain_max = longint'(merged[31:16]);
-      end
-      default: ;
-    endcase
+    set_core_copy(index, merged);
+    core_stale[index] = 1'b0;
   endtask
 
   // Inputs change at the falling edge, and apb_pready is read there for the access cycle
@@ -904,6 +1022,38 @@ module dolerite_dpd_tb;
       @(negedge core_clk);
   endtask
 
+  // Core reset of a given length in core cycles, released by the transmit process
+  task automatic pulse_core_reset(input int length);
+    core_reset_length = length;
+    assert_core_reset();
+    while (core_rst_n !== 1'b1)
+      @(negedge core_clk);
+    if (length <= 4 && apb_rises_in_reset != 0)
+      fail("the shortest core reset spans an apb_clk edge");
+  endtask
+
+  // A write that needs the core, with core_rst_n falling just after the given rising edge
+  // of its access phase. After edge 1 the request has not yet left the APB side. After
+  // edge 2 the core takes it just as the synchronized reset arrives, so its answer is lost.
+  // Either way the access must end with PSLVERR.
+  task automatic reset_during_access(input logic [11:0] addr, input logic [31:0] data, input int access_edge,
+                                     input int length);
+    bit taken;
+    fork
+      reg_write(addr, data, 4'hF, EXPECT_ERROR, taken);
+      begin
+        do
+          @(posedge apb_clk);
+        while (!(apb_psel === 1'b1 && apb_penable === 1'b1));
+        repeat (access_edge - 1)
+          @(posedge apb_clk);
+        if (apb_pready !== 1'b0)
+          fail("access already answered when the core reset was due");
+        pulse_core_reset(length);
+      end
+    join
+  endtask
+
   task automatic wait_init_done();
     logic [31:0] data;
     int polls;
@@ -1001,8 +1151,8 @@ module dolerite_dpd_tb;
     longint metric;
     int lo;
     int hi;
-    lo = capture_cycle + u_ref.obs_delay - 36;
-    hi = capture_cycle + u_ref.obs_delay + 16;
+    lo = capture_cycle + capture_obs_delay - 36;
+    hi = capture_cycle + capture_obs_delay + 16;
     found = 1'b0;
     first = -1;
     for (int k = obs_count - 1; k >= 0 && k > obs_count - OBS_RING + 1100; k--) begin
@@ -1060,7 +1210,7 @@ module dolerite_dpd_tb;
     find_first_observation(lag_word, peak_word, first, found);
     if (!found) begin
       for (int k = obs_count - 1; k > 0; k--) begin
-        if (obs_ring_cycle[k % OBS_RING] <= capture_cycle + u_ref.obs_delay - 12) begin
+        if (obs_ring_cycle[k % OBS_RING] <= capture_cycle + capture_obs_delay - 12) begin
           load_observation(k);
           break;
         end
@@ -1073,9 +1223,10 @@ module dolerite_dpd_tb;
     load_observation(first);
     u_ref.iterate();
     iteration_count++;
-    $display("iteration %0d: %0d cycles from the capture strobe to the interrupt, first observation at +%0d, d %0d p %0d G %0d,%0d error %0d, %0d fixed and %0d secant steps, residual %0d",
+    $display("iteration %0d: %0d cycles from the capture strobe to the interrupt, first observation at +%0d, d %0d p %0d G %0d,%0d error %0d, %0d fixed (%0d with F equal to F_prev) and %0d secant steps, residual %0d",
              iteration_count, latency, obs_ring_cycle[first % OBS_RING] - capture_cycle, u_ref.lag, u_ref.phase,
-             u_ref.big_i, u_ref.big_q, u_ref.error_code, u_ref.bins_fixed, u_ref.bins_secant, u_ref.residual_energy);
+             u_ref.big_i, u_ref.big_q, u_ref.error_code, u_ref.bins_fixed, u_ref.bins_frozen, u_ref.bins_secant,
+             u_ref.residual_energy);
     if (iteration_count <= 8)
       residual_history[iteration_count - 1] = u_ref.residual_energy;
 
@@ -1135,30 +1286,77 @@ module dolerite_dpd_tb;
     check_status(32'h0, STATUS_BUSY | STATUS_READY | STATUS_ERROR);
   endtask
 
+  // An iteration that a stream gap (5) or the observation deadline (6) ends. The error is
+  // raised once the reference capture and the snapshot are over, and nothing else changes.
+  task automatic stream_error_checks(input int expected_error);
+    logic [2:0]  bits;
+    logic [31:0] status;
+    int          latency;
+
+    while (!capture_taken)
+      @(negedge core_clk);
+    while (irq !== 1'b1) begin
+      @(negedge apb_clk);
+      if (cycle - capture_cycle > 90000) begin
+        fail($sformatf("no interrupt within 90,000 cycles of the capture strobe, error %0d expected", expected_error));
+        return;
+      end
+    end
+    latency = irq_rise_cycle - capture_cycle;
+    $display("error %0d expected: interrupt %0d cycles after the capture strobe", expected_error, latency);
+    if (latency < 6208)
+      fail($sformatf("ERROR interrupt %0d cycles after the capture strobe, before the reference capture ended", latency));
+
+    // The deadline is 8,192 core cycles, and the event then takes a few APB cycles to irq
+    if (expected_error == 6 && (latency < 8192 || latency > 8192 + 100))
+      fail($sformatf("observation timeout signalled %0d cycles after the capture strobe, expected 8,192 plus the crossing",
+                     latency));
+
+    read_irq_status(bits);
+    if (bits !== 3'b100)
+      fail($sformatf("IRQ_STATUS %b, error %0d expected", bits, expected_error));
+    clear_irq(bits);
+    forget_event(IRQ_READY);
+    forget_event(IRQ_ERROR);
+    read_reg(ADDR_STATUS, EXPECT_OK, status);
+    if ((status & 32'hFF) !== {24'h0, 4'(expected_error), 4'b1100})
+      fail($sformatf("STATUS %h, error %0d expected with INIT_DONE and without BUSY", status, expected_error));
+    check_reg(ADDR_RESULT_LAG);
+    check_reg(ADDR_RESULT_GAIN);
+    check_reg(ADDR_RESULT_PEAK);
+    iteration_open = 1'b0;
+    capture_taken = 1'b0;
+  endtask
+
   // Iteration engine, one process for the same reason as the register engine
+  localparam int CHECK_ITERATION = 0;
+  localparam int CHECK_SWAP = 1;
+  localparam int CHECK_STREAM_ERROR = 2;
+
   bit iteration_go;
-  bit iteration_swap_only;
+  int iteration_check;
   int iteration_expected_error;
   bit iteration_do_swap;
 
   initial begin
     iteration_go = 1'b0;
-    iteration_swap_only = 1'b0;
+    iteration_check = CHECK_ITERATION;
     iteration_expected_error = 0;
     iteration_do_swap = 1'b0;
   end
 
   always begin
     wait (iteration_go);
-    if (iteration_swap_only)
-      swap_checks();
-    else
-      iteration_checks(iteration_expected_error, iteration_do_swap);
+    case (iteration_check)
+      CHECK_SWAP: swap_checks();
+      CHECK_STREAM_ERROR: stream_error_checks(iteration_expected_error);
+      default: iteration_checks(iteration_expected_error, iteration_do_swap);
+    endcase
     iteration_go = 1'b0;
   end
 
   task automatic finish_iteration(input int expected_error, input bit do_swap);
-    iteration_swap_only = 1'b0;
+    iteration_check = CHECK_ITERATION;
     iteration_expected_error = expected_error;
     iteration_do_swap = do_swap;
     iteration_go = 1'b1;
@@ -1166,9 +1364,27 @@ module dolerite_dpd_tb;
   endtask
 
   task automatic finish_swap();
-    iteration_swap_only = 1'b1;
+    iteration_check = CHECK_SWAP;
     iteration_go = 1'b1;
     wait (!iteration_go);
+  endtask
+
+  task automatic run_stream_error(input int expected_error);
+    start_iteration();
+    iteration_check = CHECK_STREAM_ERROR;
+    iteration_expected_error = expected_error;
+    iteration_go = 1'b1;
+    wait (!iteration_go);
+  endtask
+
+  task automatic passthrough_window(input int cycles);
+    int outputs_at_start;
+    outputs_at_start = passthrough_outputs;
+    passthrough_check = 1'b1;
+    wait_core(cycles);
+    passthrough_check = 1'b0;
+    if (passthrough_outputs - outputs_at_start < cycles / 4)
+      fail("too few valid outputs to show the predistorter off");
   endtask
 
   task automatic run_iteration(input int expected_error);
@@ -1326,9 +1542,46 @@ module dolerite_dpd_tb;
     traffic = TRAFFIC_GAPS;
     wait_core(50);
 
+    // Gaps in both streams end the iteration at the capture, before the muted
+    // observation could fail the correlation floor
     pa_mode = 1;
     pa_valid_gaps = 1'b1;
+    run_stream_error(5);
+
+    // Muted without gaps fails the floor. Gaps just outside the reference window and
+    // among the dropped observation samples are no error.
+    traffic = TRAFFIC_STREAM;
+    pa_valid_gaps = 1'b0;
+    wait_core(100);
+    tx_gap_on = '{1'b1, 1'b1};
+    tx_gap_offset = '{-3, 6206};
+    obs_gap_on = 1'b1;
+    obs_gap_offset = 20;
     run_iteration(2);
+    if (tx_gap_on[0] || tx_gap_on[1] || obs_gap_on)
+      fail("a gap of the muted iteration was never placed");
+
+    // One missing transmit sample at each end of the reference window
+    pa_mode = 0;
+    tx_gap_on[0] = 1'b1;
+    tx_gap_offset[0] = -2;
+    run_stream_error(5);
+    tx_gap_on[0] = 1'b1;
+    tx_gap_offset[0] = 6205;
+    run_stream_error(5);
+
+    // One missing observation sample between two stored ones
+    obs_gap_on = 1'b1;
+    obs_gap_offset = 90 + 3000;
+    run_stream_error(5);
+
+    // Observation stopped after about 300 stored samples
+    obs_stop_on = 1'b1;
+    obs_stop_offset = 90 + 1800;
+    run_stream_error(6);
+    pa_stopped = 1'b0;
+    wait_core(200);
+
     // Uncorrelated observation stored from the capture strobe on, so that the observation capture
     // ends before the reference capture
     pa_mode = 2;
@@ -1339,9 +1592,7 @@ module dolerite_dpd_tb;
 
     // A loop gain near 16 overflows both divisions of G, and both parts saturate
     pa_mode = 3;
-    pa_valid_gaps = 1'b0;
     amplitude = 20;
-    traffic = TRAFFIC_STREAM;
     write_ok(ADDR_OBS_DELAY, 32'd90);
     run_iteration(3);
     if (u_ref.big_i != -32768 || u_ref.big_q != 32767)
@@ -1395,16 +1646,18 @@ module dolerite_dpd_tb;
     wait_core(10);
     strobe_request = 1'b1;
     wait_core(10);
-    traffic = TRAFFIC_STREAM;
 
     // APB reset while the SWAPPED event crosses. The event may land before the reset, which
-    // clears it, or be sent again after it, so either outcome is accepted.
+    // clears it, or be sent again after it, so either outcome is accepted. The core is idle,
+    // so it takes the defaults at once, and the stream waits until then.
+    traffic = TRAFFIC_IDLE;
     expect_event(IRQ_SWAPPED);
     @(negedge apb_clk);
     apb_rst_n = 1'b0;
     wait_apb(5);
     apb_rst_n = 1'b1;
     reset_register_model();
+    mark_core_stale();
     expect_event(IRQ_SWAPPED);
     apb_aligned = 1'b1;
     check_reg(ADDR_IRQ_ENABLE);
@@ -1415,6 +1668,9 @@ module dolerite_dpd_tb;
     forget_event(IRQ_SWAPPED);
     check_status(32'h4, 32'hFF);
     write_ok(ADDR_IRQ_ENABLE, 32'h7);
+    apply_stale_defaults();
+    traffic = TRAFFIC_STREAM;
+    passthrough_window(300);
 
     // Strobes with nothing pending, back to back and without a valid sample
     traffic = TRAFFIC_GAPS;
@@ -1428,6 +1684,44 @@ module dolerite_dpd_tb;
     traffic = TRAFFIC_GAPS;
     wait_core(500);
     read_irq_status(old_output[2:0]);
+
+    // START after SWAPPED is taken, and the next snapshot holds the swapped-in table
+    traffic = TRAFFIC_STREAM;
+    quiet_write(ADDR_CTRL, 32'h1);
+    quiet_write(ADDR_ENV_SHIFT, 32'd23);
+    frame_period = 2400;
+    strobe_base = cycle;
+    wait_core(50);
+    start_iteration();
+    while (!capture_taken)
+      @(negedge core_clk);
+    frame_period = 0;
+
+    // During the iteration the shift and the tables are locked, and other registers are not
+    wait_core(3000);
+    reg_write(ADDR_ENV_SHIFT, 32'd20, 4'hF, EXPECT_ERROR, taken);
+    reg_write(ADDR_TABLE + 12'h010, 32'h1234_5678, 4'hF, EXPECT_ERROR, taken);
+    reg_write(ADDR_ALPHA, 32'h6000, 4'hF, EXPECT_OK, taken);
+    check_reg(ADDR_ENV_SHIFT);
+    check_reg(ADDR_ALPHA);
+    finish_iteration(0, 1'b0);
+    if (u_ref.bins_secant == 0)
+      fail("no secant step, so ALPHA is not seen");
+
+    // The same while the swap is pending, and START again
+    reg_write(ADDR_ENV_SHIFT, 32'd20, 4'hF, EXPECT_ERROR, taken);
+    reg_write(ADDR_TABLE + 12'h010, 32'h1234_5678, 4'hF, EXPECT_ERROR, taken);
+    reg_write(ADDR_CTRL, 32'h101, 4'hF, EXPECT_ERROR, taken);
+    check_reg(ADDR_ENV_SHIFT);
+    check_status(STATUS_BUSY | STATUS_READY | STATUS_INIT_DONE, 32'hFF);
+    strobe_request = 1'b1;
+    finish_swap();
+
+    // After the swap both are taken again
+    quiet_write(ADDR_ENV_SHIFT, 32'd22);
+    quiet_write(ADDR_TABLE + 12'h010, 32'h0100_3800);
+    check_reg(ADDR_ENV_SHIFT);
+    wait_core(1000);
   endtask
 
   task automatic test_backtoback();
@@ -1456,7 +1750,52 @@ module dolerite_dpd_tb;
     run_iteration(0);
     if (u_ref.ratios_saturated == 0)
       fail("no secant ratio saturated");
+
+    // With ALPHA and MU at 0 no bin moves, so F equals F_prev everywhere afterwards. The
+    // loop without compression or memory leaves a residual near 0.
+    write_ok(ADDR_ALPHA, 32'h0);
+    write_ok(ADDR_MU, 32'h0);
+    pa_mode = 4;
+    run_iteration(0);
+    if (u_ref.bins_changed != 0)
+      fail("a zero step changed the table");
+
+    // Back on the compressing PA the residual drifts in every bin, and a bin that did not
+    // move must take the fixed step, because its secant step is 0
+    write_ok(ADDR_ALPHA, 32'h8000);
+    write_ok(ADDR_MU, 32'h4000);
+    pa_mode = 0;
+    run_iteration(0);
+    if (u_ref.bins_frozen == 0 || u_ref.bins_changed == 0)
+      fail($sformatf("%0d bins took the fixed step with F equal to F_prev and %0d changed", u_ref.bins_frozen,
+                     u_ref.bins_changed));
     wait_core(3000);
+  endtask
+
+  // One core reset during a write that waits for the core. Before it the predistorter is
+  // on with a programmed shift and table, and after it the registers read their defaults
+  // and tx_out equals tx_in. The refused write must never land: the refused table write
+  // goes to bin 1 of tap 0 and the refused shift is 3, and both would change the output
+  // once ENABLE is set again.
+  task automatic core_reset_case(input bit table_write, input int access_edge, input int length);
+    quiet_write(ADDR_CTRL, 32'h1);
+    quiet_write(ADDR_ENV_SHIFT, 32'd20);
+    quiet_write(ADDR_TABLE + 12'h008, 32'h0000_3000);
+    wait_core(200);
+
+    if (table_write)
+      reset_during_access(ADDR_TABLE + 12'h004, 32'h0000_2000, access_edge, length);
+    else
+      reset_during_access(ADDR_ENV_SHIFT, 32'd3, access_edge, length);
+    wait_init_done();
+    check_reg(ADDR_CTRL);
+    check_reg(ADDR_ENV_SHIFT);
+
+    // The next access that needs the core completes
+    quiet_write(ADDR_TABLE + 12'h00C, 32'h0000_2800);
+    passthrough_window(400);
+    quiet_write(ADDR_CTRL, 32'h1);
+    wait_core(600);
   endtask
 
   task automatic test_resets_core();
@@ -1515,6 +1854,15 @@ module dolerite_dpd_tb;
     wait_init_done();
     quiet_write(ADDR_CTRL, 32'h1);
     wait_core(1000);
+
+    // Core reset during a waiting table or register write, long and shortest
+    amplitude = 160;
+    for (int access_edge = 1; access_edge <= 2; access_edge++) begin
+      core_reset_case(1'b1, access_edge, 40);
+      core_reset_case(1'b0, access_edge, 40);
+      core_reset_case(1'b1, access_edge, 4);
+      core_reset_case(1'b0, access_edge, 4);
+    end
   endtask
 
   task automatic test_resets_obs_apb();
@@ -1563,21 +1911,27 @@ module dolerite_dpd_tb;
     iteration_open = 1'b0;
     capture_taken = 1'b0;
 
-    // APB reset in the middle of an iteration that then completes
+    // APB reset in the middle of an iteration, which completes with the settings it
+    // started with. The swap strobe is sent by hand further down.
     start_iteration();
     while (!capture_taken)
       @(negedge core_clk);
+    frame_period = 0;
     wait_core(20000);
     @(negedge apb_clk);
     apb_rst_n = 1'b0;
     wait_apb(6);
     apb_rst_n = 1'b1;
     reset_register_model();
+    mark_core_stale();
     expect_event(IRQ_READY);
     apb_aligned = 1'b1;
     check_reg(ADDR_ID);
     check_reg(ADDR_ENV_SHIFT);
     check_reg(ADDR_IRQ_ENABLE);
+
+    // Written after the APB reset, so kept when the other registers return to their defaults
+    write_ok(ADDR_OBS_DELAY, 32'd160);
 
     // With IRQ_ENABLE back at 0, READY shows in IRQ_STATUS alone
     while (cycle - capture_cycle < 62000)
@@ -1592,7 +1946,34 @@ module dolerite_dpd_tb;
     if (irq !== 1'b1)
       fail("irq low after enabling a pending READY");
     irq_rise_cycle = cycle;
-    finish_iteration(0, 1'b1);
+    finish_iteration(0, 1'b0);
+
+    // The core takes the defaults once the swap has ended the iteration, so the stream
+    // pauses over the swap. ENABLE is then low and tx_out equals tx_in.
+    traffic = TRAFFIC_IDLE;
+    wait_core(20);
+    strobe_request = 1'b1;
+    finish_swap();
+    apply_stale_defaults();
+    for (int i = 1; i <= 12; i++) begin
+      if (is_core_register(i))
+        check_reg(12'(4 * i));
+    end
+    traffic = TRAFFIC_STREAM;
+    passthrough_window(600);
+
+    // ENABLE again, now with the default shift
+    quiet_write(ADDR_CTRL, 32'h1);
+    wait_core(600);
+
+    // The next iteration uses the OBS_DELAY written after the APB reset: with the longer loop
+    // the lag is 160 - 20 - 100 = 40 again
+    pa_loop_delay = 100;
+    frame_period = 2400;
+    strobe_base = cycle;
+    run_iteration(0);
+    if (u_ref.lag != 40)
+      fail($sformatf("lag %0d after the APB reset, 40 expected from OBS_DELAY 160", u_ref.lag));
   endtask
 
   task automatic test_apb();
@@ -1717,19 +2098,32 @@ module dolerite_dpd_tb;
     finish_iteration(1, 1'b1);
     check_reg(ADDR_CTRL);
 
-    // APB reset while idle; the core keeps ENABLE and ENV_SHIFT, which the stream shows
+    // APB reset while idle: the core takes the defaults at once, so ENABLE is low and
+    // tx_out equals tx_in. The stream pauses over the reset.
     quiet_write(ADDR_TABLE + 12'h0A0, 32'h0200_5000);
+    quiet_write(ADDR_ENV_SHIFT, 32'd22);
+    quiet_write(ADDR_CTRL, 32'h1);
     wait_core(500);
+    traffic = TRAFFIC_IDLE;
+    wait_core(20);
     @(negedge apb_clk);
     apb_rst_n = 1'b0;
     wait_apb(5);
     apb_rst_n = 1'b1;
     reset_register_model();
+    mark_core_stale();
     apb_aligned = 1'b1;
     check_reg(ADDR_ENV_SHIFT);
     check_reg(ADDR_CTRL);
     check_reg(ADDR_IRQ_ENABLE);
     check_reg(ADDR_RESULT_PEAK);
+    apply_stale_defaults();
+    traffic = TRAFFIC_STREAM;
+    passthrough_window(1000);
+
+    // Registers written after the APB reset are used as written
+    quiet_write(ADDR_ENV_SHIFT, 32'd26);
+    quiet_write(ADDR_CTRL, 32'h1);
     wait_core(2000);
   endtask
 

@@ -53,6 +53,7 @@ module dpd_reference;
   int          bins_fixed;
   int          bins_secant;
   int          bins_changed;
+  int          bins_frozen;
   int          ratios_saturated;
 
   // Accumulators of the residual pass
@@ -388,10 +389,12 @@ module dpd_reference;
     longint step_q;
     logic [31:0] f_word;
     logic [31:0] new_word;
+    bit          frozen;
 
     bins_fixed = 0;
     bins_secant = 0;
     bins_changed = 0;
+    bins_frozen = 0;
     ratios_saturated = 0;
     for (int m = 0; m < 3; m++) begin
       for (int b = 0; b < 64; b++) begin
@@ -405,10 +408,16 @@ module dpd_reference;
         de_i = e_i - prev_e_i[m][b];
         de_q = e_q - prev_e_q[m][b];
         distance = de_i * de_i + de_q * de_q;
-        if (!secant_valid[m][b] || distance <= secant_thresh) begin
+
+        // A coefficient that did not move since the last update gives a secant step of
+        // zero whatever e is, so that bin takes the fixed step as well
+        frozen = secant_valid[m][b] && distance > secant_thresh && f_i == prev_f_i[m][b] && f_q == prev_f_q[m][b];
+        if (!secant_valid[m][b] || distance <= secant_thresh || frozen) begin
           step_i = (mu * e_i + 16384) >>> 15;
           step_q = (mu * e_q + 16384) >>> 15;
           bins_fixed++;
+          if (frozen)
+            bins_frozen++;
         end else begin
           df_i = f_i - prev_f_i[m][b];
           df_q = f_q - prev_f_q[m][b];
@@ -444,6 +453,7 @@ module dpd_reference;
     bins_fixed = 0;
     bins_secant = 0;
     bins_changed = 0;
+    bins_frozen = 0;
     ratios_saturated = 0;
     residual_energy = 0;
     search();

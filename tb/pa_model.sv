@@ -8,6 +8,8 @@ module pa_model (
   input  int          quarter_delay,
   input  int          mode,
   input  bit          valid_gaps,
+  input  int          drop_requests,
+  input  bit          stopped,
   output logic [31:0] obs_tdata,
   output logic        obs_tvalid
 );
@@ -35,6 +37,7 @@ module pa_model (
   longint last_v_q;
   logic [31:0] noise_state;
   logic [31:0] gap_state;
+  int          drops_done;
 
   initial begin
     for (int i = 0; i < 1024; i++) begin
@@ -50,6 +53,7 @@ module pa_model (
     last_v_q = 0;
     noise_state = 32'h1234_5678;
     gap_state = 32'h0bad_cafe;
+    drops_done = 0;
     obs_tdata = '0;
     obs_tvalid = 1'b0;
   end
@@ -158,7 +162,13 @@ module pa_model (
     obs_tdata[31:18] = 14'(y_q);
     obs_tdata[1:0] = pad[1:0];
     obs_tdata[17:16] = pad[3:2];
-    obs_tvalid = !(valid_gaps && (gap_state[5:0] == 6'd0));
+    obs_tvalid = !(valid_gaps && (gap_state[5:0] == 6'd0)) && !stopped;
+
+    // Each new request drops exactly one sample
+    if (drop_requests > drops_done) begin
+      obs_tvalid = 1'b0;
+      drops_done++;
+    end
   end
 
 endmodule
