@@ -1685,10 +1685,12 @@ module dolerite_dpd_tb;
     wait_core(500);
     read_irq_status(old_output[2:0]);
 
-    // START after SWAPPED is taken, and the next snapshot holds the swapped-in table
+    // START after SWAPPED is taken, and the next snapshot holds the swapped-in table. The
+    // APB reset above has returned the configuration to its defaults.
     traffic = TRAFFIC_STREAM;
     quiet_write(ADDR_CTRL, 32'h1);
     quiet_write(ADDR_ENV_SHIFT, 32'd23);
+    quiet_write(ADDR_OBS_DELAY, 32'd100);
     frame_period = 2400;
     strobe_base = cycle;
     wait_core(50);
