@@ -1914,7 +1914,14 @@ module dolerite_dpd_tb;
     capture_taken = 1'b0;
 
     // APB reset in the middle of an iteration, which completes with the settings it
-    // started with. The swap strobe is sent by hand further down.
+    // started with. The swap strobe is sent by hand further down. The floors lie between
+    // the energy and peak of this iteration and those of the quieter one after the reset,
+    // so that one fails if the core keeps them.
+    write_ok(ADDR_ENERGY_FLOOR, 32'd700000);
+    write_ok(ADDR_CORR_FLOOR, 32'd15000);
+    write_ok(ADDR_ALPHA, 32'h6000);
+    write_ok(ADDR_MU, 32'h3000);
+    write_ok(ADDR_SECANT_THRESH, 32'd0);
     start_iteration();
     while (!capture_taken)
       @(negedge core_clk);
@@ -1973,6 +1980,7 @@ module dolerite_dpd_tb;
     pa_loop_delay = 100;
     frame_period = 2400;
     strobe_base = cycle;
+    amplitude = 32;
     run_iteration(0);
     if (u_ref.lag != 40)
       fail($sformatf("lag %0d after the APB reset, 40 expected from OBS_DELAY 160", u_ref.lag));
