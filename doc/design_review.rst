@@ -125,3 +125,74 @@ the finding. Run records are kept in runs/.
      - The accumulators are stacked flush with the west edge and the secant RAM stands in
        a second column, both MY.
      - CI floorplan check of macro legality and orientation
+
+Second review
+=============
+
+A second reading of the plan against the requirements found six more cases. Each is
+entered below as it stood for the plan, with the rule that the specification now gives
+and the test that shows it on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - A table write waits for the core's acknowledge when core_rst_n falls for four core
+       cycles, which can fit between two apb_clk edges. The APB end never sees the reset,
+       the reset core never acknowledges, and PREADY never rises.
+     - high
+     - The core reset is held as a flag until the APB side has echoed it. A waiting access
+       ends with PSLVERR.
+     - bench run resets_core: a table write and a register write each hit by a 40-cycle
+       and a 4-cycle core reset, placed on both edges of the access
+   * - DR-16
+     - Software answers READY with START, and the next strobe both swaps and starts the
+       capture. The two lead samples read the old half into the snapshot, so the update
+       undoes itself and pairs the secant state with the wrong coefficient.
+     - medium
+     - START is refused from the moment it is taken until the swap or an error, so a
+       capture strobe is never a swapping strobe.
+     - bench run swap: START after READY and before the swap refused, START after SWAPPED
+       taken and the next snapshot checked against the reference
+   * - DR-17
+     - A bin whose last step rounded to nothing has F = F_prev. When the PA drifts, the
+       secant step alpha e dF/dE is zero whatever e is, and the bin never moves again.
+     - high
+     - The fixed step is also taken where F equals F_prev, in the model and the RTL.
+     - model unit tests of a frozen and a saturated bin; bench run backtoback: an
+       iteration with ALPHA and MU at 0, then drift, where the unmoved bins must take the
+       fixed step
+   * - DR-18
+     - The observation stream stops after 600 samples and the capture waits for ever. A
+       single missing observation sample shifts every later y[n] by six reference samples
+       without any error.
+     - high
+     - A gap in either stream during the capture ends the iteration with code 5, and an
+       observation capture not done 8,192 cycles after the strobe with code 6.
+     - bench run muted: one missing transmit sample at each end of the reference window,
+       one missing observation sample, the observation stopped after about 300 samples
+       (codes 5 and 6), gaps just outside the windows accepted
+   * - DR-19
+     - After a core reset alone the core's copies return to their defaults while the
+       registers read the programmed values. After an APB reset alone the registers read
+       their defaults while the core runs with the old values.
+     - medium
+     - A core reset resets the APB side's copies too. After an APB reset the core takes
+       the defaults once idle, except for registers written since.
+     - bench runs resets_core (registers read their defaults and tx_out equals tx_in after
+       the reset), resets_obs_apb and apb (APB reset mid-iteration and idle, registers
+       written after it kept)
+   * - DR-20
+     - ENV_SHIFT changed during the coarse search makes the residual pass reach bins that
+       the snapshot never read. A table write after the snapshot is overwritten by the
+       update or never becomes active.
+     - high
+     - ENV_SHIFT and table writes are refused with PSLVERR while an iteration runs.
+     - bench run swap: ENV_SHIFT and table writes refused during the iteration and while
+       the swap is pending, ALPHA taken, both writes taken after the swap
