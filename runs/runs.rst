@@ -90,3 +90,13 @@ rest on the macros' typical-only view are estimates.
      - 0 router markers
      - 14,605
      - r08_review_changes.rst
+   * - r09
+     - bc926f2
+     - full sign-off from a clean checkout (layout of r08), SIGNOFF PASS
+     - +17.4 (sign-off)
+     - 0
+     - +12.7 at FF (sign-off)
+     - none
+     - 0 violations, LVS pass
+     - 14,605
+     - r09_full_signoff.rst
