@@ -12,10 +12,12 @@ Reference model
 
 ``model/dpd_model.py`` computes the forward path and one adaptation iteration with every
 intermediate value. ``model/gen_vectors.py`` writes the cases in ``tests/cases/``, whose
-formats are described there. ``python3 model/test_model.py`` runs 20 unit tests, among
+formats are described there. ``python3 model/test_model.py`` runs 22 unit tests, among
 them the one-bin linear case of DR-2 (a fixed step from 1.0 to 1.03125, then a secant step
 to exactly 1.25), equal residuals taking the fixed step, a muted observation ending with
-error 2, and identity tables returning the input.
+error 2, identity tables returning the input, and the two cases of DR-17: a bin whose
+first step rounded to nothing, then drifting by more than the threshold, and a bin
+saturated in two updates, both of which must take the fixed step.
 
 Testbench
 =========
@@ -40,35 +42,48 @@ align_d0       d at 0 (DR-1, DR-9), and a constant sample through a loop gain of
 align_d32      d at 32 with a fractional delay, p = 3
 align_d63      d at 63, ENABLE low through an iteration, a true lag of 65
 secant         three iterations with the residual falling each time (DR-2)
-muted          muted observation (error 2), noise with gaps (error 3), a loop gain that
-               saturates both parts of G, tables unchanged afterwards (DR-5)
+muted          muted observation (error 2), a loop gain that saturates both parts of G,
+               tables unchanged afterwards (DR-5), and the stream rules (DR-18): gaps in
+               both streams, one missing transmit sample at each end of the reference
+               window and one missing observation sample (error 5), the observation
+               stopped after about 300 samples (error 6 within 8,192 cycles), gaps just
+               outside the windows accepted
 swap           the strobe's sample is the first of the new table (DR-7), START refused
-               while the swap is pending, an APB reset while SWAPPED crosses
+               while the swap is pending and taken after SWAPPED with the next snapshot
+               checked (DR-16), ENV_SHIFT and table writes refused during the iteration and
+               the wait for the swap while ALPHA is taken (DR-20), an APB reset while
+               SWAPPED crosses, after which the core takes the defaults (DR-19)
 backtoback     three iterations back to back, exactly equal residuals, a saturating
-               secant ratio (DR-8, DR-5)
+               secant ratio (DR-8, DR-5), an iteration with ALPHA and MU at 0 and then a
+               drifting residual, where every bin that did not move takes the fixed step
+               (DR-17)
 resets_core    core reset in the coarse search with a table write in flight and another
-               in the first cycle after (DR-3, DR-6), and while idle
+               in the first cycle after (DR-3, DR-6), and while idle, a table write and a
+               register write each hit by a 40-cycle and the shortest 4-cycle core reset
+               on both edges of the access, ending with PSLVERR, after which the
+               registers read their defaults and tx_out equals tx_in (DR-15, DR-19)
 resets_obs_apb observation reset idle and mid-capture (error 4), APB reset mid-iteration
-               with an access in the first cycle after, obs_clk off phase and 0.04% slow
+               with an access in the first cycle after, the iteration finishing with its
+               own floors and steps and the core then taking the defaults of every
+               register not written since (DR-19), obs_clk off phase and 0.04% slow
 apb            wait states, byte strobes, read-only writes, unmapped addresses, table read
                and partial table write, START while busy, accesses during core reset and
                initialisation, back-to-back transfers (DR-13)
 ============== ==========================================================================
 
-All twelve runs take about 10 s in Verilator. The same runs pass in the four-state
+All twelve runs take about 13 s in Verilator. The same runs pass in the four-state
 simulator (``make sim``).
 
 Coverage and mutants
 ====================
 
-Sign-off's coverage check gives 98.6% of the RTL's lines and 97.7% of its branches. What
-is not reached is mostly the default arm of state machines and a few races in the
-handshakes (``cfg_sync`` lines 182, 288, 300 and 480), and the saturation of the
-accumulators and of e.
+Sign-off's coverage check gives 98.6% of the RTL's lines and 97.7% of its branches (run r09).
+What is not reached is mostly the default arm of state machines, a few races in the
+handshakes (``cfg_sync``), and the saturation of the accumulators and of e.
 
-The mutant check catches 27 of 30 mutants over all modules and 16 of 20 in control logic,
-against bars of 26 and 14. The survivors of this draw were each traced by hand, and we
-found no stimulus at the ports that shows them:
+The mutant check catches 28 of 30 mutants over all modules and 16 of 20 in control logic,
+against bars of 26 and 14 (run r09). The survivors of this draw were each traced by hand,
+and we found no stimulus at the ports that shows them:
 
 =================================== ======================================================
 survivor                            why no port shows it
@@ -78,8 +93,6 @@ adapt_ctrl ref_done_seen stuck at 1 the reference capture always ends before the
 bank 7 clock inverted               a zero-delay simulation sees it only for two reads of
                                     one bank at different words in consecutive cycles,
                                     which the read order never makes
-cfg_sync event_ack reset value      only matters while a core reset is carried across,
-                                    when no event can be pending
 update divider step count and reset that divider's done is not used and its quotient is
                                     read only when the other divider finishes
 align peak limit 16 to 18           the fine passes only make phases 0 to 15
@@ -104,10 +117,27 @@ check                        what it does
 ``make eqcheck``             equivalence of the stitched, placed netlist with the RTL
 ============================ ================================================================
 
-On the routed netlist of the final layout, all 32 chains shift their 13,933 flops with no
-wrong bit (run r06). Each of these was seen to refuse a bad input (``make test-scan-shift``,
-``test-reset-x-sim``, ``test-vt-share``), and CI runs those tests on every landing. On the
-stitched netlist, 13 of the 32 scan outputs are unknown after reset in functional mode,
-because those chains end on data flops without a reset. The scan outputs carry no
-function in that mode, but the item stays open in signoff/pending until the chains end on
-reset flops.
+On the routed netlist of the final layout, all 32 chains shift their 13,961 flops with no
+wrong bit, and no control output or scan output is unknown after reset, also after a scan
+shift (run r08). Each chain ends on a flop with a reset, so that its scan output is known
+in the functional mode. Each of these checks was seen to refuse a bad input
+(``make test-scan-shift``, ``test-reset-x-sim``, ``test-vt-share``), and CI runs those
+tests on every landing.
+
+Known weaknesses
+================
+
+- A change of CTRL.ENABLE during a capture is not refused. The snapshot then holds the
+  table's coefficients while unity was transmitted for part of the capture, and the update
+  is computed against the wrong coefficient. The specification asks software to keep
+  ENABLE set through an iteration.
+- The bench covers the F equals F_prev rule (DR-17) in one scenario of the backtoback run,
+  where 189 bins did not move, and in one bin of the secant run. The model's unit tests
+  cover it directly.
+- The bench does not test the order of the error codes when a gap, the deadline and an
+  observation reset meet in one iteration (4 before 5 before 6), nor the GAIN_WINDOW
+  default after an APB reset. After the mid-iteration APB reset only six bins update in
+  the next iteration, so the MU and SECANT_THRESH defaults are shown only weakly.
+- The shortest core reset is placed at two fixed points of an access. A reset while the
+  table write port is busy with the write is not covered.
+- The reset and crossing cases are simulated without metastability.
