@@ -9,44 +9,57 @@ SRAM macros. The specification is in `doc/specification.rst`, the ports and regi
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst` and the verification
 in `doc/verification.rst`.
 
-![Routed block, run r04](doc/images/routed.png)
+![Routed block, run r08: M3 and M4 wires, macros dark](doc/images/routed.png)
 
 The strip is 442.8 um wide and 129.6 um high. North, from the west: the accumulators and the
 secant RAM, the eight reference banks in pairs, and the forward-path column with its
-three tap tables. The observation banks sit by the south-east pins.
+three tap tables. The observation banks sit by the south-east pins. The picture is made by
+`make picture` (`scripts/layout_picture.py`) from the GDS of run r08.
 
 ## Targets and results
 
-Sign-off figures come from the full run r05 on the layout of r04, and from the partial runs
-r06 and r07 on the final layout at this commit. Runs are listed in `runs/runs.rst`.
+Sign-off figures come from the full run r09, `make signoff` from a clean checkout of
+commit bc926f2 (layout of run r08). Runs are listed in `runs/runs.rst`.
 
 | target (SS, 0.63 V, 100 C, 5% OCV) | required | measured | run |
 |---|---|---|---|
-| core_clk setup, func | 904.224 ps, 27.2 ps uncertainty | +21.9 ps at SS | r06 |
-| hold, func, SS and FF | 8 ps uncertainty | +31.0 ps at SS, +11.8 ps at FF | r06 |
-| shift mode, setup and hold | 10 ns | setup +186.4 ps; hold -1.2 ps at FF on one of 29,777 endpoints (open) | r06 |
-| slew, capacitance, port buffers | Liberty and SDC limits | one pin at 322 ps against 320 ps of slew (open); all else passes | r06 |
-| transmit latency | at most 14 cycles, fixed | 14 on every sample | r05 (bench) |
-| iteration | at most 60,000 cycles | 56,133 | r05 (bench) |
-| forward throughput | one sample a cycle | 1.0 | r05 (bench) |
-| SLVT share | at most 32% of cells | 7.4% | r05 |
-| utilization at the floorplan | 50% | 50.0% (53.7% final) | r05 |
-| scan | chains of at most 500 flops | 32 chains, at most 444 flops, all shift | r05, r06 |
-| grid track share, M4 to M7 | at most 25% | at most 17.7% (M6), M7 12.5% | r06 |
-| static IR drop | at most 3% per rail | VDD 2.96%, VSS 3.08% (open) | r07 |
-| GDS layers | nothing on M8, M9, V7, V8 | none | r05, r06 |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass, pass | r05 |
-| size | about 52,000 placed cells | 99,645 at CORR_LAGS = 2 | r05 |
+| core_clk setup, func | 904.224 ps, 27.2 ps uncertainty | +17.4 ps at SS | r09 |
+| hold, func, SS and FF | 8 ps uncertainty | +31.3 ps at SS, +12.7 ps at FF | r09 |
+| shift mode, setup and hold | 10 ns | setup +187.5 ps at SS, hold passes at SS, TT and FF | r09 |
+| slew, capacitance, port buffers | Liberty and SDC limits | pass | r09 |
+| transmit latency | at most 14 cycles, fixed | 14 on every sample | r09 (bench) |
+| iteration | at most 60,000 cycles | 56,133 | r09 (bench) |
+| forward throughput | one sample a cycle | 1.0 | r09 (bench) |
+| SLVT share | at most 32% of cells | 6.9% | r08 |
+| utilization at the floorplan | 50% | 49.9% | r08 |
+| scan | chains of at most 500 flops | 32 chains, at most 445 flops, all shift, all known after reset | r08 |
+| grid track share, M4 to M7 | at most 25% | M4 1.4%, M5 15.5%, M6 23.6%, M7 12.5% | r08 |
+| static IR drop | at most 3% per rail | 2.71% (19.0 mV) | r09 |
+| GDS layers | nothing on M8, M9, V7, V8 | none | r08 |
+| DRC, LVS | kit deck, no class beyond a stock block's | 0 violations, LVS pass | r09 |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 98.6% and 97.7%; 28 of 30 and 16 of 20 | r09 |
+| size | about 52,000 placed cells | 100,979 at CORR_LAGS = 2 | r08 |
+
+Short excerpts of the sign-off report are in `runs/r09_full_signoff.rst`.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit c9ee146 with the outline fixed
-at 442.80 by 129.60 um (57,387 um2) and 49.9% utilization at the floorplan. The first full
-sign-off (r05) passed 22 checks, DRC and LVS among them, and failed seven. Each failure has
-a fix in the flow, the constraints or the configuration since then, checked by the partial
-runs r06 and r07 on the final layout. No full sign-off has run on the final layout yet.
-Open items stand in `signoff/pending`. The size is 99,645 placed cells against the
-planned 52,000, because no accepted value of CORR_LAGS comes nearer (run r02).
+The block is **signed off**: `make signoff` from a clean checkout of commit bc926f2 gave
+SIGNOFF PASS with 27 checks passed and every own check of the project passed (run r09),
+and `signoff/pending` is empty. The run's figures are recorded in `runs/signoff.csv`.
+
+The RTL was frozen at commit c9ee146 with the outline fixed at 442.80 by 129.60 um
+(57,387 um2) and 49.9% utilization at the floorplan. One change came after the freeze, for
+the six cases of the plan's second review (DR-15 to DR-20 in the design review): the fixed
+step where F equals F_prev, errors 5 and 6 for a gap in either stream and for an
+observation deadline, the register defaults in the core after an APB reset, and the
+refusal of ENV_SHIFT and table writes during an iteration. The outline did not change.
+
+Open points: the size is 100,979 placed cells against the planned 52,000, because no
+accepted value of CORR_LAGS comes nearer (run r02). The macros' timing and power are
+typical-only estimates, and DRC ran on a fifth of the die's windows, as sign-off samples
+them. Known weaknesses of the verification, among them an ENABLE change during a capture,
+are listed in `doc/verification.rst`.
 
 ## Use
 
@@ -57,6 +70,8 @@ make test        # what CI runs: sign-off's lock, design, bench, coverage and mu
 make place       # synthesis through placement and repair
 make views gds   # clock trees, routing, ECO, the GDS and the hand-off views
 make signoff     # the full sign-off and the project's own checks
+                 # (SIGNOFF_RECORD=--record renews runs/signoff.csv)
+make picture     # picture of the routed GDS
 ```
 
 `build/` holds every result and is rebuilt from the committed files. A stage reruns when the
