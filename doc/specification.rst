@@ -184,7 +184,10 @@ START is refused with PSLVERR in that time, including the wait for the swap, so 
 capture strobe of one iteration is never the strobe that swaps the last one in, and every
 snapshot is taken after the swap. In the same time a write of ENV_SHIFT or of TAP_TABLE is
 refused with PSLVERR and changes nothing on either side. The bins and the table entries
-are then the same for the capture, the snapshot and the residual pass. The other (core)
+are then the same for the capture, the snapshot and the residual pass. A table write
+between iterations writes both halves and keeps the bin's secant state, because the old
+pair (F_prev, e_prev) and the next (F, e), with F the written value, are two points of the
+same residual curve. The other (core)
 registers are taken where they are used: OBS_DELAY at the capture strobe, the floors and
 the window at the gain step, ALPHA, MU and SECANT_THRESH at the start of the update, and
 ENABLE at once. Software should keep ENABLE set through an iteration, because the snapshot
