@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed once before design work, from the requirements and the plan
+The plan was first reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it and recomputing its budgets. Each finding
 below was shown with a failing case, and the plan was fixed before the RTL was written.
 The last column names the bench run (plusargs ``+test=NAME``) or the flow run that covers
