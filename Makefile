@@ -186,6 +186,13 @@ FLOORPLAN_CHECK_ARGS := --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLO
 check-floorplan: ci-flow
 	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS)
 	python3 scripts/test_check_floorplan.py $(FLOORPLAN_CHECK_ARGS)
+	@mkdir -p build/checks_bad
+	@if python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_die_3417.def --placed tests/cases/floorplan_die_3417.def \
+		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef > build/checks_bad/floorplan_die.log; then \
+		echo "check-floorplan: a 442.8 x 129.6 um die was accepted"; exit 1; fi
+	@grep -q "die is 442.80 x 129.60 um, aspect 3.417, outside 3.49 to 3.51" build/checks_bad/floorplan_die.log \
+		|| { cat build/checks_bad/floorplan_die.log; exit 1; }
+	@echo "check-floorplan: the 442.8 x 129.6 um die was refused: $$(grep aspect build/checks_bad/floorplan_die.log)"
 
 # Constraints and taps on the placed design
 early: ci-flow

@@ -13,7 +13,8 @@ read_verilog $netlist_file
 link_design $design_name
 set block [ord::get_db_block]
 
-# Outline from the synthesized cells and the macros
+# The outline is fixed in rows and sites. The synthesized cells and macros must fill the core
+# to the starting utilization, and the die must keep its aspect ratio and area, or the stage stops.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,13 +26,27 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$outline_step * round(sqrt($core_area / $core_aspect) / $outline_step)}]
-set core_width [expr {$outline_step * round($core_area / $core_height / $outline_step)}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# Sizes in database units, so that rows and sites divide them exactly
+set row_dbu [ord::microns_to_dbu $row_height]
+set site_dbu [ord::microns_to_dbu $site_width]
+set margin_dbu [ord::microns_to_dbu $core_margin]
+set core_width [ord::dbu_to_microns [expr {$core_sites * $site_dbu}]]
+set core_height [ord::dbu_to_microns [expr {$core_rows * $row_dbu}]]
+set die_width [ord::dbu_to_microns [expr {$core_sites * $site_dbu + 2 * $margin_dbu}]]
+set die_height [ord::dbu_to_microns [expr {$core_rows * $row_dbu + 2 * $margin_dbu}]]
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set die_ratio [expr {$die_width / $die_height}]
+if {abs($utilization - $core_utilization) > $core_utilization_band + 1e-9} {
+  error [format "utilization at the floorplan is %.4f, outside %.3f +- %.3f" $utilization $core_utilization $core_utilization_band]
+}
+if {abs($die_ratio - $die_aspect) > $die_aspect_band + 1e-9} {
+  error [format "die aspect is %.4f, outside %.2f +- %.2f" $die_ratio $die_aspect $die_aspect_band]
+}
+if {$die_width * $die_height > $die_area_max} {
+  error [format "die area is %.1f um2, above %.1f" [expr {$die_width * $die_height}] $die_area_max]
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -43,15 +58,16 @@ puts $outline_report [format "cell area      %10.1f um2" $cell_area]
 puts $outline_report [format "macro area     %10.1f um2" $macro_area]
 puts $outline_report [format "core           %10.2f x %.2f um" $core_width $core_height]
 puts $outline_report [format "die            %10.2f x %.2f um" $die_width $die_height]
-puts $outline_report [format "utilization    %10.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $outline_report [format "rows x sites   %10d x %d" $core_rows $core_sites]
+puts $outline_report [format "die aspect     %10.4f" $die_ratio]
+puts $outline_report [format "die area       %10.1f um2" [expr {$die_width * $die_height}]]
+puts $outline_report [format "utilization    %10.4f" $utilization]
 close $outline_report
 
 # Regions along the strip, scaled from a 392 um core
 set west_end [expr {$core_margin + $core_width * 90.0 / 392.0}]
 set east_start [expr {$core_margin + $core_width * 282.0 / 392.0}]
 set middle_y [expr {$core_margin + $core_height / 2.0}]
-
-set site_width 0.054
 
 # A macro in a generate loop carries its index before the instance name
 # (g_accumulate[1].u_acc_ram), so the index is moved behind the name before matching.

@@ -51,10 +51,21 @@ proc slow_libraries {} {
   return $files
 }
 
-# Floorplan
-set core_utilization 0.50
-set core_aspect 3.5
+# Floorplan: the outline fixed at RTL freeze (specification, Floorplan). 458 rows of 0.27 um
+# and 8,215 sites of 0.054 um give a core of 443.61 x 123.66 um; with 2.16 um on every side the
+# die is 447.93 x 127.98 um, 3.500:1 and 57,326 um2, and the synthesized cells and macros fill
+# 50.0% of the core.
+set core_rows 458
+set core_sites 8215
+set row_height 0.27
+set site_width 0.054
 set core_margin 2.16
+set die_aspect 3.5
+set die_aspect_band 0.01
+set die_area_max 57387
+set core_utilization 0.50
+set core_utilization_band 0.005
+# Stacked macros step by whole multiples of 8 rows
 set outline_step 2.16
 set macro_halo 1.08
 set pin_channel 10.0

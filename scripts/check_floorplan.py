@@ -6,7 +6,6 @@ import fnmatch
 import re
 import sys
 
-UTILIZATION_TOLERANCE = 0.02
 MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 FORBIDDEN_LAYERS = {"M8", "M9", "V7", "V8", "Pad"}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
@@ -167,14 +166,27 @@ def check_floorplan(layout, sizes, blocks, settings, checker):
             cell_area += width * height
     margin = float(settings["core_margin"])
     x0, y0, x1, y1 = [value / layout.units for value in layout.die]
-    core_area = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin)
+    die_width, die_height = x1 - x0, y1 - y0
+    core_area = (die_width - 2 * margin) * (die_height - 2 * margin)
     utilization = (cell_area + macro_area) / core_area
     target = float(settings["core_utilization"])
-    checker.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                   f"utilization at the floorplan is {utilization:.3f}, target {target} +- {UTILIZATION_TOLERANCE}")
-    aspect = (x1 - x0 - 2 * margin) / (y1 - y0 - 2 * margin)
-    checker.expect(abs(aspect - float(settings["core_aspect"])) <= 0.1,
-                   f"core aspect is {aspect:.2f}, target {settings['core_aspect']}")
+    band = float(settings["core_utilization_band"])
+    checker.expect(abs(utilization - target) <= band + 1e-9,
+                   f"utilization at the floorplan is {utilization:.4f}, outside {target - band:.3f} to {target + band:.3f}")
+    # The outline that chip integration places is the die, so the ratio holds for the die
+    ratio = die_width / die_height
+    aspect = float(settings["die_aspect"])
+    ratio_band = float(settings["die_aspect_band"])
+    checker.expect(abs(ratio - aspect) <= ratio_band + 1e-9,
+                   f"die is {die_width:.2f} x {die_height:.2f} um, aspect {ratio:.3f}, "
+                   f"outside {aspect - ratio_band:.2f} to {aspect + ratio_band:.2f}")
+    area_max = float(settings["die_area_max"])
+    checker.expect(die_width * die_height <= area_max,
+                   f"die area is {die_width * die_height:.1f} um2, above {area_max:.0f}")
+    row = float(settings["row_height"])
+    core_rows = (die_height - 2 * margin) / row
+    checker.expect(abs(core_rows - round(core_rows)) < 1e-6 and round(core_rows) == int(settings["core_rows"]),
+                   f"core is {core_rows:.3f} rows high, {settings['core_rows']} expected")
     return utilization
 
 
