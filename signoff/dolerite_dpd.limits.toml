@@ -93,3 +93,8 @@ max = 60000
 [[goal]]
 figure = "bench_forward_samples_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze (requirement 7): 57,387 um2 at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 57387
