@@ -231,9 +231,11 @@ signoff: views
 	done; \
 	exit $$status
 
-# Picture of the routed GDS for the README (doc/images/routed.png is a copy)
-picture: $(FLOW_DIR)/final.gds
-	$(PYTHON_EXE) scripts/layout_picture.py $< $(FLOW_DIR)/routed.png --width 1000
+# Floorplan picture of the routed layout for the README (doc/images/routed.png is a copy)
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def scripts/layout_picture.py scripts/check_floorplan.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $< $(addprefix --lef ,$(filter-out $(STACK_DIR)/%,$(LAYOUT_LEFS))) --out $@ --width 1000
+
+picture: $(FLOW_DIR)/routed.png
 
 # What CI runs
 test: signoff-design model-test test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks ci-flow check-floorplan eqcheck early
