@@ -9,12 +9,17 @@ SRAM macros. The specification is in `doc/specification.rst`, the ports and regi
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst` and the verification
 in `doc/verification.rst`.
 
-![Routed block, run r08: M3 and M4 wires, macros dark](doc/images/routed.png)
+![Routed block built from commit 0375c26 on the 447.93 x 127.98 um outline, before its sign-off run, with the cells coloured by top-level unit and the macros labelled by group](doc/images/routed.png)
 
-The strip is 442.8 um wide and 129.6 um high. North, from the west: the accumulators and the
-secant RAM, the eight reference banks in pairs, and the forward-path column with its
-three tap tables. The observation banks sit by the south-east pins. The picture is made by
-`make picture` (`scripts/layout_picture.py`) from the GDS of run r08.
+The strip is 447.93 um wide and 127.98 um high, with north at the top. Each pixel takes the
+colour of the top-level unit with the most cell area there, and cells without a unit name
+(clock tree, repair and scan buffers) are grey. North, from the west: the accumulators and
+the secant RAM beside the residual and update logic, the eight reference banks in pairs with
+the reference capture in their channels and align in the band below, and the forward path
+under the transmit input pins with its tap tables. In this build align also fills the
+south-east below the forward path, and the observation banks sit by the south-east pins.
+The picture is made by `make picture` (`scripts/layout_picture.py`) from
+`build/flow/final.def`.
 
 ## Targets and results
 
@@ -71,7 +76,7 @@ make place       # synthesis through placement and repair
 make views gds   # clock trees, routing, ECO, the GDS and the hand-off views
 make signoff     # the full sign-off and the project's own checks
                  # (SIGNOFF_RECORD=--record renews runs/signoff.csv)
-make picture     # picture of the routed GDS
+make picture     # floorplan picture of the routed layout
 ```
 
 `build/` holds every result and is rebuilt from the committed files. A stage reruns when the
@@ -82,6 +87,7 @@ the GDS to `build/flow/final.gds`.
 ## Tools
 
 The flow needs the tools named in `tools/README.rst` (synthesis, place and route,
-simulation and equivalence), OpenROAD and KLayout for pictures and the GDS, Verilator,
-Icarus Verilog, Yosys, Python 3, Tcl, GNU make, the ASAP7 kit with its flow platform under
-`$FLOW_HOME`, and the installed `signoff` command, which is the project's sign-off.
+simulation and equivalence), OpenROAD, KLayout with its Python module and NumPy for pictures
+and the GDS, Verilator, Icarus Verilog, Yosys, Python 3, Tcl, GNU make, the ASAP7 kit with its
+flow platform under `$FLOW_HOME`, and the installed `signoff` command, which is the project's
+sign-off.
