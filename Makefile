@@ -178,6 +178,9 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/9_eco.odb $(VIEW_DIR)/$(DESIGN).spef fl
 
 views: $(VIEW_FILES) $(foreach corner,SS TT FF,$(VIEW_DIR)/$(DESIGN)_$(corner).lib) $(FLOW_DIR)/final.gds
 
+# Hand-off folder for chip integration, with its checks
+include handoff.mk
+
 # Floorplan and scan targets on the placed design, and the check's refusal of a pin on the east edge
 FLOORPLAN_CHECK_ARGS := --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLOW_DIR)/4_3_place_global.def --chains \
 	--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -236,7 +239,8 @@ picture: $(FLOW_DIR)/final.gds
 	$(PYTHON_EXE) scripts/layout_picture.py $< $(FLOW_DIR)/routed.png --width 1000
 
 # What CI runs
-test: signoff-design model-test test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks ci-flow check-floorplan eqcheck early
+test: signoff-design model-test test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks \
+	ci-flow check-floorplan eqcheck early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
