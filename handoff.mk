@@ -1,8 +1,81 @@
 # Hand-off to chip integration: the views of one run gathered in build/handoff, checked and listed; included by the top Makefile
 
+HANDOFF_DIR := build/handoff
+HANDOFF_RUN ?=
 KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+HANDOFF_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+HANDOFF_COPIES := $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(foreach corner,SS TT FF,$(DESIGN)_$(corner).lib)
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(HANDOFF_COPIES) physical_cells.txt \
+	$(DESIGN)_func.sdc $(DESIGN)_shift.sdc stack_setup.tcl stack_setup.sha256)
 
-.PHONY: test-view-checks
+.PHONY: handoff handoff-checks check-handoff-lef check-handoff-gds test-view-checks
+
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifeq ($(HANDOFF_RUN),)
+$(error make handoff needs the name of the run, as in make handoff HANDOFF_RUN=r10)
+endif
+endif
+
+# GDS and the views of the routed block
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES)): $(HANDOFF_DIR)/%: $(VIEW_DIR)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Tap and fill cells are in the layout but not in the netlist
+$(HANDOFF_DIR)/physical_cells.txt: $(FLOW_DIR)/final.def $(HANDOFF_DIR)/$(DESIGN).v scripts/physical_cells.py
+	$(PYTHON_EXE) scripts/physical_cells.py --def $< --netlist $(HANDOFF_DIR)/$(DESIGN).v --lef $(HANDOFF_LEFS) --out $@
+
+# Constraints of each mode with plain values, read on the routed block with its parasitics
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(FLOW_DIR)/9_eco.odb $(VIEW_DIR)/$(DESIGN).spef sdc/%.sdc sdc/crossings.sdc \
+		scripts/handoff_sdc.tcl flow/corners.tcl
+	@mkdir -p $(dir $@) $(LOG_DIR)
+	SDC_MODE=$* HANDOFF_SDC=$@ LAYOUT_SPEF=$(VIEW_DIR)/$(DESIGN).spef \
+		$(call run_layout,scripts/handoff_sdc.tcl,$(LOG_DIR)/handoff_sdc_$*.log)
+	@tail -1 $(LOG_DIR)/handoff_sdc_$*.log
+
+# Stack set-up with the kit files that it reads and the files that it writes
+$(HANDOFF_DIR)/stack_setup.tcl: scripts/stack_setup.tcl
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/stack_setup.sha256: $(STACK_SOURCES) $(STACK_FILES)
+	@mkdir -p $(dir $@)
+	{ echo "# Read by stack_setup.tcl, under the ASAP7 platform of the kit"; \
+		cd $(PLATFORM_DIR) && sha256sum $(STACK_SOURCES:$(PLATFORM_DIR)/%=%); \
+		echo "# Written by stack_setup.tcl"; \
+		cd $(CURDIR)/$(STACK_DIR) && sha256sum $(notdir $(STACK_FILES)); } > $@
+
+# Checks of the gathered files
+handoff-checks: check-handoff-lef check-handoff-gds $(addprefix check-handoff-sdc-,func shift) \
+	$(addprefix check-handoff-lib-,SS TT FF)
+
+check-handoff-lef: $(HANDOFF_DIR)/$(DESIGN).lef $(FLOW_DIR)/final.def
+	$(PYTHON_EXE) scripts/check_lef_view.py $< --def $(FLOW_DIR)/final.def --rtl rtl/$(DESIGN).sv --top $(DESIGN) \
+		--tech $(KIT_TECH_LEF)
+
+check-handoff-gds: $(HANDOFF_DIR)/$(DESIGN).gds
+	$(PYTHON_EXE) scripts/check_gds_layers.py --lyt $(KLAYOUT_TECH) $<
+
+check-handoff-sdc-%: $(HANDOFF_DIR)/$(DESIGN)_%.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef
+	@mkdir -p $(LOG_DIR)
+	VIEW_SDC=$< VIEW_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN).spef VIEW_CORNER=SS \
+		$(call run_layout,scripts/check_sdc_view.tcl,$(LOG_DIR)/check_sdc_view_$*.log)
+	@grep "^check_sdc_view:" $(LOG_DIR)/check_sdc_view_$*.log
+
+check-handoff-lib-%: $(HANDOFF_DIR)/$(DESIGN)_%.lib
+	$(PYTHON_EXE) scripts/check_liberty_view.py $< --rtl rtl/$(DESIGN).sv --top $(DESIGN) \
+		--exceptions flow/liberty_exceptions.txt
+
+# The manifest is written last, so a folder with a MANIFEST has passed its checks
+handoff: $(HANDOFF_FILES)
+	rm -f $(HANDOFF_DIR)/MANIFEST
+	$(MAKE) --no-print-directory handoff-checks
+	$(PYTHON_EXE) scripts/handoff_manifest.py --run $(HANDOFF_RUN) --out $(HANDOFF_DIR)/MANIFEST $(HANDOFF_FILES)
 
 # Each check of the views must refuse its bad input with the lines in tests/cases/NAME.expected
 VIEW_BAD_DIR := build/checks_bad/views
@@ -30,3 +103,6 @@ test-view-checks: $(STACK_FILES)
 		VIEW_NETLIST=tests/cases/view_block.v VIEW_SPEF=tests/cases/view_block.spef FLOW_THREADS=1 \
 		$(call run_layout,scripts/check_sdc_view.tcl,$(VIEW_BAD_DIR)/sdc_view_sourced.log)) > /dev/null,sdc_view_sourced,\
 		an SDC that sources a file of the repository)
+	$(call expect_refusal,$(PYTHON_EXE) scripts/physical_cells.py --def tests/cases/physical_cells_bad.def \
+		--netlist tests/cases/view_block.v --lef $(HANDOFF_LEFS) --out $(VIEW_BAD_DIR)/physical_cells.txt \
+		> $(VIEW_BAD_DIR)/physical_cells_bad.log 2>&1,physical_cells_bad,a layout with a buffer that the netlist lacks)
