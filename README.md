@@ -69,6 +69,7 @@ make test        # what CI runs: sign-off's lock, design, bench, coverage and mu
                  # placement with its checks; the floorplan check; equivalence; early sign-off
 make place       # synthesis through placement and repair
 make views gds   # clock trees, routing, ECO, the GDS and the hand-off views
+make handoff HANDOFF_RUN=r10   # the hand-off folder for chip integration, checked, with its manifest
 make signoff     # the full sign-off and the project's own checks
                  # (SIGNOFF_RECORD=--record renews runs/signoff.csv)
 make picture     # picture of the routed GDS
@@ -77,7 +78,11 @@ make picture     # picture of the routed GDS
 `build/` holds every result and is rebuilt from the committed files. A stage reruns when the
 content of its inputs changes. The hand-off views are written to `build/flow/views/`
 (abstract LEF with M7 as its top layer, Liberty at SS, TT and FF, netlist, SPEF, SDC) and
-the GDS to `build/flow/final.gds`.
+the GDS to `build/flow/final.gds`. `make handoff` gathers them in `build/handoff/` with the
+constraints of both modes in plain SDC, the stack set-up script with the sha256 of the kit
+files it reads and writes, and the list of tap and fill cells that the netlist leaves out.
+It checks the gathered files and then writes `MANIFEST` with the run, the commit and the
+sha256 of every file.
 
 ## Tools
 
