@@ -53,6 +53,9 @@ sim-verilator: $(SIM_DIR)/verilator/obj/bench
 	done
 	$(call judge_runs,$(SIM_DIR)/verilator)
 
+# Scan shift bench in poppy, with {files} and {top} filled in by the scan shift script
+SCAN_SHIFT_SIM := $(SIM) sim -f {files} --top {top} --timescale 1ns/1ps --threads 4
+
 # Four-state reset runs in poppy: from X, every reset with the clocks running, a scan shift of random data,
 # and the resets again, after which no control output may be unknown
 RESET_X_DIR := $(CHECK_DIR)/reset_x
