@@ -19,11 +19,12 @@ $(CHECK_CELLS): checks.mk
 
 # Scan shift through every chain
 scan-shift: $(CHECK_CELLS)
-	python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) $(addprefix --cells ,$(CHECK_MODELS)) --out $(CHECK_DIR)/scan_shift
+	python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) $(addprefix --cells ,$(CHECK_MODELS)) --simulator '$(SCAN_SHIFT_SIM)' \
+		--out $(CHECK_DIR)/scan_shift
 
 test-scan-shift: $(CHECK_CELLS)
 	@if python3 scripts/scan_shift_sim.py tests/cases/scan_shift_se_tied_low.v --chains 3 $(addprefix --cells ,$(CHECK_MODELS)) \
-		--out $(CHECK_DIR)/scan_shift_bad > $(CHECK_DIR)/scan_shift_bad.log 2>&1; then \
+		--simulator '$(SCAN_SHIFT_SIM)' --out $(CHECK_DIR)/scan_shift_bad > $(CHECK_DIR)/scan_shift_bad.log 2>&1; then \
 		echo "test-scan-shift: a chain with one SE pin tied low passed"; exit 1; fi
 	@grep -q "FAIL scan_out\[1\]: 20 of 20 bits wrong" $(CHECK_DIR)/scan_shift_bad.log || { cat $(CHECK_DIR)/scan_shift_bad.log; exit 1; }
 	@echo "test-scan-shift: the chain with one SE pin tied low was refused: $$(grep -m1 FAIL $(CHECK_DIR)/scan_shift_bad.log)"

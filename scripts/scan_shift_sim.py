@@ -327,24 +327,15 @@ def write_vectors(folder, chains, cycles, seed):
         (folder / f"{name}.hex").write_text("".join(f"{word:08x}\n" for word in words))
 
 
-def build_and_run(folder, simulator, sources, threads):
+def run_bench(folder, simulator, sources):
+    """Runs the simulator command in the bench folder, with {files} and {top} filled in."""
+    files = folder / "files.f"
+    files.write_text("".join(f"{Path(source).resolve()}\n" for source in sources))
+    command = simulator.replace("{files}", str(files.resolve())).replace("{top}", "scan_shift_tb")
     log = folder / "sim.log"
-    if simulator == "verilator":
-        command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
-                   "-Wno-MULTIDRIVEN", "-Wno-COMBDLY", "-Wno-LATCH", "--x-initial", "unique", "--x-assign", "unique",
-                   "--top-module", "scan_shift_tb", "--Mdir", str(folder / "obj"), "-o", "scan_shift",
-                   "-j", str(threads), "-O1", "-CFLAGS", "-O1", *[str(source) for source in sources]]
-        run = [str((folder / "obj" / "scan_shift").resolve()), "+verilator+rand+reset+2"]
-    else:
-        command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(folder / "scan_shift.vvp"),
-                   *[str(source) for source in sources]]
-        run = ["vvp", "-n", str((folder / "scan_shift.vvp").resolve())]
-    with open(folder / "build.log", "w") as build_log:
-        if subprocess.run(command, stdout=build_log, stderr=subprocess.STDOUT).returncode != 0:
-            sys.exit(f"scan_shift_sim: the build failed, see {folder / 'build.log'}")
     with open(log, "w") as run_log:
-        subprocess.run(run, cwd=folder, stdout=run_log, stderr=subprocess.STDOUT)
-    return log.read_text()
+        status = subprocess.run(command, shell=True, cwd=folder, stdout=run_log, stderr=subprocess.STDOUT).returncode
+    return status, log.read_text(errors="replace")
 
 
 def main():
@@ -357,8 +348,8 @@ def main():
     parser.add_argument("--margin", type=int, default=16, help="cycles shifted beyond twice the longest chain")
     parser.add_argument("--period-ns", type=float, default=10.0)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--simulator", choices=("verilator", "icarus"), default="icarus")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--simulator", required=True,
+                        help="shell command that builds and runs the bench, with {files} for its file list and {top} for its top")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -391,7 +382,7 @@ def main():
     write_vectors(folder, chains, cycles, arguments.seed)
     bench = folder / "scan_shift_tb.sv"
     write_bench(bench, netlist, arguments.top, clocks, arguments.period_ns, cycles)
-    log = build_and_run(folder, arguments.simulator, [*arguments.cells, cone, bench], arguments.threads)
+    status, log = run_bench(folder, arguments.simulator, [*arguments.cells, cone, bench])
 
     # Results by chain
     results = {int(m[1]): (int(m[2]), int(m[3])) for m in re.finditer(r"PORT scan_out\[(\d+)\] (\d+) (\d+)", log)}
@@ -411,7 +402,9 @@ def main():
     for line in log.splitlines():
         if line.startswith("MISMATCH"):
             print(line)
-    if "SCAN SHIFT PASS" not in log and not problems:
+    if status != 0:
+        problems.append(f"the simulator exited with {status}, see {folder / 'sim.log'}")
+    elif "SCAN SHIFT PASS" not in log and not problems:
         problems.append(f"the simulation did not finish, see {folder / 'sim.log'}")
 
     for problem in problems:

@@ -83,5 +83,5 @@ the GDS to `build/flow/final.gds`.
 
 The flow needs the tools named in `tools/README.rst` (synthesis, place and route,
 simulation and equivalence), OpenROAD and KLayout for pictures and the GDS, Verilator,
-Icarus Verilog, Yosys, Python 3, Tcl, GNU make, the ASAP7 kit with its flow platform under
-`$FLOW_HOME`, and the installed `signoff` command, which is the project's sign-off.
+Yosys, Python 3, Tcl, GNU make, the ASAP7 kit with its flow platform under `$FLOW_HOME`,
+and the installed `signoff` command, which is the project's sign-off.
