@@ -27,7 +27,7 @@ endef
 # Equivalence of the last netlist of the CI flow with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build
 # folder with its inputs one level down. Scan outputs are taken off both sides and scan_en is held at 0.
-EQ_DIR := $(FLOW_DIR)/eqcheck
+EQ_DIR := $(FLOW_DIR)/equivalence
 EQ_NETLIST := $(FLOW_DIR)/4_3_place_global.v
 
 $(EQ_DIR)/in/ref.v: $(FLOW_DIR)/1_synth.v
@@ -50,17 +50,18 @@ control_rule: off
 constants: {scan_en: 0}
 hints: ['in/st']
 budget_wall_s: 900
+threads: $(FLOW_THREADS)
 report_json: 'report.json'
 endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
-eqcheck: $(EQ_DIR)/in/ref.v $(FLOW_DIR)/4_check_func.ok
+equivalence: $(EQ_DIR)/in/ref.v $(FLOW_DIR)/4_check_func.ok
 	rm -rf $(EQ_DIR)/in/st $(EQ_DIR)/out
 	cp -r $(FLOW_DIR)/1_synth_stages $(EQ_DIR)/in/st
 	python3 scripts/drop_ports.py $(DESIGN) scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	$(file >$(EQ_DIR)/job.yaml,$(EQ_JOB))
-	cd $$(realpath $(EQ_DIR)) && $(EQ) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-		tail -15 eqcheck.log; \
-		if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
+	status=0; cd $$(realpath $(EQ_DIR)) && $(EQ) --config job.yaml > equivalence.log 2>&1 || status=$$?; \
+		tail -15 equivalence.log; \
+		if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
