@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := sdc/func.sdc sdc/shift.sdc sdc/crossings.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: picture signoff check-floorplan-final all stack test-stack synth floorplan place ci-flow check-floorplan early eqcheck test model-test signoff-design clean-flow FORCE \
+.PHONY: picture signoff check-floorplan-final all stack test-stack synth floorplan place ci-flow check-floorplan early equivalence test model-test signoff-design clean-flow FORCE \
 	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views
 all: place
 
@@ -236,7 +236,7 @@ picture: $(FLOW_DIR)/final.gds
 	$(PYTHON_EXE) scripts/layout_picture.py $< $(FLOW_DIR)/routed.png --width 1000
 
 # What CI runs
-test: signoff-design model-test test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks ci-flow check-floorplan eqcheck early
+test: signoff-design model-test test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks ci-flow check-floorplan equivalence early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -114,7 +114,7 @@ check                        what it does
                              reset, and checks that no control output is unknown, also
                              after a scan shift of random data (DR-4)
 ``make vt-share``            SLVT share of the standard cells, at most 32%
-``make eqcheck``             equivalence of the stitched, placed netlist with the RTL
+``make equivalence``         equivalence of the stitched, placed netlist with the RTL
 ============================ ================================================================
 
 On the routed netlist of the final layout, all 32 chains shift their 13,961 flops with no
