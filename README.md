@@ -93,6 +93,6 @@ sha256 of every file.
 
 The flow needs the tools named in `tools/README.rst` (synthesis, place and route,
 simulation and equivalence), OpenROAD, KLayout with its Python module and NumPy for pictures
-and the GDS, Verilator, Icarus Verilog, Yosys, Python 3, Tcl, GNU make, the ASAP7 kit with its
+and the GDS, Verilator, Yosys, Python 3, Tcl, GNU make, the ASAP7 kit with its
 flow platform under `$FLOW_HOME`, and the installed `signoff` command, which is the project's
 sign-off.
