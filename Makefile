@@ -18,7 +18,8 @@ SDC_FILES := sdc/func.sdc sdc/shift.sdc sdc/crossings.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: picture signoff check-floorplan-final all stack test-stack synth floorplan place ci-flow check-floorplan early eqcheck test model-test signoff-design clean-flow FORCE \
-	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views
+	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views \
+	path-report
 all: place
 
 # Content stamps
@@ -165,6 +166,27 @@ test-layout-checks: $(STACK_FILES)
 		echo "test-layout-checks: a clock without a tree was accepted"; exit 1; fi
 	@grep -q "core_clk has 2 sinks without a tree" $(BAD_DIR)/clock.log || { cat $(BAD_DIR)/clock.log; exit 1; }
 	@echo "test-layout-checks: each check refused its bad input"
+
+# Worst paths, port budgets and crossing bounds of the finished layout, one session for each mode and
+# corner. Sign-off's own extraction of a corner is read when it is newer than the layout, and the ECO
+# stage's extraction otherwise.
+PATH_SESSIONS ?= func:SS func:FF shift:SS shift:FF
+SIGNOFF_SPEF_DIR := build/signoff/$(DESIGN)/parasitics
+
+path-report: $(FLOW_DIR)/9_eco.odb
+	@mkdir -p $(LOG_DIR) $(FLOW_DIR)/reports
+	@rm -f $(FLOW_DIR)/reports/paths.rpt
+	@for session in $(PATH_SESSIONS); do \
+		mode=$${session%:*}; corner=$${session#*:}; \
+		spef=$(SIGNOFF_SPEF_DIR)/$$corner.spef; \
+		if [ ! $$spef -nt $< ]; then spef=$(FLOW_DIR)/9_eco.spef; fi; \
+		report=$(FLOW_DIR)/reports/paths_$${mode}_$$corner.rpt; \
+		echo "path-report: $$mode mode at $$corner with $$spef"; \
+		PATH_MODE=$$mode PATH_CORNER=$$corner LAYOUT_DB=$< LAYOUT_SPEF=$$spef PATH_REPORT=$$report \
+			$(call run_layout,scripts/path_report.tcl,$(LOG_DIR)/paths_$${mode}_$$corner.log); \
+		cat $$report >> $(FLOW_DIR)/reports/paths.rpt; \
+	done
+	@cat $(FLOW_DIR)/reports/paths.rpt
 
 # Hand-off views
 VIEW_DIR := $(FLOW_DIR)/views

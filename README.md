@@ -72,6 +72,8 @@ make views gds   # clock trees, routing, ECO, the GDS and the hand-off views
 make signoff     # the full sign-off and the project's own checks
                  # (SIGNOFF_RECORD=--record renews runs/signoff.csv)
 make picture     # picture of the routed GDS
+make path-report # worst paths, port budgets and crossing bounds of the routed layout,
+                 # at SS and FF in both modes
 ```
 
 `build/` holds every result and is rebuilt from the committed files. A stage reruns when the
