@@ -19,7 +19,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: picture signoff check-floorplan-final all stack test-stack synth floorplan place ci-flow check-floorplan early eqcheck test model-test signoff-design clean-flow FORCE \
 	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views \
-	path-report
+	path-report size-report
 all: place
 
 # Content stamps
@@ -187,6 +187,10 @@ path-report: $(FLOW_DIR)/9_eco.odb
 		cat $$report >> $(FLOW_DIR)/reports/paths.rpt; \
 	done
 	@cat $(FLOW_DIR)/reports/paths.rpt
+
+# Cells per unit as synthesized and as placed, and the cells that the flow added
+size-report: $(FLOW_DIR)/final.def
+	tclsh scripts/size_report.tcl -units $(FLOW_DIR)/1_synth_units.txt -def $< -out $(FLOW_DIR)/reports/size.rpt
 
 # Hand-off views
 VIEW_DIR := $(FLOW_DIR)/views

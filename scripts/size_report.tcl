@@ -1,0 +1,295 @@
+#!/usr/bin/env tclsh
+# Cells per top-level unit, as synthesized and as placed, and the cells that the flow added
+
+set units_file build/flow/1_synth_units.txt
+set def_file build/flow/final.def
+set report_file ""
+foreach {option value} $argv {
+    switch -- $option {
+        -units { set units_file $value }
+        -def   { set def_file $value }
+        -out   { set report_file $value }
+        default { puts stderr "size_report: unknown option $option"; exit 2 }
+    }
+}
+
+proc fail {message} {
+    puts stderr "size_report: $message"
+    exit 1
+}
+
+foreach file_name [list $units_file $def_file] {
+    if {![file readable $file_name]} { fail "cannot read $file_name" }
+}
+
+# Synthesis counts by unit, macros apart
+set synthesized [dict create]
+set synthesized_macros [dict create]
+set channel [open $units_file r]
+set line_number 0
+set total ""
+while {[gets $channel line] >= 0} {
+    incr line_number
+    set words [regexp -all -inline {\S+} $line]
+    if {$line_number == 1} {
+        if {$words ne {instance module cells macros}} { fail "$units_file: unexpected header: $line" }
+    } elseif {[llength $words] == 0} {
+        continue
+    } elseif {[lindex $words 0] eq "total" && [llength $words] == 2 && [string is integer -strict [lindex $words 1]]} {
+        set total [lindex $words 1]
+    } elseif {[llength $words] in {3 4} && [string is integer -strict [lindex $words 2]]
+              && ([llength $words] == 3 || [string is integer -strict [lindex $words 3]])} {
+        lassign $words unit module cells macros
+        dict set synthesized $unit $cells
+        dict set synthesized_macros $unit [expr {$macros eq "" ? 0 : $macros}]
+    } else {
+        fail "$units_file line $line_number: unparsed: $line"
+    }
+}
+close $channel
+if {$total eq ""} { fail "$units_file has no total" }
+if {[tcl::mathop::+ {*}[dict values $synthesized]] != $total} {
+    fail "$units_file: the units add up to [tcl::mathop::+ {*}[dict values $synthesized]], not the total $total"
+}
+
+# Kinds of cell by name and master, in the order they are tried: label, name pattern, masters,
+# stage. The names are the ones that each stage gives, from its own script (scan enable tree,
+# memory clock leaves, clock leaves) or from the router's commands (the rest).
+set kinds [dict create \
+    macro       {{memory macros}        {}                                 {fakeram_* fakeregfile_*}  {}} \
+    fill        {{fill}                 {}                                 {FILLER*}                  {routing, ECO}} \
+    decap       {{decaps}               {}                                 {DECAP*}                   {}} \
+    tap         {{taps and endcaps}     {^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_} {*}                        {floorplan}} \
+    antenna     {{antenna diodes}       {^ANTENNA_}                        {*}                        {routing}} \
+    scan        {{scan enable tree}     {^scan_enable_(root|middle_[0-9]+|leaf_[0-9]+)$} {*}          {scan stitching}} \
+    clock_tree  {{clock tree buffers}   {^clkbuf_}                         {*}                        {clock tree}} \
+    macro_clock {{memory clock buffers} {^macro_clock_[0-9]+$}             {*}                        {clock tree}} \
+    clock_leaf  {{clock leaf buffers}   {^clock_leaf_[0-9]+$}              {*}                        {clock tree}} \
+    hold        {{hold buffers}         {^hold[0-9]+$}                     {*}                        {clock tree, ECO}} \
+    port        {{port buffers}         {^(input|output)[0-9]+$}           {*}                        {ECO}} \
+    repair      {{repair buffers}       {^(rebuffer|load_slew)[0-9]+$}     {*}                        {placement, repair, clock tree, ECO}} \
+    remap       {{restructured gates}   {^remap[0-9]+$}                    {*}                        {repair, ECO}} \
+    synthesized {{synthesized cells}    {^_[0-9]+_$|\$_[A-Z0-9]+(_[A-Z0-9]+)*_$|\.u_icg$} {*}         {synthesis}} \
+    tie         {{tie cells}            {_[0-9]+$}                         {TIEHI* TIELO*}            {repair}} \
+    clock_gate  {{clock gates}          {}                                 {ICG*}                     {}} \
+]
+set added_kinds {scan clock_tree macro_clock clock_leaf hold port repair remap tie clock_gate}
+set physical_kinds {tap fill decap antenna}
+
+proc kind_of {leaf master} {
+    dict for {kind entry} $::kinds {
+        lassign $entry label pattern masters
+        if {$pattern ne "" && ![regexp $pattern $leaf]} { continue }
+        foreach master_pattern $masters {
+            if {[string match $master_pattern $master]} { return $kind }
+        }
+    }
+    return unexplained
+}
+
+proc label {kind} { return [lindex [dict get $::kinds $kind] 0] }
+proc stage {kind} { return [lindex [dict get $::kinds $kind] 3] }
+
+# Placed instances from the DEF's COMPONENTS section
+set counts [dict create]
+set masters [dict create]
+set unexplained [dict create]
+set known [dict create]
+set declared ""
+set read_count 0
+set channel [open $def_file r]
+fconfigure $channel -buffersize 1048576 -translation lf -encoding iso8859-1
+set line_number 0
+set state before
+while {[gets $channel line] >= 0} {
+    incr line_number
+    if {$state eq "before"} {
+        if {[regexp {^\s*COMPONENTS\s+([0-9]+)\s*;} $line -> declared]} { set state inside }
+        continue
+    }
+    if {[regexp {^\s*END\s+COMPONENTS} $line]} {
+        set state after
+        break
+    }
+    # Plain string commands here, because a regexp on each of a million lines takes a minute
+    set words [lsearch -all -inline -not -exact [split [string trim $line] " \t"] {}]
+    if {[lindex $words 0] eq "-" && [llength $words] >= 3} {
+        incr read_count
+        lassign $words dash name master
+        set unit (top)
+        set leaf $name
+        set slash [string first / $name]
+        while {$slash > 0 && [string index $name $slash-1] eq "\\"} {
+            set slash [string first / $name $slash+1]
+        }
+        if {$slash > 0} {
+            set unit [string map {\\ {}} [string range $name 0 $slash-1]]
+            set leaf [string range $name $slash+1 end]
+        }
+        # Fill is nine tenths of the rows, so it skips the name patterns, and the rest are
+        # classed once for each shape of name.
+        if {[string match FILLER* $master]} {
+            set kind fill
+        } else {
+            set shape [string map {0 N 1 N 2 N 3 N 4 N 5 N 6 N 7 N 8 N 9 N} $leaf]
+            if {![dict exists $known $shape $master]} {
+                dict set known $shape $master [kind_of $leaf $master]
+            }
+            set kind [dict get $known $shape $master]
+        }
+        dict incr counts [list $unit $kind]
+        dict incr masters [list $kind $master]
+        if {$kind eq "unexplained"} {
+            dict incr unexplained "[expr {$unit eq "(top)" ? "" : "$unit/"}]$shape ($master)"
+        }
+    } elseif {[string index [string trimleft $line] 0] ne "+" && [string trim $line] ne ""} {
+        fail "$def_file line $line_number: unparsed component line: $line"
+    }
+}
+close $channel
+if {$state ne "after"} { fail "$def_file has no complete COMPONENTS section" }
+if {$read_count != $declared} { fail "$def_file declares $declared components, $read_count were read" }
+
+proc count {unit kind} {
+    if {[dict exists $::counts [list $unit $kind]]} { return [dict get $::counts [list $unit $kind]] }
+    return 0
+}
+
+proc kind_total {kind} {
+    set sum 0
+    dict for {key value} $::counts {
+        if {[lindex $key 1] eq $kind} { incr sum $value }
+    }
+    return $sum
+}
+
+proc main_masters {kind} {
+    set found {}
+    dict for {key value} $::masters {
+        lassign $key found_kind master
+        if {$found_kind eq $kind} { lappend found [list [string map {_ASAP7_75t_ _} $master] $value] }
+    }
+    set found [lrange [lsort -integer -decreasing -index 1 [lsort -index 0 $found]] 0 2]
+    return [join [lmap entry $found { join $entry " " }] ", "]
+}
+
+proc group {number} {
+    regsub -all {\d(?=(\d{3})+$)} $number {&,} grouped
+    return $grouped
+}
+
+# Units: synthesis order, then any that synthesis did not name
+set units [dict keys $synthesized]
+if {"(top)" ni $units} { lappend units (top) }
+dict for {key value} $counts {
+    set unit [lindex $key 0]
+    if {$unit ni $units} { lappend units $unit }
+}
+
+set lines [list "Cell count of $def_file against $units_file" ""]
+lappend lines "Cells by unit (macros apart; kept cells carry their synthesized names)"
+set row "%-15s %11s %8s %8s %7s %7s %8s %6s"
+lappend lines [format $row unit synthesized removed kept added other placed macros]
+set sums [dict create synthesized 0 removed 0 kept 0 added 0 other 0 placed 0 macros 0]
+set problems {}
+foreach unit $units {
+    set kept [count $unit synthesized]
+    set added 0
+    foreach kind $added_kinds { incr added [count $unit $kind] }
+    set other [count $unit unexplained]
+    set macros [count $unit macro]
+    set placed [expr {$kept + $added + $other}]
+    if {[dict exists $synthesized $unit]} {
+        set made [dict get $synthesized $unit]
+        set removed [expr {$made - $kept}]
+        if {$removed < 0} { lappend problems "$unit has $kept cells with synthesized names, synthesis made $made" }
+        if {$macros != [dict get $synthesized_macros $unit]} {
+            lappend problems "$unit has $macros macros placed, synthesis made [dict get $synthesized_macros $unit]"
+        }
+    } else {
+        set made -
+        set removed -
+        if {$kept || $macros} {
+            lappend problems "$unit is no unit of synthesis but holds $kept cells with synthesized names and $macros macros"
+        }
+    }
+    lappend lines [format $row $unit [group $made] [group $removed] [group $kept] [group $added] [group $other] \
+        [group $placed] $macros]
+    foreach key {synthesized removed kept added other placed macros} value [list $made $removed $kept $added $other $placed $macros] {
+        if {$value ne "-"} { dict incr sums $key $value }
+    }
+}
+lappend lines [format $row total {*}[lmap key {synthesized removed kept added other placed macros} { group [dict get $sums $key] }]]
+lappend lines "removed: synthesized cells no longer in the layout (buffers that repair took out, gates it restructured)"
+lappend lines "added: cells of the flow named inside the unit (for the top, named outside every unit)"
+lappend lines "other: cells whose names no stage explains, listed below"
+if {[dict get $sums synthesized] != $total} {
+    lappend problems "the units of synthesis found in the layout hold [dict get $sums synthesized] cells, synthesis made $total"
+}
+
+# Cells added by the flow
+lappend lines "" "Cells added by the flow"
+set row "%-22s %-36s %7s %8s %7s  %s"
+lappend lines [format $row kind stage top "in units" total "main masters"]
+set added_total 0
+foreach kind $added_kinds {
+    set top [count (top) $kind]
+    set all [kind_total $kind]
+    incr added_total $all
+    lappend lines [format $row [label $kind] [stage $kind] [group $top] [group [expr {$all - $top}]] [group $all] \
+        [main_masters $kind]]
+}
+lappend lines [format $row total "" "" "" [group $added_total] ""]
+set synthesized_gates 0
+dict for {key value} $masters {
+    lassign $key kind master
+    if {$kind eq "synthesized" && [string match ICG* $master]} { incr synthesized_gates $value }
+}
+lappend lines "Clock gates from synthesis (the RTL wrappers), counted as kept cells: $synthesized_gates"
+
+# Physical cells
+lappend lines "" "Physical cells"
+set row "%-22s %-36s %7s  %s"
+foreach kind $physical_kinds {
+    lappend lines [format $row [label $kind] [stage $kind] [group [kind_total $kind]] [main_masters $kind]]
+}
+
+# Cells that no stage explains
+lappend lines "" "Unexplained cells"
+if {[dict size $unexplained]} {
+    foreach {shape number} [lsort -stride 2 -index 1 -integer -decreasing $unexplained] {
+        lappend lines [format "%7s  %s" [group $number] $shape]
+    }
+} else {
+    lappend lines "none"
+}
+
+# Totals
+set cells [dict get $sums placed]
+set macros [kind_total macro]
+set physical 0
+foreach kind $physical_kinds { incr physical [kind_total $kind] }
+lappend lines "" "Totals"
+set row "%-44s %9s"
+lappend lines [format $row "cells (kept, added and unexplained)" [group $cells]]
+lappend lines [format $row "memory macros (synthesis: [dict get $sums macros])" [group $macros]]
+lappend lines [format $row "physical cells" [group $physical]]
+lappend lines [format $row "components (the DEF declares [group $declared])" [group [expr {$cells + $macros + $physical}]]]
+if {$cells + $macros + $physical != $declared} {
+    lappend problems "cells, macros and physical cells add up to [expr {$cells + $macros + $physical}], not $declared"
+}
+if {$macros != [tcl::mathop::+ {*}[dict values $synthesized_macros]]} {
+    lappend problems "$macros macros are placed, synthesis made [tcl::mathop::+ {*}[dict values $synthesized_macros]]"
+}
+
+set lines [lmap line $lines { string trimright $line }]
+puts [join $lines \n]
+if {$report_file ne ""} {
+    file mkdir [file dirname $report_file]
+    set channel [open $report_file w]
+    puts $channel [join $lines \n]
+    close $channel
+}
+if {[llength $problems]} {
+    fail [join $problems "; "]
+}

@@ -74,6 +74,7 @@ make signoff     # the full sign-off and the project's own checks
 make picture     # picture of the routed GDS
 make path-report # worst paths, port budgets and crossing bounds of the routed layout,
                  # at SS and FF in both modes
+make size-report # cells per unit as synthesized and as placed, and the cells the flow added
 ```
 
 `build/` holds every result and is rebuilt from the committed files. A stage reruns when the
