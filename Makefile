@@ -19,7 +19,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: picture signoff check-floorplan-final all stack test-stack synth floorplan place ci-flow check-floorplan early eqcheck test model-test signoff-design clean-flow FORCE \
 	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views \
-	path-report size-report
+	path-report size-report test-reports
 all: place
 
 # Content stamps
@@ -192,6 +192,21 @@ path-report: $(FLOW_DIR)/9_eco.odb
 size-report: $(FLOW_DIR)/final.def
 	tclsh scripts/size_report.tcl -units $(FLOW_DIR)/1_synth_units.txt -def $< -out $(FLOW_DIR)/reports/size.rpt
 
+# Each report must refuse its bad input
+test-reports:
+	@mkdir -p $(BAD_DIR)
+	@if tclsh scripts/size_report.tcl -units tests/cases/size_units.txt -def tests/cases/size_extra_cell.def \
+		> $(BAD_DIR)/size.log 2>&1; then \
+		echo "test-reports: a unit with more cells than synthesis made was accepted"; exit 1; fi
+	@grep -q "u_fwd_path has 4 cells with synthesized names, synthesis made 3" $(BAD_DIR)/size.log \
+		|| { cat $(BAD_DIR)/size.log; exit 1; }
+	@if (LAYOUT_DB=tests/cases/clock_no_tree.def LAYOUT_SPEF=$(BAD_DIR)/no_such.spef \
+		$(call run_layout,scripts/path_report.tcl,$(BAD_DIR)/paths.log)) > /dev/null; then \
+		echo "test-reports: a path report without parasitics was accepted"; exit 1; fi
+	@grep -q "no SPEF at $(BAD_DIR)/no_such.spef" $(BAD_DIR)/paths.log || { cat $(BAD_DIR)/paths.log; exit 1; }
+	@echo "test-reports: the size report refused: $$(grep -o 'size_report: .*' $(BAD_DIR)/size.log)"
+	@echo "test-reports: the path report refused: $$(grep -o 'path_report: .*' $(BAD_DIR)/paths.log | head -1)"
+
 # Hand-off views
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_FILES := $(addprefix $(VIEW_DIR)/$(DESIGN).,lef v spef sdc)
@@ -262,7 +277,8 @@ picture: $(FLOW_DIR)/final.gds
 	$(PYTHON_EXE) scripts/layout_picture.py $< $(FLOW_DIR)/routed.png --width 1000
 
 # What CI runs
-test: signoff-design model-test test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks ci-flow check-floorplan eqcheck early
+test: signoff-design model-test test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-reports ci-flow \
+	check-floorplan eqcheck early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
