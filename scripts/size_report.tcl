@@ -257,8 +257,12 @@ foreach kind $physical_kinds {
 # Cells that no stage explains
 lappend lines "" "Unexplained cells"
 if {[dict size $unexplained]} {
-    foreach {shape number} [lsort -stride 2 -index 1 -integer -decreasing $unexplained] {
+    set shapes [lsort -stride 2 -index 1 -integer -decreasing $unexplained]
+    foreach {shape number} [lrange $shapes 0 39] {
         lappend lines [format "%7s  %s" [group $number] $shape]
+    }
+    if {[llength $shapes] > 40} {
+        lappend lines "and [expr {[llength $shapes] / 2 - 20}] more shapes of name"
     }
 } else {
     lappend lines "none"
@@ -272,14 +276,15 @@ foreach kind $physical_kinds { incr physical [kind_total $kind] }
 lappend lines "" "Totals"
 set row "%-44s %9s"
 lappend lines [format $row "cells (kept, added and unexplained)" [group $cells]]
-lappend lines [format $row "memory macros (synthesis: [dict get $sums macros])" [group $macros]]
+set synthesized_macro_total [tcl::mathop::+ {*}[dict values $synthesized_macros]]
+lappend lines [format $row "memory macros (synthesis: $synthesized_macro_total)" [group $macros]]
 lappend lines [format $row "physical cells" [group $physical]]
 lappend lines [format $row "components (the DEF declares [group $declared])" [group [expr {$cells + $macros + $physical}]]]
 if {$cells + $macros + $physical != $declared} {
     lappend problems "cells, macros and physical cells add up to [expr {$cells + $macros + $physical}], not $declared"
 }
-if {$macros != [tcl::mathop::+ {*}[dict values $synthesized_macros]]} {
-    lappend problems "$macros macros are placed, synthesis made [tcl::mathop::+ {*}[dict values $synthesized_macros]]"
+if {$macros != $synthesized_macro_total} {
+    lappend problems "$macros macros are placed, synthesis made $synthesized_macro_total"
 }
 
 set lines [lmap line $lines { string trimright $line }]
