@@ -220,7 +220,8 @@ foreach unit $units {
     }
 }
 lappend lines [format $row total {*}[lmap key {synthesized removed kept added other placed macros} { group [dict get $sums $key] }]]
-lappend lines "removed: synthesized cells no longer in the layout (buffers that repair took out, gates it restructured)"
+lappend lines "removed: synthesized cells no longer in the layout (buffers and gates that repair took out or restructured,"
+lappend lines "  and the old scan_out drivers that scan stitching took out)"
 lappend lines "added: cells of the flow named inside the unit (for the top, named outside every unit)"
 lappend lines "other: cells whose names no stage explains, listed below"
 if {[dict get $sums synthesized] != $total} {
