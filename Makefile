@@ -18,7 +18,8 @@ SDC_FILES := sdc/func.sdc sdc/shift.sdc sdc/crossings.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: picture signoff check-floorplan-final all stack test-stack synth floorplan place ci-flow check-floorplan early equivalence test model-test signoff-design clean-flow FORCE \
-	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views
+	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views \
+	path-report size-report test-reports
 all: place
 
 # Content stamps
@@ -166,6 +167,46 @@ test-layout-checks: $(STACK_FILES)
 	@grep -q "core_clk has 2 sinks without a tree" $(BAD_DIR)/clock.log || { cat $(BAD_DIR)/clock.log; exit 1; }
 	@echo "test-layout-checks: each check refused its bad input"
 
+# Worst paths, port budgets and crossing bounds of the finished layout, one session for each mode and
+# corner. Sign-off's own extraction of a corner is read when it is newer than the layout, and the ECO
+# stage's extraction otherwise.
+PATH_SESSIONS ?= func:SS func:FF shift:SS shift:FF
+SIGNOFF_SPEF_DIR := build/signoff/$(DESIGN)/parasitics
+
+path-report: $(FLOW_DIR)/9_eco.odb
+	@mkdir -p $(LOG_DIR) $(FLOW_DIR)/reports
+	@rm -f $(FLOW_DIR)/reports/paths.rpt
+	@for session in $(PATH_SESSIONS); do \
+		mode=$${session%:*}; corner=$${session#*:}; \
+		spef=$(SIGNOFF_SPEF_DIR)/$$corner.spef; \
+		if [ ! $$spef -nt $< ]; then spef=$(FLOW_DIR)/9_eco.spef; fi; \
+		report=$(FLOW_DIR)/reports/paths_$${mode}_$$corner.rpt; \
+		echo "path-report: $$mode mode at $$corner with $$spef"; \
+		PATH_MODE=$$mode PATH_CORNER=$$corner LAYOUT_DB=$< LAYOUT_SPEF=$$spef PATH_REPORT=$$report \
+			$(call run_layout,scripts/path_report.tcl,$(LOG_DIR)/paths_$${mode}_$$corner.log); \
+		cat $$report >> $(FLOW_DIR)/reports/paths.rpt; \
+	done
+	@cat $(FLOW_DIR)/reports/paths.rpt
+
+# Cells per unit as synthesized and as placed, and the cells that the flow added
+size-report: $(FLOW_DIR)/final.def
+	tclsh scripts/size_report.tcl -units $(FLOW_DIR)/1_synth_units.txt -def $< -out $(FLOW_DIR)/reports/size.rpt
+
+# Each report must refuse its bad input
+test-reports:
+	@mkdir -p $(BAD_DIR)
+	@if tclsh scripts/size_report.tcl -units tests/cases/size_units.txt -def tests/cases/size_extra_cell.def \
+		> $(BAD_DIR)/size.log 2>&1; then \
+		echo "test-reports: a unit with more cells than synthesis made was accepted"; exit 1; fi
+	@grep -q "u_fwd_path has 4 cells with synthesized names, synthesis made 3" $(BAD_DIR)/size.log \
+		|| { cat $(BAD_DIR)/size.log; exit 1; }
+	@if (LAYOUT_DB=tests/cases/clock_no_tree.def LAYOUT_SPEF=$(BAD_DIR)/no_such.spef \
+		$(call run_layout,scripts/path_report.tcl,$(BAD_DIR)/paths.log)) > /dev/null; then \
+		echo "test-reports: a path report without parasitics was accepted"; exit 1; fi
+	@grep -q "no SPEF at $(BAD_DIR)/no_such.spef" $(BAD_DIR)/paths.log || { cat $(BAD_DIR)/paths.log; exit 1; }
+	@echo "test-reports: the size report refused: $$(grep -o 'size_report: .*' $(BAD_DIR)/size.log)"
+	@echo "test-reports: the path report refused: $$(grep -o 'path_report: .*' $(BAD_DIR)/paths.log | head -1)"
+
 # Hand-off views
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_FILES := $(addprefix $(VIEW_DIR)/$(DESIGN).,lef v spef sdc)
@@ -241,7 +282,7 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def scripts/layout_picture.py scripts/
 picture: $(FLOW_DIR)/routed.png
 
 # What CI runs
-test: signoff-design model-test test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks \
+test: signoff-design model-test test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports \
 	ci-flow check-floorplan equivalence early
 
 clean-flow:

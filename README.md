@@ -78,6 +78,9 @@ make handoff HANDOFF_RUN=r10   # the hand-off folder for chip integration, check
 make signoff     # the full sign-off and the project's own checks
                  # (SIGNOFF_RECORD=--record renews runs/signoff.csv)
 make picture     # floorplan picture of the routed layout
+make path-report # worst paths, port budgets and crossing bounds of the routed layout,
+                 # at SS and FF in both modes
+make size-report # cells per unit as synthesized and as placed, and the cells the flow added
 ```
 
 `build/` holds every result and is rebuilt from the committed files. A stage reruns when the
