@@ -79,5 +79,7 @@ The only misses were pending rows with nothing left under them, and the rows are
 The project's own checks on this layout all passed: the scan shift of 32 chains and
 13,961 flops, the four-state reset check on the RTL, the synthesized and the final
 netlists, the SLVT share (6.9%), the grid share (M4 1.4%, M5 15.5%, M6 23.6%, M7 12.5%),
-the GDS layers, the clock report (core_clk 30.3 ps of skew at SS) and the floorplan
-check.
+the GDS layers, the clock report (core_clk 49.4 ps of skew at SS and 30.3 ps at FF) and
+the floorplan check. An earlier version of this record gave 30.3 ps as the skew at SS;
+that is the FF figure. Run r09 rebuilt the same final DEF, and its clock report gives
+49.4 ps at SS and 30.3 ps at FF.
