@@ -518,23 +518,73 @@ Crossings between the three clocks are bounded by set_max_delay with
 clock, which keeps the skew between the bits of a held handshake word and of the Gray
 pointer well below one receiving cycle.
 
+Size
+====
+
+The plan estimated about 52,000 placed cells at two correlator lags. Synthesis gives
+90,702 cells at CORR_LAGS = 2, and the routed block holds 100,931 (run r10, from
+``make size-report``). The overrun comes from the arithmetic that the plan's size table
+left out (the residual's envelopes and g y products, the update's dividers) and from the
+larger allowance for repair and hold buffers. No accepted value of CORR_LAGS comes nearer:
+one lag misses the 60,000-cycle iteration, and each further lag adds about 8,400 cells
+(run r02). The planned size is therefore corrected to about 101,000 placed cells at
+CORR_LAGS = 2, and the design is neither cut nor padded to reach a count.
+
+============== ============ ======== =========================================
+unit           synthesized  placed   contents
+============== ============ ======== =========================================
+u_align        25,704       26,045   two correlator lanes, fine search, peak
+u_residual     21,604       22,162   residual, envelopes, per-bin accumulation
+u_fwd_path     15,222       15,223   envelope, bin select, complex multiply
+u_update       11,307       11,575   secant step, dividers
+u_ref_capture  4,811        4,983    reference capture and read registers
+u_gain         3,677        3,670    loop gain
+u_tap_tables   2,825        2,976    table ports, active and shadow halves
+u_apb_regs     1,368        1,568    registers
+u_cfg_sync     1,198        1,252    configuration crossing
+u_adapt_ctrl   1,241        1,252    sequencer
+u_obs_fifo     948          968      observation FIFO
+u_obs_capture  672          841      observation capture
+u_obs_front    64           65       observation input registers
+top level      61           8,351    clock tree, hold and port buffers
+total          90,702       100,931  and 17 macros
+============== ============ ======== =========================================
+
+The placed counts hold the cells that the flow added inside each unit. Of the 11,077
+added cells, 5,473 are repair buffers and inverters, 3,977 hold buffers, 516 clock tree
+buffers with 17 more at the memory clock pins, 334 scan-enable buffers, 278 restructured
+gates, 266 tie cells and 216 port buffers. 848 synthesized cells were removed by repair and
+scan stitching. The layout adds 7,406 tap cells and the fill, which are not counted.
+
 Floorplan
 =========
 
 The block is a strip of 3.5 to 1 in the transmit column, with its long edges north and
-south. The outline follows from the synthesized cells and the macros at 50% utilization.
+south. The ratio holds for the die, because the die is the outline that the chip places.
+The outline is fixed in rows of 0.27 um and sites of 0.054 um, with a margin of 2.16 um
+(8 rows, 40 sites) on every side, and it is sized for 50% utilization of the core.
+
 At the RTL freeze (run r04) synthesis gave 12,657 um2 of cells, and the 17 macros take
-14,747 um2, so the core needs 54,808 um2. At 3.5 to 1 that is 125.1 um high, which rounds
-to 116 rows (125.28 um), and 437.5 um wide, which rounds up to 438.48 um on the 2.16 um
-outline step. A margin of 2.16 um on each side gives the die.
+14,747 um2, so the core needs 54,808 um2. A die of height H and width 3.5H then solves
+(3.5H - 4.32)(H - 4.32) = 54,808, which gives H = 127.93 um and a core 123.61 um high. That
+rounds to 458 rows (123.66 um), so the die is 127.98 um high and 447.93 um wide, and the
+core is 443.61 um wide, exactly 8,215 sites.
 
 ============== ====================== ===========================================
 item           size                   area or share
 ============== ====================== ===========================================
-core           438.48 x 125.28 um     54,933 um2
-die            442.80 x 129.60 um     57,387 um2
-utilization                           49.9% at the floorplan, 52.9% after repair
+core           443.61 x 123.66 um     54,857 um2, 458 rows of 8,215 sites
+die            447.93 x 127.98 um     57,326 um2, 3.500 to 1
+utilization                           50.0% at the floorplan (run r10)
 ============== ====================== ===========================================
+
+The first outline applied the ratio to the core and then added the margin, so its die
+(442.80 x 129.60 um) was only 3.417 to 1. A die built in steps of 2.16 um on both sides
+cannot meet the ratio and the utilization together at this area (444.96 x 127.44 um is
+3.49 to 1 but 50.6% full), which is why the outline is now counted in rows and sites. The
+floorplan stage stops, and the floorplan check fails, when the die leaves 3.49 to 3.51 to
+1, its area exceeds the 57,387 um2 fixed at the freeze, or the utilization at the floorplan
+leaves 49.5 to 50.5%.
 
 The regions keep the plan's proportions, scaled from a 392 um core to the real one.
 
@@ -542,25 +592,37 @@ The regions keep the plan's proportions, scaled from a 392 um core to the real o
 region    x from the core's     contents
           west edge
 ========= ===================== ===========================================================
-west      0 to 101 um           apb_regs, cfg_sync, adapt_ctrl, gain, update and residual,
+west      0 to 102 um           apb_regs, cfg_sync, adapt_ctrl, gain, update and residual,
                                 with u_acc_ram_0 to 2 stacked flush with the west edge (MY)
                                 and u_secant_ram behind a 10 um pin channel (MY)
-bank row  101 to 315 um         u_ref_ram_0 to 7 flush with the north edge, in four pairs
+bank row  102 to 319 um         u_ref_ram_0 to 7 flush with the north edge, in four pairs
                                 whose pins face the pair's channel (MY, R0), with align in
                                 the band below
-east      315 to 438 um         fwd_path as a column from the north pins to the south pins,
-                                u_tap_ram_0 to 2 at mid-height beside it, ref_capture by the
-                                north pins, and obs_front, obs_capture, u_obs_ram_0 and 1 in
-                                the south-east corner
+east      319 to 444 um         fwd_path under the tx_in pins, between u_tap_ram_0 and 1 on
+                                its west side and u_tap_ram_2 on its east side at
+                                mid-height, the rest of align below it, and obs_front,
+                                obs_capture, u_obs_ram_0 and 1 in the south-east corner
 ========= ===================== ===========================================================
+
+The placer, not a fence, decides where the forward path sits. It gathers the path under
+the tx_in pins in the north half of the east region, and its output registers reach the
+tx_out pins on the south edge across the part of align that spreads east of the banks.
+That route leaves the tx_out budget about 200 ps of slack at SS (run r10). Holding the
+forward path to a column between the tx_in and tx_out pins was tried on the same netlist
+(run r10). An inclusive region for the column kept timing but added 14% of wire and raised
+the global-route overflow from 84 to 2,232 tracks, because align then split around the
+column and its reference buses crossed it. Moving the column to the observation corner
+failed global routing, and holding align to the band under the banks lost 400 ps of setup
+at placement. The region was therefore left out.
 
 Macros are placed R0 or MY only, because their pins lie on M4 along one long edge and
 their supply stripes run on M4. Neighbouring bank pairs stand at least 0.1 um apart, since
 the wide M4 of the macro obstructions needs 72 nm of spacing. On the north edge the APB
 pins, irq, apb_clk and apb_rst_n face the west region, core_clk and core_rst_n lie near the
-middle, tx_in_* and frame_strobe lie over the forward column, and the scan pins are spread
-along the edge. On the south edge tx_out_* lie under the forward column and the
-observation pins east of them. The short edges carry no pins.
+middle, tx_in_* and frame_strobe lie over the forward path, and the scan pins are spread
+along the edge. On the south edge tx_out_* lie below the forward path and the observation
+pins east of them. The short edges carry no pins. The pins of each interface keep to an
+x range that the floorplan gives, 40 um wide for tx_in and for tx_out.
 
 Power grid
 ==========
@@ -584,8 +646,8 @@ carries no grid of the block's own. The M6 to M7 vias are spread at 0.08 um, bec
 default arrays break the V6 spacing rule. The static drop must stay within 3% of the supply
 with the macro powers of the requirements (1.5 mW for each single-port macro, 0.8 mW for
 each register file) added to each macro's own power on the workload. The three tap tables
-are read in every cycle and draw about 7 mW each at the east end of the forward column,
-which sets the strap widths. The track shares are those of the routed database, measured
+are read in every cycle and draw about 7 mW each beside the forward path, which sets the
+strap widths. The track shares are those of the routed database, measured
 by ``scripts/grid_share.tcl`` (run r08).
 
 Clock trees
@@ -602,10 +664,14 @@ by ``scripts/clock_report.tcl``.
 RTL freeze
 ==========
 
-The RTL is frozen at commit c9ee146, the last commit that changed ``rtl/`` or ``macros/``.
-The outline is fixed at 442.80 by 129.60 um (57,387 um2), with a core of 438.48 by
-125.28 um and 49.9% utilization at the floorplan. After the freeze an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL is frozen at commit c9ee146, the last commit that changed ``rtl/`` or ``macros/``
+before the first full sign-off. The outline fixed at the freeze is 57,387 um2 of die at 50%
+starting utilization. After the freeze an RTL change needs a reason from a report, a
+review or a failing test.
+
+The die was redrawn after the freeze, from 442.80 x 129.60 um to 447.93 x 127.98 um,
+because the first die was 3.417 to 1 where the strip must be 3.5 to 1. It keeps within the
+frozen area and utilization (see Floorplan).
 
 One change was made after the freeze, for the cases of a second review of the plan (see
 the design review, DR-15 to DR-20): the fixed step where F equals F_prev, the stream gap
