@@ -47,7 +47,8 @@ R180        S         faces the converters                        not allowed
 =========== ========= =========================================== =============
 
 MX also keeps every pin on a long edge, but it puts the transmit input, APB and scan pins
-on the side of the converters. Under MY every x measured from the instance's west edge
+on the side of the converters. The abstract declares SYMMETRY Y, so tools that honour it
+accept MY and refuse MX. Under MY every x measured from the instance's west edge
 becomes 447.93 - x, and y does not change. The order of the pins along each edge is then
 reversed, so the APB pins sit at the east end and the observation pins at the west end of
 the south edge.
@@ -334,19 +335,26 @@ view                       content
 GDS                        the routed block on M1 to M7, with nothing on M8, M9, V7 or V8
 abstract LEF               outline, M5 signal pins, M7 straps as the VDD and VSS pins, every
                            layer up to M7 obstructed over the outline
-netlist                    the routed netlist with the scan chains, without fill and tap cells
+netlist                    the routed netlist with the scan chains, without the fill and tap
+                           cells, which ``physical_cells.txt`` lists by master and count
 Liberty, SS, TT and FF     timing models of the routed block, one corner each, written without
                            port driving cells
 SPEF                       parasitics of the routed block
-SDC, functional and shift  the block's constraints for each mode, with the port budgets as plain
-                           values
+SDC, functional and shift  the block's constraints for each mode, readable without this
+                           repository: the crossings are written out, and each port budget
+                           counts from the clock pin of a named register whose arrival is
+                           nearest the clock's mean (``-reference_pin``), with the mean
+                           arrivals at SS and FF in a comment
 stack set-up               the script that removes M8, M9, V7 and V8 (and V9 and Pad, which
                            serve only M9) from the kit's technology, routing and extraction
                            set-up, with the sha256 of its kit inputs and of its outputs
-manifest                   each file of the hand-off with its sha256
+manifest                   the run, the commit and whether its tree was clean, and each file
+                           of the hand-off with its size and sha256, written only once every
+                           check of the views has passed
 ========================== =====================================================================
 
-To rebuild them, check out the release commit into a clean folder and run ``make handoff``.
+To rebuild them, check out the release commit into a clean folder and run ``make handoff
+HANDOFF_RUN=NAME``, where NAME is the name that the manifest gives the run.
 The target runs the stack set-up, synthesis, every layout stage, the GDS and the views, and a
 stage reruns only when the content of its inputs changes. It needs the tools and the ASAP7
 kit listed in the README.

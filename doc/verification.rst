@@ -124,6 +124,33 @@ in the functional mode. Each of these checks was seen to refuse a bad input
 (``make test-scan-shift``, ``test-reset-x-sim``, ``test-vt-share``), and CI runs those
 tests on every landing.
 
+Layout and hand-off checks
+==========================
+
+=============================== ==============================================================
+check                           what it does
+=============================== ==============================================================
+``make check-floorplan``        outline (die 3.49 to 3.51 to 1, at most 57,387 um2, 49.5 to
+                                50.5% utilization, 458 rows), macros inside the core with
+                                their halo, pins on their edges, chain lengths and domains
+``make layout-checks``          no shape above M7 in the GDS, the grid's track share on M4
+                                to M7, the clock report
+``make handoff``                the abstract (nothing above M7, its size equal to the die,
+                                one pin a port on a long edge), each Liberty view (every port,
+                                clock arcs, setup and hold arcs of registered inputs), each
+                                hand-off SDC in a fresh timing session (no unmatched object,
+                                no unconstrained endpoint), and the list of physical-only
+                                cells against the netlist
+``make path-report``            worst paths, port budgets and crossing bounds, one corner a
+                                session; fails when a section finds no path
+``make size-report``            cells per unit as synthesized and placed; fails when the counts
+                                do not add up
+=============================== ==============================================================
+
+Each of these was seen to refuse a bad input, and CI runs those refusals (``make
+check-floorplan``, ``test-layout-checks``, ``test-view-checks``, ``test-reports``). The
+inputs are listed in ``tests/cases/README.rst``.
+
 Known weaknesses
 ================
 
@@ -141,3 +168,13 @@ Known weaknesses
 - The shortest core reset is placed at two fixed points of an access. A reset while the
   table write port is busy with the write is not covered.
 - The reset and crossing cases are simulated without metastability.
+- The Liberty check does not confirm which clock each port is related to, and the ports
+  that it excuses are listed by hand in ``flow/liberty_exceptions.txt``.
+- The hand-off SDC check runs at SS only and does not compare its slacks with those of the
+  block's own constraints. Its reference registers, from which the port budgets count, are
+  chosen with SS and FF loaded together, while sign-off measures one corner at a time; in
+  one comparison the two differed by 2.4 ps on a shift-mode core_clk path.
+- The abstract check does not hold each pin to its specified side. The floorplan check
+  does that on the routed DEF.
+- The path report's timer reads the worst SS setup path 2.4 ps more pessimistically than
+  sign-off on the same parasitics.
