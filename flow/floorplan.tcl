@@ -85,10 +85,18 @@ proc macro_named {pattern} {
   return [lindex $found 0]
 }
 
+# The macro placer moves a macro up onto the 0.048 um grid of its M4 pins, which would push a
+# bank under the north edge 36 nm out of the core, so y is rounded down to that grid first.
 proc put_macro {pattern x y orient} {
   set x [expr {$::site_width * floor($x / $::site_width + 1e-6)}]
+  set y [expr {0.048 * floor($y / 0.048 + 1e-6)}]
   set name [macro_named $pattern]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  set box [[$::block findInst $name] getBBox]
+  set core [$::block getCoreArea]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro $name lies outside the core"
+  }
   return $name
 }
 
