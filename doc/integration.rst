@@ -92,7 +92,7 @@ Pins
 Every signal pin is on M5, 0.024 um wide and 0.084 um deep from the die edge, and
 neighbouring pins stand at least two M5 tracks (0.096 um) apart. M4 carries no pins,
 because the short edges have none. The positions below are the pin centres from the west
-edge of the placed instance, from the routed DEF of run r10. The bits of a bus are not in
+edge of the placed instance, from the routed DEF of run r11. The bits of a bus are not in
 index order within their range, and the abstract gives each one.
 
 ===================== ======================================== ====== ===================== =====================
@@ -104,9 +104,9 @@ scan enable           scan_en                                  north  223.98    
 transmit input        tx_in_tdata, tx_in_tvalid, frame_strobe  north  333.71 to 336.88      111.05 to 114.22
 scan chains           scan_in, scan_out                        north  5.58 to 442.38        5.55 to 442.35
 transmit output       tx_out_tvalid                            south  333.71                114.22
-transmit output, Q    tx_out_tdata[31:16]                      south  343.12 to 344.84      103.09 to 104.81
-transmit output, I    tx_out_tdata[15:0]                       south  372.01 to 373.64      74.29 to 75.92
-observation           obs_tdata[15:2] and [31:18], obs_tvalid, south  419.05 to 429.42      18.51 to 28.88
+transmit output, Q    tx_out_tdata[31:16]                      south  368.65 to 370.96      76.97 to 79.28
+transmit output, I    tx_out_tdata[15:0]                       south  371.15 to 372.88      75.05 to 76.78
+observation           obs_tdata[15:2] and [31:18], obs_tvalid, south  420.78 to 425.48      22.45 to 27.15
                       obs_clk, obs_rst_n
 unread APB bits       apb_paddr[1:0]                           north  0.78, 0.88            447.15, 447.05
 unread observation    obs_tdata[0], [16], [17]                 south  373.74 to 373.93      74.00 to 74.19

@@ -522,7 +522,7 @@ Size
 ====
 
 The plan estimated about 52,000 placed cells at two correlator lags. Synthesis gives
-90,702 cells at CORR_LAGS = 2, and the routed block holds 100,931 (run r10, from
+90,702 cells at CORR_LAGS = 2, and the routed block holds 101,202 (run r11, from
 ``make size-report``). The overrun comes from the arithmetic that the plan's size table
 left out (the residual's envelopes and g y products, the update's dividers) and from the
 larger allowance for repair and hold buffers. No accepted value of CORR_LAGS comes nearer:
@@ -533,28 +533,28 @@ CORR_LAGS = 2, and the design is neither cut nor padded to reach a count.
 ============== ============ ======== =========================================
 unit           synthesized  placed   contents
 ============== ============ ======== =========================================
-u_align        25,704       26,045   two correlator lanes, fine search, peak
-u_residual     21,604       22,162   residual, envelopes, per-bin accumulation
-u_fwd_path     15,222       15,223   envelope, bin select, complex multiply
-u_update       11,307       11,575   secant step, dividers
-u_ref_capture  4,811        4,983    reference capture and read registers
-u_gain         3,677        3,670    loop gain
-u_tap_tables   2,825        2,976    table ports, active and shadow halves
-u_apb_regs     1,368        1,568    registers
-u_cfg_sync     1,198        1,252    configuration crossing
-u_adapt_ctrl   1,241        1,252    sequencer
+u_align        25,704       26,156   two correlator lanes, fine search, peak
+u_residual     21,604       22,225   residual, envelopes, per-bin accumulation
+u_fwd_path     15,222       15,235   envelope, bin select, complex multiply
+u_update       11,307       11,644   secant step, dividers
+u_ref_capture  4,811        5,112    reference capture and read registers
+u_gain         3,677        3,672    loop gain
+u_tap_tables   2,825        3,049    table ports, active and shadow halves
+u_apb_regs     1,368        1,556    registers
+u_cfg_sync     1,198        1,214    configuration crossing
+u_adapt_ctrl   1,241        1,258    sequencer
 u_obs_fifo     948          968      observation FIFO
-u_obs_capture  672          841      observation capture
-u_obs_front    64           65       observation input registers
-top level      61           8,351    clock tree, hold and port buffers
-total          90,702       100,931  and 17 macros
+u_obs_capture  672          807      observation capture
+u_obs_front    64           64       observation input registers
+top level      61           8,242    clock tree, hold and port buffers
+total          90,702       101,202  and 17 macros
 ============== ============ ======== =========================================
 
-The placed counts hold the cells that the flow added inside each unit. Of the 11,077
-added cells, 5,473 are repair buffers and inverters, 3,977 hold buffers, 516 clock tree
-buffers with 17 more at the memory clock pins, 334 scan-enable buffers, 278 restructured
-gates, 266 tie cells and 216 port buffers. 848 synthesized cells were removed by repair and
-scan stitching. The layout adds 7,406 tap cells and the fill, which are not counted.
+The placed counts hold the cells that the flow added inside each unit. Of the 11,834
+added cells, 5,661 are repair buffers and inverters, 3,650 hold buffers, 580 clock tree
+buffers with 17 more at the memory clock pins, 409 scan-enable buffers, 1,032 restructured
+gates, 266 tie cells and 219 port buffers. 1,334 synthesized cells were removed by repair
+and scan stitching. The layout adds 7,414 tap cells and the fill, which are not counted.
 
 Floorplan
 =========
