@@ -100,3 +100,14 @@ rest on the macros' typical-only view are estimates.
      - 0 violations, LVS pass
      - 14,605
      - r09_full_signoff.rst
+   * - r10
+     - 0375c26
+     - full flow on the 3.50:1 outline; sign-off stopped after 25 checks passed; fenced
+       forward-path trials
+     - +3.6 (ECO stage)
+     - 0
+     - +14.5 at FF (ECO stage)
+     - 84 tracks at the end of global route
+     - 0 router markers
+     - 14,580
+     - r10_outline.rst
