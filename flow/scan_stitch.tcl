@@ -77,15 +77,48 @@ for {set spare [expr {$scan_chain_count - $needed}]} {$spare > 0} {incr spare -1
 }
 
 # A synchronizer's first stage may go metastable, and a chain must not end on a port's own
-# net, so the last flop of a chain is taken from elsewhere. It is also a flop with a reset
-# (a synchronous-reset flop of synthesis, $_SDFF*), so that scan_out is known after reset in
-# the functional mode. A data flop there would leave scan_out unknown until the first shift.
+# net, so the last flop of a chain is taken from elsewhere. It is also a flop that a reset
+# synchronizer clears, so that scan_out is known after reset in the functional mode. A data
+# flop there would leave scan_out unknown until the first shift. Synthesis also names a flop
+# with a functional synchronous clear $_SDFF* (u_ref_capture/snap_address is cleared by
+# ctrl_snap_we), so the D cone is searched for a reset synchronizer's output instead.
+proc cleared_by_reset {inst} {
+  set pending [list [list [[$inst findITerm D] getNet] 0]]
+  set seen {}
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]] || $depth > 8 || [dict size $seen] > 400} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[$driver findITerm CLK] ne "NULL"} {
+        if {[string match {*_reset_sync.rst_n_out*} [$driver getName]]} {
+          return 1
+        }
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending [list [$input getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc can_end_chain {inst need_reset} {
   set name [$inst getName]
   if {[regexp {(^|[./])stage1($|[$\[])} $name]} {
     return 0
   }
-  if {$need_reset && ![string match {*$_SDFF*} $name]} {
+  if {$need_reset && ![cleared_by_reset $inst]} {
     return 0
   }
   set net [[$inst findITerm QN] getNet]
