@@ -81,14 +81,16 @@ for {set spare [expr {$scan_chain_count - $needed}]} {$spare > 0} {incr spare -1
 # synchronizer clears, so that scan_out is known after reset in the functional mode. A data
 # flop there would leave scan_out unknown until the first shift. Synthesis also names a flop
 # with a functional synchronous clear $_SDFF* (u_ref_capture/snap_address is cleared by
-# ctrl_snap_we), so the D cone is searched for a reset synchronizer's output instead.
+# ctrl_snap_we), so the D pin is traced instead: through buffers and inverters and at most
+# one other gate, which must take the output of a reset synchronizer. A reset that reaches
+# D only through a write enable (a FIFO entry) does not clear the flop.
 proc cleared_by_reset {inst} {
   set pending [list [list [[$inst findITerm D] getNet] 0]]
   set seen {}
   while {[llength $pending]} {
-    lassign [lindex $pending 0] net depth
+    lassign [lindex $pending 0] net gates
     set pending [lrange $pending 1 end]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]] || $depth > 8 || [dict size $seen] > 400} {
+    if {$net eq "NULL" || [dict exists $seen [$net getName]] || [dict size $seen] > 64} {
       continue
     }
     dict set seen [$net getName] 1
@@ -103,9 +105,16 @@ proc cleared_by_reset {inst} {
         }
         continue
       }
+      set next $gates
+      if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        if {$gates >= 1} {
+          continue
+        }
+        set next 1
+      }
       foreach input [$driver getITerms] {
         if {[$input isInputSignal]} {
-          lappend pending [list [$input getNet] [expr {$depth + 1}]]
+          lappend pending [list [$input getNet] $next]
         }
       }
     }
