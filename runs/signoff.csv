@@ -3,16 +3,16 @@ dolerite_dpd,bench_cycles,120233
 dolerite_dpd,bench_forward_samples_per_cycle,1
 dolerite_dpd,bench_iteration_cycles,56133
 dolerite_dpd,bench_latency_cycles,14
-dolerite_dpd,cell_area_um2,14605.4
-dolerite_dpd,core_area_um2,54932.8
-dolerite_dpd,die_area_um2,57386.9
+dolerite_dpd,cell_area_um2,14546.9
+dolerite_dpd,core_area_um2,54856.8
+dolerite_dpd,die_area_um2,57326.1
 dolerite_dpd,excepted_endpoints,1700
 dolerite_dpd,exceptions,20
-dolerite_dpd,hold_slack_ns,0.012662
+dolerite_dpd,hold_slack_ns,0.012345
 dolerite_dpd,max_delays_ns,10.9042
 dolerite_dpd,period_ns,0.904224
-dolerite_dpd,power_mw,104.164
-dolerite_dpd,setup_slack_ns,0.017408
+dolerite_dpd,power_mw,104.14
+dolerite_dpd,setup_slack_ns,0.019335
 dolerite_dpd,synth_cells,90702
 dolerite_dpd,timed_endpoints,59872
-dolerite_dpd,wire_length_um,718186
+dolerite_dpd,wire_length_um,720898
