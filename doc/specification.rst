@@ -522,39 +522,39 @@ Size
 ====
 
 The plan estimated about 52,000 placed cells at two correlator lags. Synthesis gives
-90,702 cells at CORR_LAGS = 2, and the routed block holds 101,202 (run r11, from
+90,702 cells at CORR_LAGS = 2, and the routed block holds 100,241 (run r13, from
 ``make size-report``). The overrun comes from the arithmetic that the plan's size table
 left out (the residual's envelopes and g y products, the update's dividers) and from the
 larger allowance for repair and hold buffers. No accepted value of CORR_LAGS comes nearer:
 one lag misses the 60,000-cycle iteration, and each further lag adds about 8,400 cells
-(run r02). The planned size is therefore corrected to about 101,000 placed cells at
+(run r02). The planned size is therefore corrected to about 100,000 placed cells at
 CORR_LAGS = 2, and the design is neither cut nor padded to reach a count.
 
 ============== ============ ======== =========================================
 unit           synthesized  placed   contents
 ============== ============ ======== =========================================
-u_align        25,704       26,156   two correlator lanes, fine search, peak
-u_residual     21,604       22,225   residual, envelopes, per-bin accumulation
-u_fwd_path     15,222       15,235   envelope, bin select, complex multiply
-u_update       11,307       11,644   secant step, dividers
-u_ref_capture  4,811        5,112    reference capture and read registers
-u_gain         3,677        3,672    loop gain
-u_tap_tables   2,825        3,049    table ports, active and shadow halves
-u_apb_regs     1,368        1,556    registers
-u_cfg_sync     1,198        1,214    configuration crossing
-u_adapt_ctrl   1,241        1,258    sequencer
-u_obs_fifo     948          968      observation FIFO
-u_obs_capture  672          807      observation capture
+u_align        25,704       26,024   two correlator lanes, fine search, peak
+u_residual     21,604       22,131   residual, envelopes, per-bin accumulation
+u_fwd_path     15,222       15,226   envelope, bin select, complex multiply
+u_update       11,307       11,559   secant step, dividers
+u_ref_capture  4,811        4,959    reference capture and read registers
+u_gain         3,677        3,658    loop gain
+u_tap_tables   2,825        3,013    table ports, active and shadow halves
+u_apb_regs     1,368        1,536    registers
+u_cfg_sync     1,198        1,198    configuration crossing
+u_adapt_ctrl   1,241        1,257    sequencer
+u_obs_fifo     948          966      observation FIFO
+u_obs_capture  672          820      observation capture
 u_obs_front    64           64       observation input registers
-top level      61           8,242    clock tree, hold and port buffers
-total          90,702       101,202  and 17 macros
+top level      61           7,830    clock tree, hold and port buffers
+total          90,702       100,241  and 17 macros
 ============== ============ ======== =========================================
 
-The placed counts hold the cells that the flow added inside each unit. Of the 11,834
-added cells, 5,661 are repair buffers and inverters, 3,650 hold buffers, 580 clock tree
-buffers with 17 more at the memory clock pins, 409 scan-enable buffers, 1,032 restructured
-gates, 266 tie cells and 219 port buffers. 1,334 synthesized cells were removed by repair
-and scan stitching. The layout adds 7,414 tap cells and the fill, which are not counted.
+The placed counts hold the cells that the flow added inside each unit. Of the 10,161
+added cells, 5,368 are repair buffers and inverters, 3,409 hold buffers, 532 clock tree
+buffers with 17 more at the memory clock pins, 359 scan-enable buffers, 266 tie cells and
+210 port buffers. 622 synthesized cells were removed by repair and scan stitching. The
+layout adds 7,414 tap cells and the fill, which are not counted.
 
 Floorplan
 =========
@@ -575,7 +575,7 @@ item           size                   area or share
 ============== ====================== ===========================================
 core           443.61 x 123.66 um     54,857 um2, 458 rows of 8,215 sites
 die            447.93 x 127.98 um     57,326 um2, 3.500 to 1
-utilization                           50.0% at the floorplan (run r10)
+utilization                           50.0% at the floorplan, 53.8% placed (run r13)
 ============== ====================== ===========================================
 
 The first outline applied the ratio to the core and then added the margin, so its die
@@ -607,7 +607,7 @@ east      319 to 444 um         fwd_path under the tx_in pins, between u_tap_ram
 The placer, not a fence, decides where the forward path sits. It gathers the path under
 the tx_in pins in the north half of the east region, and its output registers reach the
 tx_out pins on the south edge across the part of align that spreads east of the banks.
-That route leaves the tx_out budget about 200 ps of slack at SS (run r10). Holding the
+That route leaves the tx_out budget 191 ps of slack at SS (run r13). Holding the
 forward path to a column between the tx_in and tx_out pins was tried on the same netlist
 (run r10). An inclusive region for the column kept timing but added 14% of wire and raised
 the global-route overflow from 84 to 2,232 tracks, because align then split around the
@@ -631,24 +631,29 @@ Power grid
 layer        use                          width and pitch             track share
 ============ ============================ =========================== =============
 M1, M2       rails on every row           0.018 um
-M4           macros' own supply stripes
+M4           macros' own supply stripes                               1.4%
 M5           vertical straps, also on the 0.12 um, a pair every 2.16  15.5%
              macros' M4 stripes           um
-M6           horizontal straps            0.416 um, a pair every 4.32 23.6%
+M6           horizontal straps            0.416 um, a pair every 4.32 23.5%
                                           um
 M7           vertical feed straps         0.544 um, VDD at 10 + 10k   12.5%
                                           um, VSS at 15 + 10k um
 ============ ============================ =========================== =============
 
 One VDD and one VSS feed point stand every 40 um in each direction on the M7 straps (VDD at
-x = 10 + 40i um, VSS at x = 15 + 40i um), at y = 5, 45, 85 and 125 um. The grid takes at most a quarter of the tracks of M4 to M7, and M4
-carries no grid of the block's own. The M6 to M7 vias are spread at 0.08 um, because the
+x = 10 + 40i um, VSS at x = 15 + 40i um), at y = 5, 45, 85 and 125 um, 44 of each over the
+whole die. The grid takes at most a quarter of the tracks of M4 to M7, and on M4 it is
+only the macros' own stripes. The M6 to M7 vias are spread at 0.08 um, because the
 default arrays break the V6 spacing rule. The static drop must stay within 3% of the supply
 with the macro powers of the requirements (1.5 mW for each single-port macro, 0.8 mW for
 each register file) added to each macro's own power on the workload. The three tap tables
 are read in every cycle and draw about 7 mW each beside the forward path, which sets the
 strap widths. The track shares are those of the routed database, measured
-by ``scripts/grid_share.tcl`` (run r08).
+by ``scripts/grid_share.tcl`` (run r13).
+
+With the feed points as ideal sources the block drops 2.80% on VDD (19.6 mV, at
+u_tap_ram_2) and 2.57% on VSS (run r13). In the chip the drop of its grid up to the feed
+points adds to this, so the chip's grid has the remaining 0.2% of the 3% budget.
 
 Clock trees
 ===========
