@@ -8,9 +8,7 @@ seven-layer stack (M1 to M7). Its signal pins lie on the north and south edges, 
 supply enters at feed points on its M7 straps. The function, ports and registers are given
 in the specification and the interface specification.
 
-Figures of the layout come from run r10, the rebuild on the 3.50:1 outline. Sign-off
-figures come from run r09, the full sign-off of the previous outline (442.80 by 129.60 um),
-until the release run replaces them. Each figure names its run.
+Every figure comes from run r13, the run of release 1.0 (commit 640a89b), and names it.
 
 Placement
 =========
@@ -25,11 +23,11 @@ on every side gives the die.
 ================================ ================================ =====
 item                             value                            run
 ================================ ================================ =====
-die                              447.93 x 127.98 um, 57,326 um2   r10
-core                             443.61 x 123.66 um               r10
-die aspect                       3.50:1                           r10
-margin from die to core          2.16 um on every side            r10
-utilization at the floorplan     50.0%                            r10
+die                              447.93 x 127.98 um, 57,326 um2   r13
+core                             443.61 x 123.66 um               r13
+die aspect                       3.50:1                           r13
+margin from die to core          2.16 um on every side            r13
+utilization at the floorplan     50.0%                            r13
 ================================ ================================ =====
 
 Orientation
@@ -64,12 +62,12 @@ west edge (i = 0 to 10, k = 0 to 43).
 ================================= ===================== ============================ =====
 item                              R0                    MY                           run
 ================================= ===================== ============================ =====
-VDD straps                        10 + 10k um           7.93 + 10k um                r10
-VSS straps                        15 + 10k um           2.93 + 10k um                r10
-VDD feed points                   10 + 40i um           37.93 + 40i um               r10
-VSS feed points                   15 + 40i um           32.93 + 40i um               r10
-M5 pin centres                    0.012 + 0.048n um     0.030 + 0.048n um            r10
-instance x for pins on chip track multiple of 0.048 um  0.030 um plus a multiple of  r10
+VDD straps                        10 + 10k um           7.93 + 10k um                r13
+VSS straps                        15 + 10k um           2.93 + 10k um                r13
+VDD feed points                   10 + 40i um           37.93 + 40i um               r13
+VSS feed points                   15 + 40i um           32.93 + 40i um               r13
+M5 pin centres                    0.012 + 0.048n um     0.030 + 0.048n um            r13
+instance x for pins on chip track multiple of 0.048 um  0.030 um plus a multiple of  r13
                                                         0.048 um
 ================================= ===================== ============================ =====
 
@@ -134,9 +132,9 @@ and memories, with the routed parasitics.
 clock      frequency    insertion delay at SS (ps)   insertion delay at FF (ps)   run
                         min / mean / max             min / mean / max
 ========== ============ ============================ ============================ =====
-core_clk   1105.92 MHz  295.7 / 314.8 / 331.8        175.7 / 189.3 / 205.3        r10
-obs_clk    184.32 MHz   78.8 / 79.9 / 80.8           46.4 / 47.6 / 48.2           r10
-apb_clk    100 MHz      163.0 / 167.6 / 169.2        99.9 / 104.2 / 106.1         r10
+core_clk   1105.92 MHz  275.7 / 288.6 / 312.3        166.3 / 176.4 / 190.5        r13
+obs_clk    184.32 MHz   77.5 / 78.8 / 80.0           45.6 / 47.1 / 47.9           r13
+apb_clk    100 MHz      166.8 / 172.5 / 175.1        102.5 / 108.5 / 110.5        r13
 ========== ============ ============================ ============================ =====
 
 The mean is the arrival that the port budgets below count from. The chip's tree for each
@@ -191,9 +189,9 @@ second.
 inputs                                       clock     budget       valid by, SS     unchanged until,       run
                                                                                      SS / FF
 ============================================ ========= ============ ================ ====================== =====
-tx_in_tdata, tx_in_tvalid, frame_strobe      core_clk  360 ps       674.8 ps         314.8 / 189.3 ps       r10
-obs_tdata, obs_tvalid                        obs_clk   2.7 ns       2.78 ns          79.9 / 47.6 ps         r10
-every apb_p* input                           apb_clk   5.5 ns       5.67 ns          167.6 / 104.2 ps       r10
+tx_in_tdata, tx_in_tvalid, frame_strobe      core_clk  360 ps       648.6 ps         288.6 / 176.4 ps       r13
+obs_tdata, obs_tvalid                        obs_clk   2.7 ns       2.78 ns          78.8 / 47.1 ps         r13
+every apb_p* input                           apb_clk   5.5 ns       5.67 ns          172.5 / 108.5 ps       r13
 ============================================ ========= ============ ================ ====================== =====
 
 The block's outputs are valid at the pin by the first time below and do not change before
@@ -204,11 +202,11 @@ the next edge at the mean arrival.
 outputs                                      clock     budget       valid by, SS     unchanged until,       run
                                                                                      SS / FF
 ============================================ ========= ============ ================ ====================== =====
-tx_out_tdata, tx_out_tvalid                  core_clk  410 ps       809.0 ps         314.8 / 189.3 ps       r10
-apb_prdata, apb_pready, apb_pslverr, irq     apb_clk   5.0 ns       5.17 ns          167.6 / 104.2 ps       r10
+tx_out_tdata, tx_out_tvalid                  core_clk  410 ps       782.8 ps         288.6 / 176.4 ps       r13
+apb_prdata, apb_pready, apb_pslverr, irq     apb_clk   5.0 ns       5.17 ns          172.5 / 108.5 ps       r13
 ============================================ ========= ============ ================ ====================== =====
 
-For example, with the chip's transmit registers clocked 314.8 ps after the core_clk edge at
+For example, with the chip's transmit registers clocked 288.6 ps after the core_clk edge at
 the block's pin at SS, the chip has 360 ps from its clock to tx_in_tdata at the pin, its own
 clock-to-output and uncertainty included. irq is a level from an apb_clk register, and a
 receiver on another clock must synchronize it. In the shift mode each port gets 3.0 ns in
@@ -223,23 +221,23 @@ scan_in[n] to scan_out[n]. ASAP7's scan flop has only an inverted output, and so
 between flops pass through inverters of the layout's buffering, so a chain returns its
 data either inverted or not, as the table gives. Each chain ends on a flop with a reset, so
 scan_out is known after reset in the functional mode as well. The table comes from the
-scan shift simulation of the final netlist of run r10 (``make scan-shift``), which shifted
+scan shift simulation of the final netlist of run r13 (``make scan-shift``), which shifted
 random data through all 32 chains, 13,961 flops, with no wrong bit. Positions are pin
 centres in R0, and under MY each x becomes 447.93 - x.
 
 ======= ========= ====== ========= ============== ===============
 chain   clock     flops  inverted  scan_in x (um) scan_out x (um)
 ======= ========= ====== ========= ============== ===============
-0       core_clk  444    no        5.58           12.40
-1       core_clk  444    no        19.21          26.03
+0       core_clk  445    yes       5.58           12.40
+1       core_clk  443    yes       19.21          26.03
 2       core_clk  444    no        32.89          39.71
 3       core_clk  445    yes       46.52          53.34
 4       core_clk  443    yes       60.16          66.97
 5       core_clk  444    no        73.84          80.65
 6       core_clk  444    no        87.47          94.28
 7       core_clk  444    no        101.10         107.96
-8       core_clk  444    no        114.78         121.60
-9       core_clk  445    yes       128.41         135.23
+8       core_clk  445    yes       114.78         121.60
+9       core_clk  444    no        128.41         135.23
 10      core_clk  444    no        142.09         148.91
 11      core_clk  445    yes       155.72         162.54
 12      apb_clk   361    yes       169.36         176.17
@@ -251,15 +249,15 @@ chain   clock     flops  inverted  scan_in x (um) scan_out x (um)
 18      core_clk  444    no        258.11         264.92
 19      core_clk  444    no        271.74         278.56
 20      core_clk  445    yes       285.37         292.24
-21      core_clk  444    no        299.05         305.87
-22      core_clk  444    no        312.68         319.50
-23      core_clk  444    no        326.32         333.18
+21      core_clk  443    yes       299.05         305.87
+22      core_clk  443    yes       312.68         319.50
+23      core_clk  445    yes       326.32         333.18
 24      core_clk  444    no        340.00         346.81
 25      core_clk  445    yes       353.63         360.44
 26      core_clk  445    yes       367.31         374.12
-27      core_clk  442    no        380.94         387.76
-28      core_clk  444    no        394.57         401.39
-29      core_clk  444    no        408.25         415.07
+27      core_clk  445    yes       380.94         387.76
+28      core_clk  441    yes       394.57         401.39
+29      core_clk  445    yes       408.25         415.07
 30      core_clk  445    yes       421.88         428.70
 31      obs_clk   277    yes       435.52         442.38
 ======= ========= ====== ========= ============== ===============
@@ -279,9 +277,9 @@ them. Positions are in R0, and the MY positions are given under Placement.
 =========== ========================= =========================== ================== =====
 net         M7 straps, 0.544 um wide  feed points, x              feed points, y     run
 =========== ========================= =========================== ================== =====
-VDD         x = 10 to 440 um, every   10 to 410 um, every 40 um   5, 45, 85, 125 um  r10
+VDD         x = 10 to 440 um, every   10 to 410 um, every 40 um   5, 45, 85, 125 um  r13
             10 um
-VSS         x = 15 to 445 um, every   15 to 415 um, every 40 um   5, 45, 85, 125 um  r10
+VSS         x = 15 to 445 um, every   15 to 415 um, every 40 um   5, 45, 85, 125 um  r13
             10 um
 =========== ========================= =========================== ================== =====
 
@@ -297,9 +295,9 @@ drop only what the block leaves.
 ======================================== ======================================== =====
 figure                                   value                                    run
 ======================================== ======================================== =====
-static drop of the block, worst rail     2.71% (19.0 mV)                          r09
-left for the chip's grid                 0.29% (about 2 mV)                       r09
-power on the workload, TT                104.2 mW, of which 73.8 mW in the macros r09
+static drop of the block, VDD and VSS    2.80% (19.6 mV), 2.57% (18.0 mV)         r13
+left for the chip's grid                 0.20% (about 1.4 mV)                     r13
+power on the workload, TT                104.1 mW, of which 73.8 mW in the macros r13
 ======================================== ======================================== =====
 
 What the views rest on
@@ -314,10 +312,10 @@ memory timing               The 17 memories have a typical Liberty view only, de
 one set of RC rules         The kit gives one extraction rule set, which serves SS, TT and FF
                             alike, so one SPEF stands for every corner.
 DRC on a sample             DRC ran on a fifth of the die's 10 um windows (117 of 585 in run
-                            r09). It found 0 violations, and 122,913 markers in 12 rules that
+                            r13). It found 0 violations, and 122,119 markers in 12 rules that
                             stock blocks break too, which it does not judge.
 LVS without devices         The kit has no LVS deck, so LVS traced the metal to the cells' pins
-                            without device extraction (0 opens, 0 shorts in run r09).
+                            without device extraction (0 opens, 0 shorts in run r13).
 antennas                    The kit has no antenna rules, and antennas were not checked.
 memories in the GDS         The kit has no layout for the memories, so the GDS holds them as
                             empty cells.
