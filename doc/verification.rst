@@ -77,12 +77,12 @@ simulator (``make sim``).
 Coverage and mutants
 ====================
 
-Sign-off's coverage check gives 98.6% of the RTL's lines and 97.7% of its branches (run r09).
+Sign-off's coverage check gives 98.6% of the RTL's lines and 97.7% of its branches (runs r09 and r13).
 What is not reached is mostly the default arm of state machines, a few races in the
 handshakes (``cfg_sync``), and the saturation of the accumulators and of e.
 
 The mutant check catches 28 of 30 mutants over all modules and 16 of 20 in control logic,
-against bars of 26 and 14 (run r09). The survivors of this draw were each traced by hand,
+against bars of 26 and 14 (runs r09 and r13, the same draw). The survivors of this draw were each traced by hand,
 and we found no stimulus at the ports that shows them:
 
 =================================== ======================================================
@@ -119,8 +119,10 @@ check                        what it does
 
 On the routed netlist of the final layout, all 32 chains shift their 13,961 flops with no
 wrong bit, and no control output or scan output is unknown after reset, also after a scan
-shift (run r08). Each chain ends on a flop with a reset, so that its scan output is known
-in the functional mode. Each of these checks was seen to refuse a bad input
+shift (run r13). Each chain ends on a flop that a reset synchronizer clears through one gate
+at most, so that its scan output is known in the functional mode. The reset check on the
+final netlist found two chains that ended otherwise, in runs r11 and r12, before the
+stitching traced the reset (see the record of run r13). Each of these checks was seen to refuse a bad input
 (``make test-scan-shift``, ``test-reset-x-sim``, ``test-vt-share``), and CI runs those
 tests on every landing.
 
