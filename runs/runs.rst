@@ -111,3 +111,36 @@ rest on the macros' typical-only view are estimates.
      - 0 router markers
      - 14,580
      - r10_outline.rst
+   * - r11
+     - ac97584
+     - hand-off and full sign-off from a clean checkout, SIGNOFF PASS; own reset check
+       failed on scan_out[13]
+     - +22.9 (sign-off)
+     - 0
+     - +14.0 at FF (sign-off)
+     - 113 tracks at the end of global route
+     - 0 violations, LVS pass
+     - 14,640
+     - r13_release.rst
+   * - r12
+     - 275bb7f
+     - hand-off from a clean checkout; own reset check failed on scan_out[31], sign-off
+       not run
+     - +21.4 (ECO stage)
+     - 0
+     - +14.4 at FF (ECO stage)
+     - 87 tracks at the end of global route
+     - 0 router markers
+     - 14,591
+     - r13_release.rst
+   * - r13
+     - 640a89b
+     - release 1.0: hand-off, full sign-off and the release run from a clean checkout,
+       SIGNOFF PASS, every own check passed
+     - +19.3 (sign-off)
+     - 0
+     - +12.3 at FF (sign-off)
+     - 90 tracks at the end of global route
+     - 0 violations, LVS pass
+     - 14,547
+     - r13_release.rst
