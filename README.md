@@ -5,12 +5,12 @@ lookup-table memory polynomial to the transmit stream at 1105.92 MHz, one comple
 cycle with a fixed latency of 14 cycles, and adapts its tables from a subsampled
 observation of the PA output (matched-filter alignment, loop gain, per-bin secant update,
 swap at a frame boundary). The block is a 447.93 x 127.98 um strip, closed flat on ASAP7
-with M1 to M7 only and 17 SRAM macros, and the chip places two of it. The specification is
+with M1 to M7 only and 17 SRAM macros, and the chip places two of them. The specification is
 in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the integration
 notes in `doc/integration.rst`, the review of the plan in `doc/design_review.rst` and the
 verification in `doc/verification.rst`.
 
-![Routed block of release 1.0 (run r11, commit 640a89b), cells coloured by top-level unit, macros labelled by group](doc/images/routed.png)
+![Routed block of release 1.0 (run r13, commit 640a89b), cells coloured by top-level unit, macros labelled by group](doc/images/routed.png)
 
 North is at the top. From the west: the accumulators and the secant RAM beside the
 residual and update logic, the eight reference banks in pairs with the reference capture
@@ -21,10 +21,10 @@ tree, repair and scan buffers) are grey. The picture is made by `make picture`.
 
 ## Targets and results
 
-Release 1.0 is commit 640a89b. Every figure below comes from its run r11: `make handoff`
+Release 1.0 is commit 640a89b. Every figure below comes from its run r13: `make handoff`
 and `make signoff SIGNOFF_RECORD=--record` from a clean checkout of that commit, then
 `signoff run signoff/dolerite_dpd.toml --release`. Runs are listed in `runs/runs.rst`, and
-`runs/r11_release.rst` holds the excerpts of the reports and the comparison with run r09.
+`runs/r13_release.rst` holds the excerpts of the reports and the comparison with run r09.
 
 | target (SS, 0.63 V, 100 C, with OCV) | required | measured, run r13 |
 |---|---|---|
@@ -49,11 +49,12 @@ and `make signoff SIGNOFF_RECORD=--record` from a clean checkout of that commit,
 
 ## Status
 
-Release 1.0 is **signed off**: from a clean checkout of commit 640a89b, `make handoff` built and
-checked the hand-off, `make signoff SIGNOFF_RECORD=--record` gave SIGNOFF PASS with 28
-checks passed and every own check of the project passed, and `signoff run
-signoff/dolerite_dpd.toml --release` passed with nothing open (SIGNOFF PASS, 29 checks passed) (run r13). `signoff/pending` is
-empty, and `runs/signoff.csv` holds the run's figures. Commits after 640a89b change only
+Release 1.0 is **signed off** (run r13). From a clean checkout of commit 640a89b,
+`make handoff` built and checked the hand-off, `make signoff SIGNOFF_RECORD=--record` gave
+SIGNOFF PASS with 28 checks passed and every own check of the project passed, and
+`signoff run signoff/dolerite_dpd.toml --release` passed with nothing open (SIGNOFF PASS,
+29 checks passed). `signoff/pending` is empty, and `runs/signoff.csv` holds the run's
+figures. Commits after 640a89b change only
 documents and run records.
 
 The RTL was frozen at commit c9ee146. One RTL change came after the freeze, for the six
@@ -62,7 +63,7 @@ redrawn after it from 442.80 x 129.60 um (3.417:1) to 447.93 x 127.98 um (3.500:
 the frozen area (the specification, sections Floorplan and RTL freeze).
 
 Open points:
-- The size is about 101,000 placed cells against the plan's 52,000. No accepted value of
+- The size is about 100,000 placed cells against the plan's 52,000. No accepted value of
   CORR_LAGS comes nearer (the specification, section Size).
 - The macros have typical-only timing views, so their paths and power are estimates. One
   RC rule set serves every corner.
@@ -70,8 +71,12 @@ Open points:
   without device extraction, because the kit has no LVS deck.
 - The block's static drop takes 2.80% of the rail's 3%, which leaves the chip's grid
   0.2% up to the feed points (the integration notes, section Power).
-- The forward path is placed without a fence; a fenced column cost wire and routability
-  (run r10).
+- The forward path is placed without a fence, so it sits under the transmit input pins and
+  not in a column down to the output pins. A fenced column cost wire and routability (run
+  r10).
+- A comment in the sign-off configuration still gives the M7 straps' span of the earlier
+  outline (y = 2.2 to 127.4 um, now 2.15 to 125.83 um). It changes nothing, and it waits
+  for the next release run, since only documents may change after 640a89b.
 - Known weaknesses of the verification and of the own checks are listed in
   `doc/verification.rst`, among them an ENABLE change during a capture, which is not
   refused.
