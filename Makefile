@@ -222,6 +222,9 @@ views: $(VIEW_FILES) $(foreach corner,SS TT FF,$(VIEW_DIR)/$(DESIGN)_$(corner).l
 # Hand-off folder for chip integration, with its checks
 include handoff.mk
 
+# ECO 1 on the release 1.0 layout
+include eco.mk
+
 # Floorplan and scan targets on the placed design, and the check's refusal of a pin on the east edge
 FLOORPLAN_CHECK_ARGS := --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLOW_DIR)/4_3_place_global.def --chains \
 	--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
