@@ -10,14 +10,19 @@ SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ
 	$(wildcard $(foreach group,INVBUF SIMPLE AO OA,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# Synthesis writes the netlist, its inner stages for the equivalence check, and the cell counts by unit
+# Synthesis writes the netlist, its inner stages for the equivalence check, and the cell counts by unit,
+# into the folder $(1) from the RTL files $(2)
+define run_synth
+	@mkdir -p $(1)/logs
+	rm -rf $(1)/1_synth_stages
+	$(SYNTH) --run-record $(1)/logs/1_synth.record $(SYNTH_SCRIPT) $(1) $(2) > $(1)/logs/1_synth.log 2>&1 \
+		|| { tail -20 $(1)/logs/1_synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(1)/logs/1_synth.log
+	@cat $(1)/1_synth_units.txt
+endef
+
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sha256
-	@mkdir -p $(LOG_DIR)
-	rm -rf $(FLOW_DIR)/1_synth_stages
-	$(SYNTH) --run-record $(LOG_DIR)/1_synth.record $(SYNTH_SCRIPT) $(FLOW_DIR) $(RTL_FILES) > $(LOG_DIR)/1_synth.log 2>&1 \
-		|| { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
-	@grep -E "FLOW-040|PROOF-001" $(LOG_DIR)/1_synth.log
-	@cat $(FLOW_DIR)/1_synth_units.txt
+	$(call run_synth,$(FLOW_DIR),$(RTL_FILES))
 
 # A layout script in the place-and-route tool, with its log
 define run_layout

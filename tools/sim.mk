@@ -59,6 +59,7 @@ SCAN_SHIFT_SIM := $(SIM) sim -f {files} --top {top} --timescale 1ns/1ps --thread
 # Four-state reset runs in poppy: from X, every reset with the clocks running, a scan shift of random data,
 # and the resets again, after which no control output may be unknown
 RESET_X_DIR := $(CHECK_DIR)/reset_x
+RESET_X_RTL ?= $(RTL_FILES)
 RESET_X_NETLIST ?= $(FLOW_DIR)/1_synth.v
 RESET_X_STITCHED ?= $(FLOW_DIR)/4_3_place_global.v
 RESET_X_FLAGS := --top reset_x_tb --seed $(SIM_SEED) --timescale 1ns/1ps --threads 4
@@ -76,7 +77,7 @@ define reset_x_run
 endef
 
 reset-x-sim: $(CHECK_CELLS)
-	$(call reset_x_run,rtl,$(SIM_MODELS) $(RTL_FILES))
+	$(call reset_x_run,rtl,$(SIM_MODELS) $(RESET_X_RTL))
 	$(call reset_x_run,netlist,$(CHECK_CELLS) $(SIM_MODELS) $(RESET_X_NETLIST))
 
 # Repair resizes the clock gates, so the larger sizes get wrappers around the modelled one
