@@ -15,7 +15,27 @@ export FLOW_HOME FLOW_DIR STACK_DIR PLATFORM_DIR FLOW_THREADS
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := sdc/func.sdc sdc/shift.sdc sdc/crossings.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+BLOCK_CONFIG := signoff/$(DESIGN).toml
+
+# Release that the finished-layout targets take: views, layout checks, reports, hand-off and sign-off.
+# Release 1.1 is ECO 1 on release 1.0's routed database, which build/flow still rebuilds unchanged.
+RELEASE ?= 1.1
+ECO_DIR := build/eco1
+ECO_FLOW := $(ECO_DIR)/flow
+ifeq ($(RELEASE),1.0)
+LAYOUT_DIR := $(FLOW_DIR)
+LAYOUT_STAGE := 9_eco
+SIGNOFF_CONFIG := $(BLOCK_CONFIG)
+else ifeq ($(RELEASE),1.1)
+LAYOUT_DIR := $(ECO_FLOW)
+LAYOUT_STAGE := 10_eco1
+SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+LAYOUT_DB := $(LAYOUT_DIR)/$(LAYOUT_STAGE).odb
+LAYOUT_LOGS := $(LAYOUT_DIR)/logs
+LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
 
 .PHONY: picture signoff check-floorplan-final all stack test-stack synth floorplan place ci-flow check-floorplan early equivalence test model-test signoff-design clean-flow FORCE \
 	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views \
@@ -124,29 +144,30 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/9_eco.odb
 	@test -f $@
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/def_to_gds.py
+%/final.gds: %/final.def scripts/def_to_gds.py
 	$(PYTHON_EXE) scripts/def_to_gds.py --def $< --lyt $(KLAYOUT_TECH) $(addprefix --lef ,$(LAYOUT_LEFS)) \
-		$(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake(ram|regfile)_.*' --out $@ > $(LOG_DIR)/final_gds.log 2>&1 \
-		|| { tail -20 $(LOG_DIR)/final_gds.log; exit 1; }
+		$(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake(ram|regfile)_.*' --out $@ > $*/logs/final_gds.log 2>&1 \
+		|| { tail -20 $*/logs/final_gds.log; exit 1; }
 
-gds: $(FLOW_DIR)/final.gds
+gds: $(LAYOUT_DIR)/final.gds
 
 # Own checks of the finished layout
 layout-checks: check-gds-layers check-grid-share clock-report
 
-check-gds-layers: $(FLOW_DIR)/final.gds
+check-gds-layers: $(LAYOUT_DIR)/final.gds
 	$(PYTHON_EXE) scripts/check_gds_layers.py --lyt $(KLAYOUT_TECH) $<
 
-check-grid-share: $(FLOW_DIR)/9_eco.odb
-	LAYOUT_DB=$< GRID_SHARE_REPORT=$(FLOW_DIR)/reports/grid_share.rpt \
-		$(call run_layout,scripts/grid_share.tcl,$(LOG_DIR)/grid_share.log)
-	@cat $(FLOW_DIR)/reports/grid_share.rpt
+check-grid-share: $(LAYOUT_DB)
+	LAYOUT_DB=$< GRID_SHARE_REPORT=$(LAYOUT_REPORTS)/grid_share.rpt \
+		$(call run_layout,scripts/grid_share.tcl,$(LAYOUT_LOGS)/grid_share.log)
+	@cat $(LAYOUT_REPORTS)/grid_share.rpt
 
-clock-report: $(FLOW_DIR)/9_eco.odb
+clock-report: $(LAYOUT_DB)
 	for corner in SS FF; do \
-		CLOCK_CORNER=$$corner LAYOUT_DB=$< LAYOUT_SPEF=$(FLOW_DIR)/9_eco.spef CLOCK_REPORT=$(FLOW_DIR)/reports/clock_$$corner.rpt \
-			$(call run_layout,scripts/clock_report.tcl,$(LOG_DIR)/clock_$$corner.log); \
-		cat $(FLOW_DIR)/reports/clock_$$corner.rpt; \
+		CLOCK_CORNER=$$corner LAYOUT_DB=$< LAYOUT_SPEF=$(LAYOUT_DIR)/$(LAYOUT_STAGE).spef \
+			CLOCK_REPORT=$(LAYOUT_REPORTS)/clock_$$corner.rpt \
+			$(call run_layout,scripts/clock_report.tcl,$(LAYOUT_LOGS)/clock_$$corner.log); \
+		cat $(LAYOUT_REPORTS)/clock_$$corner.rpt; \
 	done
 
 # Each check must refuse its bad input
@@ -171,26 +192,26 @@ test-layout-checks: $(STACK_FILES)
 # corner. Sign-off's own extraction of a corner is read when it is newer than the layout, and the ECO
 # stage's extraction otherwise.
 PATH_SESSIONS ?= func:SS func:FF shift:SS shift:FF
-SIGNOFF_SPEF_DIR := build/signoff/$(DESIGN)/parasitics
+SIGNOFF_SPEF_DIR := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics
 
-path-report: $(FLOW_DIR)/9_eco.odb
-	@mkdir -p $(LOG_DIR) $(FLOW_DIR)/reports
-	@rm -f $(FLOW_DIR)/reports/paths.rpt
+path-report: $(LAYOUT_DB)
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	@rm -f $(LAYOUT_REPORTS)/paths.rpt
 	@for session in $(PATH_SESSIONS); do \
 		mode=$${session%:*}; corner=$${session#*:}; \
 		spef=$(SIGNOFF_SPEF_DIR)/$$corner.spef; \
-		if [ ! $$spef -nt $< ]; then spef=$(FLOW_DIR)/9_eco.spef; fi; \
-		report=$(FLOW_DIR)/reports/paths_$${mode}_$$corner.rpt; \
+		if [ ! $$spef -nt $< ]; then spef=$(LAYOUT_DIR)/$(LAYOUT_STAGE).spef; fi; \
+		report=$(LAYOUT_REPORTS)/paths_$${mode}_$$corner.rpt; \
 		echo "path-report: $$mode mode at $$corner with $$spef"; \
 		PATH_MODE=$$mode PATH_CORNER=$$corner LAYOUT_DB=$< LAYOUT_SPEF=$$spef PATH_REPORT=$$report \
-			$(call run_layout,scripts/path_report.tcl,$(LOG_DIR)/paths_$${mode}_$$corner.log); \
-		cat $$report >> $(FLOW_DIR)/reports/paths.rpt; \
+			$(call run_layout,scripts/path_report.tcl,$(LAYOUT_LOGS)/paths_$${mode}_$$corner.log); \
+		cat $$report >> $(LAYOUT_REPORTS)/paths.rpt; \
 	done
-	@cat $(FLOW_DIR)/reports/paths.rpt
+	@cat $(LAYOUT_REPORTS)/paths.rpt
 
 # Cells per unit as synthesized and as placed, and the cells that the flow added
-size-report: $(FLOW_DIR)/final.def
-	tclsh scripts/size_report.tcl -units $(FLOW_DIR)/1_synth_units.txt -def $< -out $(FLOW_DIR)/reports/size.rpt
+size-report: $(LAYOUT_DIR)/final.def
+	tclsh scripts/size_report.tcl -units $(LAYOUT_DIR)/1_synth_units.txt -def $< -out $(LAYOUT_REPORTS)/size.rpt
 
 # Each report must refuse its bad input
 test-reports:
@@ -208,16 +229,17 @@ test-reports:
 	@echo "test-reports: the path report refused: $$(grep -o 'path_report: .*' $(BAD_DIR)/paths.log | head -1)"
 
 # Hand-off views
-VIEW_DIR := $(FLOW_DIR)/views
+VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_FILES := $(addprefix $(VIEW_DIR)/$(DESIGN).,lef v spef sdc)
+VIEW_ENV := FLOW_DIR=$(LAYOUT_DIR) FINAL_STAGE=$(LAYOUT_STAGE)
 
-$(VIEW_FILES) &: $(FLOW_DIR)/9_eco.odb flow/views.tcl
-	$(call run_layout,flow/views.tcl,$(LOG_DIR)/views.log)
+$(VIEW_FILES) &: $(LAYOUT_DB) flow/views.tcl
+	$(VIEW_ENV) $(call run_layout,flow/views.tcl,$(LAYOUT_LOGS)/views.log)
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/9_eco.odb $(VIEW_DIR)/$(DESIGN).spef flow/timing_model.tcl flow/corners.tcl
-	VIEW_CORNER=$* $(call run_layout,flow/timing_model.tcl,$(LOG_DIR)/timing_model_$*.log)
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DB) $(VIEW_DIR)/$(DESIGN).spef flow/timing_model.tcl flow/corners.tcl
+	$(VIEW_ENV) VIEW_CORNER=$* $(call run_layout,flow/timing_model.tcl,$(LAYOUT_LOGS)/timing_model_$*.log)
 
-views: $(VIEW_FILES) $(foreach corner,SS TT FF,$(VIEW_DIR)/$(DESIGN)_$(corner).lib) $(FLOW_DIR)/final.gds
+views: $(VIEW_FILES) $(foreach corner,SS TT FF,$(VIEW_DIR)/$(DESIGN)_$(corner).lib) $(LAYOUT_DIR)/final.gds
 
 # Hand-off folder for chip integration, with its checks
 include handoff.mk
@@ -243,13 +265,13 @@ check-floorplan: ci-flow
 
 # Constraints and taps on the placed design
 early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_3_place_global.def --out build/signoff/early
+	signoff run $(BLOCK_CONFIG) --early $(FLOW_DIR)/4_3_place_global.def --out build/signoff/early
 
 # Mutants run on every landing since the bench first passed, and coverage since the RTL freeze
 SIGNOFF_JOBS ?= 12
 
 signoff-design: stack
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/design
+	signoff run $(BLOCK_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/design
 
 model-test:
 	python3 model/test_model.py
@@ -263,8 +285,8 @@ SIGNOFF_RECORD ?=
 FINAL_NETLIST := $(VIEW_DIR)/$(DESIGN).v
 OWN_CHECKS := scan-shift reset-x-sim reset-x-sim-stitched vt-share check-grid-share check-gds-layers clock-report check-floorplan-final
 
-check-floorplan-final: $(FLOW_DIR)/final.def
-	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLOW_DIR)/final.def --chains \
+check-floorplan-final: $(LAYOUT_DIR)/final.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(LAYOUT_DIR)/final.def --chains \
 		--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
@@ -273,19 +295,19 @@ signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST) RESET_X_STITCHED=$(FINAL_NETLIST) \
-			VT_SHARE_DESIGN=$(FLOW_DIR)/final.def \
+			RESET_X_RTL="$(RELEASE_RTL_FILES)" RESET_X_NETLIST=$(LAYOUT_DIR)/1_synth.v VT_SHARE_DESIGN=$(LAYOUT_DIR)/final.def \
 			|| { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
 
 # Floorplan picture of the routed layout for the README (doc/images/routed.png is a copy)
-$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def scripts/layout_picture.py scripts/check_floorplan.py
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.py scripts/check_floorplan.py
 	$(PYTHON_EXE) scripts/layout_picture.py --def $< $(addprefix --lef ,$(filter-out $(STACK_DIR)/%,$(LAYOUT_LEFS))) --out $@ --width 1000
 
-picture: $(FLOW_DIR)/routed.png
+picture: $(LAYOUT_DIR)/routed.png
 
 # What CI runs
-test: signoff-design model-test test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports \
+test: signoff-design eco-design model-test test-eco-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports \
 	ci-flow check-floorplan equivalence early
 
 clean-flow:

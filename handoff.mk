@@ -1,6 +1,6 @@
 # Hand-off to chip integration: the views of one run gathered in build/handoff, checked and listed; included by the top Makefile
 
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := build/handoff/$(RELEASE)
 HANDOFF_RUN ?=
 KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -18,7 +18,7 @@ endif
 endif
 
 # GDS and the views of the routed block
-$(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -27,16 +27,16 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES)): $(HANDOFF_DIR)/%: $(VIEW_DIR)/%
 	cp $< $@
 
 # Tap and fill cells are in the layout but not in the netlist
-$(HANDOFF_DIR)/physical_cells.txt: $(FLOW_DIR)/final.def $(HANDOFF_DIR)/$(DESIGN).v scripts/physical_cells.py
+$(HANDOFF_DIR)/physical_cells.txt: $(LAYOUT_DIR)/final.def $(HANDOFF_DIR)/$(DESIGN).v scripts/physical_cells.py
 	$(PYTHON_EXE) scripts/physical_cells.py --def $< --netlist $(HANDOFF_DIR)/$(DESIGN).v --lef $(HANDOFF_LEFS) --out $@
 
 # Constraints of each mode with plain values, read on the routed block with its parasitics
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(FLOW_DIR)/9_eco.odb $(VIEW_DIR)/$(DESIGN).spef sdc/%.sdc sdc/crossings.sdc \
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(LAYOUT_DB) $(VIEW_DIR)/$(DESIGN).spef sdc/%.sdc sdc/crossings.sdc \
 		scripts/handoff_sdc.tcl flow/corners.tcl
-	@mkdir -p $(dir $@) $(LOG_DIR)
-	SDC_MODE=$* HANDOFF_SDC=$@ LAYOUT_SPEF=$(VIEW_DIR)/$(DESIGN).spef \
-		$(call run_layout,scripts/handoff_sdc.tcl,$(LOG_DIR)/handoff_sdc_$*.log)
-	@tail -1 $(LOG_DIR)/handoff_sdc_$*.log
+	@mkdir -p $(dir $@) $(LAYOUT_LOGS)
+	$(VIEW_ENV) SDC_MODE=$* HANDOFF_SDC=$@ LAYOUT_SPEF=$(VIEW_DIR)/$(DESIGN).spef \
+		$(call run_layout,scripts/handoff_sdc.tcl,$(LAYOUT_LOGS)/handoff_sdc_$*.log)
+	@tail -1 $(LAYOUT_LOGS)/handoff_sdc_$*.log
 
 # Stack set-up with the kit files that it reads and the files that it writes
 $(HANDOFF_DIR)/stack_setup.tcl: scripts/stack_setup.tcl
@@ -54,18 +54,18 @@ $(HANDOFF_DIR)/stack_setup.sha256: $(STACK_SOURCES) $(STACK_FILES)
 handoff-checks: check-handoff-lef check-handoff-gds $(addprefix check-handoff-sdc-,func shift) \
 	$(addprefix check-handoff-lib-,SS TT FF)
 
-check-handoff-lef: $(HANDOFF_DIR)/$(DESIGN).lef $(FLOW_DIR)/final.def
-	$(PYTHON_EXE) scripts/check_lef_view.py $< --def $(FLOW_DIR)/final.def --rtl rtl/$(DESIGN).sv --top $(DESIGN) \
+check-handoff-lef: $(HANDOFF_DIR)/$(DESIGN).lef $(LAYOUT_DIR)/final.def
+	$(PYTHON_EXE) scripts/check_lef_view.py $< --def $(LAYOUT_DIR)/final.def --rtl rtl/$(DESIGN).sv --top $(DESIGN) \
 		--tech $(KIT_TECH_LEF)
 
 check-handoff-gds: $(HANDOFF_DIR)/$(DESIGN).gds
 	$(PYTHON_EXE) scripts/check_gds_layers.py --lyt $(KLAYOUT_TECH) $<
 
 check-handoff-sdc-%: $(HANDOFF_DIR)/$(DESIGN)_%.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef
-	@mkdir -p $(LOG_DIR)
+	@mkdir -p $(LAYOUT_LOGS)
 	VIEW_SDC=$< VIEW_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN).spef VIEW_CORNER=SS \
-		$(call run_layout,scripts/check_sdc_view.tcl,$(LOG_DIR)/check_sdc_view_$*.log)
-	@grep "^check_sdc_view:" $(LOG_DIR)/check_sdc_view_$*.log
+		$(call run_layout,scripts/check_sdc_view.tcl,$(LAYOUT_LOGS)/check_sdc_view_$*.log)
+	@grep "^check_sdc_view:" $(LAYOUT_LOGS)/check_sdc_view_$*.log
 
 check-handoff-lib-%: $(HANDOFF_DIR)/$(DESIGN)_%.lib
 	$(PYTHON_EXE) scripts/check_liberty_view.py $< --rtl rtl/$(DESIGN).sv --top $(DESIGN) \

@@ -10,7 +10,7 @@ file mkdir $view_dir
 foreach lib [corner_libraries $corner] {
   read_liberty $lib
 }
-read_db $flow_dir/9_eco.odb
+read_db $flow_dir/[setting FINAL_STAGE 9_eco].odb
 set_thread_count $thread_count
 
 # Port drivers stay out of the model, which would otherwise count the slow library's

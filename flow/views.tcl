@@ -1,6 +1,6 @@
 # Abstract, netlist, parasitics and constraints of the finished block
 source flow/settings.tcl
-set block [open_stage 9_eco]
+set block [open_stage [setting FINAL_STAGE 9_eco]]
 set ::clock_tree_built 1
 load_timing
 

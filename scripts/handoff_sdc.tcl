@@ -9,7 +9,7 @@ set out_file $::env(HANDOFF_SDC)
 # Routed block at SS and FF
 # The parasitics go in before the constraints, so that the helper measures the clock arrivals with the
 # wires. With both corners loaded it picks the register nearest the mean at each of them.
-set block [open_stage_corners 9_eco]
+set block [open_stage_corners [setting FINAL_STAGE 9_eco]]
 read_spef $spef_file
 set ::clock_tree_built 1
 read_sdc $mode_sdc
