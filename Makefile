@@ -295,7 +295,7 @@ signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST) RESET_X_STITCHED=$(FINAL_NETLIST) \
-			RESET_X_RTL="$(RELEASE_RTL_FILES)" RESET_X_NETLIST=$(LAYOUT_DIR)/1_synth.v VT_SHARE_DESIGN=$(LAYOUT_DIR)/final.def \
+			RESET_X_RTL="$(RELEASE_RTL_FILES)" RESET_X_NETLIST=$(RELEASE_SYNTH) VT_SHARE_DESIGN=$(LAYOUT_DIR)/final.def \
 			|| { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status

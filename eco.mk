@@ -15,11 +15,13 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # other endpoint must come out unchanged
 ECO_SCOPE := u_adapt_ctrl/
 
-# RTL of the release that the own checks simulate
+# RTL and synthesized netlist of the release that the own checks simulate
 ifeq ($(RELEASE),1.0)
 RELEASE_RTL_FILES = $(RTL_FILES)
+RELEASE_SYNTH := $(FLOW_DIR)/1_synth.v
 else
 RELEASE_RTL_FILES = $(ECO_RTL_FILES)
+RELEASE_SYNTH := $(ECO_DIR)/synth/1_synth.v
 endif
 
 .PHONY: eco-source eco-design eco-synth eco1 test-eco-scripts

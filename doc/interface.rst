@@ -74,7 +74,7 @@ name          addr  access reset        fields
 ID            0x000 RO     0x44504431   block identifier
 CTRL          0x004 RW     0x00000000   [0] ENABLE (core); [8] START, write 1 to start, reads 0
 STATUS        0x008 RO     0x00000000   [0] BUSY, [1] UPDATE_READY, [2] INIT_DONE, [3] ERROR,
-                                        [7:4] ERROR_CODE
+                                        [7:4] ERROR_CODE (1 to 7)
 IRQ_STATUS    0x00C W1C    0x00000000   [0] READY, [1] SWAPPED, [2] ERROR
 IRQ_ENABLE    0x010 RW     0x00000000   [2:0] enable of each cause
 ENV_SHIFT     0x014 RW     0x00000019   [4:0] envelope shift (core)
@@ -112,9 +112,10 @@ iteration ends with an error. RESULT_LAG, RESULT_GAIN and RESULT_PEAK are update
 READY or with an ERROR from the gain checks. STATUS.ERROR and ERROR_CODE hold the last
 error until the next START is taken. ERROR_CODE is 1 for the energy floor, 2 for the
 correlation floor, 3 for the gain window, 4 for an observation reset during the capture,
-5 for a gap in either stream during the capture and 6 for an observation capture that has
-not finished 8,192 core cycles after the capture strobe. The specification gives the
-rules.
+5 for a gap in either stream during the capture, 6 for an observation capture that has
+not finished 8,192 core cycles after the capture strobe and, from release 1.1, 7 for
+CTRL.ENABLE low at any time from the capture strobe to the end of the capture. Where causes meet, the
+lowest of 4 to 7 is reported. The specification gives the rules.
 
 Errors
 ======

@@ -173,9 +173,11 @@ ERROR_CODE cause
 4          observation reset while the observation capture waits or stores
 5          a gap in either stream during the capture
 6          observation capture not finished 8,192 core cycles after the capture strobe
+7          CTRL.ENABLE low at some time during the capture (release 1.1)
 ========== ===========================================================================
 
-Where several causes meet in one iteration, code 4 is reported before 5 and 5 before 6.
+Where several causes meet in one iteration, code 4 is reported before 5, 5 before 6 and 6
+before 7.
 After any error the block still waits for the reference capture and the snapshot to end,
 so that the banks are quiet before the next START.
 
@@ -190,8 +192,35 @@ pair (F_prev, e_prev) and the next (F, e), with F the written value, are two poi
 same residual curve. The other (core)
 registers are taken where they are used: OBS_DELAY at the capture strobe, the floors and
 the window at the gain step, ALPHA, MU and SECANT_THRESH at the start of the update, and
-ENABLE at once. Software should keep ENABLE set through an iteration, because the snapshot
-holds the table's coefficients and not the unity that a cleared ENABLE transmits.
+ENABLE at once.
+
+ENABLE during an iteration
+--------------------------
+
+The snapshot holds the table's coefficients, so an iteration can only learn from a capture
+that the table transmitted. From release 1.1 the sequencer watches the core's copy of
+ENABLE from the cycle after the capture strobe until the capture has ended (the reference
+capture, the observation capture and the snapshot). If ENABLE is low in any of those
+cycles, the iteration ends after the capture with code 7, like codes 4 to 6: no table entry,
+shadow half or secant state changes, and the next START is taken as usual. This covers
+ENABLE cleared during the capture, ENABLE set during it, and ENABLE low throughout. A
+change of ENABLE after the capture changes nothing in the iteration, which goes on to
+UPDATE_READY and the swap.
+
+The window opens with the capture and not with START. The override that ENABLE drives acts
+at stage 8, and the first captured sample x[s - 2] passes stage 8 five cycles after the
+strobe, so a change between START and the strobe changes nothing that the capture holds.
+It also lets one CTRL write set ENABLE and START together (0x101): START is taken a cycle
+or two before the new ENABLE reaches the core, and the capture that follows is clean.
+
+We chose to end such an iteration rather than to refuse START while ENABLE is low or to
+snapshot the unity that the bypass applies. Identity tables with ENABLE high transmit
+tx_in bit for bit, exactly what the bypass transmits, so software that wants to learn from
+an unpredistorted start loads identity tables and sets ENABLE, and loses nothing. A refusal
+at START would not see a change after START, and snapshotting unity would have put a
+multiplexer on the snapshot's 96-bit data path and would have let the secant state mix
+points taken through the bypass with points taken through the table. The rule costs one
+register and the error path, and leaves the forward path, its 14-cycle latency and the snapshot data path as they were.
 
 Capture
 -------

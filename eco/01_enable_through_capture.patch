@@ -1,20 +1,19 @@
 diff --git a/rtl/adapt_ctrl.sv b/rtl/adapt_ctrl.sv
-index d1de603..b4d2eed 100644
+index d1de603..30917b8 100644
 --- a/rtl/adapt_ctrl.sv
 +++ b/rtl/adapt_ctrl.sv
-@@ -2,8 +2,9 @@
+@@ -2,8 +2,8 @@
  // strobe starts the observation capture and the coefficient snapshot. The units then run
  // one after the other (search, gain, residual, update), each on its own gated clock, and
  // the finished iteration waits with UPDATE_READY until the swap at a frame strobe. An
 -// observation reset, a gap in either stream or a late observation capture ends the
 -// iteration after the capture with an error.
 +// observation reset, a gap in either stream, a late observation capture or CTRL.ENABLE low
-+// at any time from START to the end of the capture ends the iteration after the capture
-+// with an error.
++// during the capture ends the iteration after the capture with an error.
  module adapt_ctrl (
    input  logic        clk,
    input  logic        rst_n,
-@@ -40,6 +41,7 @@ module adapt_ctrl (
+@@ -40,6 +40,7 @@ module adapt_ctrl (
    output logic        ctrl_residual_start,
    output logic        ctrl_update_start,
  
@@ -22,7 +21,7 @@ index d1de603..b4d2eed 100644
    input  logic        tt_init_done,
    input  logic        tt_swapped,
    input  logic [95:0] tt_active_s8,
-@@ -81,6 +83,7 @@ module adapt_ctrl (
+@@ -81,6 +82,7 @@ module adapt_ctrl (
    localparam logic [3:0] OBS_RESET_CODE = 4'd4;
    localparam logic [3:0] GAP_CODE = 4'd5;
    localparam logic [3:0] TIMEOUT_CODE = 4'd6;
@@ -30,7 +29,7 @@ index d1de603..b4d2eed 100644
  
    typedef enum logic [3:0] {
      IDLE,
-@@ -103,6 +106,7 @@ module adapt_ctrl (
+@@ -103,6 +105,7 @@ module adapt_ctrl (
    logic obs_error_seen;
    logic gap_seen;
    logic timeout_seen;
@@ -38,7 +37,7 @@ index d1de603..b4d2eed 100644
    logic obs_late;
    logic capture_finished;
    logic capture_failed;
-@@ -138,7 +142,7 @@ module adapt_ctrl (
+@@ -138,7 +141,7 @@ module adapt_ctrl (
    // After a capture error we still wait for the reference capture and the snapshot,
    // so that the banks are quiet before another START can arm them.
    assign capture_finished = ref_done_seen && obs_finished && snap_idle;
@@ -47,20 +46,21 @@ index d1de603..b4d2eed 100644
    assign gain_failed = gain_done && gain_error;
  
    // The capture strobe is taken from stage 1 directly, because ref_capture_start is
-@@ -269,6 +273,20 @@ module adapt_ctrl (
+@@ -269,6 +272,21 @@ module adapt_ctrl (
      end
    end
  
 +  // The capture must be transmitted through the table from end to end, because the
 +  // snapshot holds the table's coefficients and the update is computed against them.
-+  // ENABLE low in the cycle START is taken or in any cycle until the capture has ended
-+  // marks the iteration, which then ends with its own code.
++  // ENABLE low in any cycle from the one after the capture strobe to the end of the
++  // capture marks the iteration. The captured samples pass the table from five cycles
++  // after the strobe, so ENABLE may still change between START and the strobe, and a
++  // CTRL write that sets ENABLE with START, which lands a cycle or two after START is
++  // taken, starts a clean capture.
 +  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
++    if (!rst_n || capture_begin) begin
 +      bypass_seen <= 1'b0;
-+    end else if (start_accept) begin
-+      bypass_seen <= !cfg_enable;
-+    end else if (state == ARM || state == CAPTURE) begin
++    end else if (state == CAPTURE) begin
 +      bypass_seen <= bypass_seen || !cfg_enable;
 +    end
 +  end

@@ -9,7 +9,7 @@ patience = 3
 layout_def = "build/eco1/flow/final.def"
 
 [files]
-synth = "build/eco1/flow/1_synth.v"
+synth = "build/eco1/synth/1_synth.v"
 def = "$layout_def"
 gds = "build/eco1/flow/final.gds"
 
@@ -81,7 +81,7 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # Supply feed points on the M7 straps, one of each net every 40 um in both directions. The straps
-# stand every 10 um, VDD at x = 10 + 10k and VSS at x = 15 + 10k, from y = 2.2 to 127.4 um.
+# stand every 10 um, VDD at x = 10 + 10k and VSS at x = 15 + 10k, from y = 2.15 to 125.83 um.
 [power]
 sources.VDD = [
   ["M7", 10.0, 5.0], ["M7", 50.0, 5.0], ["M7", 90.0, 5.0], ["M7", 130.0, 5.0], ["M7", 170.0, 5.0], ["M7", 210.0, 5.0], ["M7", 250.0, 5.0], ["M7", 290.0, 5.0], ["M7", 330.0, 5.0], ["M7", 370.0, 5.0], ["M7", 410.0, 5.0],
