@@ -90,8 +90,9 @@ Pins
 Every signal pin is on M5, 0.024 um wide and 0.084 um deep from the die edge, and
 neighbouring pins stand at least two M5 tracks (0.096 um) apart. M4 carries no pins,
 because the short edges have none. The positions below are the pin centres from the west
-edge of the placed instance, from the routed DEF of run r11. The bits of a bus are not in
-index order within their range, and the abstract gives each one.
+edge of the placed instance, from the routed DEF of run r13 (release 1.0). Release 1.1 keeps
+every pin in place, which the frozen check of its run r15 confirms. The bits of a bus are not
+in index order within their range, and the abstract gives each one.
 
 ===================== ======================================== ====== ===================== =====================
 interface             ports                                    edge   x in R0 (um)          x in MY (um)
@@ -110,6 +111,15 @@ unread APB bits       apb_paddr[1:0]                           north  0.78, 0.88
 unread observation    obs_tdata[0], [16], [17]                 south  373.74 to 373.93      74.00 to 74.19
 unread observation    obs_tdata[1]                             south  446.99                0.94
 ===================== ======================================== ====== ===================== =====================
+
+tx_out_tvalid stands at the west end of the transmit output region, 35 um from
+tx_out_tdata and right below frame_strobe on the north edge. Both transmit regions start at
+the same x, and the pins are placed at the floorplan, before any cell has a place, so the
+pin placer had only the regions to go by. It kept the 32 data bits together and gave the
+lone valid bit the region's first slot. The valid bit and its data leave the same output
+stage, and the port budget holds with room (the table under Port timing), so the chip can
+route them as they stand. A converter interface that wants the valid bit beside its data
+needs the next full layout, since an ECO keeps the pins.
 
 The unread bits are ports that the block never reads (the byte offset of the APB address
 and the pad bits of the observation lanes). The pin placement put them at the ends of their

@@ -54,7 +54,9 @@ proc eco_cell {name master_name} {
   lappend ::new_insts $inst
 }
 
-proc eco_connect {inst_name pin kind net_name} {
+# A net taken from the layout comes with its equal copies (the nets of a buffer tree), and the
+# pin is joined to the nearest copy once the new cells are placed
+proc eco_connect {inst_name pin kind net_names} {
   set inst [$::block findInst $inst_name]
   if {$inst eq "NULL"} {
     error "eco1: no instance $inst_name"
@@ -73,12 +75,20 @@ proc eco_connect {inst_name pin kind net_name} {
     $iterm disconnect
     lappend ::rewired "$inst_name/$pin"
   }
-  set net [find_net $kind $net_name]
+  if {$kind eq "net" && [llength $net_names] > 1} {
+    foreach name $net_names {
+      find_net net $name
+    }
+    lappend ::deferred [list $iterm $net_names]
+    return
+  }
+  set net [find_net $kind [lindex $net_names 0]]
   $iterm connect $net
   dict set ::touched [$net getName] 1
 }
 
 set clock_pins {}
+set deferred {}
 source $edits_tcl
 puts $changes "added cells: [llength $new_insts]"
 foreach inst $new_insts {
@@ -87,75 +97,6 @@ foreach inst $new_insts {
 puts $changes "rewired endpoints: [llength $rewired]"
 foreach pin $rewired {
   puts $changes "  rewired $pin"
-}
-
-# Dead logic
-# Cells whose outputs lost every load to the edits are removed, and their inputs are looked at
-# in turn, so the old cones go and nothing else does.
-proc output_iterms {inst} {
-  lmap iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { set iterm } else { continue }
-  }
-}
-
-proc net_is_read {net} {
-  if {[llength [$net getBTerms]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set removed {}
-set candidates [dict keys $touched]
-while {[llength $candidates]} {
-  set next {}
-  foreach net_name $candidates {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL" || [net_is_read $net]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      set dead 1
-      foreach output [output_iterms $inst] {
-        if {[$output getNet] ne "NULL" && [net_is_read [$output getNet]]} {
-          set dead 0
-        }
-      }
-      if {!$dead} {
-        continue
-      }
-      foreach other [$inst getITerms] {
-        set other_net [$other getNet]
-        if {$other_net ne "NULL" && ![$other_net isSpecial]} {
-          dict set touched [$other_net getName] 1
-          lappend next [$other_net getName]
-        }
-      }
-      lappend removed "[$inst getName] [[$inst getMaster] getName]"
-      odb::dbInst_destroy $inst
-    }
-  }
-  set candidates [lsort -unique $next]
-}
-foreach net_name [dict keys $touched] {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-    dict unset touched $net_name
-  }
-}
-puts $changes "removed cells: [llength $removed]"
-foreach entry $removed {
-  puts $changes "  removed $entry"
 }
 
 # Places of the new cells
@@ -276,6 +217,102 @@ dict for {name placement_status} $status {
 foreach inst $new_insts {
   lassign [$inst getLocation] x y
   puts $changes "  placed [$inst getName] at [format %.3f [expr {$x / 1000.0}]] [format %.3f [expr {$y / 1000.0}]]"
+}
+
+# Nearest copies
+# The distance to a copy is that to the nearest placed cell on it, new cells left out.
+foreach entry $deferred {
+  lassign $entry iterm net_names
+  lassign [inst_centre [$iterm getInst]] x y
+  set best ""
+  set best_distance 0
+  foreach name $net_names {
+    set net [$block findNet $name]
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {[lsearch -exact $new_insts $other_inst] >= 0} {
+        continue
+      }
+      lassign [inst_centre $other_inst] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  $iterm connect $best
+  dict set touched [$best getName] 1
+  puts $changes "  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$best getName] of [llength $net_names] copies"
+}
+
+# Dead logic
+# Cells whose outputs lost every load to the edits are removed, and their inputs are looked at
+# in turn, so the old cones go and nothing else does.
+proc output_iterms {inst} {
+  lmap iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set iterm } else { continue }
+  }
+}
+
+proc net_is_read {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed {}
+set candidates [dict keys $touched]
+while {[llength $candidates]} {
+  set next {}
+  foreach net_name $candidates {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [net_is_read $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set dead 1
+      foreach output [output_iterms $inst] {
+        if {[$output getNet] ne "NULL" && [net_is_read [$output getNet]]} {
+          set dead 0
+        }
+      }
+      if {!$dead} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net ne "NULL" && ![$other_net isSpecial]} {
+          dict set touched [$other_net getName] 1
+          lappend next [$other_net getName]
+        }
+      }
+      lappend removed "[$inst getName] [[$inst getMaster] getName]"
+      odb::dbInst_destroy $inst
+    }
+  }
+  set candidates [lsort -unique $next]
+}
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $net_name
+  }
+}
+puts $changes "removed cells: [llength $removed]"
+foreach entry $removed {
+  puts $changes "  removed $entry"
 }
 
 # Fill again
