@@ -1,5 +1,5 @@
-# ECO 1 on the frozen release 1.0 layout: CTRL.ENABLE must stay high from START to the end of
-# the capture (error code 7). The design is the patched copy that make writes from eco/.
+# ECO 1 on the frozen release 1.0 layout: an iteration whose capture sees CTRL.ENABLE low ends
+# with error code 7. The design is the patched copy that make writes from eco/.
 include = "signoff/dolerite_dpd_eco1.limits.toml"
 design = "build/eco1/src/design.json"
 # About 100,000 cells with fill and a DRC over a fifth of the 10 um windows: every tool gets three times its time
@@ -8,6 +8,8 @@ patience = 3
 [vars]
 layout_def = "build/eco1/flow/final.def"
 
+# files.synth is the whole patched RTL resynthesized, so that equiv proves the ECO's layout
+# against the new RTL
 [files]
 synth = "build/eco1/synth/1_synth.v"
 def = "$layout_def"
@@ -18,7 +20,31 @@ gds = "build/eco1/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO on the signed-off release 1.0 layout"
+except = [
+  # The old cones of the ten changed registers, which drive nothing once the patch's cones do
+  "u_adapt_ctrl._1466_", "u_adapt_ctrl._1526_", "u_adapt_ctrl._1681_", "u_adapt_ctrl._1688_",
+  "u_adapt_ctrl._1689_", "u_adapt_ctrl._1690_", "u_adapt_ctrl._1691_", "u_adapt_ctrl._1692_",
+  "u_adapt_ctrl._1693_", "u_adapt_ctrl._1694_", "u_adapt_ctrl._1695_", "u_adapt_ctrl._1719_",
+  "u_adapt_ctrl._1859_", "u_adapt_ctrl._1863_", "u_adapt_ctrl._1864_", "u_adapt_ctrl._1866_",
+  "u_adapt_ctrl._1867_", "rebuffer562",
+  # The added flop of the rule, a new sink of the clock tree's leaf clknet_leaf_34_core_clk
+  "u_adapt_ctrl.bypass_seen$_SDFFE_PP0P_",
+]
+reason = "a functional ECO on the signed-off release 1.0 layout: the removed cells are the changed registers' old cones, and the added sink is the flop of the new rule"
+
+# The ECO's own bounds: nothing of release 1.0 moves, and no more cells come and go than the patch
+# needs. The first ECO run (r14) added 36 cells and removed 18, resized none and rerouted 116 nets.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 36
+
+[[goal]]
+figure = "cells_removed"
+max = 18
 
 [[mode]]
 name = "func"
