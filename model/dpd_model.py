@@ -29,6 +29,10 @@ ERROR_NONE = 0
 ERROR_ENERGY = 1
 ERROR_CORR = 2
 ERROR_GAIN = 3
+ERROR_OBS_RESET = 4
+ERROR_GAP = 5
+ERROR_TIMEOUT = 6
+ERROR_BYPASS = 7
 
 STEP_NONE = 0
 STEP_FIXED = 1
@@ -224,6 +228,29 @@ def forward_path(data, valid, strobe, tables, env_shift, enable=1):
         out_data.append(pack_complex(forward_sample(history, coefficients), 16))
         out_valid.append(1 if valid[t] else 0)
     return {"data": out_data, "valid": out_valid, "swap_cycle": swap_cycle, "tables": state}
+
+
+# Capture checks
+
+def capture_error(enable_levels, obs_reset=False, gap=False, timeout=False):
+    """Error code of a capture, 0 when it is good.
+
+    enable_levels holds the core's copy of CTRL.ENABLE in every core cycle from the one in
+    which START is taken to the end of the capture. A low level anywhere gives code 7, and
+    the stream causes come first, in the order 4, 5, 6.
+    """
+    levels = list(enable_levels)
+    if not levels:
+        raise ValueError("the START cycle has an ENABLE level")
+    if obs_reset:
+        return ERROR_OBS_RESET
+    if gap:
+        return ERROR_GAP
+    if timeout:
+        return ERROR_TIMEOUT
+    if not all(levels):
+        return ERROR_BYPASS
+    return ERROR_NONE
 
 
 # Coarse and fine search
@@ -438,6 +465,28 @@ def run_iteration(xr, y, config, snapshot, secant_words, secant_valid):
     result["stream"] = stream
     result["update"] = update_stage(acc, snapshot, secant_words, secant_valid, config)
     return result
+
+
+def checked_iteration(xr, y, config, snapshot, secant_words, secant_valid, capture_code):
+    """An iteration after the capture checks; a failed capture stops it with nothing changed.
+
+    results_valid says whether RESULT_LAG, RESULT_GAIN and RESULT_PEAK take this
+    iteration's values, which they do with READY and with the gain checks' codes only.
+    """
+    if capture_code == ERROR_NONE:
+        result = run_iteration(xr, y, config, snapshot, secant_words, secant_valid)
+        result["results_valid"] = True
+        return result
+    return {
+        "error": capture_code, "results_valid": False,
+        "update": {
+            "steps": [[STEP_NONE] * BINS for _ in range(TAPS)],
+            "e": [[(0, 0)] * BINS for _ in range(TAPS)],
+            "f_new": [list(row) for row in snapshot],
+            "secant_words": list(secant_words),
+            "secant_valid": [list(row) for row in secant_valid],
+        },
+    }
 
 
 def apply_update(tables, update):

@@ -279,6 +279,83 @@ class UpdateTest(unittest.TestCase):
         self.assertEqual(tables.active_coefficient(1, 8), (0, 0))
 
 
+class CaptureCheckTest(unittest.TestCase):
+
+    def test_enable_high_throughout_is_good(self):
+        self.assertEqual(model.capture_error([1] * 6500), model.ERROR_NONE)
+
+    def test_enable_low_at_any_time_gives_code_7(self):
+        cases = {
+            "low when START is taken": [0] + [1] * 6499,
+            "cleared during the capture": [1] * 3000 + [0] * 3500,
+            "set during the capture": [0] * 3000 + [1] * 3500,
+            "low throughout": [0] * 6500,
+            "low in the last cycle": [1] * 6499 + [0],
+        }
+        for name, levels in cases.items():
+            self.assertEqual(model.capture_error(levels), model.ERROR_BYPASS, name)
+
+    def test_stream_causes_come_first(self):
+        for mask in range(16):
+            obs_reset, gap, timeout, bypass = (bool(mask & 8), bool(mask & 4), bool(mask & 2), bool(mask & 1))
+            levels = [1, 0, 1] if bypass else [1, 1, 1]
+            expected = model.ERROR_NONE
+            for flag, code in ((bypass, 7), (timeout, 6), (gap, 5), (obs_reset, 4)):
+                if flag:
+                    expected = code
+            self.assertEqual(model.capture_error(levels, obs_reset, gap, timeout), expected, mask)
+
+    def test_start_cycle_is_needed(self):
+        with self.assertRaises(ValueError):
+            model.capture_error([])
+
+    def test_identity_tables_transmit_what_the_bypass_does(self):
+        rng = random.Random(9)
+        data, valid = random_stream(rng, 800)
+        strobe = [1 if t % 300 == 5 else 0 for t in range(800)]
+        tables = model.TapTables()
+        for m in range(model.TAPS):
+            for b in range(model.BINS):
+                tables.write_both(m, b, rng.getrandbits(32))
+        bypass = model.forward_path(data, valid, strobe, tables, 25, enable=0)
+        identity = model.forward_path(data, valid, strobe, model.TapTables.identity(), 25, enable=1)
+        self.assertEqual(identity["data"], bypass["data"])
+        self.assertEqual(identity["valid"], bypass["valid"])
+
+    def test_failed_capture_changes_nothing(self):
+        rng = random.Random(10)
+        xr = [(rng.randint(-12000, 12000), rng.randint(-12000, 12000)) for _ in range(model.REF_SAMPLES)]
+        y = [(xr[6 * n + 12][0] >> 2, xr[6 * n + 12][1] >> 2) for n in range(model.OBS_SAMPLES)]
+        config = dict(model.DEFAULT_CONFIG, env_shift=20)
+        tables = model.TapTables.identity()
+        for b in range(model.BINS):
+            tables.write_both(0, b, model.pack_complex((q14(0.95), q14(0.03)), 16))
+        words, valid = model.empty_secant_state()
+        first = model.checked_iteration(xr, y, config, tables.snapshot(), words, valid, model.ERROR_NONE)
+        self.assertEqual(first["error"], model.ERROR_NONE)
+        self.assertTrue(first["results_valid"])
+        words = first["update"]["secant_words"]
+        valid = first["update"]["secant_valid"]
+        tables = model.apply_update(tables, first["update"])
+        tables.swap()
+
+        snapshot = tables.snapshot()
+        failed = model.checked_iteration(xr, y, config, snapshot, words, valid, model.ERROR_BYPASS)
+        self.assertEqual(failed["error"], model.ERROR_BYPASS)
+        self.assertFalse(failed["results_valid"])
+        self.assertEqual(failed["update"]["f_new"], snapshot)
+        self.assertEqual(failed["update"]["secant_words"], words)
+        self.assertEqual(failed["update"]["secant_valid"], valid)
+        self.assertTrue(all(step == model.STEP_NONE for row in failed["update"]["steps"] for step in row))
+
+        # The next iteration sees the state that the first one left
+        after = model.checked_iteration(xr, y, config, snapshot, failed["update"]["secant_words"],
+                                        failed["update"]["secant_valid"], model.ERROR_NONE)
+        direct = model.run_iteration(xr, y, config, snapshot, words, valid)
+        self.assertEqual(after["update"], direct["update"])
+        self.assertEqual((after["lag"], after["phase"], after["G"]), (direct["lag"], direct["phase"], direct["G"]))
+
+
 class WordFormatTest(unittest.TestCase):
 
     def test_accumulator_word(self):
