@@ -228,7 +228,7 @@
      traffic = TRAFFIC_STREAM;
      frame_period = 1800;
      write_ok(ADDR_ENERGY_FLOOR, 32'hFFFF_FFFF);
-@@ -2137,12 +2222,72 @@
+@@ -2137,12 +2222,80 @@
      wait_core(2000);
    endtask
  
@@ -256,6 +256,14 @@
 +    finish_iteration(7, 1'b1);
 +    enable_write(1'b1);
 +    run_iteration(0);
++
++    // ENABLE low for a moment between START and the capture strobe
++    start_iteration();
++    enable_write(1'b0);
++    enable_write(1'b1);
++    if (capture_taken)
++      fail("the capture strobe came before ENABLE was set again");
++    finish_iteration(7, 1'b1);
 +
 +    // ENABLE set during the capture
 +    quiet_write(ADDR_CTRL, 32'h0);
@@ -302,7 +310,7 @@
      fork
        begin
          #(limit_us * 1000.0);
-@@ -2157,6 +2302,7 @@
+@@ -2157,6 +2310,7 @@
        "align_d0": test_align(0, 0);
        "align_d32": test_align(32, 1);
        "align_d63": test_align(63, 0);
