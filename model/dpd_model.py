@@ -232,23 +232,27 @@ def forward_path(data, valid, strobe, tables, env_shift, enable=1):
 
 # Capture checks
 
-def capture_error(enable_levels, obs_reset=False, gap=False, timeout=False):
+def capture_error(enable_levels, strobe, obs_reset=False, gap=False, timeout=False):
     """Error code of a capture, 0 when it is good.
 
     enable_levels holds the core's copy of CTRL.ENABLE in every core cycle from the one in
-    which START is taken to the end of the capture. A low level anywhere gives code 7, and
-    the stream causes come first, in the order 4, 5, 6.
+    which START is taken to the end of the capture, and strobe is the index of the capture
+    strobe's cycle. Only the cycles after the strobe count, because the first captured sample
+    passes the table five cycles after it. A low level there gives code 7, and the stream
+    causes come first, in the order 4, 5, 6.
     """
     levels = list(enable_levels)
-    if not levels:
-        raise ValueError("the START cycle has an ENABLE level")
+    if strobe < 1:
+        raise ValueError("the capture strobe comes at the earliest in the cycle after START")
+    if strobe + 1 >= len(levels):
+        raise ValueError("the capture needs a cycle after its strobe")
     if obs_reset:
         return ERROR_OBS_RESET
     if gap:
         return ERROR_GAP
     if timeout:
         return ERROR_TIMEOUT
-    if not all(levels):
+    if not all(levels[strobe + 1:]):
         return ERROR_BYPASS
     return ERROR_NONE
 
@@ -469,6 +473,9 @@ def run_iteration(xr, y, config, snapshot, secant_words, secant_valid):
 
 def checked_iteration(xr, y, config, snapshot, secant_words, secant_valid, capture_code):
     """An iteration after the capture checks; a failed capture stops it with nothing changed.
+
+    capture_code is what capture_error gives for the iteration's capture. ENABLE after the
+    capture has no part in it, so the iteration then runs to READY and the swap as usual.
 
     results_valid says whether RESULT_LAG, RESULT_GAIN and RESULT_PEAK take this
     iteration's values, which they do with READY and with the gain checks' codes only.

@@ -281,33 +281,53 @@ class UpdateTest(unittest.TestCase):
 
 class CaptureCheckTest(unittest.TestCase):
 
-    def test_enable_high_throughout_is_good(self):
-        self.assertEqual(model.capture_error([1] * 6500), model.ERROR_NONE)
+    # START in cycle 0 and the capture strobe in cycle STROBE
+    STROBE = 1600
 
-    def test_enable_low_at_any_time_gives_code_7(self):
+    def test_enable_high_throughout_is_good(self):
+        self.assertEqual(model.capture_error([1] * 8100, self.STROBE), model.ERROR_NONE)
+
+    def test_enable_low_after_the_strobe_gives_code_7(self):
+        after = 6500
         cases = {
-            "low when START is taken": [0] + [1] * 6499,
-            "cleared during the capture": [1] * 3000 + [0] * 3500,
-            "set during the capture": [0] * 3000 + [1] * 3500,
-            "low throughout": [0] * 6500,
-            "low in the last cycle": [1] * 6499 + [0],
+            "low in the cycle after the strobe": [1] * (self.STROBE + 1) + [0] + [1] * (after - 1),
+            "cleared during the capture": [1] * (self.STROBE + 3000) + [0] * (after - 2999),
+            "set during the capture": [0] * (self.STROBE + 3000) + [1] * (after - 2999),
+            "low throughout": [0] * (self.STROBE + 1 + after),
+            "low in the last cycle": [1] * (self.STROBE + after) + [0],
         }
         for name, levels in cases.items():
-            self.assertEqual(model.capture_error(levels), model.ERROR_BYPASS, name)
+            self.assertEqual(model.capture_error(levels, self.STROBE), model.ERROR_BYPASS, name)
+
+    def test_enable_up_to_the_strobe_does_not_count(self):
+        after = [1] * 6500
+        cases = {
+            "low when START is taken": [0] + [1] * self.STROBE,
+            "low for a moment before the strobe": [1] * 200 + [0] * 100 + [1] * (self.STROBE - 299),
+            "low in the strobe cycle": [1] * self.STROBE + [0],
+        }
+        for name, before in cases.items():
+            self.assertEqual(model.capture_error(before + after, self.STROBE), model.ERROR_NONE, name)
+
+        # One CTRL write of 0x101 from ENABLE low, with the earliest strobe: START is taken in
+        # cycle 0 and the new ENABLE lands in the cycle after the strobe
+        self.assertEqual(model.capture_error([0, 0] + after, 1), model.ERROR_NONE)
+        self.assertEqual(model.capture_error([0, 0, 0] + after, 1), model.ERROR_BYPASS)
 
     def test_stream_causes_come_first(self):
         for mask in range(16):
             obs_reset, gap, timeout, bypass = (bool(mask & 8), bool(mask & 4), bool(mask & 2), bool(mask & 1))
-            levels = [1, 0, 1] if bypass else [1, 1, 1]
+            levels = [0, 1, 0, 1] if bypass else [0, 1, 1, 1]
             expected = model.ERROR_NONE
             for flag, code in ((bypass, 7), (timeout, 6), (gap, 5), (obs_reset, 4)):
                 if flag:
                     expected = code
-            self.assertEqual(model.capture_error(levels, obs_reset, gap, timeout), expected, mask)
+            self.assertEqual(model.capture_error(levels, 1, obs_reset, gap, timeout), expected, mask)
 
-    def test_start_cycle_is_needed(self):
-        with self.assertRaises(ValueError):
-            model.capture_error([])
+    def test_window_needs_a_strobe_after_start_and_a_cycle_after_it(self):
+        for levels, strobe in (([], 1), ([1, 1], 1), ([1, 1, 1], 0)):
+            with self.assertRaises(ValueError):
+                model.capture_error(levels, strobe)
 
     def test_identity_tables_transmit_what_the_bypass_does(self):
         rng = random.Random(9)
