@@ -15,8 +15,8 @@
      end
    endtask
  
-+  // Error code of a capture, 0 when good. ENABLE low at any time from START to the end of
-+  // the capture gives 7, after the stream causes.
++  // Error code of a capture, 0 when good. ENABLE low in any cycle from the one after the
++  // capture strobe to the end of the capture gives 7, after the stream causes.
 +  function automatic int capture_error(input bit obs_reset, input bit gap, input bit timeout, input bit enable_low);
 +    if (obs_reset)
 +      return 4;
@@ -67,8 +67,8 @@
      x_ring[cycle % X_RING] = valid ? sample : 32'h0;
      u_ref.forward(valid ? sample : 32'h0, strobe, result, swapped);
  
-+    // ENABLE as the core holds it, from START to the end of the capture
-+    if (iteration_open && !u_ref.enable && (capture_armed || (capture_taken && cycle - capture_cycle < CAPTURE_END)))
++    // ENABLE as the core holds it, from the cycle after the capture strobe to the end of the capture
++    if (iteration_open && !u_ref.enable && capture_taken && cycle > capture_cycle && cycle - capture_cycle < CAPTURE_END)
 +      enable_low_seen = 1'b1;
 +
      // Expectation for cycle + 14
@@ -81,15 +81,27 @@
      else
        kind = KIND_EXACT;
      slot = (cycle + LATENCY) & 31;
-@@ -1115,6 +1129,7 @@
-     reg_write(ADDR_CTRL, {23'h0, 1'b1, 7'h0, reg_value[1][0]}, 4'hF, EXPECT_OK, taken);
+@@ -1108,13 +1122,18 @@
+ 
+   // Start one iteration and return once START was taken
+   task automatic start_iteration();
++    start_with_enable(reg_value[1][0]);
++  endtask
++
++  task automatic start_with_enable(input bit enable);
+     bit taken;
+     wait_after_strobe();
+     strobe_hold = 1'b1;
+     capture_taken = 1'b0;
+-    reg_write(ADDR_CTRL, {23'h0, 1'b1, 7'h0, reg_value[1][0]}, 4'hF, EXPECT_OK, taken);
++    reg_write(ADDR_CTRL, {23'h0, 1'b1, 7'h0, enable}, 4'hF, EXPECT_OK, taken);
      expect_event(IRQ_READY);
      expect_event(IRQ_ERROR);
-+    enable_low_seen = !u_ref.enable;
++    enable_low_seen = 1'b0;
      iteration_open = 1'b1;
      capture_armed = 1'b1;
      strobe_hold = 1'b0;
-@@ -1311,6 +1326,9 @@
+@@ -1311,6 +1330,9 @@
      if (expected_error == 6 && (latency < 8192 || latency > 8192 + 100))
        fail($sformatf("observation timeout signalled %0d cycles after the capture strobe, expected 8,192 plus the crossing",
                       latency));
@@ -99,12 +111,12 @@
  
      read_irq_status(bits);
      if (bits !== 3'b100)
-@@ -1345,12 +1363,27 @@
+@@ -1345,12 +1367,27 @@
      iteration_do_swap = 1'b0;
    end
  
-+  // ENABLE low at any time from START to the end of the capture turns the iteration into
-+  // error 7, unless a stream cause comes first
++  // ENABLE low after the capture strobe and before the end of the capture turns the
++  // iteration into error 7, unless a stream cause comes first
    always begin
 +    int check;
 +    int expected;
@@ -118,7 +130,7 @@
 +      if (enable_low_seen) begin
 +        check = CHECK_STREAM_ERROR;
 +        expected = u_ref.capture_error(expected == 4, expected == 5, expected == 6, 1'b1);
-+        $display("ENABLE was low between START and the end of the capture: error %0d expected", expected);
++        $display("ENABLE was low during the capture: error %0d expected", expected);
 +      end
 +    end
 +    case (check)
@@ -130,7 +142,7 @@
      endcase
      iteration_go = 1'b0;
    end
-@@ -1392,6 +1425,56 @@
+@@ -1392,6 +1429,56 @@
      finish_iteration(expected_error, 1'b1);
    endtask
  
@@ -187,7 +199,7 @@
    // Scenarios
  
    task automatic test_workload();
-@@ -1483,7 +1566,7 @@
+@@ -1483,7 +1570,7 @@
      pa_quarter_delay = quarter;
      pa_loop_delay = 100 - target_lag;
      frame_period = 2400;
@@ -196,7 +208,7 @@
      traffic = TRAFFIC_STREAM;
      wait_core(50);
      run_iteration(0);
-@@ -1491,9 +1574,10 @@
+@@ -1491,9 +1578,10 @@
        fail($sformatf("lag %0d, the loop delay aims at %0d", u_ref.lag, target_lag));
  
      // A constant sample through a loop gain of exactly 1 + j ties every lag and phase, so d and p
@@ -209,7 +221,7 @@
        fixed_sample = 32'h0000_2000;
        traffic = TRAFFIC_FIXED;
        pa_mode = 4;
-@@ -1508,7 +1592,6 @@
+@@ -1508,7 +1596,6 @@
  
      // A true lag of 65, just outside the window
      if (target_lag == 63) begin
@@ -217,7 +229,7 @@
        wait_core(2000);
        pa_loop_delay = 35;
        run_iteration(-1);
-@@ -2098,7 +2181,9 @@
+@@ -2098,7 +2185,9 @@
      traffic = TRAFFIC_GAPS;
      wait_core(1000);
  
@@ -228,7 +240,7 @@
      traffic = TRAFFIC_STREAM;
      frame_period = 1800;
      write_ok(ADDR_ENERGY_FLOOR, 32'hFFFF_FFFF);
-@@ -2137,12 +2222,80 @@
+@@ -2137,12 +2226,98 @@
      wait_core(2000);
    endtask
  
@@ -257,12 +269,23 @@
 +    enable_write(1'b1);
 +    run_iteration(0);
 +
-+    // ENABLE low for a moment between START and the capture strobe
++    // ENABLE low for a moment between START and the capture strobe changes nothing that the
++    // capture holds, so the iteration learns and swaps as usual
 +    start_iteration();
 +    enable_write(1'b0);
 +    enable_write(1'b1);
 +    if (capture_taken)
 +      fail("the capture strobe came before ENABLE was set again");
++    finish_iteration(0, 1'b1);
++
++    // ENABLE low for about a hundred cycles at the start of the capture
++    start_iteration();
++    while (!capture_taken)
++      @(negedge core_clk);
++    enable_write(1'b0);
++    enable_write(1'b1);
++    if (cycle - capture_cycle > 1000)
++      fail($sformatf("ENABLE set again %0d cycles after the capture strobe", cycle - capture_cycle));
 +    finish_iteration(7, 1'b1);
 +
 +    // ENABLE set during the capture
@@ -284,7 +307,14 @@
 +    pa_stopped = 1'b0;
 +    wait_core(200);
 +    run_obs_reset_error();
-+    quiet_write(ADDR_CTRL, 32'h1);
++
++    // One CTRL write of 0x101 from ENABLE low starts a clean capture. The outputs around the
++    // write go unchecked, as for any ENABLE write under traffic.
++    forward_blind = 1'b1;
++    start_with_enable(1'b1);
++    wait_core(LATENCY + 8);
++    forward_blind = 1'b0;
++    finish_iteration(0, 1'b1);
 +
 +    // ENABLE changed in the search and in the update, and low over READY and the swap. The
 +    // iteration completes, and the new tables show once ENABLE is set again.
@@ -310,7 +340,7 @@
      fork
        begin
          #(limit_us * 1000.0);
-@@ -2157,6 +2310,7 @@
+@@ -2157,6 +2332,7 @@
        "align_d0": test_align(0, 0);
        "align_d32": test_align(32, 1);
        "align_d63": test_align(63, 0);
