@@ -29,6 +29,10 @@ ERROR_NONE = 0
 ERROR_ENERGY = 1
 ERROR_CORR = 2
 ERROR_GAIN = 3
+ERROR_OBS_RESET = 4
+ERROR_GAP = 5
+ERROR_TIMEOUT = 6
+ERROR_BYPASS = 7
 
 STEP_NONE = 0
 STEP_FIXED = 1
@@ -224,6 +228,33 @@ def forward_path(data, valid, strobe, tables, env_shift, enable=1):
         out_data.append(pack_complex(forward_sample(history, coefficients), 16))
         out_valid.append(1 if valid[t] else 0)
     return {"data": out_data, "valid": out_valid, "swap_cycle": swap_cycle, "tables": state}
+
+
+# Capture checks
+
+def capture_error(enable_levels, strobe, obs_reset=False, gap=False, timeout=False):
+    """Error code of a capture, 0 when it is good.
+
+    enable_levels holds the core's copy of CTRL.ENABLE in every core cycle from the one in
+    which START is taken to the end of the capture, and strobe is the index of the capture
+    strobe's cycle. Only the cycles after the strobe count, because the first captured sample
+    passes the table five cycles after it. A low level there gives code 7, and the stream
+    causes come first, in the order 4, 5, 6.
+    """
+    levels = list(enable_levels)
+    if strobe < 1:
+        raise ValueError("the capture strobe comes at the earliest in the cycle after START")
+    if strobe + 1 >= len(levels):
+        raise ValueError("the capture needs a cycle after its strobe")
+    if obs_reset:
+        return ERROR_OBS_RESET
+    if gap:
+        return ERROR_GAP
+    if timeout:
+        return ERROR_TIMEOUT
+    if not all(levels[strobe + 1:]):
+        return ERROR_BYPASS
+    return ERROR_NONE
 
 
 # Coarse and fine search
@@ -438,6 +469,31 @@ def run_iteration(xr, y, config, snapshot, secant_words, secant_valid):
     result["stream"] = stream
     result["update"] = update_stage(acc, snapshot, secant_words, secant_valid, config)
     return result
+
+
+def checked_iteration(xr, y, config, snapshot, secant_words, secant_valid, capture_code):
+    """An iteration after the capture checks; a failed capture stops it with nothing changed.
+
+    capture_code is what capture_error gives for the iteration's capture. ENABLE after the
+    capture has no part in it, so the iteration then runs to READY and the swap as usual.
+
+    results_valid says whether RESULT_LAG, RESULT_GAIN and RESULT_PEAK take this
+    iteration's values, which they do with READY and with the gain checks' codes only.
+    """
+    if capture_code == ERROR_NONE:
+        result = run_iteration(xr, y, config, snapshot, secant_words, secant_valid)
+        result["results_valid"] = True
+        return result
+    return {
+        "error": capture_code, "results_valid": False,
+        "update": {
+            "steps": [[STEP_NONE] * BINS for _ in range(TAPS)],
+            "e": [[(0, 0)] * BINS for _ in range(TAPS)],
+            "f_new": [list(row) for row in snapshot],
+            "secant_words": list(secant_words),
+            "secant_valid": [list(row) for row in secant_valid],
+        },
+    }
 
 
 def apply_update(tables, update):
