@@ -114,8 +114,9 @@ error until the next START is taken. ERROR_CODE is 1 for the energy floor, 2 for
 correlation floor, 3 for the gain window, 4 for an observation reset during the capture,
 5 for a gap in either stream during the capture, 6 for an observation capture that has
 not finished 8,192 core cycles after the capture strobe and, from release 1.1, 7 for
-CTRL.ENABLE low at any time from the capture strobe to the end of the capture. Where causes meet, the
-lowest of 4 to 7 is reported. The specification gives the rules.
+CTRL.ENABLE low in any cycle from the one after the capture strobe to the end of the
+capture. Where causes meet, the lowest of 4 to 7 is reported. The specification gives the
+rules.
 
 Errors
 ======

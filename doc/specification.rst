@@ -200,8 +200,9 @@ ENABLE during an iteration
 The snapshot holds the table's coefficients, so an iteration can only learn from a capture
 that the table transmitted. From release 1.1 the sequencer watches the core's copy of
 ENABLE from the cycle after the capture strobe until the capture has ended (the reference
-capture, the observation capture and the snapshot). If ENABLE is low in any of those
-cycles, the iteration ends after the capture with code 7, like codes 4 to 6: no table entry,
+capture, the observation capture and the snapshot), the last cycle counted being the one
+before the sequencer sees that end. If ENABLE is low in any of those cycles, the iteration
+ends after the capture with code 7, like codes 4 to 6: no table entry,
 shadow half or secant state changes, and the next START is taken as usual. This covers
 ENABLE cleared during the capture, ENABLE set during it, and ENABLE low throughout. A
 change of ENABLE after the capture changes nothing in the iteration, which goes on to
@@ -712,3 +713,29 @@ the design review, DR-15 to DR-20): the fixed step where F equals F_prev, the st
 and observation deadline errors (codes 5 and 6), the register defaults in the core after
 an APB reset, and the refusal of ENV_SHIFT and table writes during an iteration. It came
 in at commit 6407976 and kept the outline.
+
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.0 was handed off at commit 640a89b. Release 1.1 adds the ENABLE rule (see ENABLE
+during an iteration, error code 7) as a functional ECO on release 1.0's routed database.
+Release 1.0's RTL, testbench and flow scripts stay as they are, so make still rebuilds its
+database in ``build/flow`` bit for bit, and ``RELEASE=1.0`` selects it for the views, the
+hand-off and sign-off. The RTL and testbench changes are the patches in
+``eco/``, which make applies to a copy in ``build/eco1/src``.
+
+The ECO stage starts from release 1.0's routed database. The patched RTL is synthesized with
+the block's script, and the changed unit's module (the sequencer) replaces release 1.0's in
+its netlist. Its endpoints are compared with the layout's exactly, the cones of the ten
+changed registers and of the new one are copied in where no net of the layout already
+carries the function, and the old cones that then drive nothing are removed. The new cells
+go into fill freed next to their loads while every other cell is locked, the touched nets
+are routed again and the fill is put back. Ports, pins, outline, placement and clock tree
+stay as release 1.0 left them, which the frozen check of sign-off confirms, and the ECO has
+its own bounds on the cells it adds and removes.
+
+The new flop (bypass_seen) stays out of the scan chains. Joining a chain would rewire two
+scan nets and add a shift path, and would change the chains that release 1.0 handed to
+test. The flop is cleared at every capture strobe and by the core reset, so it starts
+known, and its output reaches scanned flops (the state and the error code) in the capture
+cycle. Only the few faults on its own input cone lose direct observation.
