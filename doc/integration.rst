@@ -8,7 +8,11 @@ seven-layer stack (M1 to M7). Its signal pins lie on the north and south edges, 
 supply enters at feed points on its M7 straps. The function, ports and registers are given
 in the specification and the interface specification.
 
-Every figure comes from run r13, the run of release 1.0 (commit 640a89b), and names it.
+Every figure names the run that gave it. The block is handed off as release 1.1, ECO 1 on
+release 1.0's layout, with its figures from run r15. ECO 1 kept the pins, the outline, the
+clock tree and every placed cell of release 1.0, so most figures below are still those of
+release 1.0's run r13 (commit 640a89b), which run r15 gave again to the digit shown. Where
+a figure moved, it is run r15's.
 
 Placement
 =========
@@ -232,7 +236,9 @@ between flops pass through inverters of the layout's buffering, so a chain retur
 data either inverted or not, as the table gives. Each chain ends on a flop with a reset, so
 scan_out is known after reset in the functional mode as well. The table comes from the
 scan shift simulation of the final netlist of run r13 (``make scan-shift``), which shifted
-random data through all 32 chains, 13,961 flops, with no wrong bit. Positions are pin
+random data through all 32 chains, 13,961 flops, with no wrong bit, and did so again on
+release 1.1's netlist in run r15. ECO 1's one new flop stays out of the chains (the
+specification, section Release 1.1). Positions are pin
 centres in R0, and under MY each x becomes 447.93 - x.
 
 ======= ========= ====== ========= ============== ===============
@@ -322,10 +328,10 @@ memory timing               The 17 memories have a typical Liberty view only, de
 one set of RC rules         The kit gives one extraction rule set, which serves SS, TT and FF
                             alike, so one SPEF stands for every corner.
 DRC on a sample             DRC ran on a fifth of the die's 10 um windows (117 of 585 in run
-                            r13). It found 0 violations, and 122,119 markers in 12 rules that
+                            r15). It found 0 violations, and 122,138 markers in 12 rules that
                             stock blocks break too, which it does not judge.
 LVS without devices         The kit has no LVS deck, so LVS traced the metal to the cells' pins
-                            without device extraction (0 opens, 0 shorts in run r13).
+                            without device extraction (0 opens, 0 shorts in run r15).
 antennas                    The kit has no antenna rules, and antennas were not checked.
 memories in the GDS         The kit has no layout for the memories, so the GDS holds them as
                             empty cells.
@@ -335,7 +341,11 @@ Hand-off files
 ==============
 
 ``make handoff`` builds the views from the committed files and collects them in
-``build/handoff/``.
+``build/handoff/1.1/``. Release 1.1's abstract LEF is release 1.0's byte for byte (sha256
+72ef6eae..., runs r13 and r15), so a chip floorplan built on release 1.0 stands. Its SDC
+files differ from release 1.0's only in the register that the transmit ports' budgets
+count from (the one whose arrival is nearest the clock's mean), with the same budgets. ``make handoff RELEASE=1.0`` still gives release 1.0's views in
+``build/handoff/1.0/``.
 
 ========================== =====================================================================
 view                       content

@@ -11,8 +11,11 @@ Reference model
 ===============
 
 ``model/dpd_model.py`` computes the forward path and one adaptation iteration with every
-intermediate value. ``model/gen_vectors.py`` writes the cases in ``tests/cases/``, whose
-formats are described there. ``python3 model/test_model.py`` runs 22 unit tests, among
+intermediate value, and from release 1.1 the capture's error code with the ENABLE rule
+(``capture_error``). ``model/gen_vectors.py`` writes the cases in ``tests/cases/``, whose
+formats are described there. ``python3 model/test_model.py`` runs 29 unit tests, among
+the seven of the ENABLE rule (each edge of the window, the 0x101 write with the earliest
+strobe, the 4-5-6-7 order, and a failed capture that changes nothing), and
 them the one-bin linear case of DR-2 (a fixed step from 1.0 to 1.03125, then a secant step
 to exactly 1.25), equal residuals taking the fixed step, a muted observation ending with
 error 2, identity tables returning the input, and the two cases of DR-17: a bin whose
@@ -40,7 +43,8 @@ forward        the model's forward vectors over APB, gaps in tvalid, ENV_SHIFT 0
 align_d0       d at 0 (DR-1, DR-9), and a constant sample through a loop gain of exactly
                1 + j, which must give d 0, p 0 and G exactly 1 + j
 align_d32      d at 32 with a fractional delay, p = 3
-align_d63      d at 63, ENABLE low through an iteration, a true lag of 65
+align_d63      d at 63, ENABLE low through an iteration, a true lag of 65 (release 1.0;
+               release 1.1 runs it at the start of enable_capture)
 secant         three iterations with the residual falling each time (DR-2)
 muted          muted observation (error 2), a loop gain that saturates both parts of G,
                tables unchanged afterwards (DR-5), and the stream rules (DR-18): gaps in
@@ -74,16 +78,63 @@ apb            wait states, byte strobes, read-only writes, unmapped addresses, 
 All twelve runs take about 13 s in Verilator. The same runs pass in the four-state
 simulator (``make sim``).
 
+Release 1.1
+-----------
+
+ECO 1 changes the bench through ``eco/02_bench.patch``, applied with the RTL patch to the
+copy in ``build/eco1/src``. Release 1.0's bench stays as it is and still passes on release
+1.0's RTL. The bench keeps its own record of ENABLE as the core holds it, from the cycle after
+the capture strobe to 6,500 cycles after it. When ENABLE was low in that time it expects the
+capture error of the 4-5-6-7 order, as the model's ``capture_error`` gives it, and checks that
+the error interrupt comes at most 6,600 cycles after the strobe, that STATUS shows the code
+and that the RESULT registers are unchanged.
+
+============== ==========================================================================
+run            what it covers
+============== ==========================================================================
+enable_capture d at 63 and a true lag of 65 (the checks of release 1.0's align_d63), then
+               the ENABLE rule over tables that are not identity: ENABLE low through the
+               capture (error 7 with tables, results and secant state unchanged and no
+               swap, after which the next iteration takes secant steps), cleared in
+               mid-capture, low for about 100 cycles just after the capture strobe, and
+               set in mid-capture (error 7 each); low for a moment between START and the
+               strobe, and one CTRL write of 0x101 from ENABLE low (both complete and
+               swap); gaps, observation stop and observation reset with ENABLE low (errors
+               5, 6 and 4); ENABLE changed in the search and the update and low over READY
+               and the swap (completes and swaps)
+============== ==========================================================================
+
+The design check allows twelve runs, so enable_capture takes the place of align_d63, whose
+checks open it. Three other runs changed, because an iteration with ENABLE low now ends
+with error 7:
+
+- align_d0. The constant sample through a loop gain of exactly 1 + j ran with ENABLE low.
+  It now runs through identity tables written over APB with ENABLE high, which transmit the
+  same samples bit for bit, so d, p and the exact G are checked as before.
+- align_d32 and the checks of align_d63 keep ENABLE high for every capture. align_d63's
+  tables are still the identity of the reset, so its transmitted samples are unchanged.
+- apb. ENABLE is set before the ENERGY_FLOOR iteration, which still ends with error 1 and
+  still refuses START while busy.
+
+The other runs already kept ENABLE high through every capture and are unchanged. A copy of
+the RTL that watched ENABLE from START, as a first draft of the rule did, fails
+enable_capture in two cases (the moment before the strobe and the 0x101 write), both with
+STATUS 0x7C.
+
 Coverage and mutants
 ====================
 
-Sign-off's coverage check gives 98.6% of the RTL's lines and 97.7% of its branches (runs r09 and r13).
+Sign-off's coverage check gives 98.6% of the RTL's lines and 97.7% of its branches (runs r09 and r13),
+and the same on release 1.1's patched RTL and bench (98.59% and 97.71%, run r15).
 What is not reached is mostly the default arm of state machines, a few races in the
 handshakes (``cfg_sync``), and the saturation of the accumulators and of e.
 
 The mutant check catches 28 of 30 mutants over all modules and 16 of 20 in control logic,
-against bars of 26 and 14 (runs r09 and r13, the same draw). The survivors of this draw were each traced by hand,
-and we found no stimulus at the ports that shows them:
+against bars of 26 and 14 (runs r09 and r13, the same draw). On release 1.1 (run r15) the
+draw has the same rates, 28 of 30 and 16 of 20; its one mutant in the new logic
+(``capture_begin`` inverted in the reset of bypass_seen) is caught by enable_capture, and
+its six survivors are those of release 1.0's draw, in the table below. They were each
+traced by hand, and we found no stimulus at the ports that shows them:
 
 =================================== ======================================================
 survivor                            why no port shows it
@@ -156,10 +207,23 @@ inputs are listed in ``tests/cases/README.rst``.
 Known weaknesses
 ================
 
-- A change of CTRL.ENABLE during a capture is not refused. The snapshot then holds the
-  table's coefficients while unity was transmitted for part of the capture, and the update
-  is computed against the wrong coefficient. The specification asks software to keep
-  ENABLE set through an iteration.
+- Release 1.0 does not refuse a change of CTRL.ENABLE during a capture. The snapshot then
+  holds the table's coefficients while unity was transmitted for part of the capture, and
+  the update is computed against the wrong coefficient. Release 1.1 ends such an iteration
+  with error 7, and enable_capture shows it.
+- The bench updates its record of ENABLE when the APB write completes, some tens of core
+  cycles after the core's copy changes, so it keeps ENABLE changes at least about 50 cycles
+  from the capture strobe and from the end of the capture. The window's edges (the cycle
+  after the strobe, the last counted cycle, a 0x101 write with a strobe right after START)
+  are covered by the model's tests only.
+- A table write by a failed iteration would show only where the next iteration or the stream
+  reaches the same bins. The traffic is the same noise, so the bins are the same set, but
+  not every bin is exercised.
+- The forward path is not checked for about 22 cycles around each ENABLE write of
+  enable_capture, because the bench does not know the core cycle in which the write lands.
+- When the design ends with an error where the bench expects READY, the bench's message
+  names the lag search that found no match, and the error shows only in the STATUS value
+  that it prints.
 - The bench covers the F equals F_prev rule (DR-17) in one scenario of the backtoback run,
   where 189 bins did not move, and in one bin of the secant run. The model's unit tests
   cover it directly.

@@ -144,3 +144,25 @@ rest on the macros' typical-only view are estimates.
      - 0 violations, LVS pass
      - 14,547
      - r13_release.rst
+   * - r14
+     - 17c8ddf
+     - ECO 1 stage on release 1.0's database, frozen check; an earlier draft of the patch
+       with a partial sign-off
+     - +9.6 (ECO stage)
+     - 0
+     - +12.5 at FF (ECO stage)
+     - not run (incremental route)
+     - 0 router markers
+     - not recorded
+     - r14_eco1.rst
+   * - r15
+     - d5288c6
+     - release 1.1: ECO 1, hand-off, full sign-off and the release run from a clean
+       checkout, SIGNOFF PASS, every own check passed
+     - +19.2 (sign-off)
+     - 0
+     - +12.3 at FF (sign-off)
+     - not run (incremental route)
+     - 0 violations, LVS pass
+     - 14,549
+     - r15_release11.rst

@@ -16,3 +16,20 @@ dolerite_dpd,setup_slack_ns,0.019335
 dolerite_dpd,synth_cells,90702
 dolerite_dpd,timed_endpoints,59872
 dolerite_dpd,wire_length_um,720898
+dolerite_dpd_eco1,bench_cycles,120233
+dolerite_dpd_eco1,bench_forward_samples_per_cycle,1
+dolerite_dpd_eco1,bench_iteration_cycles,56133
+dolerite_dpd_eco1,bench_latency_cycles,14
+dolerite_dpd_eco1,cell_area_um2,14548.7
+dolerite_dpd_eco1,core_area_um2,54856.8
+dolerite_dpd_eco1,die_area_um2,57326.1
+dolerite_dpd_eco1,excepted_endpoints,1700
+dolerite_dpd_eco1,exceptions,20
+dolerite_dpd_eco1,hold_slack_ns,0.012345
+dolerite_dpd_eco1,max_delays_ns,10.9042
+dolerite_dpd_eco1,period_ns,0.904224
+dolerite_dpd_eco1,power_mw,104.143
+dolerite_dpd_eco1,setup_slack_ns,0.019163
+dolerite_dpd_eco1,synth_cells,90237
+dolerite_dpd_eco1,timed_endpoints,59874
+dolerite_dpd_eco1,wire_length_um,721455
