@@ -181,6 +181,16 @@ from the same build (4 min), which step 1 had rebuilt from the committed, unchan
 Eleven of its twelve files have the sha256 of run r13's manifest. The GDS differs only in
 the date fields of its library and structure headers (1,572 bytes of 198,088,108, the same
 size), which record when the stream was written. The manifest names the tree as having one
-uncommitted change, the runs/signoff.csv that step 2 had written. Release 1.0's full
-sign-off was not run again; CI runs its lock, design, bench, coverage and mutants on every
-landing.
+uncommitted change, the runs/signoff.csv that step 2 had written.
+
+``make signoff RELEASE=1.0 SIGNOFF_FULL_JOBS=12`` then ran release 1.0's full sign-off and
+every own check on the same build (61 min), after the release run. It compared release
+1.0's figures with their rows in runs/signoff.csv, which step 2 had left as they were::
+
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS dolerite_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+        faults
+
+with scan shift (32 chains, 13,961 flops), the three reset runs, SLVT 8.0%, the grid share,
+the GDS layers and the floorplan check passing as in run r13. Release 1.0 therefore still
+builds and signs off from this commit.

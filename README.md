@@ -78,8 +78,10 @@ Commits after d5288c6 change only documents and run records.
 
 Release 1.0 stays as it was signed off in run r13 (commit 640a89b). Its RTL, bench and
 flow are unchanged, make still rebuilds its database, and `RELEASE=1.0` selects it for the
-views, the hand-off and sign-off. CI runs sign-off's lock, design, bench, coverage and
-mutants on both releases.
+views, the hand-off and sign-off. In run r15, from the same checkout of d5288c6,
+`make handoff RELEASE=1.0` gave release 1.0's files again (the GDS apart from its header
+dates) and `make signoff RELEASE=1.0` gave SIGNOFF PASS with its recorded figures and every
+own check. CI runs sign-off's lock, design, bench, coverage and mutants on both releases.
 
 The RTL was frozen at commit c9ee146. One RTL change came after the freeze, for the six
 cases of the plan's second review (DR-15 to DR-20 in the design review), and the die was
