@@ -32,13 +32,14 @@ endef
 # Equivalence of the last netlist of the CI flow with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build
 # folder with its inputs one level down. Scan outputs are taken off both sides and scan_en is held at 0.
-EQ_DIR := $(FLOW_DIR)/equivalence
-EQ_NETLIST := $(FLOW_DIR)/4_3_place_global.v
+EQ_DIR := $(PLACE_DIR)/equivalence
+EQ_NETLIST := $(PLACE_DIR)/4_3_place_global.v
+EQ_RTL_FILES = $(if $(filter $(FLOW_DIR),$(PLACE_DIR)),$(RTL_FILES),$(ECO_RTL_FILES))
 
-$(EQ_DIR)/in/ref.v: $(FLOW_DIR)/1_synth.v
+$(EQ_DIR)/in/ref.v: $(PLACE_DIR)/1_synth.v
 	@mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-		--findings $(EQ_DIR)/in/findings.txt -o $@ $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+		--findings $(EQ_DIR)/in/findings.txt -o $@ $(EQ_RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 
 define EQ_JOB
 input_paths:
@@ -62,9 +63,9 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-equivalence: $(EQ_DIR)/in/ref.v $(FLOW_DIR)/4_check_func.ok
+equivalence: $(EQ_DIR)/in/ref.v $(PLACE_DIR)/4_check_func.ok
 	rm -rf $(EQ_DIR)/in/st $(EQ_DIR)/out
-	cp -r $(FLOW_DIR)/1_synth_stages $(EQ_DIR)/in/st
+	cp -r $(PLACE_DIR)/1_synth_stages $(EQ_DIR)/in/st
 	python3 scripts/drop_ports.py $(DESIGN) scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	$(file >$(EQ_DIR)/job.yaml,$(EQ_JOB))
 	status=0; cd $$(realpath $(EQ_DIR)) && $(EQ) --config job.yaml > equivalence.log 2>&1 || status=$$?; \

@@ -61,7 +61,7 @@ SCAN_SHIFT_SIM := $(SIM) sim -f {files} --top {top} --timescale 1ns/1ps --thread
 RESET_X_DIR := $(CHECK_DIR)/reset_x
 RESET_X_RTL ?= $(RTL_FILES)
 RESET_X_NETLIST ?= $(FLOW_DIR)/1_synth.v
-RESET_X_STITCHED ?= $(FLOW_DIR)/4_3_place_global.v
+RESET_X_STITCHED ?= $(PLACE_DIR)/4_3_place_global.v
 RESET_X_FLAGS := --top reset_x_tb --seed $(SIM_SEED) --timescale 1ns/1ps --threads 4
 
 .PHONY: reset-x-sim reset-x-sim-stitched test-reset-x-sim
