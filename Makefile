@@ -18,21 +18,34 @@ SDC_FILES := sdc/func.sdc sdc/shift.sdc sdc/crossings.sdc
 BLOCK_CONFIG := signoff/$(DESIGN).toml
 
 # Release that the finished-layout targets take: views, layout checks, reports, hand-off and sign-off.
-# Release 1.1 is ECO 1 on release 1.0's routed database, which build/flow still rebuilds unchanged.
-RELEASE ?= 1.1
+# Release 1.0 is build/flow. Release 1.1 is ECO 1 on release 1.0's routed database, which build/flow
+# still rebuilds unchanged. Release 2.0 is a second layout of release 1.1's design in build/v2/flow,
+# made by the same stage scripts with the settings of flow/settings.tcl for LAYOUT_RELEASE 2.0.
+RELEASE ?= 2.0
 ECO_DIR := build/eco1
 ECO_FLOW := $(ECO_DIR)/flow
+V2_FLOW := build/v2/flow
 ifeq ($(RELEASE),1.0)
 LAYOUT_DIR := $(FLOW_DIR)
 LAYOUT_STAGE := 9_eco
 SIGNOFF_CONFIG := $(BLOCK_CONFIG)
+PLACE_DIR := $(FLOW_DIR)
 else ifeq ($(RELEASE),1.1)
 LAYOUT_DIR := $(ECO_FLOW)
 LAYOUT_STAGE := 10_eco1
 SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml
+PLACE_DIR := $(FLOW_DIR)
+else ifeq ($(RELEASE),2.0)
+LAYOUT_DIR := $(V2_FLOW)
+LAYOUT_STAGE := 9_eco
+SIGNOFF_CONFIG := signoff/$(DESIGN)_v2.toml
+PLACE_DIR := $(V2_FLOW)
+EARLY_CONFIG := $(SIGNOFF_CONFIG)
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.0, 1.1 or 2.0)
 endif
+# PLACE_DIR is the flow whose placement the CI checks take: release 1.1 has none of its own.
+EARLY_CONFIG ?= $(BLOCK_CONFIG)
 LAYOUT_DB := $(LAYOUT_DIR)/$(LAYOUT_STAGE).odb
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
@@ -82,56 +95,73 @@ $(FLOW_DIR)/1_synth.sha256: design.json $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES
 
 synth: $(FLOW_DIR)/1_synth.v
 
-# Layout stages, each a script in flow/ that reads the previous checkpoint and writes its own
+# Layout stages, each a script in flow/ that reads the previous checkpoint and writes its own. Each
+# release's flow runs the same scripts in its own folder, with LAYOUT_RELEASE choosing its settings.
 FLOW_SETTINGS := flow/settings.tcl
 
 define layout_stage
-$(FLOW_DIR)/$(1).sha256: $(FLOW_DIR)/$(2) flow/$(3).tcl $(FLOW_SETTINGS) $(SDC_FILES) $(STACK_FILES) FORCE
+$(4)/$(1).sha256: $(4)/$(2) flow/$(3).tcl $(FLOW_SETTINGS) $(SDC_FILES) $(STACK_FILES) $(6) FORCE
 	$$(call stamp)
 
-$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha256
-	@mkdir -p $(LOG_DIR)
-	$$(call run_layout,flow/$(3).tcl,$(LOG_DIR)/$(1).log)
+$(4)/$(1).odb: $(4)/$(1).sha256
+	@mkdir -p $(4)/logs
+	FLOW_DIR=$(4) LAYOUT_RELEASE=$(5) $$(call run_layout,flow/$(3).tcl,$(4)/logs/$(1).log)
 endef
 
-$(eval $(call layout_stage,2_1_floorplan,1_synth.v,floorplan))
-$(eval $(call layout_stage,2_2_scan_replace,2_1_floorplan.odb,scan_replace))
-$(eval $(call layout_stage,3_pdn,2_2_scan_replace.odb,pdn))
-$(eval $(call layout_stage,4_1_place_global,3_pdn.odb,place_global))
-$(eval $(call layout_stage,4_2_scan_stitch,4_1_place_global.odb,scan_stitch))
-$(eval $(call layout_stage,4_3_place_global,4_2_scan_stitch.odb,place_timing))
-$(eval $(call layout_stage,5_place_detail,4_3_place_global.odb,place_detail))
-$(eval $(call layout_stage,6_repair,5_place_detail.odb,repair))
+# Every stage of one release's flow, in the folder $(1) for LAYOUT_RELEASE $(2), with the extra inputs
+# $(3) of the placement stages
+define release_flow
+$(eval $(call layout_stage,2_1_floorplan,1_synth.v,floorplan,$(1),$(2),$(3)))
+$(eval $(call layout_stage,2_2_scan_replace,2_1_floorplan.odb,scan_replace,$(1),$(2)))
+$(eval $(call layout_stage,3_pdn,2_2_scan_replace.odb,pdn,$(1),$(2),$(3)))
+$(eval $(call layout_stage,4_1_place_global,3_pdn.odb,place_global,$(1),$(2),$(3)))
+$(eval $(call layout_stage,4_2_scan_stitch,4_1_place_global.odb,scan_stitch,$(1),$(2)))
+$(eval $(call layout_stage,4_3_place_global,4_2_scan_stitch.odb,place_timing,$(1),$(2)))
+$(eval $(call layout_stage,5_place_detail,4_3_place_global.odb,place_detail,$(1),$(2)))
+$(eval $(call layout_stage,6_repair,5_place_detail.odb,repair,$(1),$(2)))
+$(eval $(call layout_stage,7_cts,6_repair.odb,cts,$(1),$(2),flow/corners.tcl))
+$(eval $(call layout_stage,8_route,7_cts.odb,route,$(1),$(2),flow/corners.tcl))
+$(eval $(call layout_stage,9_eco,8_route.odb,eco,$(1),$(2),flow/corners.tcl))
+$(eval $(call check_stage,func,$(1),$(2)))
+$(eval $(call check_stage,shift,$(1),$(2)))
+
+$(1)/final.def: $(1)/9_eco.odb
+	@test -f $$@
+endef
 
 # Flow checks on the placed design, once for each mode: no unconstrained endpoint, no constraint that
 # matches nothing, legal macros and connected supplies. The functional run also writes the netlist.
 define check_stage
-$(FLOW_DIR)/4_check_$(1).sha256: $(FLOW_DIR)/4_3_place_global.odb scripts/flow_check.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+$(2)/4_check_$(1).sha256: $(2)/4_3_place_global.odb scripts/flow_check.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$$(call stamp)
 
-$(FLOW_DIR)/4_check_$(1).ok: $(FLOW_DIR)/4_check_$(1).sha256
-	@mkdir -p $(LOG_DIR)
-	CHECK_MODE=$(1) SDC_FILE=sdc/$(1).sdc $$(call run_layout,scripts/flow_check.tcl,$(LOG_DIR)/4_check_$(1).log)
+$(2)/4_check_$(1).ok: $(2)/4_check_$(1).sha256
+	@mkdir -p $(2)/logs
+	FLOW_DIR=$(2) LAYOUT_RELEASE=$(3) CHECK_MODE=$(1) SDC_FILE=sdc/$(1).sdc $$(call run_layout,scripts/flow_check.tcl,$(2)/logs/4_check_$(1).log)
 	@touch $$@
 endef
 
-$(eval $(call check_stage,func))
-$(eval $(call check_stage,shift))
+# Release 1.0 from its own synthesis
+$(eval $(call release_flow,$(FLOW_DIR),1.0))
 
-floorplan: $(FLOW_DIR)/2_1_floorplan.odb
-ci-flow: $(FLOW_DIR)/4_check_func.ok $(FLOW_DIR)/4_check_shift.ok
-place: $(FLOW_DIR)/6_repair.odb
+# Release 2.0 from the synthesis of the patched RTL, which is release 1.1's design
+V2_PLACEMENT_INPUTS := flow/pins.tcl flow/spares.tcl
+$(eval $(call release_flow,$(V2_FLOW),2.0,$(V2_PLACEMENT_INPUTS)))
+
+$(V2_FLOW)/1_synth.v: $(ECO_DIR)/synth/1_synth.v
+	@mkdir -p $(V2_FLOW)/logs
+	rm -rf $(V2_FLOW)/1_synth_stages
+	cp -r $(ECO_DIR)/synth/1_synth_stages $(ECO_DIR)/synth/1_synth_units.txt $(V2_FLOW)/
+	cp $< $@
+
+ci-flow: $(PLACE_DIR)/4_check_func.ok $(PLACE_DIR)/4_check_shift.ok
+floorplan: $(PLACE_DIR)/2_1_floorplan.odb
+place: $(PLACE_DIR)/6_repair.odb
 
 # Clock trees, routing and the last repairs on the routed layout
-$(eval $(call layout_stage,7_cts,6_repair.odb,cts))
-$(eval $(call layout_stage,8_route,7_cts.odb,route))
-$(eval $(call layout_stage,9_eco,8_route.odb,eco))
-$(FLOW_DIR)/7_cts.sha256 $(FLOW_DIR)/8_route.sha256 $(FLOW_DIR)/9_eco.sha256: flow/corners.tcl
-
-cts: $(FLOW_DIR)/7_cts.odb
-route: $(FLOW_DIR)/8_route.odb
-eco: $(FLOW_DIR)/9_eco.odb
-
+cts: $(PLACE_DIR)/7_cts.odb
+route: $(PLACE_DIR)/8_route.odb
+eco: $(PLACE_DIR)/9_eco.odb
 # Final layout and its stream
 # The cells keep their own layouts as instances. The memories have none and stay black boxes.
 PYTHON_EXE ?= python3
@@ -140,9 +170,6 @@ LAYOUT_LEFS := $(STACK_DIR)/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/9_eco.odb
-	@test -f $@
 
 %/final.gds: %/final.def scripts/def_to_gds.py
 	$(PYTHON_EXE) scripts/def_to_gds.py --def $< --lyt $(KLAYOUT_TECH) $(addprefix --lef ,$(LAYOUT_LEFS)) \
@@ -248,7 +275,7 @@ include handoff.mk
 include eco.mk
 
 # Floorplan and scan targets on the placed design, and the check's refusal of a pin on the east edge
-FLOORPLAN_CHECK_ARGS := --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLOW_DIR)/4_3_place_global.def --chains \
+FLOORPLAN_CHECK_ARGS := --floorplan $(PLACE_DIR)/2_1_floorplan.def --placed $(PLACE_DIR)/4_3_place_global.def --chains \
 	--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
@@ -265,13 +292,13 @@ check-floorplan: ci-flow
 
 # Constraints and taps on the placed design
 early: ci-flow
-	signoff run $(BLOCK_CONFIG) --early $(FLOW_DIR)/4_3_place_global.def --out build/signoff/early
+	signoff run $(EARLY_CONFIG) --early $(PLACE_DIR)/4_3_place_global.def --out build/signoff/early
 
 # Mutants run on every landing since the bench first passed, and coverage since the RTL freeze
 SIGNOFF_JOBS ?= 12
 
-signoff-design: stack
-	signoff run $(BLOCK_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/design
+signoff-design: stack $(if $(filter 1.0,$(RELEASE)),,$(ECO_DIR)/src/design.json)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/design
 
 model-test:
 	python3 model/test_model.py
@@ -286,7 +313,7 @@ FINAL_NETLIST := $(VIEW_DIR)/$(DESIGN).v
 OWN_CHECKS := scan-shift reset-x-sim reset-x-sim-stitched vt-share check-grid-share check-gds-layers clock-report check-floorplan-final
 
 check-floorplan-final: $(LAYOUT_DIR)/final.def
-	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(LAYOUT_DIR)/final.def --chains \
+	python3 scripts/check_floorplan.py --floorplan $(PLACE_DIR)/2_1_floorplan.def --placed $(LAYOUT_DIR)/final.def --chains \
 		--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
@@ -307,7 +334,7 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.py scri
 picture: $(LAYOUT_DIR)/routed.png
 
 # What CI runs
-test: signoff-design eco-design model-test test-eco-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports \
+test: signoff-design model-test test-eco-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports \
 	ci-flow check-floorplan equivalence early
 
 clean-flow:

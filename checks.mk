@@ -6,8 +6,8 @@ CHECK_MODELS := $(CHECK_CELLS) tb/cells/ICGx1_ASAP7_75t_L.v $(wildcard macros/*.
 CHECK_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
 	$(wildcard $(foreach group,INVBUF SIMPLE AO OA,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz)))
 
-SCAN_NETLIST ?= $(FLOW_DIR)/4_3_place_global.v
-VT_SHARE_DESIGN ?= $(FLOW_DIR)/4_3_place_global.def
+SCAN_NETLIST ?= $(PLACE_DIR)/4_3_place_global.v
+VT_SHARE_DESIGN ?= $(PLACE_DIR)/4_3_place_global.def
 
 .PHONY: scan-shift test-scan-shift vt-share test-vt-share
 

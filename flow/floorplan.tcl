@@ -174,17 +174,23 @@ foreach port $scan_ports {
   incr index
 }
 
-set middle_x [expr {$die_width / 2.0}]
-set_io_pin_constraint -region top:0-$west_end \
-  -pin_names {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_prdata[*] apb_pready apb_pslverr irq apb_clk apb_rst_n}
-set_io_pin_constraint -region top:[expr {$middle_x - 8}]-[expr {$middle_x + 8}] -pin_names {core_clk core_rst_n}
-set_io_pin_constraint -region top:$column_x-[expr {$column_x + $column_width}] \
-  -pin_names {tx_in_tdata[*] tx_in_tvalid frame_strobe}
-set_io_pin_constraint -region bottom:$column_x-[expr {$column_x + $column_width}] \
-  -pin_names {tx_out_tdata[*] tx_out_tvalid}
-set_io_pin_constraint -region bottom:[expr {$column_x + $column_width}]-$die_width \
-  -pin_names {obs_tdata[*] obs_tvalid obs_clk obs_rst_n}
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -exclude left:* -exclude right:*
+# Each interface in its region: in the pin placer's own order (release 1.0), or with every bus in
+# index order (flow/pins.tcl)
+if {$pin_plan eq "ordered"} {
+  source flow/pins.tcl
+} else {
+  set middle_x [expr {$die_width / 2.0}]
+  set_io_pin_constraint -region top:0-$west_end \
+    -pin_names {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_prdata[*] apb_pready apb_pslverr irq apb_clk apb_rst_n}
+  set_io_pin_constraint -region top:[expr {$middle_x - 8}]-[expr {$middle_x + 8}] -pin_names {core_clk core_rst_n}
+  set_io_pin_constraint -region top:$column_x-[expr {$column_x + $column_width}] \
+    -pin_names {tx_in_tdata[*] tx_in_tvalid frame_strobe}
+  set_io_pin_constraint -region bottom:$column_x-[expr {$column_x + $column_width}] \
+    -pin_names {tx_out_tdata[*] tx_out_tvalid}
+  set_io_pin_constraint -region bottom:[expr {$column_x + $column_width}]-$die_width \
+    -pin_names {obs_tdata[*] obs_tvalid obs_clk obs_rst_n}
+  place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -exclude left:* -exclude right:*
+}
 
 # Taps and well ties
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \

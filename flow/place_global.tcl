@@ -6,4 +6,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 
 global_placement -density $place_density -skip_routability
 
+# Spare cell groups for metal-only ECOs, on the rows that the first placement left
+if {$spare_pitch > 0} {
+  source flow/spares.tcl
+}
+
 save_stage 4_1_place_global

@@ -7,6 +7,31 @@ proc setting {name default} {
   return $default
 }
 
+# Release of the layout. Release 1.0 (and ECO 1 on it, release 1.1) and release 2.0, the second
+# layout of release 1.1's design, run the same stage scripts, and differ only in the settings below.
+set layout_release [setting LAYOUT_RELEASE 1.0]
+set release_settings {
+  1.0 {
+    pin_plan regions
+    spare_pitch 0
+  }
+  2.0 {
+    pin_plan ordered
+    spare_pitch 30.0
+  }
+}
+if {![dict exists $release_settings $layout_release]} {
+  error "LAYOUT_RELEASE is $layout_release, not one of [dict keys $release_settings]"
+}
+# pin_plan: regions puts each interface in its region in the pin placer's own order; ordered
+#   places every bus in index order with flow/pins.tcl.
+# spare_pitch: spare cell groups for metal-only ECOs on a grid of this pitch in um, placed by
+#   flow/spares.tcl after the first global placement; 0 places none.
+# A trial may override one of them from the environment, by its name in capitals.
+dict for {name value} [dict get $release_settings $layout_release] {
+  set $name [setting [string toupper $name] $value]
+}
+
 # Inputs and checkpoints
 set design_name dolerite_dpd
 set flow_dir [setting FLOW_DIR build/flow]
