@@ -14,10 +14,14 @@ set release_settings {
   1.0 {
     pin_plan regions
     spare_pitch 0
+    m5_width 0.12
+    m7_fed_straps 1
   }
   2.0 {
     pin_plan ordered
     spare_pitch 30.0
+    m5_width 0.12
+    m7_fed_straps 3
   }
 }
 if {![dict exists $release_settings $layout_release]} {
@@ -27,6 +31,8 @@ if {![dict exists $release_settings $layout_release]} {
 #   places every bus in index order with flow/pins.tcl.
 # spare_pitch: spare cell groups for metal-only ECOs on a grid of this pitch in um, placed by
 #   flow/spares.tcl after the first global placement; 0 places none.
+# m5_width: the M5 straps of each net, every 2.16 um
+# m7_fed_straps: straps in each fed M7 strap of a net, the bundle that takes the feed point
 # A trial may override one of them from the environment, by its name in capitals.
 dict for {name value} [dict get $release_settings $layout_release] {
   set $name [setting [string toupper $name] $value]
