@@ -274,8 +274,10 @@ include handoff.mk
 # ECO 1 on the release 1.0 layout
 include eco.mk
 
-# Floorplan and scan targets on the placed design, and the check's refusal of a pin on the east edge
-FLOORPLAN_CHECK_ARGS := --floorplan $(PLACE_DIR)/2_1_floorplan.def --placed $(PLACE_DIR)/4_3_place_global.def --chains \
+# Floorplan and scan targets on the placed design, and the check's refusal of a pin on the east edge.
+# Release 2.0 also holds every bus to index order, which releases 1.0 and 1.1 never had.
+PIN_ORDER_CHECK := $(if $(filter 2.0,$(RELEASE)),--pin-order)
+FLOORPLAN_CHECK_ARGS := --floorplan $(PLACE_DIR)/2_1_floorplan.def --placed $(PLACE_DIR)/4_3_place_global.def --chains $(PIN_ORDER_CHECK) \
 	--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
@@ -289,6 +291,18 @@ check-floorplan: ci-flow
 	@grep -q "die is 442.80 x 129.60 um, aspect 3.417, outside 3.49 to 3.51" build/checks_bad/floorplan_die.log \
 		|| { cat build/checks_bad/floorplan_die.log; exit 1; }
 	@echo "check-floorplan: the 442.8 x 129.6 um die was refused: $$(grep aspect build/checks_bad/floorplan_die.log)"
+	@if python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bus_swapped.def --placed tests/cases/floorplan_bus_swapped.def \
+		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --pin-order > build/checks_bad/floorplan_bus.log; then \
+		echo "check-floorplan: tx_out_tdata with bits 1 and 2 swapped was accepted"; exit 1; fi
+	@grep -qF "bus tx_out_tdata is out of index order on the south edge, tx_out_tdata[2] stands west of tx_out_tdata[1]" \
+		build/checks_bad/floorplan_bus.log || { cat build/checks_bad/floorplan_bus.log; exit 1; }
+	@echo "check-floorplan: the swapped bus was refused: $$(grep 'index order' build/checks_bad/floorplan_bus.log)"
+	@if python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_valid_apart.def --placed tests/cases/floorplan_valid_apart.def \
+		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --pin-order > build/checks_bad/floorplan_valid.log; then \
+		echo "check-floorplan: tx_out_tvalid 35 um from its data was accepted"; exit 1; fi
+	@grep -qF "pin tx_out_tvalid stands 34.94 um from tx_out_tdata, more than twice the widest gap between its bits (1.20 um)" \
+		build/checks_bad/floorplan_valid.log || { cat build/checks_bad/floorplan_valid.log; exit 1; }
+	@echo "check-floorplan: the valid bit away from its bus was refused: $$(grep 'tx_out_tvalid stands' build/checks_bad/floorplan_valid.log)"
 
 # Constraints and taps on the placed design
 early: ci-flow
@@ -313,7 +327,7 @@ FINAL_NETLIST := $(VIEW_DIR)/$(DESIGN).v
 OWN_CHECKS := scan-shift reset-x-sim reset-x-sim-stitched vt-share check-grid-share check-gds-layers clock-report check-floorplan-final
 
 check-floorplan-final: $(LAYOUT_DIR)/final.def
-	python3 scripts/check_floorplan.py --floorplan $(PLACE_DIR)/2_1_floorplan.def --placed $(LAYOUT_DIR)/final.def --chains \
+	python3 scripts/check_floorplan.py --floorplan $(PLACE_DIR)/2_1_floorplan.def --placed $(LAYOUT_DIR)/final.def --chains $(PIN_ORDER_CHECK) \
 		--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 

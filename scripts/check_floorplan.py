@@ -15,6 +15,23 @@ REPEATERS = re.compile(r"(BUF|HB\d|INV|CKINV)")
 NORTH_PORTS = ["tx_in_*", "frame_strobe", "apb_*", "irq", "core_clk", "core_rst_n", "apb_clk", "apb_rst_n", "scan_*"]
 SOUTH_PORTS = ["tx_out_*", "obs_*"]
 
+# Interfaces that each stand in one range of their edge, and the single pins that stand beside a bus.
+# The scan ports are spread over the whole north edge between them.
+INTERFACES = {
+    "control": ["apb_*", "irq"],
+    "core clock": ["core_clk", "core_rst_n"],
+    "transmit input": ["tx_in_*", "frame_strobe"],
+    "transmit output": ["tx_out_*"],
+    "observation input": ["obs_*"],
+}
+SCAN_PORTS = ["scan_*"]
+BESIDE = {
+    "tx_in_tvalid": "tx_in_tdata",
+    "frame_strobe": "tx_in_tdata",
+    "tx_out_tvalid": "tx_out_tdata",
+    "obs_tvalid": "obs_tdata",
+}
+
 
 def read_settings(path):
     settings = {}
@@ -238,6 +255,80 @@ def check_placed(layout, sizes, blocks, settings, checker):
         checker.expect(not (pin["layers"] & FORBIDDEN_LAYERS), f"pin {name} is on {sorted(pin['layers'])}")
 
 
+def check_pin_order(layout, checker):
+    tolerance = 0.5 * layout.units
+    by_edge = {}
+    for name, pin in layout.pins.items():
+        if pin["use"] in ("POWER", "GROUND") or pin["status"] is None:
+            continue
+        by_edge.setdefault(edge_of(pin, layout.die, tolerance), []).append((pin["x"], name))
+
+    def base_of(name):
+        return name.split("[")[0]
+
+    def matches(name, patterns):
+        return any(fnmatch.fnmatch(base_of(name), pattern) for pattern in patterns)
+
+    for edge, pins in sorted(by_edge.items()):
+        pins.sort()
+        names = [name for _, name in pins]
+
+        # Every bus from bit 0 at the west end, scan buses included
+        buses = {}
+        for name in names:
+            match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+            if match:
+                buses.setdefault(match.group(1), []).append((int(match.group(2)), name))
+        for bus, bits in sorted(buses.items()):
+            for (index, name), (next_index, next_name) in zip(bits, bits[1:]):
+                if next_index < index:
+                    checker.expect(False, f"bus {bus} is out of index order on the {edge} edge, "
+                                          f"{name} stands west of {next_name}")
+                    break
+
+        # The scan ports stand between the other pins, so ranges are taken without them
+        order = [name for name in names if not matches(name, SCAN_PORTS)]
+        position = {name: index for index, name in enumerate(order)}
+        for bus, bits in sorted(buses.items()):
+            if matches(bits[0][1], SCAN_PORTS):
+                continue
+            places = sorted(position[name] for _, name in bits)
+            for place in range(places[0], places[-1] + 1):
+                if base_of(order[place]) != bus:
+                    checker.expect(False, f"pin {order[place]} stands between the bits of {bus} on the {edge} edge")
+                    break
+        for interface, patterns in INTERFACES.items():
+            places = [position[name] for name in order if matches(name, patterns)]
+            if not places:
+                continue
+            for place in range(min(places), max(places) + 1):
+                if not matches(order[place], patterns):
+                    checker.expect(False, f"pin {order[place]} stands inside the {interface} interface's range "
+                                          f"on the {edge} edge")
+                    break
+
+        # A single pin is beside its bus when no other pin stands between them and the gap is at most
+        # twice the widest gap between the bus's own bits
+        x_of = {name: x / layout.units for x, name in pins}
+        for single, bus in BESIDE.items():
+            if single not in position:
+                continue
+            bits = [name for name in order if base_of(name) == bus and name != bus]
+            if not bits:
+                checker.expect(False, f"pin {single} is on the {edge} edge, its bus {bus} is not")
+                continue
+            places = [position[name] for name in bits]
+            between = min(abs(position[single] - min(places)), abs(position[single] - max(places))) - 1
+            if not checker.expect(between == 0, f"pin {single} is not beside {bus}, "
+                                                f"{between} other pins stand between them"):
+                continue
+            spans = sorted(x_of[name] for name in bits)
+            widest = max((east - west for west, east in zip(spans, spans[1:])), default=0.0)
+            gap = min(abs(x_of[single] - spans[0]), abs(x_of[single] - spans[-1]))
+            checker.expect(gap <= 2 * widest + 1e-6, f"pin {single} stands {gap:.2f} um from {bus}, more than twice "
+                                                     f"the widest gap between its bits ({widest:.2f} um)")
+
+
 def check_chains(layout, settings, checker):
     loads = {}
     drivers = {}
@@ -336,6 +427,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--chains", action="store_true", help="the placed DEF has stitched chains")
+    parser.add_argument("--pin-order", action="store_true",
+                        help="every bus in index order from bit 0 at the west end, single pins beside their bus")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -344,6 +437,8 @@ def main():
     utilization = check_floorplan(Def(arguments.floorplan), sizes, blocks, settings, checker)
     placed = Def(arguments.placed)
     check_placed(placed, sizes, blocks, settings, checker)
+    if arguments.pin_order:
+        check_pin_order(placed, checker)
     chains = check_chains(placed, settings, checker) if arguments.chains else 0
 
     for failure in checker.failures[:50]:
