@@ -9,7 +9,7 @@ HANDOFF_COPIES := $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(foreach corner,SS T
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(HANDOFF_COPIES) physical_cells.txt \
 	$(DESIGN)_func.sdc $(DESIGN)_shift.sdc stack_setup.tcl stack_setup.sha256)
 
-.PHONY: handoff handoff-checks check-handoff-lef check-handoff-gds test-view-checks
+.PHONY: handoff handoff-checks check-handoff-lef check-handoff-gds test-view-checks compare-pins
 
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifeq ($(HANDOFF_RUN),)
@@ -77,6 +77,13 @@ handoff: $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory handoff-checks
 	$(PYTHON_EXE) scripts/handoff_manifest.py --run $(HANDOFF_RUN) --out $(HANDOFF_DIR)/MANIFEST $(HANDOFF_FILES)
 
+# Every pin of the abstract that moved or changed size against an earlier release's, supply pins included
+PINS_BEFORE ?= build/handoff/1.1/$(DESIGN).lef
+PINS_AFTER ?= $(HANDOFF_DIR)/$(DESIGN).lef
+
+compare-pins:
+	$(PYTHON_EXE) scripts/compare_pins.py $(PINS_BEFORE) $(PINS_AFTER) --macro $(DESIGN)
+
 # Each check of the views must refuse its bad input with the lines in tests/cases/NAME.expected
 VIEW_BAD_DIR := build/checks_bad/views
 
@@ -106,3 +113,6 @@ test-view-checks: $(STACK_FILES)
 	$(call expect_refusal,$(PYTHON_EXE) scripts/physical_cells.py --def tests/cases/physical_cells_bad.def \
 		--netlist tests/cases/view_block.v --lef $(HANDOFF_LEFS) --out $(VIEW_BAD_DIR)/physical_cells.txt \
 		> $(VIEW_BAD_DIR)/physical_cells_bad.log 2>&1,physical_cells_bad,a layout with a buffer that the netlist lacks)
+	$(call expect_refusal,$(PYTHON_EXE) scripts/compare_pins.py tests/cases/compare_pins_empty.lef tests/cases/lef_view_bad.lef \
+		--macro view_block > $(VIEW_BAD_DIR)/compare_pins_empty.log 2>&1,compare_pins_empty,\
+		an abstract without pins and one with a doubled pin)
