@@ -132,13 +132,27 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # Tap tables at mid-height on both sides of the forward column
 set column_x [expr {$east_start + 4.0 + $acc_width}]
 set column_width 40.0
-put_macro *u_tap_ram_0* [expr {$east_start + 4.0}] [expr {$middle_y - $stack_pitch}] MY
-put_macro *u_tap_ram_1* [expr {$east_start + 4.0}] $middle_y MY
-put_macro *u_tap_ram_2* [expr {$column_x + $column_width}] [expr {$middle_y - $acc_height / 2.0}] R0
+# Release 1.0 stacks the west pair about the middle. The second layout centres each table on a
+# feed row instead, since the three draw about 7 mW each.
+if {$tap_centres eq "middle"} {
+  set tap_y [list [expr {$middle_y - $stack_pitch}] $middle_y [expr {$middle_y - $acc_height / 2.0}]]
+} else {
+  set tap_y [lmap centre $tap_centres { expr {$centre - $acc_height / 2.0} }]
+}
+put_macro *u_tap_ram_0* [expr {$east_start + 4.0}] [lindex $tap_y 0] MY
+put_macro *u_tap_ram_1* [expr {$east_start + 4.0}] [lindex $tap_y 1] MY
+put_macro *u_tap_ram_2* [expr {$column_x + $column_width}] [lindex $tap_y 2] R0
 
-# Observation banks in the south-east corner
-put_macro *u_obs_ram_0* [expr {$core_right - 2 * $bank_width - $pin_channel}] $core_margin MY
-put_macro *u_obs_ram_1* [expr {$core_right - $bank_width}] $core_margin R0
+# Observation banks in the south-east corner, side by side about the pin channel, or stacked on
+# the last fed strap pair with their pins facing east
+set obs_x [expr {$core_right - 2 * $bank_width - $pin_channel}]
+put_macro *u_obs_ram_0* $obs_x $core_margin MY
+if {$obs_banks eq "side"} {
+  put_macro *u_obs_ram_1* [expr {$core_right - $bank_width}] $core_margin R0
+} else {
+  set obs_height 42.0
+  put_macro *u_obs_ram_1* $obs_x [expr {$obs_upper_centre - $obs_height / 2.0}] MY
+}
 
 # Halos and keep-outs
 foreach inst [$block getInsts] {

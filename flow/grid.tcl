@@ -39,9 +39,8 @@ if {$m7_fed_straps == 1} {
     -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -offset $m7_offset -starts_with POWER
 } else {
   # M7 is at most 0.544 um wide, so a fed strap is widened as a bundle of straps centred on the
-  # feed point. Their 0.64 um pitch keeps them on the track grid and beyond the 0.072 um spacing
-  # of wide M7.
-  set bundle_pitch 0.64
+  # feed point. The grid generator drops a strap nearer than 1.28 um to another of the same net.
+  set bundle_pitch 1.28
   for {set strap 0} {$strap < $m7_fed_straps} {incr strap} {
     set shift [expr {($strap - ($m7_fed_straps - 1) / 2.0) * $bundle_pitch}]
     add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $feed_pitch \

@@ -96,11 +96,16 @@ set column_end [expr {$column_x + $column_width}]
 place_in_range top $column_x $column_end [concat tx_in_tvalid [bus_ports tx_in_tdata] frame_strobe]
 place_in_range bottom $column_x $column_end [concat tx_out_tvalid [bus_ports tx_out_tdata]]
 
-# Observation input in the channel between the observation banks, clear of their halos
+# Observation input east of the observation banks' pins, clear of their halos: in the channel
+# between the banks when they stand side by side, or up to the core's east end when stacked
 set obs_west [[$block findInst [macro_named *u_obs_ram_0*]] getBBox]
 set obs_east [[$block findInst [macro_named *u_obs_ram_1*]] getBBox]
 set channel_from [expr {[ord::dbu_to_microns [$obs_west xMax]] + $macro_halo}]
-set channel_to [expr {[ord::dbu_to_microns [$obs_east xMin]] - $macro_halo}]
+if {[$obs_east xMin] > [$obs_west xMax]} {
+  set channel_to [expr {[ord::dbu_to_microns [$obs_east xMin]] - $macro_halo}]
+} else {
+  set channel_to $core_right
+}
 place_in_range bottom $channel_from $channel_to [concat obs_clk obs_rst_n obs_tvalid [bus_ports obs_tdata]]
 
 # Every signal port placed

@@ -16,12 +16,18 @@ set release_settings {
     spare_pitch 0
     m5_width 0.12
     m7_fed_straps 1
+    tap_centres middle
+    obs_banks side
+    obs_upper_centre 0
   }
   2.0 {
     pin_plan ordered
     spare_pitch 30.0
-    m5_width 0.12
+    m5_width 0.216
     m7_fed_straps 3
+    tap_centres {45.0 85.0 45.0}
+    obs_banks stacked
+    obs_upper_centre 85.0
   }
 }
 if {![dict exists $release_settings $layout_release]} {
@@ -33,6 +39,9 @@ if {![dict exists $release_settings $layout_release]} {
 #   flow/spares.tcl after the first global placement; 0 places none.
 # m5_width: the M5 straps of each net, every 2.16 um
 # m7_fed_straps: straps in each fed M7 strap of a net, the bundle that takes the feed point
+# tap_centres: y in um of the centres of the three tap tables, or middle for release 1.0's stack
+# obs_banks: observation banks side by side about their pin channel, or stacked on the last
+#   fed strap pair, the upper one centred at obs_upper_centre um
 # A trial may override one of them from the environment, by its name in capitals.
 dict for {name value} [dict get $release_settings $layout_release] {
   set $name [setting [string toupper $name] $value]
