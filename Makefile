@@ -52,7 +52,7 @@ LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
 
 .PHONY: picture signoff check-floorplan-final all stack test-stack synth floorplan place ci-flow check-floorplan early equivalence test model-test signoff-design clean-flow FORCE \
 	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views \
-	path-report size-report test-reports
+	path-report size-report test-reports spare-mix test-spare-mix
 all: place
 
 # Content stamps
@@ -240,6 +240,17 @@ path-report: $(LAYOUT_DB)
 size-report: $(LAYOUT_DIR)/final.def
 	tclsh scripts/size_report.tcl -units $(LAYOUT_DIR)/1_synth_units.txt -def $< -out $(LAYOUT_REPORTS)/size.rpt
 
+# Spares that ECO 1's cells take once remapped, which the spare types of the flow must list
+spare-mix: $(ECO_FLOW)/eco1_edits.tcl
+	python3 scripts/spare_mix.py $< --types flow/spare_types.tcl
+
+test-spare-mix:
+	@mkdir -p $(BAD_DIR)
+	@if python3 scripts/spare_mix.py tests/cases/spare_mix_unknown.tcl > $(BAD_DIR)/spare_mix.log 2>&1; then \
+		echo "test-spare-mix: a cell without a remap was accepted"; exit 1; fi
+	@grep -q "FAIL no remap for MAJx2_ASAP7_75t_R (eco2_cell2)" $(BAD_DIR)/spare_mix.log || { cat $(BAD_DIR)/spare_mix.log; exit 1; }
+	@echo "test-spare-mix: the remap refused: $$(grep FAIL $(BAD_DIR)/spare_mix.log)"
+
 # Each report must refuse its bad input
 test-reports:
 	@mkdir -p $(BAD_DIR)
@@ -334,7 +345,7 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.py scri
 picture: $(LAYOUT_DIR)/routed.png
 
 # What CI runs
-test: signoff-design model-test test-eco-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports \
+test: signoff-design model-test test-eco-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports test-spare-mix \
 	ci-flow check-floorplan equivalence early
 
 clean-flow:
