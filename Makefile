@@ -145,7 +145,7 @@ endef
 $(eval $(call release_flow,$(FLOW_DIR),1.0))
 
 # Release 2.0 from the synthesis of the patched RTL, which is release 1.1's design
-V2_PLACEMENT_INPUTS := flow/pins.tcl flow/spares.tcl
+V2_PLACEMENT_INPUTS := flow/pins.tcl flow/spares.tcl flow/spare_types.tcl
 $(eval $(call release_flow,$(V2_FLOW),2.0,$(V2_PLACEMENT_INPUTS)))
 
 $(V2_FLOW)/1_synth.v: $(ECO_DIR)/synth/1_synth.v
