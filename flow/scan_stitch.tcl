@@ -122,9 +122,10 @@ proc cleared_by_reset {inst} {
   return 0
 }
 
+# A spare flop has no reset and a later ECO gives it a functional D, so it never ends a chain.
 proc can_end_chain {inst need_reset} {
   set name [$inst getName]
-  if {[regexp {(^|[./])stage1($|[$\[])} $name]} {
+  if {[regexp {(^|[./])stage1($|[$\[])} $name] || [regexp {^spare_x\d+_y\d+_} $name]} {
     return 0
   }
   if {$need_reset && ![cleared_by_reset $inst]} {
