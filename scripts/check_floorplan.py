@@ -10,6 +10,8 @@ MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 FORBIDDEN_LAYERS = {"M8", "M9", "V7", "V8", "Pad"}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 REPEATERS = re.compile(r"(BUF|HB\d|INV|CKINV)")
+FLOPS = re.compile(r"(DFF|SDF)")
+SPARE = re.compile(r"spare_x\d+_y\d+_")
 
 # Interfaces by edge, as the specification's floorplan puts them
 NORTH_PORTS = ["tx_in_*", "frame_strobe", "apb_*", "irq", "core_clk", "core_rst_n", "apb_clk", "apb_rst_n", "scan_*"]
@@ -187,7 +189,22 @@ def check_floorplan(layout, sizes, blocks, settings, checker):
     core_rows = (die_height - 2 * margin) / row
     checker.expect(abs(core_rows - round(core_rows)) < 1e-6 and round(core_rows) == int(settings["core_rows"]),
                    f"core is {core_rows:.3f} rows high, {settings['core_rows']} expected")
-    return utilization
+    return utilization, core_area
+
+
+def check_spares(layout, sizes, settings, utilization, core_area, checker):
+    """Spare cells must fit in what the utilization band leaves above the floorplan's cells."""
+    area = 0.0
+    for name, entry in layout.components.items():
+        if SPARE.match(name):
+            width, height = sizes[entry["master"]]
+            area += width * height
+    ceiling = float(settings["core_utilization"]) + float(settings["core_utilization_band"])
+    with_spares = utilization + area / core_area
+    checker.expect(with_spares <= ceiling + 1e-9,
+                   f"spare cells take {area:.1f} um2, which brings the floorplan's utilization to "
+                   f"{with_spares:.4f}, above {ceiling:.3f}")
+    return area
 
 
 def check_placed(layout, sizes, blocks, settings, checker):
@@ -296,37 +313,39 @@ def check_chains(layout, settings, checker):
     length_limit = int(settings["scan_chain_length"])
     scan_inputs = sorted((name for name in layout.pins if name.startswith("scan_in[")),
                          key=lambda name: int(name[8:-1]))
-    scan_flops = {name for name, entry in layout.components.items() if entry["master"].startswith("SDF")}
+    flops = {name for name, entry in layout.components.items() if FLOPS.match(entry["master"])}
     chained = set()
-    chain_count = 0
+    lengths = []
     for port in scan_inputs:
         nets = pin_nets.get(port, [])
         step = next_in_chain(nets[0]) if nets else None
         if step is None:
             continue
-        chain_count += 1
-        flops = []
+        chain = []
         while step is not None and step[0] != "PIN":
             flop = step[0]
-            if flop in chained or len(flops) > length_limit * 4:
+            if flop in chained or len(chain) > length_limit * 4:
                 checker.expect(False, f"chain from {port} loops at {flop}")
                 break
             chained.add(flop)
-            flops.append(flop)
+            chain.append(flop)
             output = net_of.get((flop, "QN"))
             step = next_in_chain(output) if output else None
+        lengths.append(len(chain))
         if not checker.expect(step is not None, f"chain from {port} does not reach a scan output"):
             continue
-        checker.expect(len(flops) <= length_limit, f"chain from {port} has {len(flops)} flops, at most {length_limit}")
-        domains = {clock_port(net_of.get((flop, "CLK"))) for flop in flops}
+        checker.expect(len(chain) <= length_limit, f"chain from {port} has {len(chain)} flops, at most {length_limit}")
+        domains = {clock_port(net_of.get((flop, "CLK"))) for flop in chain}
         checker.expect(len(domains) == 1 and None not in domains,
                        f"chain from {port} mixes clock domains {sorted(str(domain) for domain in domains)}")
-        checker.expect(not re.search(r"(^|[./])stage1($|[$\\\[])", flops[-1]),
-                       f"chain from {port} ends on a synchronizer's first stage, {flops[-1]}")
-    checker.expect(chain_count <= chain_limit, f"{chain_count} chains, at most {chain_limit}")
-    unchained = scan_flops - chained
-    checker.expect(not unchained, f"{len(unchained)} scan flops on no chain, such as {sorted(unchained)[:3]}")
-    return chain_count
+        checker.expect(not re.search(r"(^|[./])stage1($|[$\\\[])", chain[-1]),
+                       f"chain from {port} ends on a synchronizer's first stage, {chain[-1]}")
+        checker.expect(not SPARE.match(chain[-1]), f"chain from {port} ends on a spare flop, {chain[-1]}")
+    checker.expect(len(lengths) <= chain_limit, f"{len(lengths)} chains, at most {chain_limit}")
+    unchained = flops - chained
+    checker.expect(not unchained, f"{len(unchained)} of {len(flops)} flops on no chain, such as {sorted(unchained)[:3]}")
+    spares = sum(1 for flop in chained if SPARE.match(flop))
+    return lengths, len(chained), spares
 
 
 def main():
@@ -341,10 +360,11 @@ def main():
     settings = read_settings(arguments.settings)
     sizes, blocks = read_cell_sizes(arguments.lef)
     checker = Checker()
-    utilization = check_floorplan(Def(arguments.floorplan), sizes, blocks, settings, checker)
+    utilization, core_area = check_floorplan(Def(arguments.floorplan), sizes, blocks, settings, checker)
     placed = Def(arguments.placed)
     check_placed(placed, sizes, blocks, settings, checker)
-    chains = check_chains(placed, settings, checker) if arguments.chains else 0
+    spare_area = check_spares(placed, sizes, settings, utilization, core_area, checker)
+    lengths, chained, spare_flops = check_chains(placed, settings, checker) if arguments.chains else ([], 0, 0)
 
     for failure in checker.failures[:50]:
         print(f"check_floorplan: FAIL {failure}")
@@ -352,7 +372,11 @@ def main():
         print(f"check_floorplan: {len(checker.failures)} failures")
         return 1
     signal_pins = sum(1 for pin in placed.pins.values() if pin["use"] not in ("POWER", "GROUND"))
-    print(f"check_floorplan: pass (utilization {utilization:.3f}, {signal_pins} pins, {chains} chains)")
+    print(f"check_floorplan: pass (utilization {utilization:.3f}, {utilization + spare_area / core_area:.3f} with "
+          f"{spare_area:.1f} um2 of spares, {signal_pins} pins, {len(lengths)} chains)")
+    if lengths:
+        print(f"check_floorplan: {chained} flops on chains of {min(lengths)} to {max(lengths)}, "
+              f"{spare_flops} of them spares; lengths {' '.join(str(length) for length in lengths)}")
     return 0
 
 

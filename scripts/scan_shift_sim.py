@@ -17,6 +17,8 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)?\s*\)")
 
 
 CLOCK_GATE = re.compile(r"ICG\w+_ASAP7_75t_(L|R|SL)$")
+FLOP = re.compile(r"(DFF|SDF)\w+_ASAP7_75t_(L|R|SL)$")
+SPARE = re.compile(r"spare_x\d+_y\d+_")
 CLOCK_GATE_MODEL = "ICGx1_ASAP7_75t_L"
 
 def statements(text):
@@ -373,6 +375,13 @@ def main():
     if any(not chain["flops"] for chain in chains):
         problems.append("a scan output is wired straight to a scan input")
 
+    # Every flop of the netlist, spare flops included, must shift on a chain
+    flops = {name for name, (cell, pins) in netlist.instances.items() if FLOP.match(cell)}
+    chained = {flop for chain in chains for flop in chain["flops"]}
+    unchained = sorted(flops - chained)
+    if unchained:
+        problems.append(f"{len(unchained)} of {len(flops)} flops on no chain, such as {', '.join(unchained[:3])}")
+
     # Scan cone, patterns and bench
     kept = scan_cone(netlist)
     cone = folder / "scan_cone.v"
@@ -411,7 +420,10 @@ def main():
         print(f"scan_shift_sim: FAIL {problem}")
     if problems:
         return 1
-    print(f"scan_shift_sim: pass, {len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops")
+    lengths = [len(chain["flops"]) for chain in chains]
+    spares = sum(1 for flop in chained if SPARE.match(flop))
+    print(f"scan_shift_sim: pass, {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
+          f"{len(chained)} of the netlist's {len(flops)} flops, {spares} of them spares")
     return 0
 
 
