@@ -41,6 +41,7 @@ LAYOUT_STAGE := 9_eco
 SIGNOFF_CONFIG := signoff/$(DESIGN)_v2.toml
 PLACE_DIR := $(V2_FLOW)
 EARLY_CONFIG := $(SIGNOFF_CONFIG)
+SPARE_TYPES := flow/spare_types.tcl
 else
 $(error RELEASE is 1.0, 1.1 or 2.0)
 endif
@@ -236,9 +237,11 @@ path-report: $(LAYOUT_DB)
 	done
 	@cat $(LAYOUT_REPORTS)/paths.rpt
 
-# Cells per unit as synthesized and as placed, and the cells that the flow added
+# Cells per unit as synthesized and as placed, the cells that the flow added, and the spares within
+# reach of each unit
 size-report: $(LAYOUT_DIR)/final.def
-	tclsh scripts/size_report.tcl -units $(LAYOUT_DIR)/1_synth_units.txt -def $< -out $(LAYOUT_REPORTS)/size.rpt
+	tclsh scripts/size_report.tcl -units $(LAYOUT_DIR)/1_synth_units.txt -def $< -out $(LAYOUT_REPORTS)/size.rpt \
+		$(if $(SPARE_TYPES),-spares $(SPARE_TYPES))
 
 # Spares that ECO 1's cells take once remapped, which the spare types of the flow must list
 spare-mix: $(ECO_FLOW)/eco1_edits.tcl
@@ -259,11 +262,17 @@ test-reports:
 		echo "test-reports: a unit with more cells than synthesis made was accepted"; exit 1; fi
 	@grep -q "u_fwd_path has 4 cells with synthesized names, synthesis made 3" $(BAD_DIR)/size.log \
 		|| { cat $(BAD_DIR)/size.log; exit 1; }
+	@if tclsh scripts/size_report.tcl -units tests/cases/size_units.txt -def tests/cases/size_few_spares.def \
+		-spares tests/cases/size_spare_types.tcl > $(BAD_DIR)/size_spares.log 2>&1; then \
+		echo "test-reports: a unit with too few spares within reach was accepted"; exit 1; fi
+	@grep -q "size_report: u_fwd_path has 2 nand2 spares within 30.0 um, 1.5 x 2 = 3 needed" $(BAD_DIR)/size_spares.log \
+		|| { cat $(BAD_DIR)/size_spares.log; exit 1; }
 	@if (LAYOUT_DB=tests/cases/clock_no_tree.def LAYOUT_SPEF=$(BAD_DIR)/no_such.spef \
 		$(call run_layout,scripts/path_report.tcl,$(BAD_DIR)/paths.log)) > /dev/null; then \
 		echo "test-reports: a path report without parasitics was accepted"; exit 1; fi
 	@grep -q "no SPEF at $(BAD_DIR)/no_such.spef" $(BAD_DIR)/paths.log || { cat $(BAD_DIR)/paths.log; exit 1; }
 	@echo "test-reports: the size report refused: $$(grep -o 'size_report: .*' $(BAD_DIR)/size.log)"
+	@echo "test-reports: the size report refused: $$(grep -o 'size_report: .*' $(BAD_DIR)/size_spares.log)"
 	@echo "test-reports: the path report refused: $$(grep -o 'path_report: .*' $(BAD_DIR)/paths.log | head -1)"
 
 # Hand-off views

@@ -4,11 +4,13 @@
 set units_file build/flow/1_synth_units.txt
 set def_file build/flow/final.def
 set report_file ""
+set spares_file ""
 foreach {option value} $argv {
     switch -- $option {
-        -units { set units_file $value }
-        -def   { set def_file $value }
-        -out   { set report_file $value }
+        -units  { set units_file $value }
+        -def    { set def_file $value }
+        -out    { set report_file $value }
+        -spares { set spares_file $value }
         default { puts stderr "size_report: unknown option $option"; exit 2 }
     }
 }
@@ -18,8 +20,14 @@ proc fail {message} {
     exit 1
 }
 
-foreach file_name [list $units_file $def_file] {
+foreach file_name [concat $units_file $def_file $spares_file] {
     if {![file readable $file_name]} { fail "cannot read $file_name" }
+}
+if {$spares_file ne ""} {
+    source $spares_file
+    foreach name {spare_types spare_reach spare_margin} {
+        if {![info exists $name]} { fail "$spares_file sets no $name" }
+    }
 }
 
 # Synthesis counts by unit, macros apart
@@ -57,6 +65,7 @@ if {[tcl::mathop::+ {*}[dict values $synthesized]] != $total} {
 # memory clock leaves, clock leaves) or from the router's commands (the rest).
 set kinds [dict create \
     macro       {{memory macros}        {}                                 {fakeram_* fakeregfile_*}  {}} \
+    spare       {{spare cells}          {^spare_x[0-9]+_y[0-9]+_[a-z0-9]+_[0-9]+$} {*}                 {global placement}} \
     fill        {{fill}                 {}                                 {FILLER*}                  {routing, ECO}} \
     decap       {{decaps}               {}                                 {DECAP*}                   {}} \
     tap         {{taps and endcaps}     {^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_} {*}                        {floorplan}} \
@@ -97,6 +106,11 @@ set unexplained [dict create]
 set known [dict create]
 set declared ""
 set read_count 0
+set unit_tiles [dict create]
+set spare_cells [dict create]
+set spare_counts [dict create]
+set placing ""
+set dbu_per_micron 1000.0
 set channel [open $def_file r]
 fconfigure $channel -buffersize 1048576 -translation lf -encoding iso8859-1
 set line_number 0
@@ -104,6 +118,7 @@ set state before
 while {[gets $channel line] >= 0} {
     incr line_number
     if {$state eq "before"} {
+        regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+([0-9]+)\s*;} $line -> dbu_per_micron
         if {[regexp {^\s*COMPONENTS\s+([0-9]+)\s*;} $line -> declared]} { set state inside }
         continue
     }
@@ -139,11 +154,42 @@ while {[gets $channel line] >= 0} {
         }
         dict incr counts [list $unit $kind]
         dict incr masters [list $kind $master]
+        if {$kind eq "spare"} {
+            regexp {^(spare_x[0-9]+_y[0-9]+)_([a-z0-9]+)_[0-9]+$} $leaf -> spare_group spare_type
+            dict incr spare_counts [list $spare_group $spare_type]
+        }
         if {$kind eq "unexplained"} {
             dict incr unexplained "[expr {$unit eq "(top)" ? "" : "$unit/"}]$shape ($master)"
         }
+        set placing ""
+        if {$spares_file ne "" && ($kind eq "spare" || ($unit ne "(top)" && $kind ni {fill tap decap antenna macro}))} {
+            set placing [list $unit $kind $leaf]
+        }
     } elseif {[string index [string trimleft $line] 0] ne "+" && [string trim $line] ne ""} {
         fail "$def_file line $line_number: unparsed component line: $line"
+    }
+
+    # Positions for the spare reach, in um: the cells of each unit by one-um tile, and each spare
+    # by its group
+    if {$placing ne ""} {
+        set at [lsearch -exact $words PLACED]
+        if {$at < 0} { set at [lsearch -exact $words FIXED] }
+        if {$at >= 0} {
+            lassign [lrange $words $at+2 $at+3] x y
+            if {![string is integer -strict $x] || ![string is integer -strict $y]} {
+                fail "$def_file line $line_number: unparsed position: $line"
+            }
+            set x [expr {$x / $dbu_per_micron}]
+            set y [expr {$y / $dbu_per_micron}]
+            lassign $placing unit kind leaf
+            if {$kind eq "spare"} {
+                regexp {^(spare_x[0-9]+_y[0-9]+)_([a-z0-9]+)_[0-9]+$} $leaf -> group type
+                dict lappend spare_cells $group [list $type $x $y]
+            } else {
+                dict set unit_tiles "[expr {int(floor($x))}] [expr {int(floor($y))}]" $unit 1
+            }
+            set placing ""
+        }
     }
 }
 close $channel
@@ -255,6 +301,80 @@ foreach kind $physical_kinds {
     lappend lines [format $row [label $kind] [stage $kind] [group [kind_total $kind]] [main_masters $kind]]
 }
 
+# Spare cells, apart from the units
+lappend lines "" "Spare cells (groups for metal-only ECOs, named outside every unit)"
+set spare_groups [lsort -unique [lmap key [dict keys $spare_counts] { lindex $key 0 }]]
+set spare_kinds [lsort -unique [lmap key [dict keys $spare_counts] { lindex $key 1 }]]
+if {[info exists spare_types]} {
+    set ordered [concat [lmap {type master needed count} $spare_types { set type }] tielo tiehi]
+    set spare_kinds [concat [lmap type $ordered { expr {$type in $spare_kinds ? $type : [continue]} }] \
+        [lmap type $spare_kinds { expr {$type in $ordered ? [continue] : $type} }]]
+}
+if {[llength $spare_groups] == 0} {
+    lappend lines "none"
+} else {
+    set row "%-8s %9s %7s"
+    lappend lines [format $row type "per group" total]
+    foreach type $spare_kinds {
+        set numbers [lmap group $spare_groups {
+            expr {[dict exists $spare_counts [list $group $type]] ? [dict get $spare_counts [list $group $type]] : 0}
+        }]
+        set low [tcl::mathfunc::min {*}$numbers]
+        set high [tcl::mathfunc::max {*}$numbers]
+        lappend lines [format $row $type [expr {$low == $high ? $low : "$low-$high"}] [group [tcl::mathop::+ {*}$numbers]]]
+    }
+    lappend lines [format $row total "" [group [kind_total spare]]]
+    lappend lines "groups: [llength $spare_groups]"
+}
+
+# Spares within reach of each unit: a group counts for a unit when its centre lies within the
+# reach of the centre of a one-um tile that holds a cell of the unit
+if {$spares_file ne ""} {
+    set reached [dict create]
+    dict for {group cells} $spare_cells {
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap cell $cells { lindex $cell 1 }]] / [llength $cells]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap cell $cells { lindex $cell 2 }]] / [llength $cells]}]
+        set found [dict create]
+        for {set tile_x [expr {int(floor($centre_x - $spare_reach))}]} {$tile_x <= $centre_x + $spare_reach} {incr tile_x} {
+            for {set tile_y [expr {int(floor($centre_y - $spare_reach))}]} {$tile_y <= $centre_y + $spare_reach} {incr tile_y} {
+                if {hypot($tile_x + 0.5 - $centre_x, $tile_y + 0.5 - $centre_y) > $spare_reach} { continue }
+                if {[dict exists $unit_tiles "$tile_x $tile_y"]} {
+                    foreach unit [dict keys [dict get $unit_tiles "$tile_x $tile_y"]] { dict set found $unit 1 }
+                }
+            }
+        }
+        foreach unit [dict keys $found] { dict lappend reached $unit $group }
+    }
+
+    set needed_types [lmap {type master needed count} $spare_types { expr {$needed > 0 ? $type : [continue]} }]
+    lappend lines "" "Spares within $spare_reach um of each unit, against $spare_margin x ECO 1's remap count"
+    set row "%-15s %6s[string repeat { %6s} [llength $needed_types]]"
+    lappend lines [format $row unit groups {*}$needed_types]
+    lappend lines [format $row needed "" {*}[lmap {type master needed count} $spare_types {
+        expr {$needed > 0 ? [format %g [expr {$spare_margin * $needed}]] : [continue]}
+    }]]
+    foreach unit $units {
+        if {$unit eq "(top)"} { continue }
+        set groups [expr {[dict exists $reached $unit] ? [dict get $reached $unit] : {}}]
+        set held {}
+        foreach {type master needed count} $spare_types {
+            if {$needed == 0} { continue }
+            set have 0
+            foreach spare_group $groups {
+                if {[dict exists $spare_counts [list $spare_group $type]]} {
+                    incr have [dict get $spare_counts [list $spare_group $type]]
+                }
+            }
+            lappend held $have
+            set required [expr {$spare_margin * $needed}]
+            if {$have < $required} {
+                lappend problems "$unit has $have $type spares within $spare_reach um, $spare_margin x $needed = [format %g $required] needed"
+            }
+        }
+        lappend lines [format $row $unit [llength $groups] {*}$held]
+    }
+}
+
 # Cells that no stage explains
 lappend lines "" "Unexplained cells"
 if {[dict size $unexplained]} {
@@ -274,15 +394,18 @@ set cells [dict get $sums placed]
 set macros [kind_total macro]
 set physical 0
 foreach kind $physical_kinds { incr physical [kind_total $kind] }
+set spares [kind_total spare]
 lappend lines "" "Totals"
 set row "%-44s %9s"
 lappend lines [format $row "cells (kept, added and unexplained)" [group $cells]]
 set synthesized_macro_total [tcl::mathop::+ {*}[dict values $synthesized_macros]]
 lappend lines [format $row "memory macros (synthesis: $synthesized_macro_total)" [group $macros]]
 lappend lines [format $row "physical cells" [group $physical]]
-lappend lines [format $row "components (the DEF declares [group $declared])" [group [expr {$cells + $macros + $physical}]]]
-if {$cells + $macros + $physical != $declared} {
-    lappend problems "cells, macros and physical cells add up to [expr {$cells + $macros + $physical}], not $declared"
+lappend lines [format $row "spare cells" [group $spares]]
+set components [expr {$cells + $macros + $physical + $spares}]
+lappend lines [format $row "components (the DEF declares [group $declared])" [group $components]]
+if {$components != $declared} {
+    lappend problems "cells, macros, physical and spare cells add up to $components, not $declared"
 }
 if {$macros != $synthesized_macro_total} {
     lappend problems "$macros macros are placed, synthesis made $synthesized_macro_total"
