@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-"""The floorplan check must fail on a placed DEF with one pin moved to the east edge."""
+"""The floorplan check must fail on a placed DEF with one pin moved to the east edge, and on one with
+more spare cells than the utilization band leaves room for."""
 
 import re
 import subprocess
 import sys
 
 MOVED_PIN = "tx_in_tvalid"
+# 2,000 XOR2x2 of 0.16 um2 each are 0.6% of the core, more than the whole band
+EXTRA_SPARES = 2000
 
 
 def main():
@@ -31,6 +34,18 @@ def main():
         print(f"test_check_floorplan: the check did not refuse {MOVED_PIN} on the east edge")
         return 1
     print(f"test_check_floorplan: refused as expected: {expected}")
+
+    crowded = placed.replace(".def", "_spares.def")
+    lines = [f"    - spare_x99_y9_xor2_{index} XOR2x2_ASAP7_75t_R + PLACED ( 0 0 ) N ;\n" for index in range(EXTRA_SPARES)]
+    open(crowded, "w").write(text.replace("END COMPONENTS", "".join(lines) + "END COMPONENTS", 1))
+    arguments[arguments.index("--placed") + 1] = crowded
+    result = subprocess.run([sys.executable, "scripts/check_floorplan.py"] + arguments, capture_output=True, text=True)
+    expected = "spare cells take"
+    if result.returncode == 0 or expected not in result.stdout:
+        print(result.stdout)
+        print(f"test_check_floorplan: the check did not refuse {EXTRA_SPARES} more spare cells")
+        return 1
+    print(f"test_check_floorplan: refused as expected: {next(line for line in result.stdout.splitlines() if expected in line)}")
     return 0
 
 
