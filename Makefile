@@ -35,6 +35,8 @@ LAYOUT_DIR := $(ECO_FLOW)
 LAYOUT_STAGE := 10_eco1
 SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml
 PLACE_DIR := $(FLOW_DIR)
+# ECO 1's flop stays off the chains of release 1.1, which the specification records
+UNCHAINED_FLOPS := --unchained 'u_adapt_ctrl/bypass_seen*'
 else ifeq ($(RELEASE),2.0)
 LAYOUT_DIR := $(V2_FLOW)
 LAYOUT_STAGE := 9_eco
@@ -333,7 +335,7 @@ FINAL_NETLIST := $(VIEW_DIR)/$(DESIGN).v
 OWN_CHECKS := scan-shift reset-x-sim reset-x-sim-stitched vt-share check-grid-share check-gds-layers clock-report check-floorplan-final
 
 check-floorplan-final: $(LAYOUT_DIR)/final.def
-	python3 scripts/check_floorplan.py --floorplan $(PLACE_DIR)/2_1_floorplan.def --placed $(LAYOUT_DIR)/final.def --chains \
+	python3 scripts/check_floorplan.py --floorplan $(PLACE_DIR)/2_1_floorplan.def --placed $(LAYOUT_DIR)/final.def --chains $(UNCHAINED_FLOPS) \
 		--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 

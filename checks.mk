@@ -20,7 +20,7 @@ $(CHECK_CELLS): checks.mk
 # Scan shift through every chain
 scan-shift: $(CHECK_CELLS)
 	python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) $(addprefix --cells ,$(CHECK_MODELS)) --simulator '$(SCAN_SHIFT_SIM)' \
-		--out $(CHECK_DIR)/scan_shift
+		$(UNCHAINED_FLOPS) --out $(CHECK_DIR)/scan_shift
 
 test-scan-shift: $(CHECK_CELLS)
 	@if python3 scripts/scan_shift_sim.py tests/cases/scan_shift_se_tied_low.v --chains 3 $(addprefix --cells ,$(CHECK_MODELS)) \

@@ -255,7 +255,7 @@ def check_placed(layout, sizes, blocks, settings, checker):
         checker.expect(not (pin["layers"] & FORBIDDEN_LAYERS), f"pin {name} is on {sorted(pin['layers'])}")
 
 
-def check_chains(layout, settings, checker):
+def check_chains(layout, settings, checker, allowed):
     loads = {}
     drivers = {}
     for net, connections in layout.nets.items():
@@ -343,6 +343,10 @@ def check_chains(layout, settings, checker):
         checker.expect(not SPARE.match(chain[-1]), f"chain from {port} ends on a spare flop, {chain[-1]}")
     checker.expect(len(lengths) <= chain_limit, f"{len(lengths)} chains, at most {chain_limit}")
     unchained = flops - chained
+    for pattern in allowed:
+        excused = {flop for flop in unchained if fnmatch.fnmatchcase(flop, pattern)}
+        print(f"check_floorplan: {len(excused)} flop{'s' if len(excused) != 1 else ''} matching {pattern} may stay off the chains")
+        unchained -= excused
     checker.expect(not unchained, f"{len(unchained)} of {len(flops)} flops on no chain, such as {sorted(unchained)[:3]}")
     spares = sum(1 for flop in chained if SPARE.match(flop))
     return lengths, len(chained), spares
@@ -355,6 +359,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--chains", action="store_true", help="the placed DEF has stitched chains")
+    parser.add_argument("--unchained", action="append", default=[],
+                        help="pattern of a flop that a frozen release leaves off the chains")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -364,7 +370,7 @@ def main():
     placed = Def(arguments.placed)
     check_placed(placed, sizes, blocks, settings, checker)
     spare_area = check_spares(placed, sizes, settings, utilization, core_area, checker)
-    lengths, chained, spare_flops = check_chains(placed, settings, checker) if arguments.chains else ([], 0, 0)
+    lengths, chained, spare_flops = check_chains(placed, settings, checker, arguments.unchained) if arguments.chains else ([], 0, 0)
 
     for failure in checker.failures[:50]:
         print(f"check_floorplan: FAIL {failure}")

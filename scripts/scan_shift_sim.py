@@ -5,6 +5,7 @@
 # the clock gates. Every D pin is left open, so a flop that captures D during the shift reads X and fails.
 
 import argparse
+import fnmatch
 import random
 import re
 import subprocess
@@ -350,6 +351,8 @@ def main():
     parser.add_argument("--margin", type=int, default=16, help="cycles shifted beyond twice the longest chain")
     parser.add_argument("--period-ns", type=float, default=10.0)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--unchained", action="append", default=[],
+                        help="pattern of a flop that a frozen release leaves off the chains")
     parser.add_argument("--simulator", required=True,
                         help="shell command that builds and runs the bench, with {files} for its file list and {top} for its top")
     parser.add_argument("--out", required=True)
@@ -379,6 +382,10 @@ def main():
     flops = {name for name, (cell, pins) in netlist.instances.items() if FLOP.match(cell)}
     chained = {flop for chain in chains for flop in chain["flops"]}
     unchained = sorted(flops - chained)
+    for pattern in arguments.unchained:
+        excused = [flop for flop in unchained if fnmatch.fnmatchcase(flop.lstrip("\\"), pattern)]
+        print(f"scan_shift_sim: {len(excused)} flop{'s' if len(excused) != 1 else ''} matching {pattern} may stay off the chains")
+        unchained = [flop for flop in unchained if flop not in excused]
     if unchained:
         problems.append(f"{len(unchained)} of {len(flops)} flops on no chain, such as {', '.join(unchained[:3])}")
 
