@@ -76,6 +76,7 @@ foreach inst [$block getInsts] {
 }
 
 # Macros with their halos, and the groups already placed with a clearance of one um
+set clearance [ord::microns_to_dbu 1.0]
 set obstacles {}
 set halo [ord::microns_to_dbu $macro_halo]
 foreach inst [$block getInsts] {
@@ -86,6 +87,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Room for a group with its lower left corner at x, y
 proc footprint_free {x y} {
   global group_width group_height core_x0 core_y0 core_x1 core_y1 obstacles segments row_dbu spare_group_rows
   set right [expr {$x + $group_width}]
@@ -119,11 +121,11 @@ proc footprint_free {x y} {
 
 # Offsets from a grid point, nearest first, in steps of ten sites and one row, up to where the
 # group would reach into the next grid cell
-set reach_x [expr {int(($pitch_x - $group_width) / 2 / (10 * $site))}]
-set reach_y [expr {int(($pitch_y - $group_height) / 2 / $row_dbu)}]
+set steps_x [expr {int(($pitch_x - $group_width) / 2 / (10 * $site))}]
+set steps_y [expr {int(($pitch_y - $group_height) / 2 / $row_dbu)}]
 set offsets {}
-for {set step_x -$reach_x} {$step_x <= $reach_x} {incr step_x} {
-  for {set step_y -$reach_y} {$step_y <= $reach_y} {incr step_y} {
+for {set step_x -$steps_x} {$step_x <= $steps_x} {incr step_x} {
+  for {set step_y -$steps_y} {$step_y <= $steps_y} {incr step_y} {
     set dx [expr {$step_x * 10 * $site}]
     set dy [expr {$step_y * $row_dbu}]
     lappend offsets [list [expr {$dx * $dx + $dy * $dy}] $dx $dy]
@@ -131,8 +133,8 @@ for {set step_x -$reach_x} {$step_x <= $reach_x} {incr step_x} {
 }
 set offsets [lsort -integer -index 0 $offsets]
 
-# Nets that the spare flops take: the clock tree builder then clocks them from the nearest
-# leaf, and scan stitching finds them on scan_en like every other scan flop
+# The spare flops take core_clk's net, so the clock tree builder clocks them from the nearest
+# leaf, and scan_en's net, on which scan stitching finds them like every other scan flop
 set clock_net [[$block findBTerm core_clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
@@ -163,8 +165,8 @@ for {set column 0} {$column < $columns} {incr column} {
     }
     set group_x [expr {$base_x + $dx}]
     set group_y [expr {$base_y + $dy}]
-    lappend obstacles [list [expr {$group_x - 1000}] [expr {$group_y - 1000}] \
-      [expr {$group_x + $group_width + 1000}] [expr {$group_y + $group_height + 1000}]]
+    lappend obstacles [list [expr {$group_x - $clearance}] [expr {$group_y - $clearance}] \
+      [expr {$group_x + $group_width + $clearance}] [expr {$group_y + $group_height + $clearance}]]
 
     # Cells row by row from one site in, stepping over taps
     for {set row 0} {$row < $spare_group_rows} {incr row} {
