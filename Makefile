@@ -35,12 +35,15 @@ LAYOUT_DIR := $(ECO_FLOW)
 LAYOUT_STAGE := 10_eco1
 SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml
 PLACE_DIR := $(FLOW_DIR)
+# ECO 1's flop stays off the chains of release 1.1, which the specification records
+UNCHAINED_FLOPS := --unchained 'u_adapt_ctrl/bypass_seen*'
 else ifeq ($(RELEASE),2.0)
 LAYOUT_DIR := $(V2_FLOW)
 LAYOUT_STAGE := 9_eco
 SIGNOFF_CONFIG := signoff/$(DESIGN)_v2.toml
 PLACE_DIR := $(V2_FLOW)
 EARLY_CONFIG := $(SIGNOFF_CONFIG)
+SPARE_TYPES := flow/spare_types.tcl
 else
 $(error RELEASE is 1.0, 1.1 or 2.0)
 endif
@@ -52,7 +55,7 @@ LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
 
 .PHONY: picture signoff check-floorplan-final all stack test-stack synth floorplan place ci-flow check-floorplan early equivalence test model-test signoff-design clean-flow FORCE \
 	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views \
-	path-report size-report test-reports
+	path-report size-report test-reports spare-mix test-spare-mix
 all: place
 
 # Content stamps
@@ -145,7 +148,7 @@ endef
 $(eval $(call release_flow,$(FLOW_DIR),1.0))
 
 # Release 2.0 from the synthesis of the patched RTL, which is release 1.1's design
-V2_PLACEMENT_INPUTS := flow/pins.tcl flow/spares.tcl
+V2_PLACEMENT_INPUTS := flow/pins.tcl flow/spares.tcl flow/spare_types.tcl
 $(eval $(call release_flow,$(V2_FLOW),2.0,$(V2_PLACEMENT_INPUTS)))
 
 $(V2_FLOW)/1_synth.v: $(ECO_DIR)/synth/1_synth.v
@@ -236,9 +239,22 @@ path-report: $(LAYOUT_DB)
 	done
 	@cat $(LAYOUT_REPORTS)/paths.rpt
 
-# Cells per unit as synthesized and as placed, and the cells that the flow added
+# Cells per unit as synthesized and as placed, the cells that the flow added, and the spares within
+# reach of each unit
 size-report: $(LAYOUT_DIR)/final.def
-	tclsh scripts/size_report.tcl -units $(LAYOUT_DIR)/1_synth_units.txt -def $< -out $(LAYOUT_REPORTS)/size.rpt
+	tclsh scripts/size_report.tcl -units $(LAYOUT_DIR)/1_synth_units.txt -def $< -out $(LAYOUT_REPORTS)/size.rpt \
+		$(if $(SPARE_TYPES),-spares $(SPARE_TYPES))
+
+# Spares that ECO 1's cells take once remapped, which the spare types of the flow must list
+spare-mix: $(ECO_FLOW)/eco1_edits.tcl
+	python3 scripts/spare_mix.py $< --types flow/spare_types.tcl
+
+test-spare-mix:
+	@mkdir -p $(BAD_DIR)
+	@if python3 scripts/spare_mix.py tests/cases/spare_mix_unknown.tcl > $(BAD_DIR)/spare_mix.log 2>&1; then \
+		echo "test-spare-mix: a cell without a remap was accepted"; exit 1; fi
+	@grep -q "FAIL no remap for MAJx2_ASAP7_75t_R (eco2_cell2)" $(BAD_DIR)/spare_mix.log || { cat $(BAD_DIR)/spare_mix.log; exit 1; }
+	@echo "test-spare-mix: the remap refused: $$(grep FAIL $(BAD_DIR)/spare_mix.log)"
 
 # Each report must refuse its bad input
 test-reports:
@@ -248,11 +264,17 @@ test-reports:
 		echo "test-reports: a unit with more cells than synthesis made was accepted"; exit 1; fi
 	@grep -q "u_fwd_path has 4 cells with synthesized names, synthesis made 3" $(BAD_DIR)/size.log \
 		|| { cat $(BAD_DIR)/size.log; exit 1; }
+	@if tclsh scripts/size_report.tcl -units tests/cases/size_units.txt -def tests/cases/size_few_spares.def \
+		-spares tests/cases/size_spare_types.tcl > $(BAD_DIR)/size_spares.log 2>&1; then \
+		echo "test-reports: a unit with too few spares within reach was accepted"; exit 1; fi
+	@grep -q "size_report: u_fwd_path has 2 nand2 spares within 30.0 um, 1.5 x 2 = 3 needed" $(BAD_DIR)/size_spares.log \
+		|| { cat $(BAD_DIR)/size_spares.log; exit 1; }
 	@if (LAYOUT_DB=tests/cases/clock_no_tree.def LAYOUT_SPEF=$(BAD_DIR)/no_such.spef \
 		$(call run_layout,scripts/path_report.tcl,$(BAD_DIR)/paths.log)) > /dev/null; then \
 		echo "test-reports: a path report without parasitics was accepted"; exit 1; fi
 	@grep -q "no SPEF at $(BAD_DIR)/no_such.spef" $(BAD_DIR)/paths.log || { cat $(BAD_DIR)/paths.log; exit 1; }
 	@echo "test-reports: the size report refused: $$(grep -o 'size_report: .*' $(BAD_DIR)/size.log)"
+	@echo "test-reports: the size report refused: $$(grep -o 'size_report: .*' $(BAD_DIR)/size_spares.log)"
 	@echo "test-reports: the path report refused: $$(grep -o 'path_report: .*' $(BAD_DIR)/paths.log | head -1)"
 
 # Hand-off views
@@ -328,6 +350,7 @@ OWN_CHECKS := scan-shift reset-x-sim reset-x-sim-stitched vt-share check-grid-sh
 
 check-floorplan-final: $(LAYOUT_DIR)/final.def
 	python3 scripts/check_floorplan.py --floorplan $(PLACE_DIR)/2_1_floorplan.def --placed $(LAYOUT_DIR)/final.def --chains $(PIN_ORDER_CHECK) \
+		$(UNCHAINED_FLOPS) \
 		--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
@@ -348,7 +371,7 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.py scri
 picture: $(LAYOUT_DIR)/routed.png
 
 # What CI runs
-test: signoff-design model-test test-eco-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports \
+test: signoff-design model-test test-eco-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports test-spare-mix \
 	ci-flow check-floorplan equivalence early
 
 clean-flow:

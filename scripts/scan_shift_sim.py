@@ -5,6 +5,7 @@
 # the clock gates. Every D pin is left open, so a flop that captures D during the shift reads X and fails.
 
 import argparse
+import fnmatch
 import random
 import re
 import subprocess
@@ -17,6 +18,8 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)?\s*\)")
 
 
 CLOCK_GATE = re.compile(r"ICG\w+_ASAP7_75t_(L|R|SL)$")
+FLOP = re.compile(r"(DFF|SDF)\w+_ASAP7_75t_(L|R|SL)$")
+SPARE = re.compile(r"spare_x\d+_y\d+_")
 CLOCK_GATE_MODEL = "ICGx1_ASAP7_75t_L"
 
 def statements(text):
@@ -348,6 +351,8 @@ def main():
     parser.add_argument("--margin", type=int, default=16, help="cycles shifted beyond twice the longest chain")
     parser.add_argument("--period-ns", type=float, default=10.0)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--unchained", action="append", default=[],
+                        help="pattern of a flop that a frozen release leaves off the chains")
     parser.add_argument("--simulator", required=True,
                         help="shell command that builds and runs the bench, with {files} for its file list and {top} for its top")
     parser.add_argument("--out", required=True)
@@ -372,6 +377,17 @@ def main():
                         f"expected {arguments.chains} of each")
     if any(not chain["flops"] for chain in chains):
         problems.append("a scan output is wired straight to a scan input")
+
+    # Every flop of the netlist, spare flops included, must shift on a chain
+    flops = {name for name, (cell, pins) in netlist.instances.items() if FLOP.match(cell)}
+    chained = {flop for chain in chains for flop in chain["flops"]}
+    unchained = sorted(flops - chained)
+    for pattern in arguments.unchained:
+        excused = [flop for flop in unchained if fnmatch.fnmatchcase(flop.lstrip("\\"), pattern)]
+        print(f"scan_shift_sim: {len(excused)} flop{'s' if len(excused) != 1 else ''} matching {pattern} may stay off the chains")
+        unchained = [flop for flop in unchained if flop not in excused]
+    if unchained:
+        problems.append(f"{len(unchained)} of {len(flops)} flops on no chain, such as {', '.join(unchained[:3])}")
 
     # Scan cone, patterns and bench
     kept = scan_cone(netlist)
@@ -411,7 +427,10 @@ def main():
         print(f"scan_shift_sim: FAIL {problem}")
     if problems:
         return 1
-    print(f"scan_shift_sim: pass, {len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops")
+    lengths = [len(chain["flops"]) for chain in chains]
+    spares = sum(1 for flop in chained if SPARE.match(flop))
+    print(f"scan_shift_sim: pass, {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
+          f"{len(chained)} of the netlist's {len(flops)} flops, {spares} of them spares")
     return 0
 
 
