@@ -54,7 +54,7 @@ load_timing
 # The fill comes out first, so that new and larger cells find room in the rows. Hold keeps 5 ps here
 # against the 15 ps of the clock tree stage, because at 10 ps a routed layout took over a thousand
 # buffers to lift 30 endpoints.
-set setup_margin 0
+set setup_margin $eco_setup_margin
 set hold_margin 5
 repair_design
 repair_timing -setup -setup_margin $setup_margin

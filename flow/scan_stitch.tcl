@@ -125,7 +125,7 @@ proc cleared_by_reset {inst} {
 # A spare flop has no reset and a later ECO gives it a functional D, so it never ends a chain.
 proc can_end_chain {inst need_reset} {
   set name [$inst getName]
-  if {[regexp {(^|[./])stage1($|[$\[])} $name] || [regexp {^spare_x\d+_y\d+_} $name]} {
+  if {[regexp {(^|[./])stage1($|[$\[])} $name] || [regexp {^spare_x\d+_y\d+[b-h]?_} $name]} {
     return 0
   }
   if {$need_reset && ![cleared_by_reset $inst]} {

@@ -19,6 +19,7 @@ set release_settings {
     tap_centres middle
     obs_banks side
     obs_upper_centre 0
+    eco_setup_margin 0
   }
   2.0 {
     pin_plan ordered
@@ -28,6 +29,7 @@ set release_settings {
     tap_centres {45.0 85.0 45.0}
     obs_banks stacked
     obs_upper_centre 85.0
+    eco_setup_margin 10
   }
 }
 if {![dict exists $release_settings $layout_release]} {
@@ -42,6 +44,7 @@ if {![dict exists $release_settings $layout_release]} {
 # tap_centres: y in um of the centres of the three tap tables, or middle for release 1.0's stack
 # obs_banks: observation banks side by side about their pin channel, or stacked on the last
 #   fed strap pair, the upper one centred at obs_upper_centre um
+# eco_setup_margin: setup margin in ps of the repairs on the routed layout
 # A trial may override one of them from the environment, by its name in capitals.
 dict for {name value} [dict get $release_settings $layout_release] {
   set $name [setting [string toupper $name] $value]

@@ -138,12 +138,76 @@ set offsets [lsort -integer -index 0 $offsets]
 set clock_net [[$block findBTerm core_clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Cells of a group row by row from one site in, stepping over taps, with gate inputs and the
+# flops' D tied low and outputs open
+proc place_group {group group_x group_y} {
+  global block group_rows spare_group_rows row_dbu segments taps site obstacles clearance group_width group_height
+  global clock_net scan_enable cells area row_height
+  lappend obstacles [list [expr {$group_x - $clearance}] [expr {$group_y - $clearance}] \
+    [expr {$group_x + $group_width + $clearance}] [expr {$group_y + $group_height + $clearance}]]
+  for {set row 0} {$row < $spare_group_rows} {incr row} {
+    set row_y [expr {$group_y + $row * $row_dbu}]
+    set orient [lindex [lindex [dict get $segments $row_y] 0] 2]
+    set row_taps [expr {[dict exists $taps $row_y] ? [dict get $taps $row_y] : {}}]
+    set x [expr {$group_x + $site}]
+    set tie_net ""
+    foreach member [lindex $group_rows $row] {
+      lassign $member type index master width
+      foreach tap $row_taps {
+        lassign $tap tap_left tap_right
+        if {$x < $tap_right && $tap_left < $x + $width} {
+          set x $tap_right
+        }
+      }
+      set inst [odb::dbInst_create $block $master ${group}_${type}_$index]
+      $inst setOrient $orient
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + $width}]
+      incr cells
+      set area [expr {$area + [ord::dbu_to_microns $width] * $row_height}]
+
+      if {$type eq "tielo"} {
+        set tie_net [odb::dbNet_create $block ${group}_tie_[expr {$row + 1}]]
+        [$inst findITerm L] connect $tie_net
+      } elseif {$type eq "sdfh"} {
+        [$inst findITerm D] connect $tie_net
+        [$inst findITerm CLK] connect $clock_net
+        [$inst findITerm SE] connect $scan_enable
+        continue
+      } elseif {$type ne "tiehi"} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect $tie_net
+          }
+        }
+      }
+      # Repair and buffering leave the gates and ties alone. A flop keeps no dont_touch, which
+      # would stop the clock tree builder.
+      $inst setDoNotTouch 1
+    }
+    $tie_net setDoNotTouch 1
+  }
+}
+
+# First free footprint among the offsets from a lower left corner
+proc free_place {base_x base_y offsets} {
+  foreach offset $offsets {
+    lassign $offset distance dx dy
+    if {[footprint_free [expr {$base_x + $dx}] [expr {$base_y + $dy}]]} {
+      return [list [expr {$base_x + $dx}] [expr {$base_y + $dy}]]
+    }
+  }
+  return {}
+}
+
 set report [open $report_dir/4_1_spares.rpt w]
 puts $report [format "%-14s %9s %9s %9s %9s" group "grid x" "grid y" "x" "y"]
 set groups 0
 set cells 0
 set area 0.0
 set skipped {}
+set centres {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
     set group [format "spare_x%02d_y%d" $column $grid_row]
@@ -151,71 +215,91 @@ for {set column 0} {$column < $columns} {incr column} {
     set centre_y [expr {$core_y0 + ($grid_row + 0.5) * $pitch_y}]
     set base_x [expr {$core_x0 + $site * round(($centre_x - $group_width / 2.0 - $core_x0) / $site)}]
     set base_y [expr {$core_y0 + $row_dbu * round(($centre_y - $group_height / 2.0 - $core_y0) / $row_dbu)}]
-    set found 0
-    foreach offset $offsets {
-      lassign $offset distance dx dy
-      if {[footprint_free [expr {$base_x + $dx}] [expr {$base_y + $dy}]]} {
-        set found 1
-        break
-      }
-    }
-    if {!$found} {
+    set place [free_place $base_x $base_y $offsets]
+    if {$place eq {}} {
       lappend skipped $group
       continue
     }
-    set group_x [expr {$base_x + $dx}]
-    set group_y [expr {$base_y + $dy}]
-    lappend obstacles [list [expr {$group_x - $clearance}] [expr {$group_y - $clearance}] \
-      [expr {$group_x + $group_width + $clearance}] [expr {$group_y + $group_height + $clearance}]]
-
-    # Cells row by row from one site in, stepping over taps
-    for {set row 0} {$row < $spare_group_rows} {incr row} {
-      set row_y [expr {$group_y + $row * $row_dbu}]
-      set orient [lindex [lindex [dict get $segments $row_y] 0] 2]
-      set row_taps [expr {[dict exists $taps $row_y] ? [dict get $taps $row_y] : {}}]
-      set x [expr {$group_x + $site}]
-      set tie_net ""
-      foreach member [lindex $group_rows $row] {
-        lassign $member type index master width
-        foreach tap $row_taps {
-          lassign $tap tap_left tap_right
-          if {$x < $tap_right && $tap_left < $x + $width} {
-            set x $tap_right
-          }
-        }
-        set inst [odb::dbInst_create $block $master ${group}_${type}_$index]
-        $inst setOrient $orient
-        $inst setLocation $x $row_y
-        $inst setPlacementStatus FIRM
-        set x [expr {$x + $width}]
-        incr cells
-        set area [expr {$area + [ord::dbu_to_microns $width] * $row_height}]
-
-        # Gate inputs and the flop's D tied low, outputs open
-        if {$type eq "tielo"} {
-          set tie_net [odb::dbNet_create $block ${group}_tie_[expr {$row + 1}]]
-          [$inst findITerm L] connect $tie_net
-        } elseif {$type eq "sdfh"} {
-          [$inst findITerm D] connect $tie_net
-          [$inst findITerm CLK] connect $clock_net
-          [$inst findITerm SE] connect $scan_enable
-          continue
-        } elseif {$type ne "tiehi"} {
-          foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-              $iterm connect $tie_net
-            }
-          }
-        }
-        # Repair and buffering leave the gates and ties alone. A flop keeps no dont_touch, which
-        # would stop the clock tree builder.
-        $inst setDoNotTouch 1
-      }
-      $tie_net setDoNotTouch 1
-    }
+    lassign $place group_x group_y
+    place_group $group $group_x $group_y
+    lappend centres [list [expr {$group_x + $group_width / 2}] [expr {$group_y + $group_height / 2}]]
     incr groups
     puts $report [format "%-14s %9.2f %9.2f %9.2f %9.2f" $group [ord::dbu_to_microns [expr {round($centre_x)}]] \
       [ord::dbu_to_microns [expr {round($centre_y)}]] [ord::dbu_to_microns $group_x] [ord::dbu_to_microns $group_y]]
+  }
+}
+
+# A unit that reaches fewer groups than its share of ECO 1's count needs gets one more, at the
+# free place nearest the middle of its cells, named after its grid cell with a letter. Near a macro at the core's edge the grid leaves a
+# unit with only three groups in reach, where four hold the count with its margin.
+set needed_groups 0
+foreach {type master_name needed count} $spare_types {
+  if {$needed > 0} {
+    set needed_groups [expr {max($needed_groups, int(ceil($spare_margin * $needed / double($count))))}]
+  }
+}
+set unit_tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![regexp {^(u_[a-z_]+)/} [$inst getName] -> unit]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set tile [list [expr {([$box xMin] + [$box xMax]) / 2000}] [expr {([$box yMin] + [$box yMax]) / 2000}]]
+  dict set unit_tiles $unit $tile 1
+}
+set reach [ord::microns_to_dbu $spare_reach]
+set tile_size [ord::microns_to_dbu 1.0]
+set offsets_wide {}
+for {set step_x -40} {$step_x <= 40} {incr step_x} {
+  for {set step_y -40} {$step_y <= 40} {incr step_y} {
+    set dx [expr {$step_x * 10 * $site}]
+    set dy [expr {$step_y * $row_dbu}]
+    lappend offsets_wide [list [expr {$dx * $dx + $dy * $dy}] $dx $dy]
+  }
+}
+set offsets_wide [lsort -integer -index 0 $offsets_wide]
+dict for {unit tiles} $unit_tiles {
+  set in_reach 0
+  foreach centre $centres {
+    lassign $centre centre_x centre_y
+    foreach tile [dict keys $tiles] {
+      lassign $tile tile_x tile_y
+      if {hypot(($tile_x + 0.5) * $tile_size - $centre_x, ($tile_y + 0.5) * $tile_size - $centre_y) <= $reach} {
+        incr in_reach
+        break
+      }
+    }
+  }
+  while {$in_reach < $needed_groups} {
+    set sum_x 0
+    set sum_y 0
+    foreach tile [dict keys $tiles] {
+      lassign $tile tile_x tile_y
+      incr sum_x $tile_x
+      incr sum_y $tile_y
+    }
+    set middle_x [expr {($sum_x / double([dict size $tiles]) + 0.5) * $tile_size}]
+    set middle_y [expr {($sum_y / double([dict size $tiles]) + 0.5) * $tile_size}]
+    set base_x [expr {$core_x0 + $site * round(($middle_x - $group_width / 2.0 - $core_x0) / $site)}]
+    set base_y [expr {$core_y0 + $row_dbu * round(($middle_y - $group_height / 2.0 - $core_y0) / $row_dbu)}]
+    set place [free_place $base_x $base_y $offsets_wide]
+    if {$place eq {}} {
+      error "no free place for another spare group near $unit"
+    }
+    lassign $place group_x group_y
+    set column [expr {int(($group_x + $group_width / 2 - $core_x0) / $pitch_x)}]
+    set grid_row [expr {int(($group_y + $group_height / 2 - $core_y0) / $pitch_y)}]
+    foreach letter {b c d e f g h} {
+      set group [format "spare_x%02d_y%d%s" $column $grid_row $letter]
+      if {[$block findInst ${group}_tielo_1] eq "NULL"} {
+        break
+      }
+    }
+    place_group $group $group_x $group_y
+    lappend centres [list [expr {$group_x + $group_width / 2}] [expr {$group_y + $group_height / 2}]]
+    incr groups
+    incr in_reach
+    puts $report [format "%-14s %9s %9s %9.2f %9.2f" $group - - [ord::dbu_to_microns $group_x] [ord::dbu_to_microns $group_y]]
   }
 }
 global_connect

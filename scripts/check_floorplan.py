@@ -11,7 +11,7 @@ FORBIDDEN_LAYERS = {"M8", "M9", "V7", "V8", "Pad"}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 REPEATERS = re.compile(r"(BUF|HB\d|INV|CKINV)")
 FLOPS = re.compile(r"(DFF|SDF)")
-SPARE = re.compile(r"spare_x\d+_y\d+_")
+SPARE = re.compile(r"spare_x\d+_y\d+[b-h]?_")
 
 # Interfaces by edge, as the specification's floorplan puts them
 NORTH_PORTS = ["tx_in_*", "frame_strobe", "apb_*", "irq", "core_clk", "core_rst_n", "apb_clk", "apb_rst_n", "scan_*"]

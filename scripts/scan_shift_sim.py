@@ -19,7 +19,7 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)?\s*\)")
 
 CLOCK_GATE = re.compile(r"ICG\w+_ASAP7_75t_(L|R|SL)$")
 FLOP = re.compile(r"(DFF|SDF)\w+_ASAP7_75t_(L|R|SL)$")
-SPARE = re.compile(r"spare_x\d+_y\d+_")
+SPARE = re.compile(r"spare_x\d+_y\d+[b-h]?_")
 CLOCK_GATE_MODEL = "ICGx1_ASAP7_75t_L"
 
 def statements(text):

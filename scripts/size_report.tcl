@@ -65,7 +65,7 @@ if {[tcl::mathop::+ {*}[dict values $synthesized]] != $total} {
 # memory clock leaves, clock leaves) or from the router's commands (the rest).
 set kinds [dict create \
     macro       {{memory macros}        {}                                 {fakeram_* fakeregfile_*}  {}} \
-    spare       {{spare cells}          {^spare_x[0-9]+_y[0-9]+_[a-z0-9]+_[0-9]+$} {*}                 {global placement}} \
+    spare       {{spare cells}          {^spare_x[0-9]+_y[0-9]+[b-h]?_[a-z0-9]+_[0-9]+$} {*}                 {global placement}} \
     fill        {{fill}                 {}                                 {FILLER*}                  {routing, ECO}} \
     decap       {{decaps}               {}                                 {DECAP*}                   {}} \
     tap         {{taps and endcaps}     {^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_} {*}                        {floorplan}} \
@@ -155,7 +155,7 @@ while {[gets $channel line] >= 0} {
         dict incr counts [list $unit $kind]
         dict incr masters [list $kind $master]
         if {$kind eq "spare"} {
-            regexp {^(spare_x[0-9]+_y[0-9]+)_([a-z0-9]+)_[0-9]+$} $leaf -> spare_group spare_type
+            regexp {^(spare_x[0-9]+_y[0-9]+[b-h]?)_([a-z0-9]+)_[0-9]+$} $leaf -> spare_group spare_type
             dict incr spare_counts [list $spare_group $spare_type]
         }
         if {$kind eq "unexplained"} {
@@ -183,7 +183,7 @@ while {[gets $channel line] >= 0} {
             set y [expr {$y / $dbu_per_micron}]
             lassign $placing unit kind leaf
             if {$kind eq "spare"} {
-                regexp {^(spare_x[0-9]+_y[0-9]+)_([a-z0-9]+)_[0-9]+$} $leaf -> group type
+                regexp {^(spare_x[0-9]+_y[0-9]+[b-h]?)_([a-z0-9]+)_[0-9]+$} $leaf -> group type
                 dict lappend spare_cells $group [list $type $x $y]
             } else {
                 dict set unit_tiles "[expr {int(floor($x))}] [expr {int(floor($y))}]" $unit 1
