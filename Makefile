@@ -52,7 +52,7 @@ LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
 
 .PHONY: picture signoff check-floorplan-final all stack test-stack synth floorplan place ci-flow check-floorplan early equivalence test model-test signoff-design clean-flow FORCE \
 	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views \
-	path-report size-report test-reports
+	path-report size-report test-reports drop-map
 all: place
 
 # Content stamps
@@ -346,6 +346,20 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.py scri
 	$(PYTHON_EXE) scripts/layout_picture.py --def $< $(addprefix --lef ,$(filter-out $(STACK_DIR)/%,$(LAYOUT_LEFS))) --out $@ --width 1000
 
 picture: $(LAYOUT_DIR)/routed.png
+
+# Static drop maps of a sign-off run, one for each net, with the macros of the release's layout
+DROP_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/ir
+DROP_RUN ?= release $(RELEASE) sign-off
+DROP_DEF ?= $(LAYOUT_DIR)/final.def
+DROP_LAYOUT = $(if $(wildcard $(DROP_DEF)),--def $(DROP_DEF) $(addprefix --lef ,$(filter $(PLATFORM_DIR)/lef/fake%,$(LAYOUT_LEFS))))
+
+drop-map:
+	@mkdir -p $(LAYOUT_DIR)
+	@for net in VDD VSS; do \
+		$(PYTHON_EXE) scripts/drop_map.py $(DROP_DIR)/$$net.voltage.csv --net $$net --run "$(DROP_RUN)" \
+			--config $(SIGNOFF_CONFIG) $(DROP_LAYOUT) $(if $(DROP_SCALE_MV),--scale-mv $(DROP_SCALE_MV)) \
+			--out $(LAYOUT_DIR)/drop_$$net.png; \
+	done
 
 # What CI runs
 test: signoff-design model-test test-eco-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports \

@@ -136,6 +136,7 @@ make handoff HANDOFF_RUN=NAME   # the checked hand-off folder with its manifest
 make signoff     # the full sign-off and the project's own checks
                  # (SIGNOFF_RECORD=--record renews runs/signoff.csv)
 make picture     # floorplan picture of the routed layout
+make drop-map    # static drop maps of VDD and VSS from a sign-off run's IR check (DROP_DIR)
 make path-report # worst paths, port budgets and crossing bounds, at SS and FF in both modes
 make size-report # cells per unit as synthesized and as placed, and the cells the flow added
 ```
