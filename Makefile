@@ -52,7 +52,7 @@ LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
 
 .PHONY: picture signoff check-floorplan-final all stack test-stack synth floorplan place ci-flow check-floorplan early equivalence test model-test signoff-design clean-flow FORCE \
 	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views \
-	path-report size-report test-reports drop-map
+	path-report size-report test-reports drop-map test-drop-map
 all: place
 
 # Content stamps
@@ -361,8 +361,18 @@ drop-map:
 			--out $(LAYOUT_DIR)/drop_$$net.png; \
 	done
 
+# The drop map must refuse a voltage file with a broken line
+test-drop-map:
+	@mkdir -p $(BAD_DIR)
+	@if $(PYTHON_EXE) scripts/drop_map.py tests/cases/drop_map_broken.csv --net VDD --run "broken line" \
+		--config $(BLOCK_CONFIG) --out $(BAD_DIR)/drop_map.png > $(BAD_DIR)/drop_map.log 2>&1; then \
+		echo "test-drop-map: a voltage file with a broken line was accepted"; exit 1; fi
+	@if grep -vxFf $(BAD_DIR)/drop_map.log tests/cases/drop_map_broken.expected; then \
+		cat $(BAD_DIR)/drop_map.log; echo "test-drop-map: the refusal lacks the lines above"; exit 1; fi
+	@echo "test-drop-map: refused: $$(cat $(BAD_DIR)/drop_map.log)"
+
 # What CI runs
-test: signoff-design model-test test-eco-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports \
+test: signoff-design model-test test-eco-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports test-drop-map \
 	ci-flow check-floorplan equivalence early
 
 clean-flow:
