@@ -30,6 +30,8 @@ UNITS = [
 NO_UNIT = ("clock tree, repair and scan buffers, top-level logic", 0x9A9A9A)
 PHYSICAL = ("taps, fillers or empty", 0x303030)
 PHYSICAL_MASTERS = re.compile(r"(TAPCELL|FILLER|DECAP)")
+SPARE = ("spare cells", 0x7FFF00)
+SPARE_GROUP = re.compile(r"spare_x\d+_y\d+(?=_)")
 MACRO_FILL = 0xDCDCDC
 INK = 0x000000
 
@@ -98,6 +100,7 @@ die_height = die[3] - die[1]
 
 cells = []
 macros = []
+spare_boxes = {}
 for words in statements(sections["COMPONENTS"]):
     if not words or words[0] != "-":
         continue
@@ -115,6 +118,11 @@ for words in statements(sections["COMPONENTS"]):
         width, height = height, width
     if master in blocks:
         macros.append((name, x, y, width, height))
+    elif name.startswith("spare_"):
+        group = SPARE_GROUP.match(name)
+        if not group:
+            fail(f"spare cell {name} is not named by its group (spare_xN_yN_)")
+        spare_boxes.setdefault(group.group(0), []).append((x, y, x + width, y + height))
     else:
         cells.append((name, master, x + width / 2, y + height / 2, width * height))
 
@@ -194,6 +202,9 @@ row_pitch = 9.0
 legend = [(name, name) for name in group_names]
 legend.append((NO_UNIT[0], "scan pins, north edge"))
 legend.append(("macro", "macro: ref u_ref_ram, obs u_obs_ram, tap u_tap_ram, acc u_acc_ram, secant u_secant_ram"))
+spare_count = sum(len(boxes) for boxes in spare_boxes.values())
+if spare_boxes:
+    legend.insert(len(group_names), (SPARE[0], f"spare cells ({len(spare_boxes)} groups, {spare_count} cells)"))
 swatch = 4.5
 entries = []
 x = die[0]
@@ -238,9 +249,10 @@ dominant[logic.sum(axis=0) == 0] = logic_groups
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
-layer_order = [PHYSICAL[0]] + group_names[:logic_groups] + ["macro", "outline", "ink"]
+layer_order = [PHYSICAL[0]] + group_names[:logic_groups] + [SPARE[0], "macro", "outline", "ink"]
 layers = dict((name, layout.layer(index + 1, 0)) for index, name in enumerate(layer_order))
 colours = dict(group_colours)
+colours[SPARE[0]] = SPARE[1]
 colours["macro"] = MACRO_FILL
 colours["outline"] = INK
 colours["ink"] = INK
@@ -267,6 +279,14 @@ for group in range(logic_groups):
             region.insert(db.DBox(die[0] + start * pixel, y, die[0] + end * pixel, y + pixel).to_itype(layout.dbu))
     region.merge()
     top.shapes(layers[group_names[group]]).insert(region)
+
+# Spare groups
+# A group is a few microns wide, so its cells are drawn as one box grown by two pixels on
+# every side, to stay visible at the README's width.
+for boxes in spare_boxes.values():
+    group_box = db.DBox(min(box[0] for box in boxes), min(box[1] for box in boxes),
+                        max(box[2] for box in boxes), max(box[3] for box in boxes)).enlarged(2 * pixel, 2 * pixel)
+    top.shapes(layers[SPARE[0]]).insert(group_box)
 
 # Macros
 for boxes in macro_boxes.values():
@@ -325,7 +345,7 @@ for index, name in enumerate(layer_order):
     props.source = f"{index + 1}/0@1"
     props.dither_pattern = 1 if name == "outline" else 0
     props.fill_color = colours[name]
-    props.frame_color = INK if name in ("macro", "outline") else colours[name]
+    props.frame_color = INK if name in ("macro", "outline", SPARE[0]) else colours[name]
     props.width = 1
     view.insert_layer(view.end_layers(), props)
 view.set_config("background-color", "#ffffff")
@@ -335,4 +355,5 @@ view.set_config("text-lazy-rendering", "false")
 view.set_config("apply-text-trans", "true")
 view.max_hier()
 view.save_image_with_options(args.out, args.width, height_pixels, 0, 3, 0, canvas, False)
-print(f"layout_picture: {len(cells)} cells, {len(macros)} macros, {len(pins)} pins, wrote {args.out}")
+spare_note = f", {spare_count} spare cells in {len(spare_boxes)} groups" if spare_boxes else ""
+print(f"layout_picture: {len(cells)} cells{spare_note}, {len(macros)} macros, {len(pins)} pins, wrote {args.out}")

@@ -17,8 +17,9 @@ residual and update logic, the eight reference banks in pairs with the reference
 in their channels and align in the band below, and the forward path under the transmit
 input pins between its three tap tables. Align also spreads east below the forward path,
 and the observation banks sit by the south-east pins. Cells without a unit name (clock
-tree, repair and scan buffers, and ECO 1's gates) are grey. The picture is made by
-`make picture`.
+tree, repair and scan buffers, and ECO 1's gates) are grey. In a release 2.0 picture each
+spare group is a bright green box, drawn a little larger than the group so that it shows at
+this width. The picture is made by `make picture`.
 
 ## Releases
 
