@@ -55,7 +55,7 @@ LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
 
 .PHONY: picture signoff check-floorplan-final all stack test-stack synth floorplan place ci-flow check-floorplan early equivalence test model-test signoff-design clean-flow FORCE \
 	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views \
-	path-report size-report test-reports spare-mix test-spare-mix
+	path-report size-report test-reports spare-mix test-spare-mix drop-map test-drop-map
 all: place
 
 # Content stamps
@@ -370,9 +370,33 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.py scri
 
 picture: $(LAYOUT_DIR)/routed.png
 
+# Static drop maps of a sign-off run, one for each net, with the macros of the release's layout
+DROP_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/ir
+DROP_RUN ?= release $(RELEASE) sign-off
+DROP_DEF ?= $(LAYOUT_DIR)/final.def
+DROP_LAYOUT = $(if $(wildcard $(DROP_DEF)),--def $(DROP_DEF) $(addprefix --lef ,$(filter $(PLATFORM_DIR)/lef/fake%,$(LAYOUT_LEFS))))
+
+drop-map:
+	@mkdir -p $(LAYOUT_DIR)
+	@for net in VDD VSS; do \
+		$(PYTHON_EXE) scripts/drop_map.py $(DROP_DIR)/$$net.voltage.csv --net $$net --run "$(DROP_RUN)" \
+			--config $(SIGNOFF_CONFIG) $(DROP_LAYOUT) $(if $(DROP_SCALE_MV),--scale-mv $(DROP_SCALE_MV)) \
+			--out $(LAYOUT_DIR)/drop_$$net.png; \
+	done
+
+# The drop map must refuse a voltage file with a broken line
+test-drop-map:
+	@mkdir -p $(BAD_DIR)
+	@if $(PYTHON_EXE) scripts/drop_map.py tests/cases/drop_map_broken.csv --net VDD --run "broken line" \
+		--config $(BLOCK_CONFIG) --out $(BAD_DIR)/drop_map.png > $(BAD_DIR)/drop_map.log 2>&1; then \
+		echo "test-drop-map: a voltage file with a broken line was accepted"; exit 1; fi
+	@if grep -vxFf $(BAD_DIR)/drop_map.log tests/cases/drop_map_broken.expected; then \
+		cat $(BAD_DIR)/drop_map.log; echo "test-drop-map: the refusal lacks the lines above"; exit 1; fi
+	@echo "test-drop-map: refused: $$(cat $(BAD_DIR)/drop_map.log)"
+
 # What CI runs
 test: signoff-design model-test test-eco-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports test-spare-mix \
-	ci-flow check-floorplan equivalence early
+	test-drop-map ci-flow check-floorplan equivalence early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
