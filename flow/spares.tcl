@@ -299,7 +299,8 @@ dict for {unit tiles} $unit_tiles {
     lappend centres [list [expr {$group_x + $group_width / 2}] [expr {$group_y + $group_height / 2}]]
     incr groups
     incr in_reach
-    puts $report [format "%-14s %9s %9s %9.2f %9.2f" $group - - [ord::dbu_to_microns $group_x] [ord::dbu_to_microns $group_y]]
+    puts $report [format "%-14s %9s %9s %9.2f %9.2f  for %s" $group - - [ord::dbu_to_microns $group_x] \
+      [ord::dbu_to_microns $group_y] $unit]
   }
 }
 global_connect
