@@ -55,7 +55,7 @@ LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
 
 .PHONY: picture signoff check-floorplan-final all stack test-stack synth floorplan place ci-flow check-floorplan early equivalence test model-test signoff-design clean-flow FORCE \
 	cts route eco gds layout-checks check-gds-layers check-grid-share clock-report test-layout-checks views \
-	path-report size-report test-reports spare-mix test-spare-mix drop-map test-drop-map
+	path-report size-report test-reports spare-mix test-spare-mix drop-map test-drop-map compare-pins pin-table
 all: place
 
 # Content stamps

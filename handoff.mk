@@ -84,6 +84,14 @@ PINS_AFTER ?= $(HANDOFF_DIR)/$(DESIGN).lef
 compare-pins:
 	$(PYTHON_EXE) scripts/compare_pins.py $(PINS_BEFORE) $(PINS_AFTER) --macro $(DESIGN)
 
+# Pin table of the integration notes, from the hand-off abstract of a run (doc/pins.rst is generated)
+PINS_RUN ?= $(HANDOFF_RUN)
+
+pin-table:
+	@test -n "$(PINS_RUN)" || { echo "pin-table: name the run of the abstract with PINS_RUN"; exit 1; }
+	$(PYTHON_EXE) scripts/pin_table.py $(PINS_BEFORE) $(PINS_AFTER) --macro $(DESIGN) --release $(RELEASE) \
+		--earlier 1.1 --run $(PINS_RUN) --out doc/pins.rst
+
 # Each check of the views must refuse its bad input with the lines in tests/cases/NAME.expected
 VIEW_BAD_DIR := build/checks_bad/views
 
