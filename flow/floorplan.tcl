@@ -133,15 +133,22 @@ for {set pair 0} {$pair < 4} {incr pair} {
 set column_x [expr {$east_start + 4.0 + $acc_width}]
 set column_width 40.0
 # Release 1.0 stacks the west pair about the middle. The second layout centres each table on a
-# feed row instead, since the three draw about 7 mW each.
+# feed row instead, and between the fed VDD and VSS straps of the nearest feed pair, since the
+# three draw about 7 mW each.
+set tap_x [list [expr {$east_start + 4.0}] [expr {$east_start + 4.0}] [expr {$column_x + $column_width}]]
 if {$tap_centres eq "middle"} {
   set tap_y [list [expr {$middle_y - $stack_pitch}] $middle_y [expr {$middle_y - $acc_height / 2.0}]]
 } else {
   set tap_y [lmap centre $tap_centres { expr {$centre - $acc_height / 2.0} }]
+  set pair_offset [expr {$feed_origin_x + $feed_pitch / 16.0}]
+  set tap_x [lmap x $tap_x {
+    set pair [expr {round(($x + $acc_width / 2.0 - $pair_offset) / $feed_pitch)}]
+    expr {$pair_offset + $pair * $feed_pitch - $acc_width / 2.0}
+  }]
 }
-put_macro *u_tap_ram_0* [expr {$east_start + 4.0}] [lindex $tap_y 0] MY
-put_macro *u_tap_ram_1* [expr {$east_start + 4.0}] [lindex $tap_y 1] MY
-put_macro *u_tap_ram_2* [expr {$column_x + $column_width}] [lindex $tap_y 2] R0
+put_macro *u_tap_ram_0* [lindex $tap_x 0] [lindex $tap_y 0] MY
+put_macro *u_tap_ram_1* [lindex $tap_x 1] [lindex $tap_y 1] MY
+put_macro *u_tap_ram_2* [lindex $tap_x 2] [lindex $tap_y 2] R0
 
 # Observation banks in the south-east corner, side by side about the pin channel, or stacked on
 # the last fed strap pair with their pins facing east
