@@ -196,3 +196,54 @@ and the test that shows it on the design.
      - ENV_SHIFT and table writes are refused with PSLVERR while an iteration runs.
      - bench run swap: ENV_SHIFT and table writes refused during the iteration and while
        the swap is pending, ALPHA taken, both writes taken after the swap
+
+Review of the second layout
+===========================
+
+The plan for release 2.0, a second layout of release 1.1's design, was reviewed in the same
+way before its first script. Its findings and the runs that cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-21
+     - Spare flops outside the chains break the scan target. 45 to 60 groups with two flops
+       each leave 90 to 120 flops unchained, and a metal-only ECO that used one would leave
+       an unchained flop again, as ECO 1's flop stayed out.
+     - medium
+     - Spare flops take core_clk from the nearest leaf, keep D tied and join their
+       region's chain, never at its end. ECO 1's flop joins a chain too.
+     - scan shift simulation of the final netlist and the floorplan check of the final
+       layout in run r17 (every flop counted, spare flops included, 32 chains of at most
+       500, no chain ending on a spare)
+   * - DR-22
+     - Two spare groups had no margin for an ECO of ECO 1's size. Each AND, OR, AO21, MUX2
+       or three-input gate costs two or three spares.
+     - medium
+     - The mix and count come from ECO 1's cells remapped onto the spare types (104
+       spares), with half again as margin within 30 um of every unit, inside the
+       floorplan's utilization.
+     - ``make spare-mix`` (the remap count in the specification) and the size report of
+       the routed database in run r17 (spares within reach of each unit)
+   * - DR-23
+     - The abstract's supply pins change when the fed M7 straps widen, where the plan said
+       only signal pins move.
+     - low
+     - The integration notes list every pin that moved or changed, supply pins included.
+       The feed points stay in R0 and MY.
+     - comparison of the release 1.1 and 2.0 abstracts pin by pin (``make compare-pins``)
+       in run r17
+   * - DR-24
+     - CI could not hold release 1.0's flow beside release 2.0's within its aim (run r15's
+       CI took 18 min 54 s of 20).
+     - low
+     - CI runs release 2.0's flow and configuration. Releases 1.0 and 1.1 are rebuilt and
+       signed off outside CI and compared with their manifests.
+     - CI time of the first landing with the 2.0 flow, and ``make signoff RELEASE=1.0`` and
+       ``RELEASE=1.1`` in the release run

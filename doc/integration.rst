@@ -8,11 +8,13 @@ seven-layer stack (M1 to M7). Its signal pins lie on the north and south edges, 
 supply enters at feed points on its M7 straps. The function, ports and registers are given
 in the specification and the interface specification.
 
-Every figure names the run that gave it. The block is handed off as release 1.1, ECO 1 on
-release 1.0's layout, with its figures from run r15. ECO 1 kept the pins, the outline, the
-clock tree and every placed cell of release 1.0, so most figures below are still those of
-release 1.0's run r13 (commit 640a89b), which run r15 gave again to the digit shown. Where
-a figure moved, it is run r15's.
+Every figure names the run that gave it. The block is handed off as release 2.0, a second
+layout of release 1.1's design, with its figures from run r17. Release 2.0 keeps the
+outline, the orientations and the feed points of releases 1.0 and 1.1. It moves every
+signal pin except the scan pins into index order, adds a strap on each side of every fed
+M7 strap, leaves the block 2.0% of the rail's static drop, and carries spare cells for
+later metal-only ECOs. Releases 1.0 (run r13) and 1.1 (run r15) stay buildable from the
+same repository, and their notes are in the repository's history at their commits.
 
 Placement
 =========
@@ -27,11 +29,11 @@ on every side gives the die.
 ================================ ================================ =====
 item                             value                            run
 ================================ ================================ =====
-die                              447.93 x 127.98 um, 57,326 um2   r13
-core                             443.61 x 123.66 um               r13
-die aspect                       3.50:1                           r13
-margin from die to core          2.16 um on every side            r13
-utilization at the floorplan     50.0%                            r13
+die                              447.93 x 127.98 um, 57,326 um2   r17
+core                             443.61 x 123.66 um               r17
+die aspect                       3.50:1                           r17
+margin from die to core          2.16 um on every side            r17
+utilization at the floorplan     50.0%                            r17
 ================================ ================================ =====
 
 Orientation
@@ -61,17 +63,22 @@ modulo the pitch. The feed points move with them, and in each VDD and VSS pair t
 point ends up 5 um west of the VDD point instead of 5 um east. A chip grid whose feed pattern
 fits an R0 instance cannot fit an MY instance by a choice of x alone, so each orientation
 needs feed points of its own. The table gives the positions from the placed instance's
-west edge (i = 0 to 10, k = 0 to 43).
+west edge (i = 0 to 10, k = 0 to 43). Release 2.0 adds a strap on each side of every fed
+strap, 1.28 um from it, and keeps the feed points.
 
 ================================= ===================== ============================ =====
 item                              R0                    MY                           run
 ================================= ===================== ============================ =====
-VDD straps                        10 + 10k um           7.93 + 10k um                r13
-VSS straps                        15 + 10k um           2.93 + 10k um                r13
-VDD feed points                   10 + 40i um           37.93 + 40i um               r13
-VSS feed points                   15 + 40i um           32.93 + 40i um               r13
-M5 pin centres                    0.012 + 0.048n um     0.030 + 0.048n um            r13
-instance x for pins on chip track multiple of 0.048 um  0.030 um plus a multiple of  r13
+VDD straps                        10 + 10k um           7.93 + 10k um                r17
+VDD straps beside each feed       8.72 + 40i and        36.65 + 40i and              r17
+                                  11.28 + 40i um        39.21 + 40i um
+VSS straps                        15 + 10k um           2.93 + 10k um                r17
+VSS straps beside each feed       13.72 + 40i and       31.65 + 40i and              r17
+                                  16.28 + 40i um        34.21 + 40i um
+VDD feed points                   10 + 40i um           37.93 + 40i um               r17
+VSS feed points                   15 + 40i um           32.93 + 40i um               r17
+M5 pin centres                    0.012 + 0.048n um     0.030 + 0.048n um            r17
+instance x for pins on chip track multiple of 0.048 um  0.030 um plus a multiple of  r17
                                                         0.048 um
 ================================= ===================== ============================ =====
 
@@ -91,45 +98,37 @@ halo leaves room for their escapes and first vias before the chip's cells begin.
 Pins
 ====
 
-Every signal pin is on M5, 0.024 um wide and 0.084 um deep from the die edge, and
-neighbouring pins stand at least two M5 tracks (0.096 um) apart. M4 carries no pins,
-because the short edges have none. The positions below are the pin centres from the west
-edge of the placed instance, from the routed DEF of run r13 (release 1.0). Release 1.1 keeps
-every pin in place, which the frozen check of its run r15 confirms. The bits of a bus are not
-in index order within their range, and the abstract gives each one.
+Every signal pin is on M5, 0.024 um wide and 0.084 um deep from the die edge, on the
+0.048 um M5 track grid, and neighbouring pins stand at least two tracks (0.096 um) apart.
+M4 carries no pins, because the short edges have none. Every bus has bit 0 at its west end
+in R0, so under MY bit 0 is at the east end. Each interface keeps one range of its edge,
+with its single pins at the ends of its buses. Positions are pin centres from the west
+edge of the placed instance, from the abstract of run r17.
 
-===================== ======================================== ====== ===================== =====================
-interface             ports                                    edge   x in R0 (um)          x in MY (um)
-===================== ======================================== ====== ===================== =====================
-APB and interrupt     apb_p*, irq, apb_clk, apb_rst_n          north  95.72 to 103.98       343.95 to 352.21
-core clock and reset  core_clk, core_rst_n                     north  225.04, 231.95        222.89, 215.98
-scan enable           scan_en                                  north  223.98                223.95
-transmit input        tx_in_tdata, tx_in_tvalid, frame_strobe  north  333.71 to 336.88      111.05 to 114.22
-scan chains           scan_in, scan_out                        north  5.58 to 442.38        5.55 to 442.35
-transmit output       tx_out_tvalid                            south  333.71                114.22
-transmit output, Q    tx_out_tdata[31:16]                      south  368.65 to 370.96      76.97 to 79.28
-transmit output, I    tx_out_tdata[15:0]                       south  371.15 to 372.88      75.05 to 76.78
-observation           obs_tdata[15:2] and [31:18], obs_tvalid, south  420.78 to 425.48      22.45 to 27.15
-                      obs_clk, obs_rst_n
-unread APB bits       apb_paddr[1:0]                           north  0.78, 0.88            447.15, 447.05
-unread observation    obs_tdata[0], [16], [17]                 south  373.74 to 373.93      74.00 to 74.19
-unread observation    obs_tdata[1]                             south  446.99                0.94
-===================== ======================================== ====== ===================== =====================
+===================== ================================================= ====== ================= =================
+interface             ports, west to east in R0                         edge   x in R0 (um)      x in MY (um)
+===================== ================================================= ====== ================= =================
+APB and interrupt     apb_clk, apb_rst_n, apb_psel, apb_penable,        north  80.12 to 103.88   344.05 to 367.81
+                      apb_pwrite, apb_paddr[0:11], apb_pwdata[0:31],
+                      apb_pstrb[0:3], apb_prdata[0:31], apb_pready,
+                      apb_pslverr, irq
+core clock and reset  core_clk, core_rst_n                              north  219.95, 227.96    227.98, 219.97
+scan enable           scan_en                                           north  223.98            223.95
+transmit input        tx_in_tvalid, tx_in_tdata[0:31], frame_strobe     north  334.24 to 373.07  74.86 to 113.69
+scan chains           scan_in[n], scan_out[n] in turn                   north  5.58 to 442.38    5.55 to 442.35
+transmit output       tx_out_tvalid, tx_out_tdata[0:31]                 south  334.24 to 373.02  74.91 to 113.69
+observation           obs_clk, obs_rst_n, obs_tvalid, obs_tdata[0:31]   south  420.44 to 445.40  2.53 to 27.49
+===================== ================================================= ====== ================= =================
 
-tx_out_tvalid stands at the west end of the transmit output region, 35 um from
-tx_out_tdata and right below frame_strobe on the north edge. Both transmit regions start at
-the same x, and the pins are placed at the floorplan, before any cell has a place, so the
-pin placer had only the regions to go by. It kept the 32 data bits together and gave the
-lone valid bit the region's first slot. The valid bit and its data leave the same output
-stage, and the port budget holds with room (the table under Port timing), so the chip can
-route them as they stand. A converter interface that wants the valid bit beside its data
-needs the next full layout, since an ECO keeps the pins.
+The scan pins keep release 1.0's places, so a scan pin can stand between two bits of a
+bus. The unread bits (apb_paddr[1:0], and the pad bits obs_tdata[0], [1], [16] and [17] of
+the observation lanes) keep their places in their buses, and the chip may tie them off there.
 
-The unread bits are ports that the block never reads (the byte offset of the APB address
-and the pad bits of the observation lanes). The pin placement put them at the ends of their
-regions, far from the rest of their bus, and the chip may tie them off there. The scan pins
-alternate along the whole north edge, scan_in[n] and then scan_out[n], with scan_en between
-chains 15 and 16. Their positions are listed under Test.
+Every pin of the abstract, with its change since release 1.1, is listed in ``doc/pins.rst``,
+which ``make pin-table`` writes from the abstracts of runs r15 and r17. Against release 1.1
+every signal pin except the 65 scan pins moved, and VDD and VSS each gained two straps at
+each of their 11 feed points. No pin was removed or added, and the straps and feed points
+of release 1.1 stand where they were.
 
 Clocks and resets
 =================
@@ -146,9 +145,9 @@ and memories, with the routed parasitics.
 clock      frequency    insertion delay at SS (ps)   insertion delay at FF (ps)   run
                         min / mean / max             min / mean / max
 ========== ============ ============================ ============================ =====
-core_clk   1105.92 MHz  275.7 / 288.6 / 312.3        166.3 / 176.4 / 190.5        r13
-obs_clk    184.32 MHz   77.5 / 78.8 / 80.0           45.6 / 47.1 / 47.9           r13
-apb_clk    100 MHz      166.8 / 172.5 / 175.1        102.5 / 108.5 / 110.5        r13
+core_clk   1105.92 MHz  281.4 / 293.9 / 316.5        168.1 / 175.7 / 195.2        r17
+obs_clk    184.32 MHz   72.9 / 74.4 / 75.3           42.7 / 44.3 / 45.6           r17
+apb_clk    100 MHz      164.3 / 177.5 / 180.5        103.7 / 109.6 / 112.0        r17
 ========== ============ ============================ ============================ =====
 
 The mean is the arrival that the port budgets below count from. The chip's tree for each
@@ -203,9 +202,9 @@ second.
 inputs                                       clock     budget       valid by, SS     unchanged until,       run
                                                                                      SS / FF
 ============================================ ========= ============ ================ ====================== =====
-tx_in_tdata, tx_in_tvalid, frame_strobe      core_clk  360 ps       648.6 ps         288.6 / 176.4 ps       r13
-obs_tdata, obs_tvalid                        obs_clk   2.7 ns       2.78 ns          78.8 / 47.1 ps         r13
-every apb_p* input                           apb_clk   5.5 ns       5.67 ns          172.5 / 108.5 ps       r13
+tx_in_tdata, tx_in_tvalid, frame_strobe      core_clk  360 ps       653.9 ps         293.9 / 175.7 ps       r17
+obs_tdata, obs_tvalid                        obs_clk   2.7 ns       2.77 ns          74.4 / 44.3 ps         r17
+every apb_p* input                           apb_clk   5.5 ns       5.68 ns          177.5 / 109.6 ps       r17
 ============================================ ========= ============ ================ ====================== =====
 
 The block's outputs are valid at the pin by the first time below and do not change before
@@ -216,11 +215,11 @@ the next edge at the mean arrival.
 outputs                                      clock     budget       valid by, SS     unchanged until,       run
                                                                                      SS / FF
 ============================================ ========= ============ ================ ====================== =====
-tx_out_tdata, tx_out_tvalid                  core_clk  410 ps       782.8 ps         288.6 / 176.4 ps       r13
-apb_prdata, apb_pready, apb_pslverr, irq     apb_clk   5.0 ns       5.17 ns          172.5 / 108.5 ps       r13
+tx_out_tdata, tx_out_tvalid                  core_clk  410 ps       788.1 ps         293.9 / 175.7 ps       r17
+apb_prdata, apb_pready, apb_pslverr, irq     apb_clk   5.0 ns       5.18 ns          177.5 / 109.6 ps       r17
 ============================================ ========= ============ ================ ====================== =====
 
-For example, with the chip's transmit registers clocked 288.6 ps after the core_clk edge at
+For example, with the chip's transmit registers clocked 293.9 ps after the core_clk edge at
 the block's pin at SS, the chip has 360 ps from its clock to tx_in_tdata at the pin, its own
 clock-to-output and uncertainty included. irq is a level from an apb_clk register, and a
 receiver on another clock must synchronize it. In the shift mode each port gets 3.0 ns in
@@ -234,47 +233,47 @@ The block has full scan in 32 chains, each within one clock domain. Chain n runs
 scan_in[n] to scan_out[n]. ASAP7's scan flop has only an inverted output, and some links
 between flops pass through inverters of the layout's buffering, so a chain returns its
 data either inverted or not, as the table gives. Each chain ends on a flop with a reset, so
-scan_out is known after reset in the functional mode as well. The table comes from the
-scan shift simulation of the final netlist of run r13 (``make scan-shift``), which shifted
-random data through all 32 chains, 13,961 flops, with no wrong bit, and did so again on
-release 1.1's netlist in run r15. ECO 1's one new flop stays out of the chains (the
-specification, section Release 1.1). Positions are pin
-centres in R0, and under MY each x becomes 447.93 - x.
+scan_out is known after reset in the functional mode as well. The chains hold every flop of
+the block: ECO 1's flop and the 120 spare flops are on them, and no chain ends on a spare
+flop. A later ECO that uses a spare flop keeps its place in the chain, so the chains below
+stay valid. The table comes from the scan shift simulation of the final netlist of run r17
+(``make scan-shift``), which shifted random data through all 32 chains, 14,082 flops, with
+no wrong bit. Positions are pin centres in R0, and under MY each x becomes 447.93 - x.
 
 ======= ========= ====== ========= ============== ===============
 chain   clock     flops  inverted  scan_in x (um) scan_out x (um)
 ======= ========= ====== ========= ============== ===============
-0       core_clk  445    yes       5.58           12.40
-1       core_clk  443    yes       19.21          26.03
-2       core_clk  444    no        32.89          39.71
-3       core_clk  445    yes       46.52          53.34
-4       core_clk  443    yes       60.16          66.97
-5       core_clk  444    no        73.84          80.65
-6       core_clk  444    no        87.47          94.28
-7       core_clk  444    no        101.10         107.96
-8       core_clk  445    yes       114.78         121.60
-9       core_clk  444    no        128.41         135.23
-10      core_clk  444    no        142.09         148.91
-11      core_clk  445    yes       155.72         162.54
-12      apb_clk   361    yes       169.36         176.17
-13      core_clk  443    yes       183.04         189.85
-14      core_clk  444    no        196.67         203.48
-15      core_clk  444    no        210.30         217.16
-16      core_clk  444    no        230.80         237.61
-17      core_clk  444    no        244.43         251.24
-18      core_clk  444    no        258.11         264.92
-19      core_clk  444    no        271.74         278.56
-20      core_clk  445    yes       285.37         292.24
-21      core_clk  443    yes       299.05         305.87
-22      core_clk  443    yes       312.68         319.50
-23      core_clk  445    yes       326.32         333.18
-24      core_clk  444    no        340.00         346.81
-25      core_clk  445    yes       353.63         360.44
-26      core_clk  445    yes       367.31         374.12
-27      core_clk  445    yes       380.94         387.76
-28      core_clk  441    yes       394.57         401.39
-29      core_clk  445    yes       408.25         415.07
-30      core_clk  445    yes       421.88         428.70
+0       core_clk  448    no        5.58           12.40
+1       core_clk  448    no        19.21          26.03
+2       core_clk  448    no        32.89          39.71
+3       core_clk  448    no        46.52          53.34
+4       core_clk  448    no        60.16          66.97
+5       core_clk  446    no        73.84          80.65
+6       core_clk  447    yes       87.47          94.28
+7       core_clk  449    yes       101.10         107.96
+8       core_clk  449    yes       114.78         121.60
+9       core_clk  449    yes       128.41         135.23
+10      core_clk  449    yes       142.09         148.91
+11      core_clk  449    yes       155.72         162.54
+12      core_clk  447    yes       169.36         176.17
+13      apb_clk   361    yes       183.04         189.85
+14      core_clk  449    yes       196.67         203.48
+15      core_clk  449    yes       210.30         217.16
+16      core_clk  447    yes       230.80         237.61
+17      core_clk  448    no        244.43         251.24
+18      core_clk  448    no        258.11         264.92
+19      core_clk  447    yes       271.74         278.56
+20      core_clk  449    yes       285.37         292.24
+21      core_clk  448    no        299.05         305.87
+22      core_clk  447    yes       312.68         319.50
+23      core_clk  449    yes       326.32         333.18
+24      core_clk  448    no        340.00         346.81
+25      core_clk  449    yes       353.63         360.44
+26      core_clk  448    no        367.31         374.12
+27      core_clk  449    yes       380.94         387.76
+28      core_clk  449    yes       394.57         401.39
+29      core_clk  446    no        408.25         415.07
+30      core_clk  449    yes       421.88         428.70
 31      obs_clk   277    yes       435.52         442.38
 ======= ========= ====== ========= ============== ===============
 
@@ -288,32 +287,34 @@ Power
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M7 straps, which run
 vertically over the core, and the chip brings each net to the block at the feed points on
-them. Positions are in R0, and the MY positions are given under Placement.
+them. Each fed strap is a bundle of three straps, 1.28 um apart and centred on its feed
+points, so the chip's vias at a feed point land on the middle one. Positions are in R0, and
+the MY positions are given under Placement.
 
-=========== ========================= =========================== ================== =====
-net         M7 straps, 0.544 um wide  feed points, x              feed points, y     run
-=========== ========================= =========================== ================== =====
-VDD         x = 10 to 440 um, every   10 to 410 um, every 40 um   5, 45, 85, 125 um  r13
-            10 um
-VSS         x = 15 to 445 um, every   15 to 415 um, every 40 um   5, 45, 85, 125 um  r13
-            10 um
-=========== ========================= =========================== ================== =====
+=========== =============================== =========================== ================== =====
+net         M7 straps, 0.544 um wide        feed points, x              feed points, y     run
+=========== =============================== =========================== ================== =====
+VDD         x = 10 to 440 um, every 10 um,  10 to 410 um, every 40 um   5, 45, 85, 125 um  r17
+            and 40i + 8.72, 40i + 11.28 um
+VSS         x = 15 to 445 um, every 10 um,  15 to 415 um, every 40 um   5, 45, 85, 125 um  r17
+            and 40i + 13.72, 40i + 16.28 um
+=========== =============================== =========================== ================== =====
 
-The straps run from y = 2.15 to 125.83 um. Each net has 44 straps and 44 feed points, on
-every fourth strap.
+The straps run from y = 2.15 to 125.83 um. Each net has 66 straps and 44 feed points.
 
-The block's own static drop was computed with the feed points as ideal sources, with the
-power of the workload at TT and the memory powers of the requirements (1.5 mW for each
-single-port macro, 0.8 mW for each register file) added. The chip's grid drop up to the
-feed points adds to it, so the two share the rail's budget of 3%, and the chip's grid may
-drop only what the block leaves.
+The rail's budget of 3% is shared: the block takes at most 2.0% from its feed points to
+its cells, and the chip's grid may drop 1.0% from the chip's supply to the feed points. The
+block's drop was computed with the feed points as ideal sources, with the power of the
+workload at TT and the memory powers of the requirements (1.5 mW for each single-port
+macro, 0.8 mW for each register file) added.
 
 ======================================== ======================================== =====
 figure                                   value                                    run
 ======================================== ======================================== =====
-static drop of the block, VDD and VSS    2.80% (19.6 mV), 2.57% (18.0 mV)         r13
-left for the chip's grid                 0.20% (about 1.4 mV)                     r13
-power on the workload, TT                104.1 mW, of which 73.8 mW in the macros r13
+static drop of the block, VDD and VSS    1.89% (13.2 mV), 1.76% (12.3 mV)         r17
+budget of the block                      2.0% (14 mV) on each rail                r17
+left for the chip's grid                 1.0% (7 mV) on each rail                 r17
+power on the workload, TT                105.0 mW, of which 73.8 mW in the macros r17
 ======================================== ======================================== =====
 
 What the views rest on
@@ -328,10 +329,11 @@ memory timing               The 17 memories have a typical Liberty view only, de
 one set of RC rules         The kit gives one extraction rule set, which serves SS, TT and FF
                             alike, so one SPEF stands for every corner.
 DRC on a sample             DRC ran on a fifth of the die's 10 um windows (117 of 585 in run
-                            r15). It found 0 violations, and 122,138 markers in 12 rules that
+                            r17). It found 0 violations, and 161,839 markers in 12 rules that
                             stock blocks break too, which it does not judge.
 LVS without devices         The kit has no LVS deck, so LVS traced the metal to the cells' pins
-                            without device extraction (0 opens, 0 shorts in run r15).
+                            without device extraction (0 opens in 102,465 nets, 0 shorts in
+                            run r17).
 antennas                    The kit has no antenna rules, and antennas were not checked.
 memories in the GDS         The kit has no layout for the memories, so the GDS holds them as
                             empty cells.
@@ -341,11 +343,11 @@ Hand-off files
 ==============
 
 ``make handoff`` builds the views from the committed files and collects them in
-``build/handoff/1.1/``. Release 1.1's abstract LEF is release 1.0's byte for byte (sha256
-72ef6eae..., runs r13 and r15), so a chip floorplan built on release 1.0 stands. Its SDC
-files differ from release 1.0's only in the register that the transmit ports' budgets
-count from (the one whose arrival is nearest the clock's mean), with the same budgets. ``make handoff RELEASE=1.0`` still gives release 1.0's views in
-``build/handoff/1.0/``.
+``build/handoff/2.0/``. Release 2.0's abstract differs from release 1.1's in the signal pins
+and in the VDD and VSS straps (see Pins and ``doc/pins.rst``), and keeps the outline, the
+symmetry and the obstructions. Its constraints are release 1.1's, with the port budgets
+counted from this layout's registers. ``make handoff RELEASE=1.1`` and ``RELEASE=1.0``
+still give release 1.1's and 1.0's views in ``build/handoff/1.1/`` and ``build/handoff/1.0/``.
 
 ========================== =====================================================================
 view                       content

@@ -491,9 +491,61 @@ the SE pins of the scan flops and of every clock gate through a buffer tree. In 
 shift mode scan_en is held at 1, in the functional mode at 0. The scan ports stand in
 the RTL with scan_out tied low, and are rewired by the layout.
 
+In release 2.0 the chains also take ECO 1's flop and the spare flops, which hold D tied and
+never end a chain. The 32 chains then hold 14,082 flops, 120 of them
+spares, in chains of 277 to 449 (run r17).
+
 The adaptation units (align, gain, residual, update) are clock gated between iterations.
 Every clock gate's enable is ORed with its domain's reset, so that the gated flops see
 the synchronous reset, also after a scan shift. The forward path is never gated.
+
+Spare cells
+===========
+
+Release 2.0 carries spare cells for later ECOs that change only the metal layers. The spares
+serve no function of the release: they are gates already on the base layers, which such an
+ECO wires to its nets. They were not added to reach a size, and the size report counts them
+apart from the units.
+
+The mix and the count come from ECO 1 itself. The ECO stage's report lists 33 cells of that
+patch: 32 gates and one flop (sign-off counted 36 added cells in run r15, and the three
+beyond the patch were not traced). Each gate is remapped onto the spare types, and an AND,
+OR, AO or OA gate costs two or more spares (``scripts/spare_remap.txt``,
+``make spare-mix``):
+
+============ ======= =========================================
+spare type   count   taken by
+============ ======= =========================================
+NAND2        38      AND, AO and OA gates, the AND half of AO32
+INV          33      the output of AND, OR and AO gates
+NOR2         14      OR gates, OA211, NOR2
+OAI22        13      AO32, AO33, AO332, OAI21
+AOI22        5       AO221, AO332
+scan flop    1       the flop bypass_seen
+BUF, XOR2    0
+total        104
+============ ======= =========================================
+
+Groups stand on a grid of 15 by 4 points, 29.6 by 30.9 um apart, over the rows that are
+not under a macro. A point under a macro moves up to half a pitch to free rows, and two
+points in the bank row find none. Each group holds 13 inverters, 2 buffers, 15 NAND2, 6
+NOR2, 2 AOI22, 5 OAI22, one XOR2 and two scan flops on four rows, with a TIELO on each row
+that holds its gate inputs and one spare TIEHI. Outputs stay open. A unit that reaches
+fewer than four groups within 30 um, where four hold its count with half again as margin,
+gets one more group near its cells. Beside the stacked observation banks the grid leaves
+the observation FIFO and front end three groups each, so each gets one more. That makes
+60 groups and 3,060 cells (280.8 um2).
+The floorplan's utilization of 50.0% leaves 0.5% up to its bound, which the spares take to
+0.505, so the group size is the largest that the outline allows.
+
+Every spare is named by its group and type (``spare_x14_y0_nand2_3``, or
+``spare_x14_y0b_nand2_3`` in a group added for a unit), so that an ECO script finds the nearest by position or name. The
+groups are placed after the first global placement at legal sites and fixed there, so the
+later placement and repairs work around them. Gates and tie cells are dont_touch, which
+keeps repair and buffering off them. The spare flops are not, since the tree builder stops
+on a dont_touch flop. They take core_clk, so the tree clocks them from the nearest leaf, keep
+D tied low and join the scan chains of their region, never at a chain's end, where the
+last flop must keep its reset. A later ECO then changes only D and the functional load.
 
 Metal stack
 ===========
@@ -586,6 +638,10 @@ buffers with 17 more at the memory clock pins, 359 scan-enable buffers, 266 tie 
 210 port buffers. 622 synthesized cells were removed by repair and scan stitching. The
 layout adds 7,414 tap cells and the fill, which are not counted.
 
+Release 2.0 places 100,346 cells of the design, 10,861 of them added by the flow, and
+3,060 spare cells, which the size report counts apart (run r17, 103,406 placed cells in
+sign-off's count).
+
 Floorplan
 =========
 
@@ -654,6 +710,41 @@ along the edge. On the south edge tx_out_* lie below the forward path and the ob
 pins east of them. The short edges carry no pins. The pins of each interface keep to an
 x range that the floorplan gives, 40 um wide for tx_in and for tx_out.
 
+Second layout (release 2.0)
+---------------------------
+
+Release 2.0 keeps the outline, the regions and the macros' orientations, and moves four
+macros onto the feed rows of the power grid (see Power grid). The three tap tables draw
+about 7 mW each, so each is centred on a feed row (u_tap_ram_0 and u_tap_ram_2 on y = 45 um,
+u_tap_ram_1 on y = 85 um) and between the fed VDD and VSS straps of a feed pair (x = 332.5
+um for u_tap_ram_0 and 1, 372.5 um for u_tap_ram_2). The observation banks no longer stand side by side in the
+south-east corner, where u_obs_ram_1 lay east of the last fed strap pair. They are stacked
+at x = 402.3 um over the fed pair at x = 410 and 415 um, u_obs_ram_0 from the south edge
+and u_obs_ram_1 centred on y = 85 um, both with their pins facing east. The observation
+logic and pins then sit in the strip between the banks and the east edge.
+
+The pins of release 2.0 are placed by ``flow/pins.tcl``. Every bus has bit 0 at its west
+end and rises in index order to the east, and each interface keeps one range of its edge
+with its single pins at the ends of its buses:
+
+============= ====== ================ ==========================================================
+interface     edge   x range (um)     order from west to east
+============= ====== ================ ==========================================================
+APB           north  80.1 to 103.9    apb_clk, apb_rst_n, apb_psel, apb_penable, apb_pwrite,
+                                      apb_paddr[0:11], apb_pwdata[0:31], apb_pstrb[0:3],
+                                      apb_prdata[0:31], apb_pready, apb_pslverr, irq
+core clock    north  219.9 to 228.0   core_clk, core_rst_n, with scan_en between them
+tx_in         north  334.2 to 373.1   tx_in_tvalid, tx_in_tdata[0:31], frame_strobe
+tx_out        south  334.2 to 373.0   tx_out_tvalid, tx_out_tdata[0:31]
+observation   south  420.4 to 445.4   obs_clk, obs_rst_n, obs_tvalid, obs_tdata[0:31]
+scan          north  whole edge       scan_in[i], scan_out[i] in turn, scan_en in the middle
+============= ====== ================ ==========================================================
+
+The scan ports keep release 1.0's places, so a scan pin may stand between two bits of a
+bus. The pad bits of the observation lanes (obs_tdata[0], [1], [16] and [17]) stay in
+their lanes. The floorplan check holds every bus to this order and each valid bit to its
+bus (``--pin-order``), and refuses a DEF with a bus out of order.
+
 Power grid
 ==========
 
@@ -684,6 +775,49 @@ by ``scripts/grid_share.tcl`` (run r13).
 With the feed points as ideal sources the block drops 2.80% on VDD (19.6 mV, at
 u_tap_ram_2) and 2.57% on VSS (run r13). In the chip the drop of its grid up to the feed
 points adds to this, so the chip's grid has the remaining 0.2% of the 3% budget.
+
+Drop budget and the grid of release 2.0
+---------------------------------------
+
+The requirements allow 3% of static drop on each rail, from the chip's supply to the cells.
+The chip's own grid, from its bumps down to the block's feed points, adds to what the block
+drops from the feed points. With release 1.1's 2.80% the chip kept 0.2% (1.4 mV), which a
+seven-layer chip grid cannot meet. Release 2.0 therefore splits the budget: the block takes
+at most 2.0% (14 mV) on each rail and leaves 1.0% (7 mV) to the chip. The block's share is
+computed as sign-off computes it, at the workload's power at TT with the macro powers of the
+requirements, from the same 44 feed points of each net. Its sign-off configuration carries
+the 2.0% as a goal, so a layout that takes more fails.
+
+Most of release 1.1's drop was lateral, in M7 and M6, between a hot macro and the feed rows.
+u_tap_ram_2 sat at y = 64 um, midway between the rows at 45 and 85 um, and u_obs_ram_1 lay
+east of the last fed pair. A fed M7 strap of 0.544 um has about 30 ohms over the 40 um
+between rows. Release 2.0 takes three measures, each judged by a trial solve on a placed
+database with sign-off's instance powers (runs r16 and r17):
+
+* Each tap table is centred on a feed row and between the fed straps of a feed pair, and
+  the observation banks stand on the last fed pair (see Floorplan).
+* Each fed M7 strap is a bundle of three straps of 0.544 um, 1.28 um apart and centred on
+  the feed points. M7 allows no wider strap, and the grid generator drops a strap of the
+  same net nearer than 1.28 um. The other three straps of each 40 um stay single.
+* The M5 straps are 0.216 um wide in place of 0.12 um. M5 runs north to south like M7, so
+  it carries current to the feed rows as well.
+
+============ ============================ =========================== =============
+layer        use (release 2.0)            width and pitch             track share
+============ ============================ =========================== =============
+M4           macros' own supply stripes                               3.3%
+M5           vertical straps              0.216 um, a pair every      24.4%
+                                          2.16 um
+M6           horizontal straps            0.416 um, a pair every      23.5%
+                                          4.32 um
+M7           vertical feed straps         0.544 um every 10 um, three 18.6%
+                                          1.28 um apart at each feed
+============ ============================ =========================== =============
+
+With these the block drops 1.89% (13.2 mV at u_tap_ram_1) on VDD and 1.76% (12.3 mV) on
+VSS (run r17), and the track shares above are those of its routed database. The feed
+points stay where they were, in R0 and in MY, so the chip's grid pattern is unchanged. The
+abstract's VDD and VSS pins change, since each fed strap is now three.
 
 Clock trees
 ===========

@@ -185,7 +185,10 @@ check                           what it does
 =============================== ==============================================================
 ``make check-floorplan``        outline (die 3.49 to 3.51 to 1, at most 57,387 um2, 49.5 to
                                 50.5% utilization, 458 rows), macros inside the core with
-                                their halo, pins on their edges, chain lengths and domains
+                                their halo, pins on their edges, chain lengths and domains,
+                                every flop on a chain and no chain ending on a spare, the
+                                spares within the utilization bound, and in release 2.0
+                                every bus in index order with its valid bit beside it
 ``make layout-checks``          no shape above M7 in the GDS, the grid's track share on M4
                                 to M7, the clock report
 ``make handoff``                the abstract (nothing above M7, its size equal to the die,
@@ -197,12 +200,21 @@ check                           what it does
 ``make path-report``            worst paths, port budgets and crossing bounds, one corner a
                                 session; fails when a section finds no path
 ``make size-report``            cells per unit as synthesized and placed; fails when the counts
-                                do not add up
+                                do not add up. In release 2.0 it counts the spares apart and
+                                fails when a unit has fewer than 1.5 times ECO 1's count of a
+                                spare type within 30 um
+``make spare-mix``              remaps ECO 1's cells onto the spare types and holds the
+                                flow's spare counts to the remap
+``make drop-map``               pictures of the static drop of a sign-off run
+``make compare-pins``           every pin of two abstracts that moved or changed shape
 =============================== ==============================================================
 
 Each of these was seen to refuse a bad input, and CI runs those refusals (``make
-check-floorplan``, ``test-layout-checks``, ``test-view-checks``, ``test-reports``). The
-inputs are listed in ``tests/cases/README.rst``.
+check-floorplan``, ``test-layout-checks``, ``test-view-checks``, ``test-reports``,
+``test-spare-mix``, ``test-drop-map``). The inputs are listed in ``tests/cases/README.rst``.
+The scan shift simulation and the floorplan check count every flop: in release 1.1 they
+allow ECO 1's flop off the chains, as the specification records, and in release 2.0 every
+flop, spare flops included, must be on a chain.
 
 Known weaknesses
 ================
@@ -244,3 +256,15 @@ Known weaknesses
   does that on the routed DEF.
 - The path report's timer reads the worst SS setup path 2.4 ps more pessimistically than
   sign-off on the same parasitics.
+- The floorplan check's rule that no chain ends on a spare flop has no bad input of its
+  own. The stitching refuses such an end, and the check has so far seen only layouts that
+  keep the rule.
+- The drop map's refusals of an empty file, a missing column, an unparsed value and a pin
+  of the other net were seen once by hand. CI runs only the refusal of a broken line.
+- The pin order check holds order, sides and the valid bits' places, but not each
+  interface's x range, which the floorplan stage computes.
+- The trial solve of the grid (``scripts/grid_trial.tcl``) reads more drop than sign-off,
+  3.24% against 2.80% on release 1.1's layout. It ranks grid changes, and only sign-off's
+  figure counts.
+- The spares' reach is counted from group centres to one-um tiles of a unit's cells, and a
+  unit's reach includes the buffers that the flow placed inside it.

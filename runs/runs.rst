@@ -166,3 +166,26 @@ rest on the macros' typical-only view are estimates.
      - 0 violations, LVS pass
      - 14,549
      - r15_release11.rst
+   * - r16
+     - d352b43
+     - release 2.0 candidate: hand-off and full sign-off of the second layout, SIGNOFF FAIL
+       on the drop goal (VDD 2.07% at u_tap_ram_2), every other check and every own check
+       passed
+     - +18.3 (sign-off)
+     - 0
+     - +13.6 at FF (sign-off)
+     - 122 edges over the adjusted capacity, all with free tracks
+     - 0 violations, LVS pass
+     - 14,904
+     - r16_second_layout.rst
+   * - r17
+     - b6fa90a
+     - release 2.0 candidate: tap tables between the fed straps, hand-off and full sign-off,
+       SIGNOFF PASS with the drop goal met (VDD 1.89%, VSS 1.76%), every own check passed
+     - +13.1 (sign-off)
+     - 0
+     - +13.4 at FF (sign-off)
+     - 105 edges over the adjusted capacity, all with free tracks
+     - 0 violations, LVS pass
+     - 14,870
+     - r17_release20.rst
