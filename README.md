@@ -107,7 +107,8 @@ In run r17's checkout, `make handoff RELEASE=1.0` and `RELEASE=1.1` gave 11 of t
 files with the sha256 of their run r15 manifests, and the GDS differs only in its date
 records. Their sign-offs in the release run are still to do. CI runs sign-off's lock, design, bench, coverage and mutants on release 2.0's
 configuration and release 2.0's flow through global placement with its checks, equivalence
-and early sign-off (12 min 45 s on a fresh clone at commit 736775c).
+and early sign-off. `.ci/run` with an empty home on a fresh clone passed in 12 min 45 s at
+commit 736775c, and in 20 min 29 s at commit 4f2fc4b with a full sign-off running beside it.
 
 The RTL was frozen at commit c9ee146. One RTL change came after the freeze, for the six
 cases of the plan's second review (DR-15 to DR-20 in the design review), and the die was
