@@ -141,6 +141,12 @@ Not run or open
 
 - ``signoff run signoff/dolerite_dpd_v2.toml --release``, which waits for the commit of
   this run's record.
+- ``make signoff RELEASE=1.0`` was started after the two hand-offs and had not finished
+  when the session ended: the checks that it had reported by then (lock, size, structure,
+  bench, design, crossings, coverage, mutants, equiv, placement, lvs, grid, power, rtl,
+  gatesim, macros, electrical, parasitics, slack, corners, drc, ir, exceptions, clocks,
+  constrained, sdc) had all passed, and routing, goals, the record and the own checks had
+  not reported. It is no sign-off of release 1.0.
 - ``make signoff RELEASE=1.1``, not started in this run.
 
 Releases 1.0 and 1.1

@@ -105,7 +105,9 @@ signed off. Their RTL, bench and flow are unchanged, make still rebuilds both da
 `RELEASE=1.1` or `RELEASE=1.0` selects them for the views, the hand-off and sign-off.
 In run r17's checkout, `make handoff RELEASE=1.0` and `RELEASE=1.1` gave 11 of their 12
 files with the sha256 of their run r15 manifests, and the GDS differs only in its date
-records. Their sign-offs in the release run are still to do. CI runs sign-off's lock, design, bench, coverage and mutants on release 2.0's
+records. A `make signoff RELEASE=1.0` in the same checkout had passed every check that it
+had reported when the session ended, and is not counted. Both sign-offs are still to do in
+the release run. CI runs sign-off's lock, design, bench, coverage and mutants on release 2.0's
 configuration and release 2.0's flow through global placement with its checks, equivalence
 and early sign-off. `.ci/run` with an empty home on a fresh clone passed in 12 min 45 s at
 commit 736775c, and in 20 min 29 s at commit 4f2fc4b with a full sign-off running beside it.
