@@ -220,7 +220,7 @@ way before its first script. Its findings and the runs that cover them:
      - Spare flops take core_clk from the nearest leaf, keep D tied and join their
        region's chain, never at its end. ECO 1's flop joins a chain too.
      - scan shift simulation of the final netlist and the floorplan check of the final
-       layout in run r17 (every flop counted, spare flops included, 32 chains of at most
+       layout in runs r17 and r18 (every flop counted, spare flops included, 32 chains of at most
        500, no chain ending on a spare)
    * - DR-22
      - Two spare groups had no margin for an ECO of ECO 1's size. Each AND, OR, AO21, MUX2
@@ -230,7 +230,7 @@ way before its first script. Its findings and the runs that cover them:
        spares), with half again as margin within 30 um of every unit, inside the
        floorplan's utilization.
      - ``make spare-mix`` (the remap count in the specification) and the size report of
-       the routed database in run r17 (spares within reach of each unit)
+       the routed database in runs r17 and r18 (spares within reach of each unit)
    * - DR-23
      - The abstract's supply pins change when the fed M7 straps widen, where the plan said
        only signal pins move.
@@ -238,7 +238,7 @@ way before its first script. Its findings and the runs that cover them:
      - The integration notes list every pin that moved or changed, supply pins included.
        The feed points stay in R0 and MY.
      - comparison of the release 1.1 and 2.0 abstracts pin by pin (``make compare-pins``)
-       in run r17
+       in run r17; run r18's abstract is r17's byte for byte
    * - DR-24
      - CI could not hold release 1.0's flow beside release 2.0's within its aim (run r15's
        CI took 18 min 54 s of 20).
@@ -246,4 +246,5 @@ way before its first script. Its findings and the runs that cover them:
      - CI runs release 2.0's flow and configuration. Releases 1.0 and 1.1 are rebuilt and
        signed off outside CI and compared with their manifests.
      - CI time of the first landing with the 2.0 flow, and ``make signoff RELEASE=1.0`` and
-       ``RELEASE=1.1`` in the release run
+       ``RELEASE=1.1`` in the release run r18, each SIGNOFF PASS after a hand-off equal to
+       run r15's manifest but for the GDS's date records

@@ -8,8 +8,10 @@ seven-layer stack (M1 to M7). Its signal pins lie on the north and south edges, 
 supply enters at feed points on its M7 straps. The function, ports and registers are given
 in the specification and the interface specification.
 
-Every figure names the run that gave it. The block is handed off as release 2.0, a second
-layout of release 1.1's design, with its figures from run r17. Release 2.0 keeps the
+Every figure names the run that gave it. The block is handed off as release 2.0 (commit
+09f2e87, release run r18), a second layout of release 1.1's design, with its figures from
+run r17. Run r18 rebuilt the same layout from the release commit: the same final DEF, and
+every hand-off file but the GDS's date records equal to r17's. Release 2.0 keeps the
 outline, the orientations and the feed points of releases 1.0 and 1.1. It moves every
 signal pin except the scan pins into index order, adds a strap on each side of every fed
 M7 strap, leaves the block 2.0% of the rail's static drop, and carries spare cells for

@@ -251,7 +251,10 @@ Known weaknesses
 - The hand-off SDC check runs at SS only and does not compare its slacks with those of the
   block's own constraints. Its reference registers, from which the port budgets count, are
   chosen with SS and FF loaded together, while sign-off measures one corner at a time; in
-  one comparison the two differed by 2.4 ps on a shift-mode core_clk path.
+  one comparison the two differed by 2.4 ps on a shift-mode core_clk path. This is the
+  one step of the hand-off that loads two corners at once: each Liberty view is written in
+  a session of its own corner, from constraints without the port driving cells, so that the
+  fast view cannot take the slow clock-to-output.
 - The abstract check does not hold each pin to its specified side. The floorplan check
   does that on the routed DEF.
 - The path report's timer reads the worst SS setup path 2.4 ps more pessimistically than

@@ -5,7 +5,7 @@ Release 2.0 candidate: hand-off and sign-off from commit b6fa90a (r17)
 Run r17 is the sign-off of the second layout after run r16's drop fix (the tap tables
 centred between the fed straps of their feed pairs, ``runs/r16_second_layout.rst``). The
 repository was cloned at commit b6fa90a of main into a fresh folder beside the locked files,
-with its own build folder, and in that clone we ran, in this order:
+with its own build folder, and in that clone these ran, in this order:
 
 1. ``make handoff HANDOFF_RUN=r17 FLOW_THREADS=8``: synthesis of the patched RTL, every
    layout stage of release 2.0, the GDS and the views, their checks and the manifest (6 min);

@@ -189,3 +189,15 @@ rest on the macros' typical-only view are estimates.
      - 0 violations, LVS pass
      - 14,870
      - r17_release20.rst
+   * - r18
+     - 09f2e87
+     - release 2.0's release run: hand-off, full sign-off with the record (SIGNOFF PASS,
+       the record unchanged), ``--release`` (SIGNOFF PASS, 29 checks), releases 1.0 and 1.1
+       rebuilt to their manifests and signed off (SIGNOFF PASS each, with their records); the layout is r17's
+     - +13.1 (sign-off)
+     - 0
+     - +13.4 at FF (sign-off)
+     - 105 edges over the adjusted capacity, all with free tracks
+     - 0 violations, LVS pass
+     - 14,870
+     - r18_release.rst

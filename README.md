@@ -26,7 +26,7 @@ made by `make picture`.
 
 | release | commit | run | what it is |
 |---|---|---|---|
-| 2.0 | b6fa90a (candidate) | r17 | a second layout of release 1.1's design: 2.0% of static drop left to the block, spare cells for metal-only ECOs, every bus in index order |
+| 2.0 | 09f2e87 | r18 | a second layout of release 1.1's design: 2.0% of static drop left to the block, spare cells for metal-only ECOs, every bus in index order |
 | 1.1 | d5288c6 | r15 | release 1.0 with ECO 1: an iteration whose capture sees CTRL.ENABLE low ends with error code 7 and learns nothing |
 | 1.0 | 640a89b | r13 | the block as first handed off |
 
@@ -58,13 +58,15 @@ error tables.
 
 ## Targets and results
 
-Every figure below comes from run r17 of release 2.0: `make handoff` and
-`make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit b6fa90a. Runs are
-listed in `runs/runs.rst`. `runs/r16_second_layout.rst` holds the drop trials and the first
-sign-off of the second layout, and `runs/r17_release20.rst` the excerpts of the reports and
-the comparison with release 1.1's run r15.
+Every figure below comes from run r18, the release run of release 2.0: `make handoff` and
+`make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit 09f2e87. Run r17, at
+commit b6fa90a with the same design files, built the same layout (the same final DEF) and
+gave the same figures. Runs are listed in `runs/runs.rst`. `runs/r16_second_layout.rst`
+holds the drop trials and the first sign-off of the second layout,
+`runs/r17_release20.rst` the excerpts of the reports and the comparison with release 1.1's
+run r15, and `runs/r18_release.rst` the release run.
 
-| target (SS, 0.63 V, 100 C, with OCV) | required | measured, run r17 |
+| target (SS, 0.63 V, 100 C, with OCV) | required | measured, run r18 |
 |---|---|---|
 | core_clk setup, func | 904.224 ps, 27.2 ps uncertainty | +13.1 ps at SS (+258.3 TT, +328.9 FF) |
 | hold, func and shift | 8 ps uncertainty, at SS and FF | +31.8 ps at SS, +13.4 ps at FF |
@@ -89,28 +91,30 @@ the comparison with release 1.1's run r15.
 
 ## Status
 
-Release 2.0 is **not yet released**. Run r17, from a clean checkout of commit b6fa90a
-beside the locked files, built the hand-off with `make handoff` and gave SIGNOFF PASS in
-`make signoff SIGNOFF_RECORD=--record`, with 28 checks passed, the drop goal of 2.0% met on
-both rails and every own check of the project passed on the final netlist and layout. What
-remains is the release run itself: `make signoff RELEASE=1.0` and `RELEASE=1.1` in the same
-checkout, the commit of the record that run r17 wrote, and `signoff run
-signoff/dolerite_dpd_v2.toml --release` from a clean checkout of that commit. The first
-sign-off of the second layout, run r16, failed the drop goal with 2.07% on VDD, and the
-tap tables were moved for run r17 (`runs/r16_second_layout.rst`). `signoff/pending` is
-empty.
+Release 2.0 is released at commit 09f2e87 with run r18 (`runs/r18_release.rst`). From a
+clean checkout of that commit beside the locked files, `make handoff` built the hand-off,
+and `make signoff SIGNOFF_RECORD=--record` gave SIGNOFF PASS with 28 checks passed, the drop
+goal of 2.0% met on both rails and every own check of the project passed on the final
+netlist and layout; the record that it wrote left `runs/signoff.csv` as committed. `signoff
+run signoff/dolerite_dpd_v2.toml --release` from a second clean checkout of the same commit
+then gave SIGNOFF PASS with 29 checks passed, the record among them. The first sign-off of
+the second layout, run r16, failed the drop goal with 2.07% on VDD, and the tap tables were
+moved for run r17 (`runs/r16_second_layout.rst`), which run r18 repeats byte for byte in
+the final DEF. `signoff/pending` is empty. Commits after 09f2e87 change only documents and
+run records.
 
 Releases 1.1 (commit d5288c6, run r15) and 1.0 (commit 640a89b, run r13) stay as they were
 signed off. Their RTL, bench and flow are unchanged, make still rebuilds both databases, and
 `RELEASE=1.1` or `RELEASE=1.0` selects them for the views, the hand-off and sign-off.
-In run r17's checkout, `make handoff RELEASE=1.0` and `RELEASE=1.1` gave 11 of their 12
+In run r18's checkout, `make handoff RELEASE=1.0` and `RELEASE=1.1` gave 11 of their 12
 files with the sha256 of their run r15 manifests, and the GDS differs only in its date
-records. A `make signoff RELEASE=1.0` in the same checkout had passed every check that it
-had reported when the session ended, and is not counted. Both sign-offs are still to do in
-the release run. CI runs sign-off's lock, design, bench, coverage and mutants on release 2.0's
-configuration and release 2.0's flow through global placement with its checks, equivalence
-and early sign-off. `.ci/run` with an empty home on a fresh clone passed in 12 min 45 s at
-commit 736775c, and in 20 min 29 s at commit 4f2fc4b with a full sign-off running beside it.
+records. `make signoff RELEASE=1.0` and `RELEASE=1.1` in the same checkout each gave
+SIGNOFF PASS (29 and 30 checks passed, the record of each release among them) and every
+own check passed. CI runs sign-off's lock, design, bench, coverage and mutants on
+release 2.0's configuration and release 2.0's flow through global placement with its
+checks, equivalence and early sign-off. `.ci/run` with an empty home on a fresh clone of
+commit 09f2e87 passed in 16 min 20 s, with release 1.0's full sign-off running beside it
+(run r18); it had passed in 12 min 45 s at commit 736775c with nothing beside it.
 
 The RTL was frozen at commit c9ee146. One RTL change came after the freeze, for the six
 cases of the plan's second review (DR-15 to DR-20 in the design review), and the die was
