@@ -214,8 +214,8 @@ strobe, so a change between START and the strobe changes nothing that the captur
 It also lets one CTRL write set ENABLE and START together (0x101): START is taken a cycle
 or two before the new ENABLE reaches the core, and the capture that follows is clean.
 
-We chose to end such an iteration rather than to refuse START while ENABLE is low or to
-snapshot the unity that the bypass applies. Identity tables with ENABLE high transmit
+The design ends such an iteration rather than refusing START while ENABLE is low or
+snapshotting the unity that the bypass applies. Identity tables with ENABLE high transmit
 tx_in bit for bit, exactly what the bypass transmits, so software that wants to learn from
 an unpredistorted start loads identity tables and sets ENABLE, and loses nothing. A refusal
 at START would not see a change after START, and snapshotting unity would have put a
@@ -363,7 +363,7 @@ snapshot. F_new goes to the shadow half of the entry, and {e, F} becomes the bin
 secant state in word 64m + b of the secant RAM, as {eQ, eI, FQ, FI} from the top.
 
 The signs are those of a secant search for e = 0. Equation 4.10 of the first reference
-prints a plus sign, which moves away from the root, and we depart from it. For a bin with
+prints a plus sign, which moves away from the root, and this design departs from it. For a bin with
 a linear residual e = k(F - F*), a fixed step followed by one secant step with ALPHA at 1.0
 lands on F*. For example, with F* = 1.25 and F = 1.0 the secant step gives 1.25, where the
 printed sign gives 0.975 and then 0.8375.

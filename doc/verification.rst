@@ -133,8 +133,8 @@ The mutant check catches 28 of 30 mutants over all modules and 16 of 20 in contr
 against bars of 26 and 14 (runs r09 and r13, the same draw). On release 1.1 (run r15) the
 draw has the same rates, 28 of 30 and 16 of 20; its one mutant in the new logic
 (``capture_begin`` inverted in the reset of bypass_seen) is caught by enable_capture, and
-its six survivors are those of release 1.0's draw, in the table below. They were each
-traced by hand, and we found no stimulus at the ports that shows them:
+its six survivors are those of release 1.0's draw, in the table below. Each was traced
+through the netlist, and no stimulus at the ports was found that shows them:
 
 =================================== ======================================================
 survivor                            why no port shows it

@@ -16,7 +16,7 @@ Outline
 =======
 
 Synthesis gave 77,928 cells and 13,894 registers. From the 11,197 um2 of cells and the
-14,747 um2 of macros at 50% we get a core of 429.84 by 120.96 um and a die of 434.16 by
+14,747 um2 of macros at 50% follow a core of 429.84 by 120.96 um and a die of 434.16 by
 125.28 um, larger than the plan's 392 by 112 um because the cells came out at 11,200 um2
 against the planned 7,300.
 

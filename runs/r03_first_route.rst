@@ -7,7 +7,7 @@ with the clock tree, route and ECO scripts as committed at 63fd4da. It took that
 through the clock trees, routing and the ECO round, then streamed the GDS and ran the layout
 checks, all by ``make cts route eco gds layout-checks``. A second run at f021773 gave the
 same figures. The stages ran with 4 threads up to the
-clock tree and 8 for routing. Figures at SS and FF come from our own extraction, not from
+clock tree and 8 for routing. Figures at SS and FF come from the flow's own extraction, not from
 sign-off, and the macros have a typical view only, so every figure that involves them is an
 estimate.
 
@@ -16,7 +16,7 @@ Clock trees
 
 The first tree put the 17 memory clock pins on whichever leaf net lay nearest the macro's
 origin. A reference bank's clock pin sits near its north end, 84 um away, so that bank was
-clocked up to 114 ps after the mean register. We now hang each memory clock pin on a leaf
+clocked up to 114 ps after the mean register. Each memory clock pin now hangs on a leaf
 buffer of its own, placed at the pin and fed from the net that feeds the nearest register
 leaf. On the stand-in netlist this brought the core_clk skew down from 123 ps to 45 ps.
 On the full design the memories now sit inside the register spread:
@@ -107,7 +107,7 @@ taken out of a copy of the LEF, and the Pad tracks and the Pad line of the clock
 non-default rule taken out of a copy of the DEF, the same check passed all 6 items on the
 layout with the wider bank gap, so the router's checker finds no marker there.
 
-Each of the 350 V1.S.2 markers that we looked at (every tenth) is a router via on the M1
+Each of the 350 V1.S.2 markers that were inspected (every tenth) is a router via on the M1
 part of an ``FAx1`` pin, 18 nm from the V1 that the cell's own pin holds. The LEF gives V1 a
 spacing of 18 nm and says nothing of the 23 nm corner rule, so the router cannot see it.
 Synthesis with ``FAx1`` barred gave 89,745 cells against 77,638 on the same RTL, 14% more

@@ -32,7 +32,7 @@ M6 straps 0.416 um                          2.65%     2.69%
 M6 0.416 um and M7 0.864 um                 2.55%     2.93%
 =========================================== ========= =========
 
-The wider M7 moved the VDD peak to u_tap_ram_2 and raised it. We took M6 at 0.416 um, the
+The wider M7 moved the VDD peak to u_tap_ram_2 and raised it. M6 went to 0.416 um, the
 next width the PDK allows, which brings the grid to 23.6% of the M6 tracks.
 
 The ECO repaired shift-mode hold with 5 ps of margin, and sign-off read one scan input

@@ -3,7 +3,7 @@ Release 1.0: hand-off and sign-off from commit 640a89b
 ======================================================
 
 The repository was cloned at commit 640a89b of main into a fresh folder beside the locked
-files, with its own build folder. In that clone we ran, in this order:
+files, with its own build folder. In that clone these ran, in this order:
 
 1. ``make handoff HANDOFF_RUN=r13 FLOW_THREADS=8``, which built the stack, synthesis, every
    layout stage, the GDS and the views, checked the gathered views and wrote the manifest
@@ -187,7 +187,7 @@ The core clock is bound by arithmetic depth, not by wires: the ten worst paths c
 17 to 26 cells and at most 8.7 ps of wire. Two kinds lead. The first is a configuration
 register feeding the peak search in gain (u_cfg_sync to u_gain, 20 cells); the second is
 the table coefficient entering the forward path's 16 by 16 multipliers (26 cells). For a
-faster speed grade we would first move critical cells to SLVT, which the block uses for
+faster speed grade the first step would be to move critical cells to SLVT, which the block uses for
 8.0% of its cells against the 32% allowed. Next the configuration registers, which change
 only between iterations, could feed gain through a register of their own, and the
 multipliers' partial products could be split differently between their two stages. The

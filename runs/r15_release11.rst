@@ -5,7 +5,7 @@ Release 1.1: ECO 1, hand-off and sign-off from commit d5288c6
 Release 1.1 is release 1.0 with ECO 1, which ends an iteration whose capture sees
 CTRL.ENABLE low with error code 7 (the specification, sections ENABLE during an iteration
 and Release 1.1). The repository was cloned at commit d5288c6 of main into a fresh folder
-beside the locked files, with its own build folder. In that clone we ran, in this order:
+beside the locked files, with its own build folder. In that clone these ran, in this order:
 
 1. ``make handoff HANDOFF_RUN=r15 FLOW_THREADS=8``, which built release 1.0's layout from
    synthesis to the ECO stage, synthesized the patched copy, applied ECO 1, wrote the GDS
@@ -138,7 +138,7 @@ coverage, mutants                 98.6%, 97.7%; 28/30, 16/20      98.6%, 97.7%; 
 The setup slack fell by 0.2 ps at SS and 0.1 ps at FF on the same worst path (u_cfg_sync to
 u_gain), whose cells are unchanged, and the transmit ports gained 0.4 to 0.5 ps. The
 difference comes from the extraction of the rerouted nets and from the clock tree's new
-load, which we did not trace further. Every other figure is release 1.0's to the digit shown. The synthesized cell count
+load, which was not traced further. Every other figure is release 1.0's to the digit shown. The synthesized cell count
 of sign-off (90,237) is that of the whole patched RTL's netlist, against 90,702 for
 release 1.0's, because the new synthesis restructured every unit; the layout keeps release
 1.0's cells.

@@ -52,7 +52,7 @@ The shares are the grid stage's own (``3_pdn_tracks.rpt``). Moving the macros on
 did the most, and each grid change still took 0.2 to 0.3 points off. The fed bundle was
 meant as straps 0.64 um apart, but the grid generator drops a strap of the same net nearer
 than 1.28 um to another, so a "bundle of five" at 0.64 um came out as three straps 1.28 um
-apart, which is the bundle we kept. Five straps at 1.28 um gained 0.03 points for 4 more
+apart, which is the bundle that was kept. Five straps at 1.28 um gained 0.03 points for 4 more
 points of M7, and were left out.
 
 Each change was also judged at global route, on the placed and routed trial layouts:
