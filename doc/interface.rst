@@ -59,7 +59,8 @@ are initialising, tx_out equals tx_in 14 cycles earlier, bit for bit.
 
 A frame strobe that reaches stage 8 while UPDATE_READY is set performs the swap: the
 sample that came with that strobe is the first output of the new table and the one before
-it the last of the old. A strobe is taken in any cycle, with or without tx_in_tvalid.
+it the last of the old. A strobe is taken in any cycle, with or without tx_in_tvalid. After
+a discard (release 2.1) no strobe swaps until the next iteration sets UPDATE_READY.
 
 Registers
 =========
@@ -72,7 +73,9 @@ write-only or unmapped location returns 0.
 name          addr  access reset        fields
 ============= ===== ====== ============ ==============================================================
 ID            0x000 RO     0x44504431   block identifier
-CTRL          0x004 RW     0x00000000   [0] ENABLE (core); [8] START, write 1 to start, reads 0
+CTRL          0x004 RW     0x00000000   [0] ENABLE (core); [8] START, write 1 to start, reads 0;
+                                        [9] DISCARD, write 1 to drop a pending update, reads 0
+                                        (release 2.1)
 STATUS        0x008 RO     0x00000000   [0] BUSY, [1] UPDATE_READY, [2] INIT_DONE, [3] ERROR,
                                         [7:4] ERROR_CODE (1 to 7)
 IRQ_STATUS    0x00C W1C    0x00000000   [0] READY, [1] SWAPPED, [2] ERROR
@@ -103,20 +106,54 @@ update takes ALPHA, MU and SECANT_THRESH at its start.
 A write honours apb_pstrb byte by byte. A write to a read-only register is ignored and
 ends without error. A table write needs apb_pstrb = 4'hF.
 
+STATUS.BUSY is set from the moment START is taken until the swap, an error or, from
+release 2.1, a discard. STATUS.UPDATE_READY is set from the end of the update until the
+swap or a discard. Both are the core's levels through two apb_clk flops.
+
+Discard
+-------
+
+From release 2.1, a 1 in CTRL.DISCARD drops an update that is waiting for its swap. The
+bit travels with the CTRL write under the same handshake as ENABLE and reaches the core in
+the cycle in which ENABLE's core copy is written. The core takes the discard only while its
+UPDATE_READY is set, which it is from the second cycle of the wait. At any other time (the
+first cycle of the wait, the whole iteration before it, or idle) the bit does nothing. The
+write ends without error whether or not the discard is taken, unless the core is in reset
+or initialising, as for any CTRL write.
+
+A taken discard ends the iteration without a swap:
+
+- BUSY and UPDATE_READY fall, and no interrupt cause is raised;
+- STATUS.ERROR, ERROR_CODE, RESULT_LAG, RESULT_GAIN and RESULT_PEAK keep the values that
+  READY wrote;
+- the table on air stays as it was, no active half changes at a later strobe, and the
+  next START is taken as usual.
+
+The next update of a bin that the dropped update touched takes the fixed step, because
+the secant state already holds the coefficient that stayed on air (the specification,
+section Sequence).
+
+Every CTRL write also writes ENABLE, so a discard that keeps the predistorter on is written
+as 0x201, or as byte 1 alone (apb_pstrb = 4'b0010), which keeps the ENABLE that CTRL
+reads. A write of 0x200 drops the update and turns the predistorter off. A CTRL write that
+also sets START is a START request and discards nothing.
+
 Interrupt
 =========
 
 irq is high while any IRQ_STATUS bit and its IRQ_ENABLE bit are both set. READY is set when
 an iteration reaches UPDATE_READY, SWAPPED when the swap has happened and ERROR when an
-iteration ends with an error. RESULT_LAG, RESULT_GAIN and RESULT_PEAK are updated with
-READY or with an ERROR from the gain checks. STATUS.ERROR and ERROR_CODE hold the last
-error until the next START is taken. ERROR_CODE is 1 for the energy floor, 2 for the
-correlation floor, 3 for the gain window, 4 for an observation reset during the capture,
-5 for a gap in either stream during the capture, 6 for an observation capture that has
-not finished 8,192 core cycles after the capture strobe and, from release 1.1, 7 for
-CTRL.ENABLE low in any cycle from the one after the capture strobe to the end of the
-capture. Where causes meet, the lowest of 4 to 7 is reported. The specification gives the
-rules.
+iteration ends with an error. From release 2.1 SWAPPED is raised by the swap of the tables
+itself, also when a discard reaches the core in the same cycle, and a discard raises no
+cause. Every swap therefore gives one SWAPPED, and a discard none. RESULT_LAG, RESULT_GAIN
+and RESULT_PEAK are updated with READY or with an ERROR from the gain checks. STATUS.ERROR
+and ERROR_CODE hold the last error until the next START is taken. ERROR_CODE is 1 for the
+energy floor, 2 for the correlation floor, 3 for the gain window, 4 for an observation
+reset during the capture, 5 for a gap in either stream during the capture, 6 for an
+observation capture that has not finished 8,192 core cycles after the capture strobe and,
+from release 1.1, 7 for CTRL.ENABLE low in any cycle from the one after the capture strobe
+to the end of the capture. Where causes meet, the lowest of 4 to 7 is reported. The
+specification gives the rules.
 
 Errors
 ======
@@ -158,6 +195,55 @@ the same cycle                               The update is seen by the next read
 Write of 1 to an IRQ_STATUS bit in the cycle The bit is set: a new event wins over the clear.
 its event arrives
 ============================================ ==================================================
+
+From release 2.1 a discard can meet the sequence and other requests. The swapping strobe's
+cycle below is the cycle in which the strobe passes from stage 7 to stage 8.
+
+=================================================== ============================================
+case                                                outcome
+=================================================== ============================================
+DISCARD during an iteration, before its update ends Nothing is discarded. The update runs on,
+                                                    sets UPDATE_READY and swaps at the next
+                                                    strobe. Bins already written stay pending.
+                                                    ENABLE in the write acts as usual, and
+                                                    ENABLE low during the capture gives error 7.
+DISCARD in the first core cycle of the wait         Nothing is discarded, as above. A write sent
+                                                    after READY or UPDATE_READY is seen never
+                                                    lands here.
+DISCARD while idle                                  Nothing happens, and the write ends without
+                                                    error.
+DISCARD later in the wait                           Taken. BUSY and UPDATE_READY fall, no strobe
+                                                    swaps and no cause is raised.
+DISCARD one core cycle before the swapping strobe   Taken. The strobe does not swap, the old
+                                                    table stays on air and SWAPPED is not
+                                                    raised.
+DISCARD in the swapping strobe's cycle              The swap happens and SWAPPED is raised, as
+                                                    if the discard had come later. BUSY and
+                                                    UPDATE_READY fall.
+DISCARD after the swapping strobe                   The swap has happened and SWAPPED is raised
+                                                    once. The discard does nothing.
+DISCARD and a frame strobe close together           The order is free, because software can't
+                                                    place its write in a given core cycle. The
+                                                    outcome is either the swap with one SWAPPED
+                                                    or the discard with the old table and no
+                                                    SWAPPED, never both or neither.
+DISCARD and ENABLE in one write                     ENABLE takes effect as usual, whether or not
+                                                    the discard is taken. 0x201 discards and
+                                                    keeps the predistorter on, 0x200 turns it
+                                                    off.
+DISCARD and START in one write                      A START request. During an iteration, the
+                                                    wait included, it ends with PSLVERR, nothing
+                                                    is written or discarded, and the iteration
+                                                    goes on. While idle START is taken and
+                                                    DISCARD is ignored.
+START in the write after a discard                  Taken, because the discard ends the
+                                                    iteration before its own write completes.
+Table write after a discard                         Taken. Both halves of the entry take the
+                                                    value, so it is on air at once whichever
+                                                    half is active. The pending bits are already
+                                                    clear.
+ENV_SHIFT after a discard                           Taken, as between iterations.
+=================================================== ============================================
 
 Reset and start-up
 ==================

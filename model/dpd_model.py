@@ -38,6 +38,10 @@ STEP_NONE = 0
 STEP_FIXED = 1
 STEP_SECANT = 2
 
+CTRL_ENABLE = 1 << 0
+CTRL_START = 1 << 8
+CTRL_DISCARD = 1 << 9
+
 # Q1.10 interpolator, rows p = 0..15, columns j = -1, 0, 1, 2
 INTERP_TAPS = (
     (320, 960, -320, 64),
@@ -178,6 +182,14 @@ class TapTables:
                 self.pending[tap][b] = 0
         self.swap_pending = 0
 
+    def discard(self):
+        """Discard of a pending update (release 2.1): no active bit flips, and the shadow
+        halves keep the discarded values, which are never selected."""
+        for tap in range(TAPS):
+            for b in range(BINS):
+                self.pending[tap][b] = 0
+        self.swap_pending = 0
+
     def snapshot(self):
         return [[self.active_coefficient(tap, b) for b in range(BINS)] for tap in range(TAPS)]
 
@@ -198,17 +210,22 @@ def forward_sample(taps_in, coefficients):
     return (saturate((sum_i + (1 << 13)) >> 14, 16), saturate((sum_q + (1 << 13)) >> 14, 16))
 
 
-def forward_path(data, valid, strobe, tables, env_shift, enable=1):
+def forward_path(data, valid, strobe, tables, env_shift, enable=1, discard=None):
     """Run the forward path over a per-cycle input stream.
 
     Entry t of the result is what appears on the output 14 cycles after input cycle t.
     The samples before the stream are taken as zero (the pipeline saw invalid cycles).
     The tables passed in are not changed. The result holds the tables after any swap.
+
+    discard[t], where given, is a CTRL.DISCARD that the core takes in the cycle in which
+    the sample of input cycle t enters stage 8. The tables come in past the first cycle
+    of the wait, so a discard is taken while their swap is pending.
     """
     state = tables.copy()
     out_data = []
     out_valid = []
     swap_cycle = None
+    discard_cycle = None
     history = [(0, 0), (0, 0), (0, 0)]
     for t, word in enumerate(data):
         sample = unpack_complex(word, 16) if valid[t] else (0, 0)
@@ -219,6 +236,11 @@ def forward_path(data, valid, strobe, tables, env_shift, enable=1):
             state.swap()
             swap_cycle = t
 
+        # A discard in the swap's own cycle finds nothing left to drop, so the swap stands.
+        if discard is not None and discard[t] and state.swap_pending:
+            state.discard()
+            discard_cycle = t
+
         if enable:
             coefficients = [state.active_coefficient(m, envelope_bin(history[m], env_shift))
                             for m in range(TAPS)]
@@ -227,7 +249,8 @@ def forward_path(data, valid, strobe, tables, env_shift, enable=1):
 
         out_data.append(pack_complex(forward_sample(history, coefficients), 16))
         out_valid.append(1 if valid[t] else 0)
-    return {"data": out_data, "valid": out_valid, "swap_cycle": swap_cycle, "tables": state}
+    return {"data": out_data, "valid": out_valid, "swap_cycle": swap_cycle,
+            "discard_cycle": discard_cycle, "tables": state}
 
 
 # Capture checks
@@ -505,6 +528,130 @@ def apply_update(tables, update):
                 state.write_shadow(m, b, pack_complex(update["f_new"][m][b], 16))
     state.swap_pending = 1
     return state
+
+
+# Wait for the swap, cycle by cycle
+
+IDLE = "IDLE"
+ARM = "ARM"
+UPDATE = "UPDATE"
+READY = "READY"
+
+
+def decode_ctrl(value):
+    """A CTRL write at the core: (START request, ENABLE, DISCARD).
+
+    A write with START is a START request and discards nothing. Any other CTRL write
+    writes ENABLE and carries DISCARD (release 2.1).
+    """
+    enable = value & CTRL_ENABLE
+    if value & CTRL_START:
+        return True, enable, 0
+    return False, enable, 1 if value & CTRL_DISCARD else 0
+
+
+class UpdateWait:
+    """The end of an iteration in core cycles: the update's writes, the wait with
+    UPDATE_READY, the swap and, from release 2.1, the discard.
+
+    step() runs one cycle and returns what is seen during it. Its inputs are a frame strobe
+    entering stage 8 (the swap, if any, is for that strobe's sample), an update write
+    (tap, bin, value) landing in the table, the update's last cycle, and the requests that
+    the core takes in the cycle: a CTRL write (its value), a table write (tap, bin, value)
+    and an ENV_SHIFT write. A START is followed until the sequencer leaves idle (ARM).
+    A table write lands a few cycles after the core takes it, and here at once.
+    """
+
+    def __init__(self, tables, state=IDLE, enable=1, env_shift=25):
+        waiting = 1 if state == READY else 0
+        self.tables = tables.copy()
+        self.tables.swap_pending = waiting
+        self.state = state
+        self.busy = 0 if state == IDLE else 1
+
+        # A wait given at the start is past its first cycle.
+        self.update_ready = waiting
+        self.ready_before = waiting
+
+        self.swapped = 0
+        self.ev_ready = 0
+        self.ev_swapped = 0
+        self.enable = enable
+        self.env_shift = env_shift
+        self.start_request = None
+        self.start_enable = None
+
+    def step(self, strobe=0, write=None, update_done=0, ctrl=None, table=None, env_shift=None):
+        tables = self.tables
+        start, enable, discard = decode_ctrl(ctrl) if ctrl is not None else (False, None, 0)
+
+        # Sequencer. In the swap's cycle a discard ends the wait with the swap.
+        swap = 1 if strobe and self.update_ready and not self.swapped else 0
+        taken = 1 if discard and self.update_ready else 0
+        start_accept = self.start_request is not None and self.state == IDLE
+        following = self.state
+        if self.state == IDLE and start_accept:
+            following = ARM
+        elif self.state == UPDATE and update_done:
+            following = READY
+        elif self.state == READY and (self.swapped or taken):
+            following = IDLE
+
+        refused = []
+        if self.start_request is not None and not start_accept:
+            refused.append("start")
+        if table is not None and self.busy:
+            refused.append("table")
+        if env_shift is not None and self.busy:
+            refused.append("env_shift")
+
+        record = {
+            "state": self.state, "busy": self.busy, "update_ready": self.update_ready,
+            "swapped": self.swapped, "ev_ready": self.ev_ready, "ev_swapped": self.ev_swapped,
+            "enable": self.enable, "env_shift": self.env_shift,
+            "swap": swap, "discard": 1 if taken and not self.swapped else 0, "refused": refused,
+        }
+
+        # Table bits. A fall of UPDATE_READY clears every pending bit a cycle later. After a
+        # swap they are already clear, after a discard this is what drops the update.
+        clear = self.ready_before and not self.update_ready
+        if write is not None:
+            tap, bin_index, value = write
+            shadow = 1 - tables.active[tap][bin_index]
+        if swap:
+            tables.swap()
+        elif clear:
+            tables.discard()
+        if write is not None:
+            word = tables.words[tap][bin_index] & ~(0xFFFFFFFF << (32 * shadow))
+            tables.words[tap][bin_index] = word | ((value & 0xFFFFFFFF) << (32 * shadow))
+            tables.pending[tap][bin_index] = 1
+        if table is not None and not self.busy:
+            tables.write_both(*table)
+        if env_shift is not None and not self.busy:
+            self.env_shift = env_shift
+
+        # ENABLE: a START writes it two cycles after the core takes it, a register write at once
+        if self.start_enable is not None:
+            self.enable = self.start_enable
+        self.start_enable = self.start_request if start_accept else None
+        if start:
+            self.start_request = enable
+        else:
+            self.start_request = None
+            if enable is not None:
+                self.enable = enable
+
+        # Status and events. SWAPPED follows the tables' swap pulse in any state.
+        self.ev_ready = 1 if self.state == UPDATE and following == READY else 0
+        self.ev_swapped = self.swapped
+        self.swapped = swap
+        self.ready_before = self.update_ready
+        self.update_ready = 1 if self.state == READY and following == READY else 0
+        tables.swap_pending = self.update_ready
+        self.busy = 0 if following == IDLE else 1
+        self.state = following
+        return record
 
 
 # Behavioural PA and observation path

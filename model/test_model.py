@@ -376,6 +376,307 @@ class CaptureCheckTest(unittest.TestCase):
         self.assertEqual((after["lag"], after["phase"], after["G"]), (direct["lag"], direct["phase"], direct["G"]))
 
 
+class DiscardTest(unittest.TestCase):
+
+    OLD = model.pack_complex((q14(0.5), 0), 16)
+    NEW = model.pack_complex((q14(0.25), 0), 16)
+    WRITES = ((0, 3, NEW), (1, 3, NEW), (2, 7, NEW))
+
+    # CTRL values: DISCARD with ENABLE kept, DISCARD alone, and START with DISCARD
+    DISCARD = model.CTRL_DISCARD | model.CTRL_ENABLE
+    DISCARD_ONLY = model.CTRL_DISCARD
+    START_DISCARD = model.CTRL_START | model.CTRL_DISCARD | model.CTRL_ENABLE
+
+    # The swapping strobe comes in cycle 6 of the wait, and SWAPPED is seen in cycle 8
+    STROBE = 6
+
+    def setUp(self):
+        self.base = model.TapTables.identity()
+        for b in range(model.BINS):
+            self.base.write_both(0, b, self.OLD)
+
+    def updating(self):
+        wait = model.UpdateWait(self.base, state=model.UPDATE)
+        for write in self.WRITES:
+            wait.step(write=write)
+        wait.step()
+        return wait
+
+    def waiting(self):
+        """A wait whose next cycle is the first of READY."""
+        wait = self.updating()
+        wait.step(update_done=1)
+        return wait
+
+    def cycles(self, wait, length, strobe=(), ctrl=None):
+        ctrl = ctrl or {}
+        return [wait.step(strobe=1 if t in strobe else 0, ctrl=ctrl.get(t)) for t in range(length)]
+
+    def column(self, trace, name):
+        return [record[name] for record in trace]
+
+    def assert_on_air(self, tables):
+        for m, b, value in self.WRITES:
+            self.assertEqual(tables.active[m][b], 1, (m, b))
+            self.assertEqual(tables.active_coefficient(m, b), model.unpack_complex(value, 16))
+        self.assertEqual(sum(map(sum, tables.active)), len(self.WRITES))
+        self.assertEqual(sum(map(sum, tables.pending)), 0)
+
+    def assert_discarded(self, tables):
+        self.assertEqual(tables.active, self.base.active)
+        self.assertEqual(sum(map(sum, tables.pending)), 0)
+        self.assertEqual(tables.swap_pending, 0)
+        self.assertEqual(tables.snapshot(), self.base.snapshot())
+        for m, b, value in self.WRITES:
+            self.assertEqual(tables.half(m, b, 1), value)
+
+    def swap_alone(self):
+        return self.cycles(self.waiting(), 10, strobe={self.STROBE})
+
+    def test_ctrl_decode(self):
+        self.assertEqual(model.decode_ctrl(0x201), (False, 1, 1))
+        self.assertEqual(model.decode_ctrl(0x200), (False, 0, 1))
+        self.assertEqual(model.decode_ctrl(0x301), (True, 1, 0))
+        self.assertEqual(model.decode_ctrl(0x001), (False, 1, 0))
+
+    def test_swap_alone(self):
+        wait = self.waiting()
+        trace = self.cycles(wait, 10, strobe={self.STROBE})
+        self.assertEqual(self.column(trace, "update_ready"), [0, 1, 1, 1, 1, 1, 1, 1, 0, 0])
+        self.assertEqual(self.column(trace, "busy"), [1] * 8 + [0, 0])
+        self.assertEqual(self.column(trace, "swap"), [0] * 6 + [1, 0, 0, 0])
+        self.assertEqual(self.column(trace, "ev_swapped"), [0] * 8 + [1, 0])
+        self.assert_on_air(wait.tables)
+
+    def test_discard_in_the_entry_cycle_does_nothing(self):
+        wait = self.waiting()
+        trace = self.cycles(wait, 10, strobe={self.STROBE}, ctrl={0: self.DISCARD})
+        self.assertEqual((trace[0]["state"], trace[0]["update_ready"], trace[0]["discard"]), (model.READY, 0, 0))
+        self.assertEqual(trace, self.swap_alone())
+        self.assert_on_air(wait.tables)
+
+    def test_discard_in_the_second_cycle_is_taken(self):
+        wait = self.waiting()
+        trace = self.cycles(wait, 10, strobe={self.STROBE}, ctrl={1: self.DISCARD})
+        self.assertEqual(self.column(trace, "discard"), [0, 1] + [0] * 8)
+        self.assertEqual(self.column(trace, "busy"), [1, 1] + [0] * 8)
+        self.assertEqual(self.column(trace, "swap"), [0] * 10)
+        self.assert_discarded(wait.tables)
+
+    def test_discard_during_the_update_does_nothing(self):
+        wait = model.UpdateWait(self.base, state=model.UPDATE)
+        trace = [wait.step(write=self.WRITES[0]),
+                 wait.step(ctrl=self.DISCARD),
+                 wait.step(write=self.WRITES[1], ctrl=self.DISCARD),
+                 wait.step(write=self.WRITES[2]),
+                 wait.step(ctrl=self.DISCARD),
+                 wait.step(update_done=1, ctrl=self.DISCARD)]
+        self.assertEqual(self.column(trace, "discard"), [0] * 6)
+        self.assertEqual(self.column(trace, "busy"), [1] * 6)
+        self.assertEqual(sum(map(sum, wait.tables.pending)), len(self.WRITES))
+        self.cycles(wait, 10, strobe={self.STROBE})
+        self.assert_on_air(wait.tables)
+
+    def test_discard_in_the_wait(self):
+        wait = self.waiting()
+        trace = [wait.step() for _ in range(3)]
+        trace.append(wait.step(ctrl=self.DISCARD))
+        self.assertEqual(sum(map(sum, wait.tables.pending)), len(self.WRITES))
+
+        # UPDATE_READY is low in the next cycle, and the pending bits clear at its end
+        trace.append(wait.step())
+        self.assertEqual(sum(map(sum, wait.tables.pending)), 0)
+
+        trace += self.cycles(wait, 6, strobe={0, 3})
+        self.assertEqual(self.column(trace, "discard"), [0, 0, 0, 1] + [0] * 7)
+        self.assertEqual(self.column(trace, "update_ready"), [0, 1, 1, 1] + [0] * 7)
+        self.assertEqual(self.column(trace, "busy"), [1] * 4 + [0] * 7)
+        self.assertEqual(self.column(trace, "state"), [model.READY] * 4 + [model.IDLE] * 7)
+        self.assertEqual(self.column(trace, "ev_ready"), [1] + [0] * 10)
+        for name in ("swap", "swapped", "ev_swapped"):
+            self.assertEqual(self.column(trace, name), [0] * 11, name)
+        self.assert_discarded(wait.tables)
+
+    def test_discard_one_cycle_before_the_swapping_strobe(self):
+        wait = self.waiting()
+        trace = self.cycles(wait, 10, strobe={self.STROBE}, ctrl={self.STROBE - 1: self.DISCARD})
+        self.assertEqual(trace[self.STROBE - 1]["discard"], 1)
+        self.assertEqual(self.column(trace, "swap"), [0] * 10)
+        self.assertEqual(self.column(trace, "ev_swapped"), [0] * 10)
+        self.assertEqual(trace[self.STROBE]["busy"], 0)
+        self.assert_discarded(wait.tables)
+
+    def test_discard_with_the_swapping_strobe(self):
+        wait = self.waiting()
+        trace = self.cycles(wait, 10, strobe={self.STROBE}, ctrl={self.STROBE: self.DISCARD})
+        alone = self.swap_alone()
+        self.assertEqual((trace[self.STROBE]["swap"], trace[self.STROBE]["discard"]), (1, 1))
+        self.assertEqual(self.column(trace, "swapped"), self.column(alone, "swapped"))
+        self.assertEqual(self.column(trace, "ev_swapped"), self.column(alone, "ev_swapped"))
+
+        # BUSY and UPDATE_READY fall a cycle before they do for the swap alone
+        self.assertEqual(self.column(trace, "busy"), [1] * 7 + [0] * 3)
+        self.assertEqual(self.column(trace, "update_ready"), [0] + [1] * 6 + [0] * 3)
+        self.assert_on_air(wait.tables)
+
+    def test_discard_after_the_swapping_strobe(self):
+        alone = self.swap_alone()
+        for cycle in (self.STROBE + 1, self.STROBE + 2):
+            wait = self.waiting()
+            trace = self.cycles(wait, 10, strobe={self.STROBE}, ctrl={cycle: self.DISCARD})
+            self.assertEqual(trace, alone, cycle)
+            self.assert_on_air(wait.tables)
+
+    def test_table_on_air_around_the_strobe(self):
+        tables = model.TapTables()
+        for b in range(model.BINS):
+            tables.write_both(0, b, self.OLD)
+            tables.write_shadow(0, b, self.NEW)
+        tables.swap_pending = 1
+        data = [model.pack_complex((4000, -4000), 16)] * 40
+        strobe = [0] * 40
+        strobe[20] = 1
+        old = [model.pack_complex((2000, -2000), 16)] * 40
+        new = old[:20] + [model.pack_complex((1000, -1000), 16)] * 20
+        cases = {19: (None, 19, old), 20: (20, None, new), 21: (20, None, new)}
+        for cycle, (swap_cycle, discard_cycle, expected) in cases.items():
+            discard = [0] * 40
+            discard[cycle] = 1
+            result = model.forward_path(data, [1] * 40, strobe, tables, 25, discard=discard)
+            self.assertEqual((result["swap_cycle"], result["discard_cycle"]), (swap_cycle, discard_cycle), cycle)
+            self.assertEqual(result["data"], expected, cycle)
+            self.assertEqual(sum(map(sum, result["tables"].pending)), 0)
+
+    def test_discard_while_idle_does_nothing(self):
+        wait = model.UpdateWait(self.base)
+        trace = self.cycles(wait, 6, strobe={2}, ctrl={1: self.DISCARD, 3: self.DISCARD_ONLY})
+        for name in ("busy", "update_ready", "discard", "swap", "ev_ready", "ev_swapped"):
+            self.assertEqual(self.column(trace, name), [0] * 6, name)
+        self.assertEqual(wait.tables.words, self.base.words)
+        self.assertEqual(wait.tables.active, self.base.active)
+
+        # A second discard after a taken one
+        wait = self.waiting()
+        trace = self.cycles(wait, 8, ctrl={2: self.DISCARD, 4: self.DISCARD})
+        self.assertEqual(self.column(trace, "discard"), [0, 0, 1, 0, 0, 0, 0, 0])
+        self.assert_discarded(wait.tables)
+
+    def test_enable_in_the_same_write(self):
+        # DISCARD alone also clears ENABLE, whether or not the discard is taken
+        wait = self.waiting()
+        trace = self.cycles(wait, 5, ctrl={2: self.DISCARD_ONLY})
+        self.assertEqual(self.column(trace, "enable"), [1, 1, 1, 0, 0])
+        self.assertEqual(trace[2]["discard"], 1)
+        self.assert_discarded(wait.tables)
+
+        wait = self.waiting()
+        trace = self.cycles(wait, 5, ctrl={2: self.DISCARD})
+        self.assertEqual(self.column(trace, "enable"), [1] * 5)
+        self.assertEqual(trace[2]["discard"], 1)
+
+        wait = model.UpdateWait(self.base, state=model.UPDATE, enable=0)
+        trace = [wait.step(write=self.WRITES[0], ctrl=self.DISCARD), wait.step(), wait.step(update_done=1)]
+        trace += self.cycles(wait, 4, ctrl={0: self.DISCARD_ONLY})
+        self.assertEqual(self.column(trace, "enable"), [0, 1, 1, 1, 0, 0, 0])
+        self.assertEqual(self.column(trace, "discard"), [0] * 7)
+        self.assertEqual(wait.tables.pending[0][3], 1)
+
+    def test_start_in_the_same_write(self):
+        # Refused while waiting, so nothing is discarded and the swap comes as usual
+        wait = self.waiting()
+        trace = self.cycles(wait, 10, strobe={self.STROBE}, ctrl={2: self.START_DISCARD})
+        self.assertEqual(trace[3]["refused"], ["start"])
+        self.assertEqual(self.column(trace, "discard"), [0] * 10)
+        alone = self.swap_alone()
+        for name in ("busy", "update_ready", "swap", "ev_swapped", "enable"):
+            self.assertEqual(self.column(trace, name), self.column(alone, name), name)
+        self.assert_on_air(wait.tables)
+
+        # Taken while idle
+        wait = model.UpdateWait(self.base, enable=0)
+        trace = self.cycles(wait, 5, ctrl={0: self.START_DISCARD})
+        self.assertEqual(self.column(trace, "state"), [model.IDLE, model.IDLE, model.ARM, model.ARM, model.ARM])
+        self.assertEqual(self.column(trace, "enable"), [0, 0, 0, 1, 1])
+        self.assertEqual(self.column(trace, "discard"), [0] * 5)
+        self.assertEqual(sum(len(record["refused"]) for record in trace), 0)
+
+    def test_requests_after_a_discard(self):
+        value = model.pack_complex((q14(0.75), q14(-0.125)), 16)
+        wait = self.waiting()
+        self.cycles(wait, 2)
+        record = wait.step(table=(0, 3, value), env_shift=20)
+        self.assertEqual(record["refused"], ["table", "env_shift"])
+        wait.step(ctrl=self.DISCARD)
+
+        # Both halves take the value, so it is on air whichever half is active
+        record = wait.step(table=(0, 3, value), env_shift=20)
+        self.assertEqual((record["busy"], record["refused"]), (0, []))
+        self.assertEqual(wait.tables.words[0][3], (value << 32) | value)
+        self.assertEqual(wait.tables.active_coefficient(0, 3), model.unpack_complex(value, 16))
+        self.assertEqual(wait.step()["env_shift"], 20)
+
+        trace = self.cycles(wait, 4, ctrl={0: model.CTRL_START | model.CTRL_ENABLE})
+        self.assertEqual(self.column(trace, "state"), [model.IDLE, model.IDLE, model.ARM, model.ARM])
+        self.assertEqual(self.column(trace, "busy"), [0, 0, 1, 1])
+        self.assertEqual(sum(len(record["refused"]) for record in trace), 0)
+
+    def test_only_the_kept_update_goes_on_air(self):
+        wait = self.waiting()
+        self.cycles(wait, 6, ctrl={2: self.DISCARD})
+        self.assert_discarded(wait.tables)
+
+        kept = model.pack_complex((q14(0.375), 0), 16)
+        wait = model.UpdateWait(wait.tables, state=model.UPDATE)
+        wait.step(write=(0, 9, kept))
+        wait.step()
+        wait.step(update_done=1)
+        self.cycles(wait, 10, strobe={self.STROBE})
+        self.assertEqual([(m, b) for m in range(model.TAPS) for b in range(model.BINS) if wait.tables.active[m][b]],
+                         [(0, 9)])
+        self.assertEqual(wait.tables.active_coefficient(0, 9), model.unpack_complex(kept, 16))
+        self.assertEqual(wait.tables.active_coefficient(0, 3), model.unpack_complex(self.OLD, 16))
+
+    def test_next_update_takes_the_fixed_step(self):
+        rng = random.Random(12)
+        xr = [(rng.randint(-12000, 12000), rng.randint(-12000, 12000)) for _ in range(model.REF_SAMPLES)]
+
+        def observe(seed):
+            noise = random.Random(seed)
+            return [((xr[6 * n + 12][0] >> 2) + noise.randint(-300, 300),
+                     (xr[6 * n + 12][1] >> 2) + noise.randint(-300, 300)) for n in range(model.OBS_SAMPLES)]
+
+        config = dict(model.DEFAULT_CONFIG, env_shift=20)
+        tables = model.TapTables.identity()
+        for b in range(model.BINS):
+            tables.write_both(0, b, model.pack_complex((q14(0.95), q14(0.03)), 16))
+        words, valid = model.empty_secant_state()
+        first = model.run_iteration(xr, observe(1), config, tables.snapshot(), words, valid)["update"]
+        tables = model.apply_update(tables, first)
+        tables.swap()
+
+        second = model.run_iteration(xr, observe(2), config, tables.snapshot(),
+                                     first["secant_words"], first["secant_valid"])["update"]
+        dropped = model.apply_update(tables, second)
+        dropped.discard()
+        kept = model.apply_update(tables, second)
+        kept.swap()
+        self.assertEqual(dropped.snapshot(), tables.snapshot())
+
+        touched = [(m, b) for m in range(model.TAPS) for b in range(model.BINS)
+                   if second["steps"][m][b] != model.STEP_NONE]
+        third = model.run_iteration(xr, observe(3), config, dropped.snapshot(),
+                                    second["secant_words"], second["secant_valid"])["update"]
+        for m, b in touched:
+            _, f_prev = model.unpack_secant(second["secant_words"][model.BINS * m + b])
+            self.assertEqual(f_prev, dropped.snapshot()[m][b])
+            self.assertEqual(third["steps"][m][b], model.STEP_FIXED, (m, b))
+
+        # The same capture after the swap takes secant steps
+        swapped = model.run_iteration(xr, observe(3), config, kept.snapshot(),
+                                      second["secant_words"], second["secant_valid"])["update"]
+        self.assertIn(model.STEP_SECANT, [swapped["steps"][m][b] for m, b in touched])
+
+
 class WordFormatTest(unittest.TestCase):
 
     def test_accumulator_word(self):
