@@ -1,0 +1,64 @@
+# ECO 2's layout as a database: the spliced DEF read back, extracted, and timed through the changed nets
+source flow/settings.tcl
+source flow/corners.tcl
+set final_def [setting ECO2_FINAL_DEF $flow_dir/final.def]
+set changed_file [setting ECO2_CHANGED $flow_dir/10_eco2_changed_nets.txt]
+
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [corner_libraries $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $final_def
+set_thread_count $thread_count
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+load_timing
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $flow_dir/10_eco2.spef
+read_spef $flow_dir/10_eco2.spef
+check_antennas -report_file $report_dir/10_eco2_antenna.rpt
+save_stage 10_eco2
+
+report_cell_mix $report_dir/10_eco2_cells.rpt
+report_clock_slacks $report_dir/10_eco2_slack.rpt
+
+# Worst setup and hold through each changed net, at each corner
+set handle [open $changed_file]
+set changed [lsearch -all -inline -not [split [read $handle] \n] {}]
+close $handle
+set report [open $report_dir/10_eco2_nets.rpt w]
+puts $report [format "%-28s %-6s %10s %10s" net corner setup_ns hold_ns]
+foreach name $changed {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    error "eco2_final: no net $name in the layout"
+  }
+  foreach corner {SS FF} {
+    set row [list $name $corner]
+    foreach delay {max min} {
+      set paths [find_timing_paths -through $net -scenes $corner -path_delay $delay -group_path_count 1]
+      if {$paths eq ""} {
+        lappend row untimed
+      } else {
+        lappend row [format "%.4f" [get_property [lindex $paths 0] slack]]
+      }
+    }
+    puts $report [format "%-28s %-6s %10s %10s" {*}$row]
+  }
+}
+close $report
+foreach corner {SS FF} {
+  foreach delay {max min} {
+    report_checks -through [get_nets $changed] -scenes $corner -path_delay $delay -format full_clock_expanded \
+      -fields {slew cap input_pins nets fanout} -digits 4 > $report_dir/10_eco2_paths_${corner}_$delay.rpt
+  }
+}
+puts "eco2_final: [llength $changed] changed nets timed at SS and FF"
