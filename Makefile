@@ -21,7 +21,8 @@ BLOCK_CONFIG := signoff/$(DESIGN).toml
 # Release 1.0 is build/flow. Release 1.1 is ECO 1 on release 1.0's routed database, which build/flow
 # still rebuilds unchanged. Release 2.0 is a second layout of release 1.1's design in build/v2/flow,
 # made by the same stage scripts with the settings of flow/settings.tcl for LAYOUT_RELEASE 2.0.
-RELEASE ?= 2.0
+# Release 2.1 is ECO 2 on release 2.0's routed database in build/eco2/flow, metal only.
+RELEASE ?= 2.1
 ECO_DIR := build/eco1
 ECO_FLOW := $(ECO_DIR)/flow
 V2_FLOW := build/v2/flow
@@ -44,8 +45,16 @@ SIGNOFF_CONFIG := signoff/$(DESIGN)_v2.toml
 PLACE_DIR := $(V2_FLOW)
 EARLY_CONFIG := $(SIGNOFF_CONFIG)
 SPARE_TYPES := flow/spare_types.tcl
+else ifeq ($(RELEASE),2.1)
+LAYOUT_DIR := build/eco2/flow
+LAYOUT_STAGE := 10_eco2
+SIGNOFF_CONFIG := signoff/$(DESIGN)_eco2.toml
+PLACE_DIR := $(V2_FLOW)
+# Release 2.1 has no placement of its own: CI's flow checks and early sign-off take release 2.0's
+EARLY_CONFIG := signoff/$(DESIGN)_v2.toml
+SPARE_TYPES := flow/spare_types.tcl
 else
-$(error RELEASE is 1.0, 1.1 or 2.0)
+$(error RELEASE is 1.0, 1.1, 2.0 or 2.1)
 endif
 # PLACE_DIR is the flow whose placement the CI checks take: release 1.1 has none of its own.
 EARLY_CONFIG ?= $(BLOCK_CONFIG)
@@ -298,7 +307,7 @@ include eco.mk
 
 # Floorplan and scan targets on the placed design, and the check's refusal of a pin on the east edge.
 # Release 2.0 also holds every bus to index order, which releases 1.0 and 1.1 never had.
-PIN_ORDER_CHECK := $(if $(filter 2.0,$(RELEASE)),--pin-order)
+PIN_ORDER_CHECK := $(if $(filter 2.0 2.1,$(RELEASE)),--pin-order)
 FLOORPLAN_CHECK_ARGS := --floorplan $(PLACE_DIR)/2_1_floorplan.def --placed $(PLACE_DIR)/4_3_place_global.def --chains $(PIN_ORDER_CHECK) \
 	--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -325,6 +334,20 @@ check-floorplan: ci-flow
 	@grep -qF "pin tx_out_tvalid stands 34.94 um from tx_out_tdata, more than twice the widest gap between its bits (1.20 um)" \
 		build/checks_bad/floorplan_valid.log || { cat build/checks_bad/floorplan_valid.log; exit 1; }
 	@echo "check-floorplan: the valid bit away from its bus was refused: $$(grep 'tx_out_tvalid stands' build/checks_bad/floorplan_valid.log)"
+	@if python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_pin_range.def --placed tests/cases/floorplan_pin_range.def \
+		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --pin-order > build/checks_bad/floorplan_range.log; then \
+		echo "check-floorplan: tx_out_tdata[2] east of the tx_out range was accepted"; exit 1; fi
+	@grep -qF "pin tx_out_tdata[2] stands at x = 373.980 um, outside the tx_out range of the specification's pin table (334.2 to 373.0 um)" \
+		build/checks_bad/floorplan_range.log || { cat build/checks_bad/floorplan_range.log; exit 1; }
+	@echo "check-floorplan: the pin outside its range was refused: $$(grep 'outside the tx_out range' build/checks_bad/floorplan_range.log)"
+	@if python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_spare_end.def \
+		--placed tests/cases/floorplan_spare_end.def --chains \
+		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		> build/checks_bad/floorplan_spare_end.log; then \
+		echo "check-floorplan: a chain that ends on a spare flop was accepted"; exit 1; fi
+	@grep -qF "chain from scan_in[0] ends on a spare flop, spare_x8_y2_sdfh_0" build/checks_bad/floorplan_spare_end.log \
+		|| { cat build/checks_bad/floorplan_spare_end.log; exit 1; }
+	@echo "check-floorplan: the chain that ends on a spare flop was refused: $$(grep 'spare flop' build/checks_bad/floorplan_spare_end.log)"
 
 # Constraints and taps on the placed design
 early: ci-flow
@@ -333,7 +356,7 @@ early: ci-flow
 # Mutants run on every landing since the bench first passed, and coverage since the RTL freeze
 SIGNOFF_JOBS ?= 12
 
-signoff-design: stack $(if $(filter 1.0,$(RELEASE)),,$(ECO_DIR)/src/design.json)
+signoff-design: stack $(if $(filter 1.0,$(RELEASE)),,$(if $(filter 2.1,$(RELEASE)),$(ECO2_SRC),$(ECO_DIR)/src)/design.json)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/design
 
 model-test:
@@ -384,18 +407,22 @@ drop-map:
 			--out $(LAYOUT_DIR)/drop_$$net.png; \
 	done
 
-# The drop map must refuse a voltage file with a broken line
+# The drop map must refuse each of its bad voltage files, with the lines of tests/cases/drop_map_NAME.expected
 test-drop-map:
 	@mkdir -p $(BAD_DIR)
-	@if $(PYTHON_EXE) scripts/drop_map.py tests/cases/drop_map_broken.csv --net VDD --run "broken line" \
-		--config $(BLOCK_CONFIG) --out $(BAD_DIR)/drop_map.png > $(BAD_DIR)/drop_map.log 2>&1; then \
-		echo "test-drop-map: a voltage file with a broken line was accepted"; exit 1; fi
-	@if grep -vxFf $(BAD_DIR)/drop_map.log tests/cases/drop_map_broken.expected; then \
-		cat $(BAD_DIR)/drop_map.log; echo "test-drop-map: the refusal lacks the lines above"; exit 1; fi
-	@echo "test-drop-map: refused: $$(cat $(BAD_DIR)/drop_map.log)"
+	@for case in broken empty no_voltage unparsed other_net; do \
+		log=$(BAD_DIR)/drop_map_$$case.log; \
+		if $(PYTHON_EXE) scripts/drop_map.py tests/cases/drop_map_$$case.csv --net VDD --run "$$case" \
+			--config $(BLOCK_CONFIG) --out $(BAD_DIR)/drop_map_$$case.png > $$log 2>&1; then \
+			echo "test-drop-map: tests/cases/drop_map_$$case.csv was accepted"; exit 1; fi; \
+		test -s tests/cases/drop_map_$$case.expected || { echo "test-drop-map: no tests/cases/drop_map_$$case.expected"; exit 1; }; \
+		if grep -vxFf $$log tests/cases/drop_map_$$case.expected; then \
+			cat $$log; echo "test-drop-map: the refusal of drop_map_$$case.csv lacks the lines above"; exit 1; fi; \
+		echo "test-drop-map: refused: $$(cat $$log)"; \
+	done
 
 # What CI runs
-test: signoff-design model-test test-eco-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports test-spare-mix \
+test: signoff-design model-test test-eco-scripts test-eco2-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports test-spare-mix \
 	test-drop-map ci-flow check-floorplan equivalence early
 
 clean-flow:

@@ -9,7 +9,8 @@ HANDOFF_COPIES := $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(foreach corner,SS T
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(HANDOFF_COPIES) physical_cells.txt \
 	$(DESIGN)_func.sdc $(DESIGN)_shift.sdc stack_setup.tcl stack_setup.sha256)
 
-.PHONY: handoff handoff-checks check-handoff-lef check-handoff-gds test-view-checks compare-pins
+.PHONY: handoff handoff-checks check-handoff-lef check-handoff-gds test-view-checks compare-pins check-manifest \
+	compare-masks test-check-manifest test-compare-masks
 
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifeq ($(HANDOFF_RUN),)
@@ -102,7 +103,7 @@ define expect_refusal
 	@echo "test-view-checks: $(strip $(3)) was refused"
 endef
 
-test-view-checks: $(STACK_FILES)
+test-view-checks: $(STACK_FILES) test-check-manifest test-compare-masks
 	@mkdir -p $(VIEW_BAD_DIR)
 	$(call expect_refusal,$(PYTHON_EXE) scripts/check_lef_view.py tests/cases/lef_view_bad.lef \
 		--def tests/cases/view_block.def --rtl tests/cases/view_block.sv --top view_block --tech $(KIT_TECH_LEF) \
@@ -124,3 +125,82 @@ test-view-checks: $(STACK_FILES)
 	$(call expect_refusal,$(PYTHON_EXE) scripts/compare_pins.py tests/cases/compare_pins_empty.lef tests/cases/lef_view_bad.lef \
 		--macro view_block > $(VIEW_BAD_DIR)/compare_pins_empty.log 2>&1,compare_pins_empty,\
 		an abstract without pins and one with a doubled pin)
+
+# The hand-off folder of a release against the manifest committed with its release run. The GDS may
+# differ only in the dates of its BGNLIB and BGNSTR records, which the writer stamps. A release's
+# manifest is written once from its release run's folder, with
+# scripts/check_manifest.py build/handoff/RELEASE --write runs/manifests/RELEASE.manifest.
+RELEASE_MANIFEST ?= runs/manifests/$(RELEASE).manifest
+
+check-manifest:
+	python3 scripts/check_manifest.py $(HANDOFF_DIR) $(RELEASE_MANIFEST) --release $(RELEASE)
+
+# Each GDS layer of two releases, the same or not, with the shape counts of both (the changed masks)
+RELEASES ?= 2.0 2.1
+MASK_HANDOFF ?= build/handoff
+MASK_LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+compare-masks:
+	@test $(words $(RELEASES)) -eq 2 || { echo "compare-masks: RELEASES names two releases, not '$(RELEASES)'"; exit 1; }
+	$(PYTHON_EXE) scripts/compare_masks.py $(foreach release,$(RELEASES),$(MASK_HANDOFF)/$(release)/$(DESIGN).gds) \
+		--layer-map $(MASK_LAYER_MAP) --names $(RELEASES)
+
+# Both comparisons on small cases: a folder whose GDS differs only in its dates must pass, and a
+# changed file, a GDS with one box moved, a cut-off GDS and a missing and an extra file must fail,
+# as must a mask comparison without its layer map or with an unreadable GDS
+MANIFEST_BAD_DIR := build/checks_bad/manifest
+
+define manifest_case
+	@rm -rf $(MANIFEST_BAD_DIR)/$(1) && mkdir -p $(MANIFEST_BAD_DIR)/$(1)
+	@cp tests/cases/view_block.v tests/cases/view_block.def $(MANIFEST_BAD_DIR)/$(1)/
+	@echo "hand-off case $(1)" > $(MANIFEST_BAD_DIR)/$(1)/MANIFEST
+	@python3 tests/cases/hand_gds.py $(MANIFEST_BAD_DIR)/$(1)/view_block.gds $(2)
+endef
+
+define manifest_refusal
+	@if python3 scripts/check_manifest.py $(MANIFEST_BAD_DIR)/$(1) tests/cases/manifest_case.manifest --release case \
+		> $(MANIFEST_BAD_DIR)/$(1).log 2>&1; then echo "test-check-manifest: $(strip $(2)) was accepted"; exit 1; fi
+	@test -s tests/cases/manifest_$(1).expected || { echo "test-check-manifest: no tests/cases/manifest_$(1).expected"; exit 1; }
+	@if grep -vxFf $(MANIFEST_BAD_DIR)/$(1).log tests/cases/manifest_$(1).expected; then \
+		cat $(MANIFEST_BAD_DIR)/$(1).log; echo "test-check-manifest: the refusal of $(strip $(2)) lacks the lines above"; exit 1; fi
+	@echo "test-check-manifest: $(strip $(2)) was refused: $$(grep -m1 FAIL $(MANIFEST_BAD_DIR)/$(1).log)"
+endef
+
+test-check-manifest:
+	$(call manifest_case,dates,--date 2027 1 15 14 30 5)
+	@python3 scripts/check_manifest.py $(MANIFEST_BAD_DIR)/dates tests/cases/manifest_case.manifest --release case \
+		> $(MANIFEST_BAD_DIR)/dates.log 2>&1 || { cat $(MANIFEST_BAD_DIR)/dates.log; \
+		echo "test-check-manifest: a GDS that differs only in its dates was refused"; exit 1; }
+	@echo "test-check-manifest: a GDS that differs only in its dates passed"
+	$(call manifest_case,changed,)
+	@echo "// changed after the release" >> $(MANIFEST_BAD_DIR)/changed/view_block.v
+	$(call manifest_refusal,changed,a netlist with one more line)
+	$(call manifest_case,moved,--date 2027 1 15 14 30 5 --shift 36)
+	$(call manifest_refusal,moved,a GDS with one M1 box moved by 36 nm)
+	$(call manifest_case,cut,--cut 30)
+	$(call manifest_refusal,cut,a GDS cut off 30 bytes before its end)
+	$(call manifest_case,files,)
+	@mv $(MANIFEST_BAD_DIR)/files/view_block.def $(MANIFEST_BAD_DIR)/files/view_block_placed.def
+	$(call manifest_refusal,files,a folder with a missing and an extra file)
+
+test-compare-masks:
+	$(call manifest_case,masks,)
+	@python3 tests/cases/hand_gds.py $(MANIFEST_BAD_DIR)/masks/moved.gds --shift 36
+	@python3 tests/cases/hand_gds.py $(MANIFEST_BAD_DIR)/masks/cut.gds --cut 30
+	@$(PYTHON_EXE) scripts/compare_masks.py $(MANIFEST_BAD_DIR)/masks/view_block.gds $(MANIFEST_BAD_DIR)/masks/moved.gds \
+		--layer-map $(MASK_LAYER_MAP) > $(MANIFEST_BAD_DIR)/masks_moved.log 2>&1 || { cat $(MANIFEST_BAD_DIR)/masks_moved.log; exit 1; }
+	@grep -q "compare_masks: before and after differ on 1 of 2 layers: M1 drawing$$" $(MANIFEST_BAD_DIR)/masks_moved.log \
+		|| { cat $(MANIFEST_BAD_DIR)/masks_moved.log; echo "test-compare-masks: the moved M1 box was not found"; exit 1; }
+	@echo "test-compare-masks: $$(tail -1 $(MANIFEST_BAD_DIR)/masks_moved.log)"
+	@if $(PYTHON_EXE) scripts/compare_masks.py $(MANIFEST_BAD_DIR)/masks/view_block.gds $(MANIFEST_BAD_DIR)/masks/view_block.gds \
+		--layer-map tests/cases/no_such_layer_map.lyp > $(MANIFEST_BAD_DIR)/masks_no_map.log 2>&1; then \
+		echo "test-compare-masks: a comparison without its layer map passed"; exit 1; fi
+	@grep -q "compare_masks: FAIL no layer map at tests/cases/no_such_layer_map.lyp" $(MANIFEST_BAD_DIR)/masks_no_map.log \
+		|| { cat $(MANIFEST_BAD_DIR)/masks_no_map.log; exit 1; }
+	@echo "test-compare-masks: refused: $$(cat $(MANIFEST_BAD_DIR)/masks_no_map.log)"
+	@if $(PYTHON_EXE) scripts/compare_masks.py $(MANIFEST_BAD_DIR)/masks/view_block.gds $(MANIFEST_BAD_DIR)/masks/cut.gds \
+		--layer-map $(MASK_LAYER_MAP) > $(MANIFEST_BAD_DIR)/masks_cut.log 2>&1; then \
+		echo "test-compare-masks: a comparison with a cut-off GDS passed"; exit 1; fi
+	@grep -q "compare_masks: FAIL cannot read $(MANIFEST_BAD_DIR)/masks/cut.gds" $(MANIFEST_BAD_DIR)/masks_cut.log \
+		|| { cat $(MANIFEST_BAD_DIR)/masks_cut.log; exit 1; }
+	@echo "test-compare-masks: refused: $$(cat $(MANIFEST_BAD_DIR)/masks_cut.log)"

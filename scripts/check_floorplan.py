@@ -27,6 +27,17 @@ INTERFACES = {
     "observation input": ["obs_*"],
 }
 SCAN_PORTS = ["scan_*"]
+
+# Interfaces of the specification's pin table, by its first column; the scan pins have no range
+TABLE_INTERFACES = {
+    "APB": "control",
+    "core clock": "core clock",
+    "tx_in": "transmit input",
+    "tx_out": "transmit output",
+    "observation": "observation input",
+    "scan": None,
+}
+BORDER = re.compile(r"=+( +=+)+")
 BESIDE = {
     "tx_in_tvalid": "tx_in_tdata",
     "frame_strobe": "tx_in_tdata",
@@ -346,6 +357,68 @@ def check_pin_order(layout, checker):
                                                      f"the widest gap between its bits ({widest:.2f} um)")
 
 
+def read_pin_table(path):
+    """Edge and x range of each interface from the specification's pin table, whose values are
+    rounded to their last digit."""
+    try:
+        lines = open(path).read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise ValueError(f"cannot read {path}: {error}")
+    for index, line in enumerate(lines[:-2]):
+        header = lines[index + 1].split()
+        if not BORDER.fullmatch(line) or header[:2] != ["interface", "edge"] or "x range" not in lines[index + 1]:
+            continue
+        starts = [match.start() for match in re.finditer(r"=+", line)]
+        ranges = {}
+        for number, row in enumerate(lines[index + 3:], index + 4):
+            if BORDER.fullmatch(row):
+                return ranges
+            cells = [row[start:end].strip() for start, end in zip(starts, starts[1:] + [None])]
+            if not cells[0]:
+                continue
+            if cells[2] == "whole edge":
+                ranges[cells[0]] = (cells[1], None)
+                continue
+            match = re.fullmatch(r"(\d+(?:\.(\d+))?) to (\d+(?:\.(\d+))?)", cells[2])
+            if not match:
+                raise ValueError(f"{path} line {number}: x range '{cells[2]}' is not read")
+            decimals = max(len(match.group(2) or ""), len(match.group(4) or ""))
+            low, high = float(match.group(1)), float(match.group(3))
+            ranges[cells[0]] = (cells[1], (low, high, 0.5 * 10 ** -decimals, cells[2]))
+        raise ValueError(f"the pin table of {path} has no closing border")
+    raise ValueError(f"{path} holds no pin table (columns interface, edge, x range)")
+
+
+def check_pin_ranges(layout, ranges, checker):
+    tolerance = 0.5 * layout.units
+    known = set(TABLE_INTERFACES.values()) - {None}
+    for table_name, (table_edge, extent) in ranges.items():
+        if table_name not in TABLE_INTERFACES:
+            checker.expect(False, f"the specification's pin table names an interface {table_name} that the check "
+                                  f"does not know")
+            continue
+        interface = TABLE_INTERFACES[table_name]
+        if interface is None:
+            continue
+        known.discard(interface)
+        for name, pin in sorted(layout.pins.items()):
+            base = name.split("[")[0]
+            if pin["use"] in ("POWER", "GROUND") or pin["status"] is None:
+                continue
+            if not any(fnmatch.fnmatch(base, pattern) for pattern in INTERFACES[interface]):
+                continue
+            edge = edge_of(pin, layout.die, tolerance)
+            checker.expect(edge == table_edge, f"pin {name} lies on the {edge} edge, the specification's pin table "
+                                               f"puts {table_name} on the {table_edge} edge")
+            low, high, rounding, text = extent
+            x = (pin["x"] - layout.die[0]) / layout.units
+            checker.expect(low - rounding <= x <= high + rounding,
+                           f"pin {name} stands at x = {x:.3f} um, outside the {table_name} range of the "
+                           f"specification's pin table ({text} um)")
+    for interface in sorted(known):
+        checker.expect(False, f"the specification's pin table gives no range for the {interface} interface")
+
+
 def check_chains(layout, settings, checker, allowed):
     loads = {}
     drivers = {}
@@ -452,6 +525,8 @@ def main():
     parser.add_argument("--chains", action="store_true", help="the placed DEF has stitched chains")
     parser.add_argument("--pin-order", action="store_true",
                         help="every bus in index order from bit 0 at the west end, single pins beside their bus")
+    parser.add_argument("--pin-table", default="doc/specification.rst",
+                        help="document whose pin table gives each interface's edge and x range, with --pin-order")
     parser.add_argument("--unchained", action="append", default=[],
                         help="pattern of a flop that a frozen release leaves off the chains")
     arguments = parser.parse_args()
@@ -464,6 +539,10 @@ def main():
     check_placed(placed, sizes, blocks, settings, checker)
     if arguments.pin_order:
         check_pin_order(placed, checker)
+        try:
+            check_pin_ranges(placed, read_pin_table(arguments.pin_table), checker)
+        except ValueError as error:
+            checker.expect(False, f"pin ranges not checked: {error}")
     spare_area = check_spares(placed, sizes, settings, utilization, core_area, checker)
     lengths, chained, spare_flops = check_chains(placed, settings, checker, arguments.unchained) if arguments.chains else ([], 0, 0)
 

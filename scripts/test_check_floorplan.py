@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""The floorplan check must fail on a placed DEF with one pin moved to the east edge, and on one with
-more spare cells than the utilization band leaves room for."""
+"""The floorplan check must fail on a placed DEF with one pin moved to the east edge, on one with
+more spare cells than the utilization band leaves room for, and, with --pin-order, on one with a pin
+moved out of its interface's range."""
 
 import re
 import subprocess
@@ -9,6 +10,9 @@ import sys
 MOVED_PIN = "tx_in_tvalid"
 # 2,000 XOR2x2 of 0.16 um2 each are 0.6% of the core, more than the whole band
 EXTRA_SPARES = 2000
+# Moved 1 um west, out of the transmit input's range
+RANGE_PIN = "tx_in_tvalid"
+RANGE_SHIFT = -1000
 
 
 def main():
@@ -44,6 +48,24 @@ def main():
     if result.returncode == 0 or expected not in result.stdout:
         print(result.stdout)
         print(f"test_check_floorplan: the check did not refuse {EXTRA_SPARES} more spare cells")
+        return 1
+    print(f"test_check_floorplan: refused as expected: {next(line for line in result.stdout.splitlines() if expected in line)}")
+
+    if "--pin-order" not in arguments:
+        return 0
+    pin = re.compile(r"(- " + re.escape(RANGE_PIN) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \) )", re.S)
+    shifted, count = pin.subn(lambda match: f"{match.group(1)}{int(match.group(2)) + RANGE_SHIFT}{match.group(3)}", text)
+    if count != 1:
+        print(f"test_check_floorplan: pin {RANGE_PIN} not found in {placed}")
+        return 1
+    outside = placed.replace(".def", "_pin_range.def")
+    open(outside, "w").write(shifted)
+    arguments[arguments.index("--placed") + 1] = outside
+    result = subprocess.run([sys.executable, "scripts/check_floorplan.py"] + arguments, capture_output=True, text=True)
+    expected = f"pin {RANGE_PIN} stands at x = "
+    if result.returncode == 0 or expected not in result.stdout or "range of the specification's pin table" not in result.stdout:
+        print(result.stdout)
+        print(f"test_check_floorplan: the check did not refuse {RANGE_PIN} moved {RANGE_SHIFT / 1000:+.1f} um")
         return 1
     print(f"test_check_floorplan: refused as expected: {next(line for line in result.stdout.splitlines() if expected in line)}")
     return 0
