@@ -53,6 +53,17 @@
    input  logic        ctrl_start_ack,
    input  logic        ctrl_start_refused,
    output logic        sync_tbl_req,
+@@ -262,8 +263,8 @@
+   // the APB side has forgotten it.
+   assign apb_still_up = !apb_was_down && apb_up_core;
+ 
+-  // From START to the swap or an error, ENV_SHIFT and the tables are refused, so that the
+-  // capture, the snapshot and the residual pass all see the same bins and coefficients.
++  // From START to the swap, a discard or an error, ENV_SHIFT and the tables are refused, so
++  // that the capture, the snapshot and the residual pass all see the same bins and coefficients.
+   assign env_shift_write = (regs_req_kind == KIND_REG) && (regs_req_index == INDEX_ENV_SHIFT);
+   assign locked = ctrl_busy && ((regs_req_kind == KIND_TABLE) || env_shift_write);
+   assign refused = !tt_init_done || locked;
 @@ -382,6 +383,10 @@
    logic [REG_COUNT-1:0] restore;
  
