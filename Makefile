@@ -53,6 +53,10 @@ PLACE_DIR := $(V2_FLOW)
 # Release 2.1 has no placement of its own: CI's flow checks and early sign-off take release 2.0's
 EARLY_CONFIG := signoff/$(DESIGN)_v2.toml
 SPARE_TYPES := flow/spare_types.tcl
+# Release 2.0's netlist with ECO 2's spares rewired: its units are release 2.0's, and the spares
+# that the ECO took leave the count of free spares
+SIZE_UNITS := $(V2_FLOW)/1_synth_units.txt
+SPARES_USED := build/eco2/flow/reports/10_eco2_map.rpt
 else
 $(error RELEASE is 1.0, 1.1, 2.0 or 2.1)
 endif
@@ -250,9 +254,11 @@ path-report: $(LAYOUT_DB)
 
 # Cells per unit as synthesized and as placed, the cells that the flow added, and the spares within
 # reach of each unit
+SIZE_UNITS ?= $(LAYOUT_DIR)/1_synth_units.txt
+
 size-report: $(LAYOUT_DIR)/final.def
-	tclsh scripts/size_report.tcl -units $(LAYOUT_DIR)/1_synth_units.txt -def $< -out $(LAYOUT_REPORTS)/size.rpt \
-		$(if $(SPARE_TYPES),-spares $(SPARE_TYPES))
+	tclsh scripts/size_report.tcl -units $(SIZE_UNITS) -def $< -out $(LAYOUT_REPORTS)/size.rpt \
+		$(if $(SPARE_TYPES),-spares $(SPARE_TYPES)) $(if $(SPARES_USED),-used $(SPARES_USED))
 
 # Spares that ECO 1's cells take once remapped, which the spare types of the flow must list
 spare-mix: $(ECO_FLOW)/eco1_edits.tcl

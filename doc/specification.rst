@@ -138,6 +138,20 @@ active bit whose pending bit is set flips, and the sample that came with that st
 the first one computed with the new table. The pending bits then clear. A bin that was
 not updated keeps its coefficient without a write.
 
+A swap is pending while the sequencer's UPDATE_READY (ctrl_update_ready) is high, which it
+is from the second cycle of the wait. The swap is registered as the swap pulse
+(tt_swapped), which is high in the cycle after the swap and blocks a second strobe there,
+before UPDATE_READY has fallen.
+
+From release 2.1 a pending update can also be dropped by a discard (see Sequence). The
+tables keep the previous value of UPDATE_READY in a flop, and every fall of UPDATE_READY
+clears every pending bit of the three taps one cycle later. No active bit flips. The
+shadow halves keep the dropped values, but they are never selected, because their pending
+bits are clear. UPDATE_READY falls only in the cycle after a swap, when the pending bits
+are already clear, after a discard, or at a core reset, which clears them anyway, so the
+clear matters only after a discard. No update writes a pending bit in the cycle after
+that fall, and no strobe can swap in it, since the swap needs UPDATE_READY.
+
 The write port is shared in this order of priority: initialisation, update, APB. An APB
 write fills both halves of the entry, so its value holds whichever half is active.
 
@@ -158,7 +172,10 @@ gain                      G = C/E and g = 1/G, with validity checks
 residual                  per-tap, per-bin correlation of the residual
 update                    secant or fixed step for every touched bin
 ready                     UPDATE_READY set, interrupt cause READY
-swap                      at the next frame strobe that reaches stage 8
+swap                      at the next frame strobe that reaches stage 8, interrupt
+                          cause SWAPPED
+discard                   from release 2.1, CTRL.DISCARD in the wait ends the
+                          iteration instead of the swap
 ========================= ==========================================================
 
 An iteration that fails a validity check ends with STATUS.ERROR and ERROR_CODE, raises the
@@ -181,18 +198,61 @@ before 7.
 After any error the block still waits for the reference capture and the snapshot to end,
 so that the banks are quiet before the next START.
 
-An iteration runs from the moment START is taken until the swap or an error (STATUS.BUSY).
-START is refused with PSLVERR in that time, including the wait for the swap, so the
-capture strobe of one iteration is never the strobe that swaps the last one in, and every
-snapshot is taken after the swap. In the same time a write of ENV_SHIFT or of TAP_TABLE is
-refused with PSLVERR and changes nothing on either side. The bins and the table entries
-are then the same for the capture, the snapshot and the residual pass. A table write
-between iterations writes both halves and keeps the bin's secant state, because the old
-pair (F_prev, e_prev) and the next (F, e), with F the written value, are two points of the
-same residual curve. The other (core)
-registers are taken where they are used: OBS_DELAY at the capture strobe, the floors and
-the window at the gain step, ALPHA, MU and SECANT_THRESH at the start of the update, and
-ENABLE at once.
+An iteration runs from the moment START is taken until the swap, an error or a discard
+(STATUS.BUSY). START is refused with PSLVERR in that time, including the wait for the
+swap, so the capture strobe of one iteration is never the strobe that swaps the last one
+in, and every snapshot is taken after the swap or the discard. In the same time a write of
+ENV_SHIFT or of TAP_TABLE is refused with PSLVERR and changes nothing on either side. The
+bins and the table entries are then the same for the capture, the snapshot and the
+residual pass. A table write between iterations writes both halves and keeps the bin's
+secant state, because the old pair (F_prev, e_prev) and the next (F, e), with F the
+written value, are two points of the same residual curve. The other (core) registers are
+taken where they are used: OBS_DELAY at the capture strobe, the floors and the window at
+the gain step, ALPHA, MU and SECANT_THRESH at the start of the update, and ENABLE at once.
+
+Release 2.1 lets software drop an update that waits for its swap, with CTRL.DISCARD. The
+bit comes with a CTRL register write and reaches the core in the cycle in which ENABLE's
+core copy is written. ENABLE in the same write takes effect as usual, whether or not the
+discard is taken. A CTRL write that also sets START is a START request, refused during an
+iteration as before, and discards nothing. The sequencer ends the wait when the swap pulse
+is high, or when the discard comes while UPDATE_READY is high. UPDATE_READY is low in the
+first cycle of the wait, so a discard in that cycle does nothing. Neither does one during
+the update, or at any other time that UPDATE_READY is not set, and a discard is never kept
+for later.
+
+A discard that is taken makes BUSY and UPDATE_READY fall in the next cycle and raises no
+interrupt cause. STATUS.ERROR, ERROR_CODE and the three RESULT registers keep what READY
+wrote. The pending bits clear a cycle after UPDATE_READY falls (see Tables and the swap),
+so later strobes swap nothing, and the next START is taken as usual, as are ENV_SHIFT and
+table writes.
+
+Where a discard meets the swap, whichever the core sees first wins. With the swapping
+strobe passing from stage 7 to stage 8 in cycle s, a discard has these outcomes:
+
+================ ========================================================================
+discard in       outcome
+================ ========================================================================
+s - 1 or before  Taken, unless it comes in the first cycle of the wait. UPDATE_READY is
+                 low in s, so the strobe does not swap, the old table stays on air and
+                 SWAPPED is not raised.
+s                The swap happens. The active bits flip at the end of s, and SWAPPED is
+                 raised as for the swap alone. BUSY and UPDATE_READY fall at the end of
+                 s, one cycle before they would for the swap alone.
+s + 1            No effect. The swap pulse ends the wait in that cycle anyway.
+s + 2 or later   No effect, because the sequencer is idle.
+================ ========================================================================
+
+For this the SWAPPED event follows the swap pulse in any state of the sequencer. Up to
+release 2.0 it was raised by the sequencer's step from the wait to idle, which came one
+cycle after the same pulse, so a discard taken in cycle s would either have raised SWAPPED
+without a swap or hidden a real one (see the design review, DR-25). For a swap alone
+SWAPPED comes in the same cycle as before.
+
+The secant state needs no repair after a discard. The update has already stored {e, F} for
+every bin that it touched, with F the coefficient from the snapshot, and that coefficient
+stays on air. The next update of such a bin therefore finds F equal to F_prev and takes
+the fixed step (see Update), and the one after it can take a secant step again. A bin that
+the dropped update did not touch keeps its earlier pair.
 
 ENABLE during an iteration
 --------------------------
@@ -473,11 +533,12 @@ obs_rst_n       Both ends of the observation FIFO are reset, because each domain
                 while the link between the two ends comes back.
 apb_rst_n       The registers return to their defaults and PREADY stays low. The core
                 keeps its configuration while an iteration is in progress, up to the
-                swap or an error, so the iteration finishes with the settings it started
-                with, and its events are delivered once the APB side is out of reset.
-                As soon as the core is idle, every (core) register not written since the
-                APB reset takes its default in the core too, and one written since keeps
-                the written value. The core then runs with what the registers read.
+                swap, an error or an accepted discard (release 2.1), so the iteration
+                finishes with the settings it started with, and its events are
+                delivered once the APB side is out of reset. As soon as the core is
+                idle, every (core) register not written since the APB reset takes its
+                default in the core too, and one written since keeps the written value.
+                The core then runs with what the registers read.
 =============== ========================================================================
 
 Scan and clock gating
@@ -507,36 +568,49 @@ serve no function of the release: they are gates already on the base layers, whi
 ECO wires to its nets. They were not added to reach a size, and the size report counts them
 apart from the units.
 
-The mix and the count come from ECO 1 itself. The ECO stage's report lists 33 cells of that
-patch: 32 gates and one flop (sign-off counted 36 added cells in run r15, and the three
-beyond the patch were not traced). Each gate is remapped onto the spare types, and an AND,
-OR, AO or OA gate costs two or more spares (``scripts/spare_remap.txt``,
-``make spare-mix``):
+The mix and the count come from ECO 1 itself. ECO 1 adds 36 cells, 35 gates and one flop.
+Of these, 33 come from the patched netlist, and three are inverters that the ECO script
+adds where a net of the layout carries the inverse of a value that the patch needs. The
+inverter eco1_inv5 inverts u_adapt_ctrl/_1022_ into eco1_cell30 (AND4) and eco1_cell37
+(OR3), and eco1_inv40 and eco1_inv42 invert u_adapt_ctrl/_0869_ and _0424_ into
+eco1_cell44 (AND5). Each gate is remapped onto the spare types, and an AND, OR, AO or OA
+gate costs two or more spares, an AND5 five (``scripts/spare_remap.txt``,
+``make spare-mix``). The 36 cells take 108 spares.
 
-============ ======= =========================================
-spare type   count   taken by
-============ ======= =========================================
-NAND2        38      AND, AO and OA gates, the AND half of AO32
-INV          33      the output of AND, OR and AO gates
-NOR2         14      OR gates, OA211, NOR2
-OAI22        13      AO32, AO33, AO332, OAI21
-AOI22        5       AO221, AO332
-scan flop    1       the flop bypass_seen
-BUF, XOR2    0
-total        104
-============ ======= =========================================
+============ ======= ============ ==========================================
+spare type   count   release 2.0  taken by
+============ ======= ============ ==========================================
+NAND2        38      38           AND, OR3, OR5, AO and OA211 gates
+INV          41      33           nine inverters, and AND, OR3, OR5 and AO
+                                  gates
+NOR2         14      14           AND3 to AND5, OR gates, OA211, NOR2
+OAI22        8       13           AO32, AO33, AO332
+AOI22        6       5            AO221, AO332
+scan flop    1       1            the flop bypass_seen
+BUF, XOR2    0       0
+total        108     104
+============ ======= ============ ==========================================
 
 Groups stand on a grid of 15 by 4 points, 29.6 by 30.9 um apart, over the rows that are
 not under a macro. A point under a macro moves up to half a pitch to free rows, and two
 points in the bank row find none. Each group holds 13 inverters, 2 buffers, 15 NAND2, 6
 NOR2, 2 AOI22, 5 OAI22, one XOR2 and two scan flops on four rows, with a TIELO on each row
 that holds its gate inputs and one spare TIEHI. Outputs stay open. A unit that reaches
-fewer than four groups within 30 um, where four hold its count with half again as margin,
-gets one more group near its cells. Beside the stacked observation banks the grid leaves
-the observation FIFO and front end three groups each, so each gets one more. That makes
-60 groups and 3,060 cells (280.8 um2).
+fewer than four groups within 30 um, where four hold the count of 104 with half again as
+margin, gets one more group near its cells. Beside the stacked observation banks the grid
+leaves the observation FIFO and front end three groups each, so each gets one more. That
+makes 60 groups and 3,060 cells (280.8 um2).
 The floorplan's utilization of 50.0% leaves 0.5% up to its bound, which the spares take to
 0.505, so the group size is the largest that the outline allows.
+
+Release 2.0's groups were sized from an earlier count of 104 spares, which covered 33 of
+the 36 cells, without the three inverters, and differs from the remap type by type as the
+table shows. That count stays in the flow's spare types, because it set the released
+layout, and ``make spare-mix`` reports it against the remap.
+The corrected 108 still fits. With half again as margin it needs five groups where 104
+needed four, and every unit reaches at least five within 30 um. The tightest is
+u_obs_front, with five groups holding 65 INV against 61.5 needed and 10 AOI22 against 9
+(size report of run r18's routed database with the corrected counts).
 
 Every spare is named by its group and type (``spare_x14_y0_nand2_3``, or
 ``spare_x14_y0b_nand2_3`` in a group added for a unit), so that an ECO script finds the nearest by position or name. The
@@ -638,9 +712,11 @@ buffers with 17 more at the memory clock pins, 359 scan-enable buffers, 266 tie 
 210 port buffers. 622 synthesized cells were removed by repair and scan stitching. The
 layout adds 7,414 tap cells and the fill, which are not counted.
 
-Release 2.0 places 100,346 cells of the design, 10,861 of them added by the flow, and
-3,060 spare cells, which the size report counts apart (run r17, 103,406 placed cells in
-sign-off's count).
+Release 2.0 places 103,406 cells, spares included, in sign-off's count (runs r17 and r18).
+They are 100,346 cells of the design, 10,861 of them added by the flow, and 3,060 spare
+cells, which the size report counts apart from the units. The locked limits cap the block
+at 104,000 placed cells, which leaves 594 of headroom. ECO 2 (release 2.1) wires spare
+cells on the metal layers and adds no cell, so release 2.1 places the same 103,406.
 
 Floorplan
 =========
@@ -873,3 +949,76 @@ scan nets and add a shift path, and would change the chains that release 1.0 han
 test. The flop is cleared at every capture strobe and by the core reset, so it starts
 known, and its output reaches scanned flops (the state and the error code) in the capture
 cycle. Only the few faults on its own input cone lose direct observation.
+
+ECO 2 and release 2.1
+---------------------
+
+Up to release 2.0, an iteration that has reached UPDATE_READY ends only by the swap at a
+frame strobe or by a core reset. While it waits, START, ENV_SHIFT and table writes are
+refused, and a core reset returns all three tables to identity. When the strobes stop
+before the swap (the transmitter is switched off), or the pending update no longer fits
+the PA (a new gain state, band or envelope shift), software can neither drop the update
+nor reprogram the block without losing the adapted tables. Release 2.1 adds CTRL.DISCARD
+for this (see Sequence and Tables and the swap). It is made as ECO 2 on release 2.0's
+routed database, with its spare cells and the metal layers only, as it would be after
+tape-out.
+
+Release 2.0's RTL, testbench and flow stay as they are. The RTL change is a patch in
+``eco/`` that make applies after ECO 1's patches, to a copy in ``build/eco2/src``, and the
+testbench's change follows ECO 1's bench patch in the same way. The patch changes three
+units:
+
+* cfg_sync turns bit 9 of a CTRL register write into a one-cycle pulse (sync_discard) in
+  the cycle in which it writes ENABLE's core copy. A START request gives no pulse.
+* adapt_ctrl leaves the wait when tt_swapped is high, or when sync_discard is high while
+  ctrl_update_ready is high, and raises SWAPPED from tt_swapped in any state.
+* tap_tables keeps the last value of ctrl_update_ready in a flop, and a fall of
+  ctrl_update_ready clears the pending bits a cycle later.
+
+The discard is taken on ctrl_update_ready rather than on the state of the wait, and it
+reaches the pending bits only through that level's fall. A discard taken in the first
+cycle of the wait, before ctrl_update_ready rises, would send the sequencer idle with the
+pending bits still set, and the next iteration's swap would then put the dropped bins on
+air. A decode of CTRL[9] at the pending bits would clear the bins written so far by an
+update that is still running (see the design review, DR-26). SWAPPED is taken from the
+swap pulse for the reason given in Sequence (DR-25).
+
+The sequencer and the CTRL decode sit in the west region and the tap tables at x = 332.5
+and 372.5 um, so a new net between them would cross the bank row below V4 with spare cells
+as its only repeaters. None is needed (DR-27). ctrl_update_ready already runs to the
+tables, where it gates the swap. In release 2.0's synthesized netlist the 192 pending bits
+hold their value through one net, rst_n AND NOT swap_now, from one AND2 that drives all
+192 hold inputs, and the active bits flip through a separate net, rst_n AND swap_now,
+which stays. A spare flop beside u_tap_tables keeps the last value of ctrl_update_ready,
+and the fall reaches the rst_n input of that AND2. The hold term then drops for one cycle
+and the pending bits clear, while the swap_now path gains no gate. The pending flops and
+their own gates are not touched. The spare flop is already on a scan chain, clocked from
+the nearest core_clk leaf, so unlike ECO 1's flop it is scanned.
+
+The patch's logic is mapped onto the spare types (INV, BUF, NAND2, NOR2, AOI22, OAI22,
+XOR2 and the scan flop) and wired to the nearest free spares, first those near
+u_tap_tables, u_adapt_ctrl and u_cfg_sync. A spare gate's inputs leave their tie cell and
+a spare flop's D leaves its tie, which changes only metal. No cell is added, removed,
+moved or resized, and the fill and the clock tree stay. Gates that the patch leaves
+without a load stay in place with their outputs open, as spares do, and any repair uses
+spare buffers and inverters only. ECO 1's cells remap to 108 spares, and ECO 2 is of the
+same order (a CTRL bit, one transition of the sequencer, SWAPPED from the swap pulse, and
+a flop and a gate or two at the hold term), so it must fit in the groups near those three
+units. If it does not, it is not made with new cells under this release's name.
+
+The new wiring stays on M1 to M4 and V1 to V3. V4, M5, V5, M6, V6 and M7 stay as release
+2.0 left them, because the power grid and the reference buses live there. A connection
+that can't be made below M5 adds the fewest layers to the changed masks, and the run
+record gives the reason. The abstract LEF stays release 2.0's byte for byte, so the chip's
+floorplan stands. ``signoff/dolerite_dpd_eco2.toml`` signs off the ECO layout with the
+block's limits, the twice-patched design and the block's drop goal of 2.0%. Its frozen
+check holds the ports, pins, pin order, outline, placement, base layers and clock tree to
+release 2.0's final DEF, holds the six upper layers, and allows no cell to be added,
+removed, moved or resized.
+
+The figures are left for the ECO's run record:
+
+* the spares that the patch takes, by type and group, and the spares still within reach
+  of each unit against ECO 1's count;
+* each changed net's length and layers, with its setup and hold at SS and FF;
+* the masks that change, from a comparison of the release 2.0 and 2.1 GDS layer by layer.

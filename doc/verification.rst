@@ -203,8 +203,9 @@ check                           what it does
                                 do not add up. In release 2.0 it counts the spares apart and
                                 fails when a unit has fewer than 1.5 times ECO 1's count of a
                                 spare type within 30 um
-``make spare-mix``              remaps ECO 1's cells onto the spare types and holds the
-                                flow's spare counts to the remap
+``make spare-mix``              remaps ECO 1's cells onto the spare types, fails on a cell
+                                without a remap, and reports the flow's spare counts
+                                against the remap
 ``make drop-map``               pictures of the static drop of a sign-off run
 ``make compare-pins``           every pin of two abstracts that moved or changed shape
 =============================== ==============================================================
@@ -259,13 +260,24 @@ Known weaknesses
   does that on the routed DEF.
 - The path report's timer reads the worst SS setup path 2.4 ps more pessimistically than
   sign-off on the same parasitics.
-- The floorplan check's rule that no chain ends on a spare flop has no bad input of its
-  own. The stitching refuses such an end, and the check has so far seen only layouts that
-  keep the rule.
-- The drop map's refusals of an empty file, a missing column, an unparsed value and a pin
-  of the other net were seen once by hand. CI runs only the refusal of a broken line.
-- The pin order check holds order, sides and the valid bits' places, but not each
-  interface's x range, which the floorplan stage computes.
+- Done: the floorplan check's rule that no chain ends on a spare flop now has a bad input
+  of its own (``tests/cases/floorplan_spare_end.def``), which ``make check-floorplan``
+  refuses in CI.
+- Done: the drop map's refusals of an empty file, a missing column, an unparsed value and
+  a pin of the other net each have a voltage file in ``tests/cases``, and
+  ``make test-drop-map`` runs them in CI beside the broken line, each checked for its
+  message.
+- Done: the pin order check also holds each interface's pins to the edge and the x range
+  of the specification's pin table (section Second layout). ``make check-floorplan``
+  refuses ``tests/cases/floorplan_pin_range.def`` and the placed design with tx_in_tvalid
+  moved 1 um out of its range.
+- Done: the spare count covered 33 of ECO 1's 36 cells, and the remap had no build for its
+  AND5, so ``make spare-mix`` refused ECO 1's own edits. The remap now takes all 36 cells
+  (108 spares), and ``make spare-mix`` passes on them and reports the flow's counts (104,
+  which set release 2.0's layout) against the remap. ``make size-report`` still holds the
+  reach to the flow's counts. With ``SPARE_TYPES`` set to the copy that
+  ``scripts/spare_mix.py --write-types`` writes, it holds the reach to 108, which run
+  r18's routed database passes (u_obs_front, 65 INV for 61.5 needed).
 - The trial solve of the grid (``scripts/grid_trial.tcl``) reads more drop than sign-off,
   3.24% against 2.80% on release 1.1's layout. It ranks grid changes, and only sign-off's
   figure counts.

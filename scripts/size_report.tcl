@@ -5,12 +5,14 @@ set units_file build/flow/1_synth_units.txt
 set def_file build/flow/final.def
 set report_file ""
 set spares_file ""
+set used_file ""
 foreach {option value} $argv {
     switch -- $option {
         -units  { set units_file $value }
         -def    { set def_file $value }
         -out    { set report_file $value }
         -spares { set spares_file $value }
+        -used   { set used_file $value }
         default { puts stderr "size_report: unknown option $option"; exit 2 }
     }
 }
@@ -20,9 +22,26 @@ proc fail {message} {
     exit 1
 }
 
-foreach file_name [concat $units_file $def_file $spares_file] {
+foreach file_name [concat $units_file $def_file $spares_file $used_file] {
     if {![file readable $file_name]} { fail "cannot read $file_name" }
 }
+
+# Spares that an ECO has taken: every spare name in the ECO's map report. They stay in the cell
+# counts and leave the spares within reach.
+set used_spares [dict create]
+if {$used_file ne ""} {
+    set channel [open $used_file]
+    foreach line [split [read $channel] \n] {
+        # Gate lines name the spare; net lines name nets, tie nets among them
+        if {[string index $line 0] eq "#" || [lindex $line 0] eq "net"} { continue }
+        foreach word $line {
+            if {[regexp {^spare_x[0-9]+_y[0-9]+[b-h]?_[a-z0-9]+_[0-9]+$} $word]} { dict set used_spares $word 1 }
+        }
+    }
+    close $channel
+    if {[dict size $used_spares] == 0} { fail "$used_file names no spare cell" }
+}
+set used_found [dict create]
 if {$spares_file ne ""} {
     source $spares_file
     foreach name {spare_types spare_reach spare_margin} {
@@ -156,7 +175,11 @@ while {[gets $channel line] >= 0} {
         dict incr masters [list $kind $master]
         if {$kind eq "spare"} {
             regexp {^(spare_x[0-9]+_y[0-9]+[b-h]?)_([a-z0-9]+)_[0-9]+$} $leaf -> spare_group spare_type
-            dict incr spare_counts [list $spare_group $spare_type]
+            if {[dict exists $used_spares $leaf]} {
+                dict incr used_found $spare_type
+            } else {
+                dict incr spare_counts [list $spare_group $spare_type]
+            }
         }
         if {$kind eq "unexplained"} {
             dict incr unexplained "[expr {$unit eq "(top)" ? "" : "$unit/"}]$shape ($master)"
@@ -347,7 +370,15 @@ if {$spares_file ne ""} {
     }
 
     set needed_types [lmap {type master needed count} $spare_types { expr {$needed > 0 ? $type : [continue]} }]
-    lappend lines "" "Spares within $spare_reach um of each unit, against $spare_margin x ECO 1's remap count"
+    if {$used_file ne ""} {
+        if {[tcl::mathop::+ {*}[dict values $used_found]] != [dict size $used_spares]} {
+            fail "$used_file names [dict size $used_spares] spares, $def_file places [tcl::mathop::+ {*}[dict values $used_found]] of them"
+        }
+        lappend lines "" "Spares used by the ECO of $used_file: [join [lmap {type n} $used_found { string cat $n " " $type }] {, }]"
+        lappend lines "" "Free spares within $spare_reach um of each unit, against $spare_margin x ECO 1's remap count"
+    } else {
+        lappend lines "" "Spares within $spare_reach um of each unit, against $spare_margin x ECO 1's remap count"
+    }
     set row "%-15s %6s[string repeat { %6s} [llength $needed_types]]"
     lappend lines [format $row unit groups {*}$needed_types]
     lappend lines [format $row needed "" {*}[lmap {type master needed count} $spare_types {

@@ -81,7 +81,7 @@ run r15, and `runs/r18_release.rst` the release run.
 | scan | chains of at most 500 flops | 32 chains, 14,082 flops (120 spares), at most 449 a chain, every bit shifts, all known after reset |
 | grid track share, M4 to M7 | at most 25% | 3.3%, 24.4%, 23.5%, 18.6% |
 | static IR drop | at most 3% per rail; block's goal 2.0% | VDD 1.89% (13.2 mV), VSS 1.76% |
-| spare cells | ECO 1's remap count (104) with half again as margin within 30 um of every unit | 60 groups, 3,060 cells; at least 5 groups (65 NAND2 for 57 needed) in reach of every unit |
+| spare cells | ECO 1's remap count (108) with half again as margin within 30 um of every unit | 60 groups, 3,060 cells, sized for an earlier count of 104; at least 5 groups (65 INV for 61.5 needed) in reach of every unit |
 | pins | every bus in index order | bit 0 west, valid bits beside their data (floorplan check) |
 | GDS layers | nothing on M8, M9, V7, V8 | none |
 | DRC, LVS | kit deck, no class beyond a stock block's | 0 violations on 117 of 585 windows; 0 opens in 102,465 nets, 0 shorts |
@@ -125,9 +125,10 @@ Open points:
 - The size is about 100,000 placed cells against the plan's 52,000. No accepted value of
   CORR_LAGS comes nearer (the specification, section Size).
 - The spares are 3,060 cells, about 3% of the placed cells where the plan expected about
-  1%: ECO 1's gates remap to 104 spares where the plan assumed 47 to 58. They take the
-  floorplan's utilization to its bound of 50.5%, so any growth of the synthesized design
-  would leave no room for them.
+  1%: ECO 1's 36 cells remap to 108 spares where the plan assumed 47 to 58. The groups
+  were sized from an earlier count of 104, and 108 still fits with the margin (the
+  specification, section Spare cells). They take the floorplan's utilization to its bound
+  of 50.5%, so any growth of the synthesized design would leave no room for them.
 - The macros have typical-only timing views, so their paths and power are estimates. One
   RC rule set serves every corner.
 - DRC runs on a sample of the die's windows, and LVS traces the metal to the cells' pins
