@@ -17,6 +17,41 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $final_def
 set_thread_count $thread_count
 set block [ord::get_db_block]
+
+# The DEF lists the supply pins first, where release 2.0's database has them last, and the
+# abstract follows the database's order. They are made again, the same, at the end, so that the
+# abstract stays release 2.0's byte for byte.
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set io_type [$bterm getIoType]
+  set sig_type [$bterm getSigType]
+  set special [$bterm isSpecial]
+  set pins {}
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] {
+      list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    lappend pins [list [$bpin getPlacementStatus] $boxes]
+  }
+  odb::dbBTerm_destroy $bterm
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType $io_type
+  $bterm setSigType $sig_type
+  if {$special} {
+    $bterm setSpecial
+  }
+  foreach pin $pins {
+    lassign $pin status boxes
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    $bpin setPlacementStatus $status
+  }
+}
+
 set ::clock_tree_built 1
 load_timing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
