@@ -983,17 +983,28 @@ air. A decode of CTRL[9] at the pending bits would clear the bins written so far
 update that is still running (see the design review, DR-26). SWAPPED is taken from the
 swap pulse for the reason given in Sequence (DR-25).
 
-The sequencer and the CTRL decode sit in the west region and the tap tables at x = 332.5
-and 372.5 um, so a new net between them would cross the bank row below V4 with spare cells
-as its only repeaters. None is needed (DR-27). ctrl_update_ready already runs to the
-tables, where it gates the swap. In release 2.0's synthesized netlist the 192 pending bits
-hold their value through one net, rst_n AND NOT swap_now, from one AND2 that drives all
-192 hold inputs, and the active bits flip through a separate net, rst_n AND swap_now,
-which stays. A spare flop beside u_tap_tables keeps the last value of ctrl_update_ready,
-and the fall reaches the rst_n input of that AND2. The hold term then drops for one cycle
-and the pending bits clear, while the swap_now path gains no gate. The pending flops and
-their own gates are not touched. The spare flop is already on a scan chain, clocked from
-the nearest core_clk leaf, so unlike ECO 1's flop it is scanned.
+The plan puts the spare flop beside u_tap_tables, on the reading that ctrl_update_ready
+already runs there. Release 2.0's netlist and layout read differently, and were traced:
+
+* In the synthesized netlist the 192 pending bits hold their value through one net, rst_n
+  AND NOT swap_now, from one AND2 (u_tap_tables/_3510_) that the flow buffers to all 192
+  hold inputs, and the active bits flip through a separate net, rst_n AND swap_now, which
+  stays. This is as planned.
+* ctrl_update_ready reaches the tables only at the swap gate (u_tap_tables/_2828_, at x =
+  282 um, y = 38 um), on a net that the router took up to M5 and M6. A change below M5 may
+  not reroute it. The hold term's AND2 stands at x = 354 um, y = 16 um, beside tap table 0.
+  Every copy of ctrl_update_ready that runs below M5 lies beside the sequencer, in the
+  channel between reference banks 4 and 5 at x = 230 to 250 um.
+
+The spare flop therefore keeps ctrl_update_ready beside the sequencer, where a copy of the
+level runs on M2 to M4, and a spare NOR2 forms the fall (the flop's QN NOR the level). One
+new net carries the fall out of the channel between banks 6 and 7 and east below the bank
+row, which ends at y = 41.8 um, to a spare NOR2 near the hold term. That gate joins the fall
+with the reset (a copy of NOT rst_n that runs there) and drives the AND2's rst_n input, so
+the hold term becomes rst_n AND NOT fall AND NOT swap_now. No new net crosses a bank, the
+swap_now path gains no gate, and the pending flops and their own gates are not touched. The
+run record gives each new net's length, layers and slack. The spare flop is already on a
+scan chain, clocked from its core_clk leaf, so unlike ECO 1's flop it is scanned.
 
 The patch's logic is mapped onto the spare types (INV, BUF, NAND2, NOR2, AOI22, OAI22,
 XOR2 and the scan flop) and wired to the nearest free spares, first those near
