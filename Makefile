@@ -57,6 +57,8 @@ SPARE_TYPES := flow/spare_types.tcl
 # that the ECO took leave the count of free spares
 SIZE_UNITS := $(V2_FLOW)/1_synth_units.txt
 SPARES_USED := build/eco2/flow/reports/10_eco2_map.rpt
+# The path report adds the worst paths through each net that ECO 2 changed
+PATH_NETS := build/eco2/flow/10_eco2_changed_nets.txt
 else
 $(error RELEASE is 1.0, 1.1, 2.0 or 2.1)
 endif
@@ -247,6 +249,7 @@ path-report: $(LAYOUT_DB)
 		report=$(LAYOUT_REPORTS)/paths_$${mode}_$$corner.rpt; \
 		echo "path-report: $$mode mode at $$corner with $$spef"; \
 		PATH_MODE=$$mode PATH_CORNER=$$corner LAYOUT_DB=$< LAYOUT_SPEF=$$spef PATH_REPORT=$$report \
+			$(if $(PATH_NETS),PATH_NETS=$(PATH_NETS)) \
 			$(call run_layout,scripts/path_report.tcl,$(LAYOUT_LOGS)/paths_$${mode}_$$corner.log); \
 		cat $$report >> $(LAYOUT_REPORTS)/paths.rpt; \
 	done
@@ -288,9 +291,15 @@ test-reports:
 		$(call run_layout,scripts/path_report.tcl,$(BAD_DIR)/paths.log)) > /dev/null; then \
 		echo "test-reports: a path report without parasitics was accepted"; exit 1; fi
 	@grep -q "no SPEF at $(BAD_DIR)/no_such.spef" $(BAD_DIR)/paths.log || { cat $(BAD_DIR)/paths.log; exit 1; }
+	@if $(PYTHON_EXE) scripts/layout_picture.py --def tests/cases/size_few_spares.def --lef $(BAD_DIR)/no_such.lef \
+		--used tests/cases/picture_used_no_spare.rpt --out $(BAD_DIR)/picture.png > $(BAD_DIR)/picture.log 2>&1; then \
+		echo "test-reports: a map report whose gate sits on no spare was accepted"; exit 1; fi
+	@grep -q "picture_used_no_spare.rpt:3: no spare in the third column" $(BAD_DIR)/picture.log \
+		|| { cat $(BAD_DIR)/picture.log; exit 1; }
 	@echo "test-reports: the size report refused: $$(grep -o 'size_report: .*' $(BAD_DIR)/size.log)"
 	@echo "test-reports: the size report refused: $$(grep -o 'size_report: .*' $(BAD_DIR)/size_spares.log)"
 	@echo "test-reports: the path report refused: $$(grep -o 'path_report: .*' $(BAD_DIR)/paths.log | head -1)"
+	@echo "test-reports: the picture refused: $$(grep -o 'layout_picture: .*' $(BAD_DIR)/picture.log)"
 
 # Hand-off views
 VIEW_DIR := $(LAYOUT_DIR)/views
@@ -393,9 +402,11 @@ signoff: views
 	done; \
 	exit $$status
 
-# Floorplan picture of the routed layout for the README (doc/images/routed.png is a copy)
-$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.py scripts/check_floorplan.py
-	$(PYTHON_EXE) scripts/layout_picture.py --def $< $(addprefix --lef ,$(filter-out $(STACK_DIR)/%,$(LAYOUT_LEFS))) --out $@ --width 1000
+# Floorplan picture of the routed layout for the README (doc/images/routed.png is a copy);
+# in release 2.1 the spares that ECO 2 took are marked from its map report
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.py scripts/check_floorplan.py $(SPARES_USED)
+	$(PYTHON_EXE) scripts/layout_picture.py --def $< $(addprefix --lef ,$(filter-out $(STACK_DIR)/%,$(LAYOUT_LEFS))) \
+		$(if $(SPARES_USED),--used $(SPARES_USED)) --out $@ --width 1000
 
 picture: $(LAYOUT_DIR)/routed.png
 

@@ -32,6 +32,7 @@ PHYSICAL = ("taps, fillers or empty", 0x303030)
 PHYSICAL_MASTERS = re.compile(r"(TAPCELL|FILLER|DECAP)")
 SPARE = ("spare cells", 0x7FFF00)
 SPARE_GROUP = re.compile(r"spare_x\d+_y\d+[b-h]?(?=_)")
+USED = ("spare cells used by an ECO", 0xFF0000)
 MACRO_FILL = 0xDCDCDC
 INK = 0x000000
 
@@ -59,6 +60,7 @@ parser.add_argument("--def", dest="def_path", required=True)
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=1000)
+parser.add_argument("--used", help="an ECO's map report (gate, type, spare, ...): its spares are marked")
 args = parser.parse_args()
 
 
@@ -66,6 +68,23 @@ def fail(message):
     print(f"layout_picture: {message}", file=sys.stderr)
     sys.exit(1)
 
+
+# Spares that an ECO took, from the third column of its map report
+used_spares = set()
+if args.used:
+    try:
+        with open(args.used) as stream:
+            for number, line in enumerate(stream, 1):
+                words = line.split()
+                if not words or words[0] == "#" or words[0] == "net":
+                    continue
+                if len(words) < 4 or not words[2].startswith("spare_"):
+                    fail(f"{args.used}:{number}: no spare in the third column: {line.strip()}")
+                used_spares.add(words[2])
+    except OSError as error:
+        fail(f"cannot read {args.used}: {error}")
+    if not used_spares:
+        fail(f"{args.used} names no spare")
 
 # Design
 sizes, blocks = read_cell_sizes(args.lef)
@@ -101,6 +120,7 @@ die_height = die[3] - die[1]
 cells = []
 macros = []
 spare_boxes = {}
+used_boxes = []
 for words in statements(sections["COMPONENTS"]):
     if not words or words[0] != "-":
         continue
@@ -123,6 +143,8 @@ for words in statements(sections["COMPONENTS"]):
         if not group:
             fail(f"spare cell {name} is not named by its group (spare_xN_yN_)")
         spare_boxes.setdefault(group.group(0), []).append((x, y, x + width, y + height))
+        if name in used_spares:
+            used_boxes.append((name, x, y, x + width, y + height))
     else:
         cells.append((name, master, x + width / 2, y + height / 2, width * height))
 
@@ -146,6 +168,10 @@ for short, instance, count in MACROS:
     found = len(macro_boxes.get(short, []))
     if found != count:
         fail(f"{found} macros match {instance}, {count} expected")
+
+found_used = set(name for name, *_ in used_boxes)
+if found_used != used_spares:
+    fail(f"used spares not in {args.def_path}: {' '.join(sorted(used_spares - found_used))}")
 
 # Cells by unit
 group_names = [name for name, _, _ in UNITS] + [NO_UNIT[0], PHYSICAL[0]]
@@ -205,6 +231,8 @@ legend.append(("macro", "macro: ref u_ref_ram, obs u_obs_ram, tap u_tap_ram, acc
 spare_count = sum(len(boxes) for boxes in spare_boxes.values())
 if spare_boxes:
     legend.insert(len(group_names), (SPARE[0], f"spare cells ({len(spare_boxes)} groups, {spare_count} cells)"))
+if used_boxes:
+    legend.insert(len(group_names) + 1, (USED[0], f"spare cells used by the ECO ({len(used_boxes)})"))
 swatch = 4.5
 entries = []
 x = die[0]
@@ -249,10 +277,11 @@ dominant[logic.sum(axis=0) == 0] = logic_groups
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
-layer_order = [PHYSICAL[0]] + group_names[:logic_groups] + [SPARE[0], "macro", "outline", "ink"]
+layer_order = [PHYSICAL[0]] + group_names[:logic_groups] + [SPARE[0], USED[0], "macro", "outline", "ink"]
 layers = dict((name, layout.layer(index + 1, 0)) for index, name in enumerate(layer_order))
 colours = dict(group_colours)
 colours[SPARE[0]] = SPARE[1]
+colours[USED[0]] = USED[1]
 colours["macro"] = MACRO_FILL
 colours["outline"] = INK
 colours["ink"] = INK
@@ -287,6 +316,13 @@ for boxes in spare_boxes.values():
     group_box = db.DBox(min(box[0] for box in boxes), min(box[1] for box in boxes),
                         max(box[2] for box in boxes), max(box[3] for box in boxes)).enlarged(2 * pixel, 2 * pixel)
     top.shapes(layers[SPARE[0]]).insert(group_box)
+
+# Used spares
+# Each is drawn as a box of eight pixels around its cell, above its group.
+for name, x0, y0, x1, y1 in used_boxes:
+    centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+    top.shapes(layers[USED[0]]).insert(db.DBox(centre_x - 4 * pixel, centre_y - 4 * pixel,
+                                               centre_x + 4 * pixel, centre_y + 4 * pixel))
 
 # Macros
 for boxes in macro_boxes.values():
@@ -345,7 +381,7 @@ for index, name in enumerate(layer_order):
     props.source = f"{index + 1}/0@1"
     props.dither_pattern = 1 if name == "outline" else 0
     props.fill_color = colours[name]
-    props.frame_color = INK if name in ("macro", "outline", SPARE[0]) else colours[name]
+    props.frame_color = INK if name in ("macro", "outline", SPARE[0], USED[0]) else colours[name]
     props.width = 1
     view.insert_layer(view.end_layers(), props)
 view.set_config("background-color", "#ffffff")
@@ -356,4 +392,6 @@ view.set_config("apply-text-trans", "true")
 view.max_hier()
 view.save_image_with_options(args.out, args.width, height_pixels, 0, 3, 0, canvas, False)
 spare_note = f", {spare_count} spare cells in {len(spare_boxes)} groups" if spare_boxes else ""
+if used_boxes:
+    spare_note += f", {len(used_boxes)} of them used"
 print(f"layout_picture: {len(cells)} cells{spare_note}, {len(macros)} macros, {len(pins)} pins, wrote {args.out}")

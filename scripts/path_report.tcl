@@ -9,8 +9,14 @@ set spef_file [setting LAYOUT_SPEF $flow_dir/9_eco.spef]
 set report_file [setting PATH_REPORT ""]
 set path_count [setting PATH_COUNT 10]
 set path_checks [setting PATH_CHECKS [dict get {SS max TT {max min} FF min} $corner]]
+# An ECO's list of changed nets, one a line: the worst setup and hold path through each
+set nets_file [setting PATH_NETS ""]
 
-foreach {what file_name} [list layout $layout SPEF $spef_file constraints $sdc_file] {
+set inputs [list layout $layout SPEF $spef_file constraints $sdc_file]
+if {$nets_file ne ""} {
+  lappend inputs "net list" $nets_file
+}
+foreach {what file_name} $inputs {
   if {![file readable $file_name]} {
     error "path_report: no $what at $file_name"
   }
@@ -262,6 +268,33 @@ foreach delay $path_checks {
   set paths [worst_paths $delay $path_count]
   set lines [concat $lines [path_lines "Worst [check_name $delay] endpoints (ps; depth and buffers count the cells after the launch)" \
     $paths $path_count]]
+}
+
+# Paths through the changed nets of an ECO
+if {$nets_file ne ""} {
+  set channel [open $nets_file]
+  set changed_nets [lsearch -all -inline -not [split [string trim [read $channel]] \n] ""]
+  close $channel
+  if {![llength $changed_nets]} {
+    error "path_report: $nets_file names no net"
+  }
+  lappend lines "" "Worst paths through the changed nets of $nets_file (ps)"
+  lappend lines [format "%-28s %-6s %9s  %s" net check slack "worst path"]
+  foreach net_name $changed_nets {
+    set net [get_nets -quiet $net_name]
+    if {![llength $net]} {
+      error "path_report: no net $net_name in the layout"
+    }
+    foreach delay {max min} {
+      set worst [worst_of $delay -through $net]
+      if {[llength $worst]} {
+        lassign $worst slack start end
+        lappend lines [format "%-28s %-6s %9.1f  %s > %s" $net_name [check_name $delay] $slack $start $end]
+      } else {
+        lappend lines [format "%-28s %-6s %9s  no timed path" $net_name [check_name $delay] -]
+      }
+    }
+  }
 }
 
 # Port budgets by interface
