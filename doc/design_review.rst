@@ -227,10 +227,11 @@ way before its first script. Its findings and the runs that cover them:
        or three-input gate costs two or three spares.
      - medium
      - The mix and count come from ECO 1's cells remapped onto the spare types (104
-       spares), with half again as margin within 30 um of every unit, inside the
-       floorplan's utilization.
+       spares when the groups were sized; 108 once the remap traced all 36 cells), with
+       half again as margin within 30 um of every unit, inside the floorplan's utilization.
      - ``make spare-mix`` (the remap count in the specification) and the size report of
-       the routed database in runs r17 and r18 (spares within reach of each unit)
+       the routed database in runs r17 and r18 (spares within reach of each unit), which
+       still holds at 108; ECO 2 took 8 spares (run r19)
    * - DR-23
      - The abstract's supply pins change when the fed M7 straps widen, where the plan said
        only signal pins move.
@@ -248,3 +249,41 @@ way before its first script. Its findings and the runs that cover them:
      - CI time of the first landing with the 2.0 flow, and ``make signoff RELEASE=1.0`` and
        ``RELEASE=1.1`` in the release run r18, each SIGNOFF PASS after a hand-off equal to
        run r15's manifest but for the GDS's date records
+   * - DR-25
+     - A discard in the swap's cycle hid the swap, or raised SWAPPED without one: the
+       strobe flips the active bits at the end of the cycle in which the sequencer takes
+       the discard and goes idle, and SWAPPED, raised by the step from the wait to idle,
+       then fired on every discard, or on nothing if limited to the swap's exit.
+     - high
+     - SWAPPED follows the tables' swap pulse in any state. The discard ends the wait only
+       while ctrl_update_ready is high; in the swap's cycle the swap happens, SWAPPED is
+       raised, and the discard has no further effect.
+     - the model's tests of a discard one cycle before, at and after the swapping strobe,
+       and the swap run's three iterations against the strobe (SWAPPED, STATUS and the
+       table on air) in run r19
+   * - DR-26
+     - Two readings of "acts only while waiting" left pending bits set or cleared half an
+       update: a discard taken in the cycle that enters the wait, before ctrl_update_ready
+       rises, sent the sequencer idle while a clear gated by UPDATE_READY never fired, and
+       a raw CTRL[9] decode at the pending bits cleared the bins written so far by an update
+       still running.
+     - medium
+     - One accepted event, taken only while ctrl_update_ready is high, which alone clears
+       the pending bits outside a swap, through the fall of that level. At any other time
+       the bit does nothing.
+     - the model's tests of a discard in the entry cycle and during the update, then a
+       swap; the swap run's discards in the update (the swap then applies the whole update)
+       in run r19. The bench cannot land a write in the entry cycle (listed in the
+       verification's weaknesses).
+   * - DR-27
+     - The discard's net crossed the bank row below V4 with no budget: the CTRL decode and
+       the sequencer stand apart from the pending bits' hold term, and a new net across the
+       row on M1 to M4, with spare buffers only, or climbing to M6, changed masks that the
+       plan holds.
+     - medium
+     - No new net crosses a bank. The spare flop keeps ctrl_update_ready beside the
+       sequencer, where the level runs below M5 (at the tables it runs on M5 and M6), and
+       one new net takes its fall below the bank row to a spare NOR2 at the hold term's
+       AND2, which it reaches through the AND2's rst_n input.
+     - the ECO's map and net report (each changed net's length, layers and slack at SS and
+       FF) and the frozen check holding V4 to M7, in run r19

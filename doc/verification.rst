@@ -121,11 +121,65 @@ the RTL that watched ENABLE from START, as a first draft of the rule did, fails
 enable_capture in two cases (the moment before the strobe and the 0x101 write), both with
 STATUS 0x7C.
 
+Release 2.1
+-----------
+
+ECO 2 changes the bench through ``eco/04_bench.patch``, applied after ECO 1's patches and
+the RTL patch to the copy in ``build/eco2/src``. The twelve runs of release 2.0 stay, with
+every check they had, and the discard's cases are added to the swap run after its own
+checks. The bench's reference gains a swap and a discard of the pending update, and its
+register model takes DISCARD on a CTRL write that carries byte 1 and no START while an
+update is pending.
+
+============== ==========================================================================
+case           what the swap run checks
+============== ==========================================================================
+no discard     in the wait: CTRL 0x301 (START with DISCARD) ends with PSLVERR, 0x201
+               written to byte 0 alone carries no DISCARD, and bit 9 of ALPHA does
+               nothing; STATUS still shows BUSY and UPDATE_READY
+discard        0x201 in the wait: STATUS shows INIT_DONE alone, no interrupt cause, the
+               RESULT registers keep READY's values and CTRL reads 1; a changed bin
+               crosses a strobe on the old table, and three frames of traffic with
+               strobes stay bit for bit on the old table
+next iteration START as the next write, with DISCARD written in its capture, its search and
+               twice in its update (no effect); its 87 bins, all touched by the dropped
+               update, take the fixed step (F equal to F_prev, 0 secant steps) against the
+               reference; the swap applies the whole update, and bins that only the
+               dropped update touched keep their coefficients
+with ENABLE    0x200 drops the update and clears ENABLE: the old table, then the plain
+               input from the cycle ENABLE lands; a table write and an ENV_SHIFT write
+               are then accepted, and with ENABLE set again the old table and the written
+               entry are on air
+near the swap  three iterations with the strobe one cycle before, in and one cycle after
+               the cycle that the discard lands in: the discard wins at the first (no
+               SWAPPED, old table), the swap at the other two (SWAPPED, new table), with
+               STATUS and the outputs around the write checked each time
+byte 1 alone   0x200 written to byte 1: the update is dropped and ENABLE stays 1
+============== ==========================================================================
+
+The bench finds the core cycle that a CTRL write lands in from ENABLE, which shows at
+tx_out 38 core cycles after a write started at a fixed phase of the two clocks, and places
+the strobe against it. Seven faulty copies of the RTL, each failing one rule of the plan
+(pending bits not cleared, SWAPPED from the step to idle, CTRL[9] decoded at the pending
+bits, the discard suppressing a swap in its cycle, a discard taken on START writes or on
+any register write, no discard), each fail the swap run. A copy that drops the
+UPDATE_READY condition, and so takes a discard in the first cycle of the wait, passes: see
+Known weaknesses.
+
+The reference model gains the discard at the register, iteration and cycle level
+(``UpdateWait``), with sixteen unit tests at the window's edges: a discard in the cycle
+that enters the wait, during the update, while idle, in the wait, one cycle before, at and
+after the swapping strobe, with ENABLE or START in the same write, START, table and
+ENV_SHIFT writes after a discard, and the fixed step of every touched bin in the next
+update. A model that took the discard on the state of the wait failed the entry-cycle test,
+and one that cleared the pending bits on the raw bit failed four.
+
 Coverage and mutants
 ====================
 
 Sign-off's coverage check gives 98.6% of the RTL's lines and 97.7% of its branches (runs r09 and r13),
-and the same on release 1.1's patched RTL and bench (98.59% and 97.71%, run r15).
+the same on release 1.1's patched RTL and bench (98.59% and 97.71%, run r15), and 98.59% and
+97.72% on release 2.1's twice-patched RTL and bench (run r19).
 What is not reached is mostly the default arm of state machines, a few races in the
 handshakes (``cfg_sync``), and the saturation of the accumulators and of e.
 
@@ -133,7 +187,9 @@ The mutant check catches 28 of 30 mutants over all modules and 16 of 20 in contr
 against bars of 26 and 14 (runs r09 and r13, the same draw). On release 1.1 (run r15) the
 draw has the same rates, 28 of 30 and 16 of 20; its one mutant in the new logic
 (``capture_begin`` inverted in the reset of bypass_seen) is caught by enable_capture, and
-its six survivors are those of release 1.0's draw, in the table below. Each was traced
+its six survivors are those of release 1.0's draw, in the table below. On release 2.1
+(run r19) the rates are again 28 of 30 and 16 of 20, with the same six survivors and none
+in ECO 2's lines. Each was traced
 through the netlist, and no stimulus at the ports was found that shows them:
 
 =================================== ======================================================
@@ -208,17 +264,32 @@ check                           what it does
                                 against the remap
 ``make drop-map``               pictures of the static drop of a sign-off run
 ``make compare-pins``           every pin of two abstracts that moved or changed shape
+``make check-manifest``         a release's hand-off folder against the manifest committed
+                                with its release run: every file's sha256, and for the GDS
+                                the records with their dates set aside
+``make compare-masks``          the GDS of two releases layer by layer, with shape counts
+``make eco2``                   ECO 2's stage: fails when a traced net of release 2.0 has
+                                another driver, when a gate has no free spare of its type
+                                within 30 um, when a net to be rerouted has wiring on V4 to
+                                M7, and when the spliced layout changes any other net, puts a
+                                changed net above M4 or removes wiring of the held layers
 =============================== ==============================================================
 
 Each of these was seen to refuse a bad input, and CI runs those refusals (``make
 check-floorplan``, ``test-layout-checks``, ``test-view-checks``, ``test-reports``,
-``test-spare-mix``, ``test-drop-map``). The inputs are listed in ``tests/cases/README.rst``.
+``test-spare-mix``, ``test-drop-map``, ``test-check-manifest``, ``test-compare-masks``,
+``test-eco2-scripts``, ``test-eco-route``). The inputs are listed in ``tests/cases/README.rst``.
 The scan shift simulation and the floorplan check count every flop: in release 1.1 they
 allow ECO 1's flop off the chains, as the specification records, and in release 2.0 every
 flop, spare flops included, must be on a chain.
 
 Known weaknesses
 ================
+
+- A discard in the first cycle of the wait, before UPDATE_READY rises, must do nothing
+  (DR-26). The bench cannot land a write in that cycle, whose place moves by a few cycles
+  from one iteration to the next with the observation FIFO's crossing, so only the model's
+  unit test covers the rule. A faulty RTL that takes the discard there passes the bench.
 
 - Release 1.0 does not refuse a change of CTRL.ENABLE during a capture. The snapshot then
   holds the table's coefficients while unity was transmitted for part of the capture, and
