@@ -371,7 +371,10 @@ early: ci-flow
 # Mutants run on every landing since the bench first passed, and coverage since the RTL freeze
 SIGNOFF_JOBS ?= 12
 
-signoff-design: stack $(if $(filter 1.0,$(RELEASE)),,$(if $(filter 2.1,$(RELEASE)),$(ECO2_SRC),$(ECO_DIR)/src)/design.json)
+# The release's design description: the repository's for release 1.0, the patched copy's otherwise
+RELEASE_DESIGN := $(if $(filter 1.0,$(RELEASE)),,$(if $(filter 2.1,$(RELEASE)),$(ECO2_SRC),$(ECO_DIR)/src)/design.json)
+
+signoff-design: stack $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/design
 
 model-test:
@@ -392,7 +395,9 @@ check-floorplan-final: $(LAYOUT_DIR)/final.def
 		--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-signoff: views
+# Sign-off reads the release's design description and its synthesized netlist (files.synth), and the
+# reset X runs simulate that netlist, which release 2.1's layout stages do not build
+signoff: views $(RELEASE_DESIGN) $(RELEASE_SYNTH)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	for check in $(OWN_CHECKS); do \
