@@ -33,6 +33,23 @@ dolerite_dpd_eco1,setup_slack_ns,0.019163
 dolerite_dpd_eco1,synth_cells,90237
 dolerite_dpd_eco1,timed_endpoints,59874
 dolerite_dpd_eco1,wire_length_um,721455
+dolerite_dpd_eco2,bench_cycles,120233
+dolerite_dpd_eco2,bench_forward_samples_per_cycle,1
+dolerite_dpd_eco2,bench_iteration_cycles,56133
+dolerite_dpd_eco2,bench_latency_cycles,14
+dolerite_dpd_eco2,cell_area_um2,14870.2
+dolerite_dpd_eco2,core_area_um2,54856.8
+dolerite_dpd_eco2,die_area_um2,57326.1
+dolerite_dpd_eco2,excepted_endpoints,1724
+dolerite_dpd_eco2,exceptions,20
+dolerite_dpd_eco2,hold_slack_ns,0.013382
+dolerite_dpd_eco2,max_delays_ns,10.9042
+dolerite_dpd_eco2,period_ns,0.904224
+dolerite_dpd_eco2,power_mw,104.963
+dolerite_dpd_eco2,setup_slack_ns,0.013082
+dolerite_dpd_eco2,synth_cells,89699
+dolerite_dpd_eco2,timed_endpoints,60118
+dolerite_dpd_eco2,wire_length_um,736526
 dolerite_dpd_v2,bench_cycles,120233
 dolerite_dpd_v2,bench_forward_samples_per_cycle,1
 dolerite_dpd_v2,bench_iteration_cycles,56133
