@@ -65,12 +65,13 @@ save_stage 10_eco2
 report_cell_mix $report_dir/10_eco2_cells.rpt
 report_clock_slacks $report_dir/10_eco2_slack.rpt
 
-# Worst setup and hold through each changed net, at each corner
+# Worst setup and hold through each changed net, at each corner, in ps. The search returns one
+# path for each path group, so the slacks are sorted and the least is taken.
 set handle [open $changed_file]
 set changed [lsearch -all -inline -not [split [read $handle] \n] {}]
 close $handle
 set report [open $report_dir/10_eco2_nets.rpt w]
-puts $report [format "%-28s %-6s %10s %10s" net corner setup_ns hold_ns]
+puts $report [format "%-28s %-6s %10s %10s" net corner setup_ps hold_ps]
 foreach name $changed {
   set net [get_nets -quiet $name]
   if {$net eq ""} {
@@ -79,11 +80,12 @@ foreach name $changed {
   foreach corner {SS FF} {
     set row [list $name $corner]
     foreach delay {max min} {
-      set paths [find_timing_paths -through $net -scenes $corner -path_delay $delay -group_path_count 1]
+      set paths [find_timing_paths -through $net -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
       if {$paths eq ""} {
         lappend row untimed
       } else {
-        lappend row [format "%.4f" [get_property [lindex $paths 0] slack]]
+        set slacks [lsort -real [lmap path $paths { get_property $path slack }]]
+        lappend row [format "%.1f" [lindex $slacks 0]]
       }
     }
     puts $report [format "%-28s %-6s %10s %10s" {*}$row]
