@@ -8,15 +8,68 @@ seven-layer stack (M1 to M7). Its signal pins lie on the north and south edges, 
 supply enters at feed points on its M7 straps. The function, ports and registers are given
 in the specification and the interface specification.
 
-Every figure names the run that gave it. The block is handed off as release 2.0 (commit
-09f2e87, release run r18), a second layout of release 1.1's design, with its figures from
-run r17. Run r18 rebuilt the same layout from the release commit: the same final DEF, and
-every hand-off file but the GDS's date records equal to r17's. Release 2.0 keeps the
-outline, the orientations and the feed points of releases 1.0 and 1.1. It moves every
-signal pin except the scan pins into index order, adds a strap on each side of every fed
-M7 strap, leaves the block 2.0% of the rail's static drop, and carries spare cells for
-later metal-only ECOs. Releases 1.0 (run r13) and 1.1 (run r15) stay buildable from the
-same repository, and their notes are in the repository's history at their commits.
+Every figure names the run that gave it. The block is handed off as release 2.1 (commit
+d940d3b, release run r19): release 2.0's layout with ECO 2, a metal-only change that adds
+CTRL.DISCARD (see Release 2.1 below). Its abstract LEF is release 2.0's byte for byte, so
+the chip's floorplan, pins, straps and feed points stand; its GDS, netlist, SPEF and Liberty
+views are new. Run r19 measured the same insertion delays, port budgets, static drop and
+power as release 2.0's run r17, so the tables below keep r17 where r19 gave the same
+figure.
+
+Release 2.0 (commit 09f2e87, release run r18) is a second layout of release 1.1's design,
+with its figures from run r17. It keeps the outline, the orientations and the feed points
+of releases 1.0 and 1.1, moves every signal pin except the scan pins into index order,
+adds a strap on each side of every fed M7 strap, leaves the block 2.0% of the rail's
+static drop, and carries spare cells for metal-only ECOs. Releases 2.0, 1.0 (run r13) and
+1.1 (run r15) stay buildable from the same repository, and the notes of 1.0 and 1.1 are in
+the repository's history at their commits.
+
+Release 2.1
+===========
+
+ECO 2 was made on release 2.0's routed database with 8 of its spare cells and new wiring on
+M2 to M4 only. No cell was added, removed, moved or resized, the clock tree and the scan
+chains are release 2.0's, and the used spare flop stays on chain 17.
+
+Masks
+-----
+
+``make compare-masks`` between the GDS of releases 2.0 and 2.1 (run r19) finds 7 of the
+35 layers changed:
+
+================================= ==========================================================
+layers                            release 2.1 against 2.0
+================================= ==========================================================
+M1, V1                            changed: the M1 and V1 of the M1-M2 via cell are placed
+                                  at other points; no other M1 or V1 shape changed
+M2, V2, M3, V3, M4                changed: the 24 rerouted nets and their vias
+V4, M5, V5, M6, V6, M7            unchanged
+every base layer (well to LISD,   unchanged
+V0, SDT, Vt layers, BOUNDARY)
+================================= ==========================================================
+
+A chip that has taped out release 2.0 needs new M1 to M4 and V1 to V3 masks for release
+2.1, and keeps every other mask.
+
+Software
+--------
+
+CTRL[9] is DISCARD (the interface specification, sections Registers and Discard). It drops
+an update that waits for its swap (STATUS.UPDATE_READY set): BUSY and UPDATE_READY fall,
+no strobe swaps the tables, no interrupt cause is raised, RESULT_* keep READY's values,
+and the next START is taken as usual. At any other time the bit does nothing. Every CTRL
+write also writes ENABLE, so:
+
+- write 0x201 (or 0x200 to byte 1 alone, apb_pstrb = 4'b0010) to drop the update and keep
+  the predistorter on;
+- write 0x200 to drop the update and turn the predistorter off;
+- a write that sets START and DISCARD together is a START request and discards nothing.
+
+Before reprogramming the tables or ENV_SHIFT after a pending update, software writes the
+discard, then reads STATUS until BUSY and UPDATE_READY are clear. A swap that happens at
+a frame strobe in the same core cycle as the discard wins, and raises SWAPPED; SWAPPED now
+follows every swap of the tables, and a discard raises nothing. Software written for
+release 2.0 runs unchanged, because it never sets CTRL[9].
 
 Placement
 =========
@@ -238,7 +291,8 @@ data either inverted or not, as the table gives. Each chain ends on a flop with 
 scan_out is known after reset in the functional mode as well. The chains hold every flop of
 the block: ECO 1's flop and the 120 spare flops are on them, and no chain ends on a spare
 flop. A later ECO that uses a spare flop keeps its place in the chain, so the chains below
-stay valid. The table comes from the scan shift simulation of the final netlist of run r17
+stay valid: ECO 2's flop, spare_x08_y1_sdfh_1, is on chain 17 in release 2.1, and run r19's
+scan shift simulation shifted all 32 chains with the same lengths. The table comes from the scan shift simulation of the final netlist of run r17
 (``make scan-shift``), which shifted random data through all 32 chains, 14,082 flops, with
 no wrong bit. Positions are pin centres in R0, and under MY each x becomes 447.93 - x.
 
@@ -330,12 +384,12 @@ memory timing               The 17 memories have a typical Liberty view only, de
                             Liberty arcs that reach them, are estimates.
 one set of RC rules         The kit gives one extraction rule set, which serves SS, TT and FF
                             alike, so one SPEF stands for every corner.
-DRC on a sample             DRC ran on a fifth of the die's 10 um windows (117 of 585 in run
-                            r17). It found 0 violations, and 161,839 markers in 12 rules that
+DRC on a sample             DRC ran on a fifth of the die's 10 um windows (117 of 585 in runs
+                            r17 and r19). It found 0 violations, and 161,839 markers in 12 rules that
                             stock blocks break too, which it does not judge.
 LVS without devices         The kit has no LVS deck, so LVS traced the metal to the cells' pins
-                            without device extraction (0 opens in 102,465 nets, 0 shorts in
-                            run r17).
+                            without device extraction (0 opens in 102,472 nets, 0 shorts in
+                            run r19).
 antennas                    The kit has no antenna rules, and antennas were not checked.
 memories in the GDS         The kit has no layout for the memories, so the GDS holds them as
                             empty cells.
@@ -345,11 +399,14 @@ Hand-off files
 ==============
 
 ``make handoff`` builds the views from the committed files and collects them in
-``build/handoff/2.0/``. Release 2.0's abstract differs from release 1.1's in the signal pins
-and in the VDD and VSS straps (see Pins and ``doc/pins.rst``), and keeps the outline, the
-symmetry and the obstructions. Its constraints are release 1.1's, with the port budgets
-counted from this layout's registers. ``make handoff RELEASE=1.1`` and ``RELEASE=1.0``
-still give release 1.1's and 1.0's views in ``build/handoff/1.1/`` and ``build/handoff/1.0/``.
+``build/handoff/2.1/``. Release 2.1's abstract is release 2.0's byte for byte (sha256
+acc7845e..., in both runs' manifests). Release 2.0's abstract differs from release 1.1's in
+the signal pins and in the VDD and VSS straps (see Pins and ``doc/pins.rst``), and keeps the
+outline, the symmetry and the obstructions. The constraints of releases 2.0 and 2.1 are
+release 1.1's, with the port budgets counted from this layout's registers. ``make handoff
+RELEASE=2.0``, ``RELEASE=1.1`` and ``RELEASE=1.0`` still give the earlier releases' views in
+``build/handoff/2.0/``, ``1.1/`` and ``1.0/``, and ``make check-manifest RELEASE=...``
+compares such a folder with the manifest of that release's run.
 
 ========================== =====================================================================
 view                       content

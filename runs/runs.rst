@@ -201,3 +201,17 @@ rest on the macros' typical-only view are estimates.
      - 0 violations, LVS pass
      - 14,870
      - r18_release.rst
+   * - r19
+     - d940d3b (record written at 47bb161)
+     - release 2.1's release run: ECO 2 on release 2.0's database with 8 spares, M2 to M4
+       only; hand-off (abstract release 2.0's byte for byte), full sign-off with the record
+       (SIGNOFF PASS, 29 checks, the record unchanged), ``--release`` (SIGNOFF PASS, 30
+       checks), release 2.0 signed off again (SIGNOFF PASS with its record); releases 2.0,
+       1.1 and 1.0 rebuilt to their manifests
+     - +13.1 (sign-off)
+     - 0
+     - +13.4 at FF (sign-off)
+     - not run (metal-only ECO; the 24 changed nets routed with every other net held)
+     - 0 violations, LVS pass
+     - 14,870
+     - r19_release21.rst
