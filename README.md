@@ -139,9 +139,10 @@ make still rebuilds their databases, and `RELEASE=2.0`, `RELEASE=1.1` or `RELEAS
 selects them for the views, the hand-off and sign-off. CI runs sign-off's lock, design,
 bench, coverage and mutants on release 2.1's configuration, release 2.0's flow through
 global placement with its checks, equivalence and early sign-off, and the ECO scripts'
-refusals. `.ci/run` with an empty home on a fresh clone of commit 436ccb5 (the release
-commit's files and the tool notes) passed in 10 min 52 s, with release 2.0's sign-off of
-run r19 running beside it.
+refusals. `.ci/run` with an empty home on a fresh clone of commit f702b77 (the release
+commit's files with the tool notes and the run record) passed in 7 min 57 s with nothing
+beside it, and at commit 436ccb5 in 10 min 52 s with release 2.0's sign-off of run r19
+running beside it.
 
 The RTL was frozen at commit c9ee146. One RTL change came after the freeze, for the six
 cases of the plan's second review (DR-15 to DR-20 in the design review), and the die was
