@@ -34,7 +34,7 @@ endef
 # folder with its inputs one level down. Scan outputs are taken off both sides and scan_en is held at 0.
 EQ_DIR := $(PLACE_DIR)/equivalence
 EQ_NETLIST := $(PLACE_DIR)/4_3_place_global.v
-EQ_RTL_FILES = $(if $(filter $(FLOW_DIR),$(PLACE_DIR)),$(RTL_FILES),$(ECO_RTL_FILES))
+EQ_RTL_FILES = $(PLACE_RTL_FILES)
 
 $(EQ_DIR)/in/ref.v: $(PLACE_DIR)/1_synth.v
 	@mkdir -p $(EQ_DIR)/in
