@@ -21,11 +21,15 @@ BLOCK_CONFIG := signoff/$(DESIGN).toml
 # Release 1.0 is build/flow. Release 1.1 is ECO 1 on release 1.0's routed database, which build/flow
 # still rebuilds unchanged. Release 2.0 is a second layout of release 1.1's design in build/v2/flow,
 # made by the same stage scripts with the settings of flow/settings.tcl for LAYOUT_RELEASE 2.0.
-# Release 2.1 is ECO 2 on release 2.0's routed database in build/eco2/flow, metal only.
-RELEASE ?= 2.1
+# Release 2.1 is ECO 2 on release 2.0's routed database in build/eco2/flow, metal only. Release 3.0
+# is a derivative of release 2.1's design with less logic, laid out on its own outline in build/v3/flow.
+RELEASE ?= 3.0
 ECO_DIR := build/eco1
 ECO_FLOW := $(ECO_DIR)/flow
 V2_FLOW := build/v2/flow
+V3_DIR := build/v3
+V3_SRC := $(V3_DIR)/src
+V3_FLOW := $(V3_DIR)/flow
 ifeq ($(RELEASE),1.0)
 LAYOUT_DIR := $(FLOW_DIR)
 LAYOUT_STAGE := 9_eco
@@ -59,10 +63,19 @@ SIZE_UNITS := $(V2_FLOW)/1_synth_units.txt
 SPARES_USED := build/eco2/flow/reports/10_eco2_map.rpt
 # The path report adds the worst paths through each net that ECO 2 changed
 PATH_NETS := build/eco2/flow/10_eco2_changed_nets.txt
+else ifeq ($(RELEASE),3.0)
+LAYOUT_DIR := $(V3_FLOW)
+LAYOUT_STAGE := 9_eco
+SIGNOFF_CONFIG := signoff/$(DESIGN)_v3.toml
+PLACE_DIR := $(V3_FLOW)
+EARLY_CONFIG := $(SIGNOFF_CONFIG)
+SPARE_TYPES := flow/spare_types.tcl
 else
-$(error RELEASE is 1.0, 1.1, 2.0 or 2.1)
+$(error RELEASE is 1.0, 1.1, 2.0, 2.1 or 3.0)
 endif
-# PLACE_DIR is the flow whose placement the CI checks take: release 1.1 has none of its own.
+# PLACE_DIR is the flow whose placement the CI checks take: release 1.1 has none of its own, and
+# PLACE_RTL_FILES the RTL of its synthesis.
+PLACE_RTL_FILES = $(if $(filter $(FLOW_DIR),$(PLACE_DIR)),$(RTL_FILES),$(if $(filter $(V3_FLOW),$(PLACE_DIR)),$(V3_RTL_FILES),$(ECO_RTL_FILES)))
 EARLY_CONFIG ?= $(BLOCK_CONFIG)
 LAYOUT_DB := $(LAYOUT_DIR)/$(LAYOUT_STAGE).odb
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs
@@ -76,10 +89,18 @@ all: place
 # Content stamps
 # A stamp holds the sha256 of a stage's inputs and is rewritten only when that changes, so a stage reruns
 # on new content and never on a newer date alone.
+# Each make writes its own temporary file, since a release run starts several makes side by side.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); sha256sum $(filter-out FORCE,$^) $(1) > $$new; \
+		if cmp -s $$new $@; then rm $$new; else chmod 644 $$new; mv $$new $@; fi
+endef
+
+# The same, over the files $(1) alone
+define stamp_only
+	@mkdir -p $(dir $@)
+	@new=$$(mktemp $@.XXXXXX); sha256sum $(1) > $$new; \
+		if cmp -s $$new $@; then rm $$new; else chmod 644 $$new; mv $$new $@; fi
 endef
 
 # Seven-layer stack
@@ -317,12 +338,15 @@ views: $(VIEW_FILES) $(foreach corner,SS TT FF,$(VIEW_DIR)/$(DESIGN)_$(corner).l
 # Hand-off folder for chip integration, with its checks
 include handoff.mk
 
-# ECO 1 on the release 1.0 layout
+# ECO 1 on the release 1.0 layout, and ECO 2 on release 2.0's
 include eco.mk
+
+# Release 3.0
+include v3.mk
 
 # Floorplan and scan targets on the placed design, and the check's refusal of a pin on the east edge.
 # Release 2.0 also holds every bus to index order, which releases 1.0 and 1.1 never had.
-PIN_ORDER_CHECK := $(if $(filter 2.0 2.1,$(RELEASE)),--pin-order)
+PIN_ORDER_CHECK := $(if $(filter 2.0 2.1 3.0,$(RELEASE)),--pin-order)
 FLOORPLAN_CHECK_ARGS := --floorplan $(PLACE_DIR)/2_1_floorplan.def --placed $(PLACE_DIR)/4_3_place_global.def --chains $(PIN_ORDER_CHECK) \
 	--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -372,7 +396,7 @@ early: ci-flow
 SIGNOFF_JOBS ?= 12
 
 # The release's design description: the repository's for release 1.0, the patched copy's otherwise
-RELEASE_DESIGN := $(if $(filter 1.0,$(RELEASE)),,$(if $(filter 2.1,$(RELEASE)),$(ECO2_SRC),$(ECO_DIR)/src)/design.json)
+RELEASE_DESIGN := $(if $(filter 1.0,$(RELEASE)),,$(if $(filter 3.0,$(RELEASE)),$(V3_SRC),$(if $(filter 2.1,$(RELEASE)),$(ECO2_SRC),$(ECO_DIR)/src))/design.json)
 
 signoff-design: stack $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/design

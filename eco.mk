@@ -6,7 +6,8 @@
 
 ECO_SRC := $(ECO_DIR)/src
 # ECO 1's RTL and bench patches; ECO 2's follow them in build/eco2/src
-ECO_PATCHES := eco/01_enable_through_capture.patch eco/02_bench.patch
+ECO_PATCH_DIR ?= eco
+ECO_PATCHES := $(ECO_PATCH_DIR)/01_enable_through_capture.patch $(ECO_PATCH_DIR)/02_bench.patch
 ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 ECO_SOURCES := design.json $(RTL_FILES) $(BENCH_FILES)
 ECO_START := $(FLOW_DIR)/9_eco.odb
@@ -23,6 +24,9 @@ RELEASE_SYNTH := $(FLOW_DIR)/1_synth.v
 else ifeq ($(RELEASE),2.1)
 RELEASE_RTL_FILES = $(ECO2_RTL_FILES)
 RELEASE_SYNTH := build/eco2/synth/1_synth.v
+else ifeq ($(RELEASE),3.0)
+RELEASE_RTL_FILES = $(V3_RTL_FILES)
+RELEASE_SYNTH := $(V3_FLOW)/1_synth.v
 else
 RELEASE_RTL_FILES = $(ECO_RTL_FILES)
 RELEASE_SYNTH := $(ECO_DIR)/synth/1_synth.v
@@ -112,7 +116,7 @@ test-eco-scripts:
 # build/eco2/src, and a metal-only stage on release 2.0's routed database
 ECO2_DIR := build/eco2
 ECO2_SRC := $(ECO2_DIR)/src
-ECO2_PATCHES := $(ECO_PATCHES) eco/03_discard.patch $(wildcard eco/04_bench.patch)
+ECO2_PATCHES := $(ECO_PATCHES) $(ECO_PATCH_DIR)/03_discard.patch $(ECO_PATCH_DIR)/04_bench.patch
 ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
 ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
 

@@ -1,8 +1,4 @@
-# ECO 2 on release 2.0's routed database: the patch's gates on the nearest free spares, metal only
-#
-# Reads the patch (eco/03_discard_spares.tcl), checks every traced net against its driver, picks
-# for each gate the nearest free spare of its type, rewires, and writes the edited layout with
-# the changed nets unrouted, their list and the map. No cell is added, removed, moved or resized.
+# ECO 2's gates on the nearest free spares of release 2.0's routed database, metal only
 source flow/settings.tcl
 source flow/spare_types.tcl
 set start_db [setting ECO_START build/v2/flow/9_eco.odb]
