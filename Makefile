@@ -69,7 +69,7 @@ LAYOUT_STAGE := 9_eco
 SIGNOFF_CONFIG := signoff/$(DESIGN)_v3.toml
 PLACE_DIR := $(V3_FLOW)
 EARLY_CONFIG := $(SIGNOFF_CONFIG)
-SPARE_TYPES := flow/spare_types.tcl
+SPARE_TYPES := flow/spare_types_v3.tcl
 else
 $(error RELEASE is 1.0, 1.1, 2.0, 2.1 or 3.0)
 endif
@@ -346,8 +346,12 @@ include v3.mk
 
 # Floorplan and scan targets on the placed design, and the check's refusal of a pin on the east edge.
 # Release 2.0 also holds every bus to index order, which releases 1.0 and 1.1 never had.
-PIN_ORDER_CHECK := $(if $(filter 2.0 2.1 3.0,$(RELEASE)),--pin-order)
-FLOORPLAN_CHECK_ARGS := --floorplan $(PLACE_DIR)/2_1_floorplan.def --placed $(PLACE_DIR)/4_3_place_global.def --chains $(PIN_ORDER_CHECK) \
+# Release 3.0 has its own outline, regions and pin table.
+SETTINGS_RELEASE := $(if $(filter 3.0,$(RELEASE)),3.0,$(if $(filter 2.0 2.1,$(RELEASE)),2.0,1.0))
+PIN_SECTION := $(if $(filter 3.0,$(RELEASE)),Floorplan of release 3.0,Second layout (release 2.0))
+PIN_ORDER_CHECK := $(if $(filter 2.0 2.1 3.0,$(RELEASE)),--pin-order --pin-section '$(PIN_SECTION)')
+FLOORPLAN_CHECK_ARGS := --release $(SETTINGS_RELEASE) \
+	--floorplan $(PLACE_DIR)/2_1_floorplan.def --placed $(PLACE_DIR)/4_3_place_global.def --chains $(PIN_ORDER_CHECK) \
 	--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
@@ -414,7 +418,8 @@ FINAL_NETLIST := $(VIEW_DIR)/$(DESIGN).v
 OWN_CHECKS := scan-shift reset-x-sim reset-x-sim-stitched vt-share check-grid-share check-gds-layers clock-report check-floorplan-final
 
 check-floorplan-final: $(LAYOUT_DIR)/final.def
-	python3 scripts/check_floorplan.py --floorplan $(PLACE_DIR)/2_1_floorplan.def --placed $(LAYOUT_DIR)/final.def --chains $(PIN_ORDER_CHECK) \
+	python3 scripts/check_floorplan.py --release $(SETTINGS_RELEASE) --floorplan $(PLACE_DIR)/2_1_floorplan.def \
+		--placed $(LAYOUT_DIR)/final.def --chains $(PIN_ORDER_CHECK) \
 		$(UNCHAINED_FLOPS) \
 		--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)

@@ -35,7 +35,7 @@ $(V3_FLOW)/1_synth.v: $(V3_FLOW)/1_synth.sha256
 v3-synth: $(V3_FLOW)/1_synth.v
 
 # Layout stages in build/v3/flow, by the same scripts with the settings of LAYOUT_RELEASE 3.0
-V3_PLACEMENT_INPUTS := flow/pins.tcl flow/spares.tcl flow/spare_types.tcl
+V3_PLACEMENT_INPUTS := flow/pins.tcl flow/spares.tcl flow/spare_types_v3.tcl
 $(eval $(call release_flow,$(V3_FLOW),3.0,$(V3_PLACEMENT_INPUTS)))
 
 # A patch or unit that a release names must exist: the build stops at a missing one

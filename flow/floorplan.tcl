@@ -64,9 +64,12 @@ puts $outline_report [format "die area       %10.1f um2" [expr {$die_width * $di
 puts $outline_report [format "utilization    %10.4f" $utilization]
 close $outline_report
 
-# Regions along the strip, scaled from a 392 um core
+# Regions along the strip, scaled from a 392 um core, or where the release puts them
 set west_end [expr {$core_margin + $core_width * 90.0 / 392.0}]
 set east_start [expr {$core_margin + $core_width * 282.0 / 392.0}]
+if {$region_bounds ne ""} {
+  lassign $region_bounds west_end east_start
+}
 set middle_y [expr {$core_margin + $core_height / 2.0}]
 
 # A macro in a generate loop carries its index before the instance name
@@ -136,11 +139,11 @@ set column_width 40.0
 # feed row instead, and between the fed VDD and VSS straps of the nearest feed pair, since the
 # three draw about 7 mW each.
 set tap_x [list [expr {$east_start + 4.0}] [expr {$east_start + 4.0}] [expr {$column_x + $column_width}]]
+set pair_offset [expr {$feed_origin_x + $feed_pitch / 16.0}]
 if {$tap_centres eq "middle"} {
   set tap_y [list [expr {$middle_y - $stack_pitch}] $middle_y [expr {$middle_y - $acc_height / 2.0}]]
 } else {
   set tap_y [lmap centre $tap_centres { expr {$centre - $acc_height / 2.0} }]
-  set pair_offset [expr {$feed_origin_x + $feed_pitch / 16.0}]
   set tap_x [lmap x $tap_x {
     set pair [expr {round(($x + $acc_width / 2.0 - $pair_offset) / $feed_pitch)}]
     expr {$pair_offset + $pair * $feed_pitch - $acc_width / 2.0}
@@ -153,6 +156,9 @@ put_macro *u_tap_ram_2* [lindex $tap_x 2] [lindex $tap_y 2] R0
 # Observation banks in the south-east corner, side by side about the pin channel, or stacked on
 # the last fed strap pair with their pins facing east
 set obs_x [expr {$core_right - 2 * $bank_width - $pin_channel}]
+if {$obs_pair_x ne ""} {
+  set obs_x [expr {$obs_pair_x - $bank_width / 2.0}]
+}
 put_macro *u_obs_ram_0* $obs_x $core_margin MY
 if {$obs_banks eq "side"} {
   put_macro *u_obs_ram_1* [expr {$core_right - $bank_width}] $core_margin R0

@@ -7,8 +7,9 @@ proc setting {name default} {
   return $default
 }
 
-# Release of the layout. Release 1.0 (and ECO 1 on it, release 1.1) and release 2.0, the second
-# layout of release 1.1's design, run the same stage scripts, and differ only in the settings below.
+# Release of the layout. Release 1.0 (and ECO 1 on it, release 1.1), release 2.0, the second
+# layout of release 1.1's design, and release 3.0, the derivative on its own outline, run the same
+# stage scripts, and differ only in the settings below.
 set layout_release [setting LAYOUT_RELEASE 1.0]
 set release_settings {
   1.0 {
@@ -20,6 +21,13 @@ set release_settings {
     obs_banks side
     obs_upper_centre 0
     eco_setup_margin 0
+    core_rows 458
+    core_sites 8215
+    die_area_max 57387
+    feed_rows {5.0 45.0 85.0 125.0}
+    region_bounds {}
+    obs_pair_x {}
+    spare_types_file flow/spare_types.tcl
   }
   2.0 {
     pin_plan ordered
@@ -30,6 +38,30 @@ set release_settings {
     obs_banks stacked
     obs_upper_centre 85.0
     eco_setup_margin 10
+    core_rows 458
+    core_sites 8215
+    die_area_max 57387
+    feed_rows {5.0 45.0 85.0 125.0}
+    region_bounds {}
+    obs_pair_x {}
+    spare_types_file flow/spare_types.tcl
+  }
+  3.0 {
+    pin_plan ordered
+    spare_pitch 30.0
+    m5_width 0.216
+    m7_fed_straps 3
+    tap_centres {62.0 102.0 62.0}
+    obs_banks stacked
+    obs_upper_centre 62.0
+    eco_setup_margin 10
+    core_rows 440
+    core_sites 7900
+    die_area_max 57387
+    feed_rows {22.0 62.0 102.0}
+    region_bounds {80.0 286.0}
+    obs_pair_x 372.5
+    spare_types_file flow/spare_types_v3.tcl
   }
 }
 if {![dict exists $release_settings $layout_release]} {
@@ -45,6 +77,14 @@ if {![dict exists $release_settings $layout_release]} {
 # obs_banks: observation banks side by side about their pin channel, or stacked on the last
 #   fed strap pair, the upper one centred at obs_upper_centre um
 # eco_setup_margin: setup margin in ps of the repairs on the routed layout
+# core_rows, core_sites: the outline fixed at the release's RTL freeze (specification, Floorplan)
+# die_area_max: the die area that the release's limits allow, in um2
+# feed_rows: y in um of the rows of M7 feed points
+# region_bounds: x in um where the west region ends and the east one starts, or empty for the
+#   regions scaled from a 392 um core
+# obs_pair_x: x in um of the fed strap pair that the stacked observation banks are centred on, or
+#   empty for the banks against the east pin channel
+# spare_types_file: the spare types, their counts in a group and the count that ECOs need
 # A trial may override one of them from the environment, by its name in capitals.
 dict for {name value} [dict get $release_settings $layout_release] {
   set $name [setting [string toupper $name] $value]
@@ -94,18 +134,16 @@ proc slow_libraries {} {
   return $files
 }
 
-# Floorplan: the outline fixed at RTL freeze (specification, Floorplan). 458 rows of 0.27 um
-# and 8,215 sites of 0.054 um give a core of 443.61 x 123.66 um; with 2.16 um on every side the
-# die is 447.93 x 127.98 um, 3.500:1 and 57,326 um2, and the synthesized cells and macros fill
-# 50.0% of the core.
-set core_rows 458
-set core_sites 8215
+# Floorplan: the outline is fixed in rows and sites at each release's RTL freeze. Release 1.0's
+# 458 rows of 0.27 um and 8,215 sites of 0.054 um give a core of 443.61 x 123.66 um; with 2.16 um
+# on every side the die is 447.93 x 127.98 um, 3.500:1 and 57,326 um2, and the synthesized cells
+# and macros fill 50.0% of the core. Release 2.0 keeps it. Release 3.0's is derived in the
+# specification (Floorplan).
 set row_height 0.27
 set site_width 0.054
 set core_margin 2.16
 set die_aspect 3.5
 set die_aspect_band 0.01
-set die_area_max 57387
 set core_utilization 0.50
 set core_utilization_band 0.005
 # Stacked macros step by whole multiples of 8 rows

@@ -1,5 +1,5 @@
 # Spare cell groups for metal-only ECOs
-source flow/spare_types.tcl
+source $spare_types_file
 set db [ord::get_db]
 
 # The groups are placed at legal sites and set FIRM, so the timing-driven placement, legalization

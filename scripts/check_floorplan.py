@@ -46,12 +46,28 @@ BESIDE = {
 }
 
 
-def read_settings(path):
+def read_settings(path, release):
+    """Plain settings, with the release's own entries of release_settings over them."""
     settings = {}
-    for line in open(path):
+    lines = open(path).read().splitlines()
+    for line in lines:
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
+    found = False
+    inside = False
+    for line in lines:
+        if re.fullmatch(r"  " + re.escape(release) + r" \{", line):
+            inside = found = True
+        elif inside and line == "  }":
+            inside = False
+        elif inside:
+            match = re.fullmatch(r"    (\w+) (.+)", line)
+            if not match:
+                raise ValueError(f"{path}: release {release} setting not read: {line!r}")
+            settings[match.group(1)] = match.group(2)
+    if not found:
+        raise ValueError(f"{path} has no settings of release {release}")
     return settings
 
 
@@ -357,14 +373,19 @@ def check_pin_order(layout, checker):
                                                      f"the widest gap between its bits ({widest:.2f} um)")
 
 
-def read_pin_table(path):
-    """Edge and x range of each interface from the specification's pin table, whose values are
-    rounded to their last digit."""
+def read_pin_table(path, section):
+    """Edge and x range of each interface from the first pin table of the specification's section,
+    whose values are rounded to their last digit."""
     try:
         lines = open(path).read().splitlines()
     except (OSError, UnicodeDecodeError) as error:
         raise ValueError(f"cannot read {path}: {error}")
+    if section not in lines:
+        raise ValueError(f"{path} has no section titled '{section}'")
+    first = lines.index(section)
     for index, line in enumerate(lines[:-2]):
+        if index < first:
+            continue
         header = lines[index + 1].split()
         if not BORDER.fullmatch(line) or header[:2] != ["interface", "edge"] or "x range" not in lines[index + 1]:
             continue
@@ -521,17 +542,20 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of a placed stage")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--release", default="1.0", help="release whose layout settings apply")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--chains", action="store_true", help="the placed DEF has stitched chains")
     parser.add_argument("--pin-order", action="store_true",
                         help="every bus in index order from bit 0 at the west end, single pins beside their bus")
+    parser.add_argument("--pin-section", default="Second layout (release 2.0)",
+                        help="title of the section whose pin table holds the release's ranges")
     parser.add_argument("--pin-table", default="doc/specification.rst",
                         help="document whose pin table gives each interface's edge and x range, with --pin-order")
     parser.add_argument("--unchained", action="append", default=[],
                         help="pattern of a flop that a frozen release leaves off the chains")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    settings = read_settings(arguments.settings, arguments.release)
     sizes, blocks = read_cell_sizes(arguments.lef)
     checker = Checker()
     utilization, core_area = check_floorplan(Def(arguments.floorplan), sizes, blocks, settings, checker)
@@ -540,7 +564,7 @@ def main():
     if arguments.pin_order:
         check_pin_order(placed, checker)
         try:
-            check_pin_ranges(placed, read_pin_table(arguments.pin_table), checker)
+            check_pin_ranges(placed, read_pin_table(arguments.pin_table, arguments.pin_section), checker)
         except ValueError as error:
             checker.expect(False, f"pin ranges not checked: {error}")
     spare_area = check_spares(placed, sizes, settings, utilization, core_area, checker)

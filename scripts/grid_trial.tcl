@@ -86,10 +86,33 @@ close $table
 # The solver turns power into current at the supply voltage, so that goes first.
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0.0
+# A database of another synthesis shares only the macros' names with the table. With
+# TRIAL_POWER_BY_UNIT, each of its cells takes the mean power of a cell of its unit in the table.
+set by_unit [setting TRIAL_POWER_BY_UNIT 0]
+set unit_sum {}
+set unit_count {}
+dict for {name total} $watts {
+  if {![regexp {^(u_[a-z_]+)/} $name -> unit]} {
+    set unit top
+  }
+  if {![dict exists $unit_sum $unit]} {
+    dict set unit_sum $unit 0.0
+  }
+  dict incr unit_count $unit
+  dict set unit_sum $unit [expr {[dict get $unit_sum $unit] + $total}]
+}
 set placed_watts 0.0
 set missing 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $watts $name] && $by_unit && ![string match FILLER* $master_name] \
+      && ![string match TAPCELL* $master_name] && ![[$inst getMaster] isBlock]} {
+    if {![regexp {^(u_[a-z_]+)/} $name -> unit] || ![dict exists $unit_count $unit]} {
+      set unit top
+    }
+    dict set watts $name [expr {[dict get $unit_sum $unit] / [dict get $unit_count $unit]}]
+  }
   if {[dict exists $watts $name]} {
     set_pdnsim_inst_power -inst [$inst getName] -power [dict get $watts $name]
     set placed_watts [expr {$placed_watts + [dict get $watts $name]}]
@@ -99,7 +122,7 @@ foreach inst [$block getInsts] {
 }
 set table_watts [tcl::mathop::+ {*}[dict values $watts]]
 
-# Feed points: VDD at x = 10 + 40i um and VSS 5 um east of it, on the rows y = 5, 45, 85 and 125 um.
+# Feed points: VDD at x = 10 + 40i um and VSS 5 um east of it, on the release's feed rows.
 # The solver feeds a net over its pins, so the strap pins become wires and the feed points the pins.
 set die [$block getDieArea]
 set feed_size [ord::microns_to_dbu 0.544]
@@ -119,7 +142,7 @@ foreach {name first_x} [list VDD $feed_origin_x VSS [expr {$feed_origin_x + $fee
   set feed [odb::dbBPin_create $port]
   set m7 [$tech findLayer M7]
   for {set x $first_x} {[ord::microns_to_dbu $x] < [$die xMax]} {set x [expr {$x + $feed_pitch}]} {
-    foreach y {5.0 45.0 85.0 125.0} {
+    foreach y $feed_rows {
       set cx [ord::microns_to_dbu $x]
       set cy [ord::microns_to_dbu $y]
       odb::dbBox_create $feed $m7 [expr {$cx - $feed_size / 2}] [expr {$cy - $feed_size / 2}] \
