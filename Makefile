@@ -344,6 +344,9 @@ include eco.mk
 # Release 3.0
 include v3.mk
 
+# Unit benches of release 3.0's changed units and of the sequencer's discard
+include tools/units.mk
+
 # Floorplan and scan targets on the placed design, and the check's refusal of a pin on the east edge.
 # Release 2.0 also holds every bus to index order, which releases 1.0 and 1.1 never had.
 # Release 3.0 has its own outline, regions and pin table.
@@ -473,7 +476,7 @@ test-drop-map:
 	done
 
 # What CI runs
-test: signoff-design model-test test-eco-scripts test-eco2-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports test-spare-mix \
+test: signoff-design model-test units test-patch-list test-eco-scripts test-eco2-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports test-spare-mix \
 	test-drop-map ci-flow check-floorplan equivalence early
 
 clean-flow:

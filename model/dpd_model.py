@@ -434,6 +434,54 @@ def update_bin(entry, f, secant, secant_valid, config):
     return STEP_SECANT, e, f_new
 
 
+# Radix-4 divider of the update, digit by digit
+
+E_DIVIDER = {"dividend": 26, "divisor": 11, "quotient": 16}
+SHARED_DIVIDER = {"dividend": 47, "divisor": 33, "quotient": 24}
+E_STEPS = 8
+R_STEPS = 12
+
+
+def divide_radix4(dividend, divisor, steps, widths):
+    """(quotient, overflow) of the divider after steps digits.
+
+    The dividend's bits above the quotient width are the first remainder, and overflow
+    compares them with the divisor. Each step brings down the next two bits below them.
+    """
+    assert 0 <= dividend < 1 << widths["dividend"] and 0 < divisor < 1 << widths["divisor"]
+    split = widths["quotient"]
+    remainder = (dividend >> split) & ((1 << widths["divisor"]) - 1)
+    overflow = 1 if dividend >> split >= divisor else 0
+    low = dividend & ((1 << split) - 1)
+    quotient = 0
+    for _ in range(steps):
+        partial = (remainder << 2) | (low >> (split - 2))
+        low = (low << 2) & ((1 << split) - 1)
+        digit = min(3, partial // divisor)
+        remainder = (partial - digit * divisor) & ((1 << widths["divisor"]) - 1)
+        quotient = ((quotient << 2) | digit) & ((1 << split) - 1)
+    return quotient, overflow
+
+
+def signed_quotient(negative, overflow, magnitude, bits):
+    """A quotient magnitude with its sign, saturated to bits."""
+    top = 1 << (bits - 1)
+    if not negative:
+        return top - 1 if overflow or magnitude >= top else magnitude
+    return -top if overflow or magnitude > top else -magnitude
+
+
+def mean_residual_shared(acc, count):
+    """(e, overflow) of one lane of e = acc / count on the shared divider of release 3.0.
+
+    The dividend is {13'b0, |acc|, 8'b0}, so eight steps leave e in quotient[15:0] and the
+    overflow flag reads |acc|[25:16] >= count, as the dedicated divider of release 2.1 does.
+    """
+    magnitude = abs(acc)
+    quotient, overflow = divide_radix4(magnitude << 8, count, E_STEPS, SHARED_DIVIDER)
+    return signed_quotient(acc < 0, overflow, quotient & 0xFFFF, 16), overflow
+
+
 def update_stage(acc, snapshot, secant_words, secant_valid, config):
     """Per (tap, bin): step kind, e and F_new, plus the new secant words and valid bits."""
     steps = [[STEP_NONE] * BINS for _ in range(TAPS)]

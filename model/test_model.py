@@ -279,6 +279,67 @@ class UpdateTest(unittest.TestCase):
         self.assertEqual(tables.active_coefficient(1, 8), (0, 0))
 
 
+class SharedDividerTest(unittest.TestCase):
+
+    COUNTS = (1, 2, 1024)
+
+    def closed_form(self, acc, count):
+        """e and the overflow flag as release 2.1 computes them."""
+        e = model.saturate(model.divide_trunc(acc, count), 16)
+        return e, 1 if abs(acc) >> 16 >= count else 0
+
+    def accumulators(self, count):
+        # |acc| has 26 bits, so at a count of 1,024 count x 2^16 does not fit and
+        # count x 2^16 - 1 is the largest magnitude
+        values = [0, count * 65536 - 1, count * 65536, 1 << 25, (1 << 25) - 1]
+        return [sign * value for value in values if value < 1 << 26 for sign in (1, -1)]
+
+    def test_e_and_overflow_at_the_edges(self):
+        for count in self.COUNTS:
+            for acc in self.accumulators(count):
+                with self.subTest(acc=acc, count=count):
+                    self.assertEqual(model.mean_residual_shared(acc, count), self.closed_form(acc, count))
+
+    def test_edges_land_either_side_of_the_overflow(self):
+        self.assertEqual(model.mean_residual_shared(65535, 1), (32767, 0))
+        self.assertEqual(model.mean_residual_shared(65536, 1), (32767, 1))
+        self.assertEqual(model.mean_residual_shared(-131071, 2), (-32768, 0))
+        self.assertEqual(model.mean_residual_shared(-131072, 2), (-32768, 1))
+        self.assertEqual(model.mean_residual_shared(-(1 << 25), 1024), (-32768, 0))
+
+    def test_release_21_divider_agrees(self):
+        rng = random.Random(31)
+        cases = [(acc, count) for count in self.COUNTS for acc in self.accumulators(count)]
+        cases += [(rng.randint(-(1 << 25), (1 << 25) - 1), rng.randint(1, 1024)) for _ in range(2000)]
+        for acc, count in cases:
+            shared = model.divide_radix4(abs(acc) << 8, count, model.E_STEPS, model.SHARED_DIVIDER)
+            dedicated = model.divide_radix4(abs(acc), count, model.E_STEPS, model.E_DIVIDER)
+            # Past an overflow the digits are not used, and the remainder widths differ
+            self.assertEqual(shared[1], dedicated[1], (acc, count))
+            if not shared[1]:
+                self.assertEqual(shared[0], dedicated[0], (acc, count))
+            self.assertEqual(model.mean_residual_shared(acc, count), self.closed_form(acc, count), (acc, count))
+
+    def test_design_review_case(self):
+        # The count alone, with |acc| zero-extended, brings down the wrong bits
+        self.assertEqual(model.divide_radix4(1000, 1, model.E_STEPS, model.SHARED_DIVIDER), (3, 0))
+        self.assertEqual(model.divide_radix4(1 << 20, 1, model.E_STEPS, model.SHARED_DIVIDER), (0x1000, 0))
+        self.assertEqual(model.mean_residual_shared(1000, 1), (1000, 0))
+        self.assertEqual(model.mean_residual_shared(1 << 20, 1), (32767, 1))
+
+    def test_secant_ratio_in_twelve_steps(self):
+        rng = random.Random(32)
+        for _ in range(500):
+            numerator = rng.getrandbits(rng.randint(1, 33))
+            distance = rng.randint(1, (1 << rng.randint(1, 33)) - 1)
+            quotient, overflow = model.divide_radix4(numerator << 14, distance, model.R_STEPS,
+                                                     model.SHARED_DIVIDER)
+            exact = (numerator << 14) // distance
+            self.assertEqual(overflow, 1 if exact >= 1 << 24 else 0)
+            if not overflow:
+                self.assertEqual(quotient, exact)
+
+
 class CaptureCheckTest(unittest.TestCase):
 
     # START in cycle 0 and the capture strobe in cycle STROBE
