@@ -6,7 +6,7 @@
 # patch and unit is named here, so a missing one stops the build.
 
 V3_PATCHES := $(ECO2_PATCHES)
-V3_UNITS := $(addprefix v3/rtl/,residual.sv update.sv)
+V3_UNITS := $(addprefix v3/rtl/,align.sv residual.sv update.sv divider_radix4.sv dolerite_dpd.sv)
 V3_BENCH_PATCH := v3/bench.patch
 V3_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(V3_SRC)/design.json"))["files"]))')
 

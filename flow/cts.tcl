@@ -141,7 +141,7 @@ set hold_margin 15
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use {HB*_ASAP7_75t_*}
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[expr {$hold_missed_only ? {-hold_missed_only} : {}}]
 detailed_placement
 check_placement
 

@@ -44,7 +44,7 @@ buffer_ports -inputs -outputs
 # The margin is 10 ps because sign-off's own extraction read the fast corner's shift hold
 # about 6 ps worse than this stage did, and a 5 ps margin left one scan input 1.2 ps short.
 unset_dont_use {HB*_ASAP7_75t_*}
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}[expr {$hold_missed_only ? {-hold_missed_only} : {}}]
 set_dont_use {HB*_ASAP7_75t_*}
 
 # Functional mode from here on

@@ -159,12 +159,14 @@ set obs_x [expr {$core_right - 2 * $bank_width - $pin_channel}]
 if {$obs_pair_x ne ""} {
   set obs_x [expr {$obs_pair_x - $bank_width / 2.0}]
 }
-put_macro *u_obs_ram_0* $obs_x $core_margin MY
 if {$obs_banks eq "side"} {
+  put_macro *u_obs_ram_0* $obs_x $core_margin MY
   put_macro *u_obs_ram_1* [expr {$core_right - $bank_width}] $core_margin R0
 } else {
   set obs_height 42.0
-  put_macro *u_obs_ram_1* $obs_x [expr {$obs_upper_centre - $obs_height / 2.0}] MY
+  set obs_upper [expr {$obs_lower eq "u_obs_ram_0" ? "u_obs_ram_1" : "u_obs_ram_0"}]
+  put_macro *$obs_lower* $obs_x $core_margin MY
+  put_macro *$obs_upper* $obs_x [expr {$obs_upper_centre - $obs_height / 2.0}] MY
 }
 
 # Halos and keep-outs

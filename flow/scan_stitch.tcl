@@ -36,6 +36,16 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Clock gate in front of a flop, or its clock port if none
+proc clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [clock_port $net]
+}
+
 # Scan flops by domain
 set domains {}
 foreach inst [$block getInsts] {
@@ -48,7 +58,7 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] has no clock port behind its clock pin"
   }
   lassign [centre $inst] x y
-  dict lappend domains $domain [list $inst $x $y]
+  dict lappend domains $domain [list $inst $x $y [clock_gate [[$inst findITerm CLK] getNet]]]
 }
 
 # Chains per domain: each domain gets the least it needs, and the spare chains go where
@@ -137,6 +147,10 @@ proc can_end_chain {inst need_reset} {
 
 # Each domain is cut into vertical strips of equal flop count. A chain runs down the west
 # half of its strip and back up the east half, so it starts and ends near the north pins.
+# With chain_order gate_runs the flops of each clock gate form one such run within the strip,
+# the largest first. Neighbours behind different gates hang on trees that are balanced apart
+# and share only the root, so their hold checks carry the skew between the trees, and most of
+# release 2.0's scan hold buffers stood on such links.
 set chains {}
 dict for {domain flops} $domains {
   set count [dict get $chain_counts $domain]
@@ -147,10 +161,33 @@ dict for {domain flops} $domains {
     set first [expr {$strip * $total / $count}]
     set last [expr {($strip + 1) * $total / $count - 1}]
     set members [lrange $flops $first $last]
-    set half [expr {[llength $members] / 2}]
-    set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
-    set up [lsort -integer -increasing -index 2 [lrange $members $half end]]
-    lappend orders [lmap flop [concat $down $up] { lindex $flop 0 }]
+    if {$chain_order eq "strips"} {
+      set half [expr {[llength $members] / 2}]
+      set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
+      set up [lsort -integer -increasing -index 2 [lrange $members $half end]]
+      lappend orders [lmap flop [concat $down $up] { lindex $flop 0 }]
+      continue
+    }
+    set middle [lindex [lsort -integer -index 1 $members] [expr {[llength $members] / 2}] 1]
+    set runs {}
+    foreach flop $members {
+      dict lappend runs [lindex $flop 3] $flop
+    }
+    set order {}
+    set sizes [lmap gate [dict keys $runs] { list [llength [dict get $runs $gate]] $gate }]
+    foreach entry [lsort -integer -decreasing -index 0 $sizes] {
+      set west {}
+      set east {}
+      foreach flop [dict get $runs [lindex $entry 1]] {
+        if {[lindex $flop 1] < $middle} {
+          lappend west $flop
+        } else {
+          lappend east $flop
+        }
+      }
+      lappend order {*}[lsort -integer -decreasing -index 2 $west] {*}[lsort -integer -increasing -index 2 $east]
+    }
+    lappend orders [lmap flop $order { lindex $flop 0 }]
   }
 
   # A strip without a flop that has a reset takes the nearest one from a strip that has

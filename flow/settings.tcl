@@ -28,6 +28,10 @@ set release_settings {
     region_bounds {}
     obs_pair_x {}
     spare_types_file flow/spare_types.tcl
+    chain_order strips
+    hold_missed_only 0
+    place_keep_buffers 1
+    obs_lower u_obs_ram_0
   }
   2.0 {
     pin_plan ordered
@@ -45,6 +49,10 @@ set release_settings {
     region_bounds {}
     obs_pair_x {}
     spare_types_file flow/spare_types.tcl
+    chain_order strips
+    hold_missed_only 0
+    place_keep_buffers 1
+    obs_lower u_obs_ram_0
   }
   3.0 {
     pin_plan ordered
@@ -53,15 +61,19 @@ set release_settings {
     m7_fed_straps 3
     tap_centres {62.0 102.0 62.0}
     obs_banks stacked
-    obs_upper_centre 62.0
+    obs_upper_centre 67.4
     eco_setup_margin 10
-    core_rows 440
-    core_sites 7900
+    core_rows 442
+    core_sites 7935
     die_area_max 57387
     feed_rows {22.0 62.0 102.0}
     region_bounds {80.0 286.0}
     obs_pair_x 372.5
     spare_types_file flow/spare_types_v3.tcl
+    chain_order gate_runs
+    hold_missed_only 1
+    place_keep_buffers 0
+    obs_lower u_obs_ram_1
   }
 }
 if {![dict exists $release_settings $layout_release]} {
@@ -75,7 +87,7 @@ if {![dict exists $release_settings $layout_release]} {
 # m7_fed_straps: straps in each fed M7 strap of a net, the bundle that takes the feed point
 # tap_centres: y in um of the centres of the three tap tables, or middle for release 1.0's stack
 # obs_banks: observation banks side by side about their pin channel, or stacked on the last
-#   fed strap pair, the upper one centred at obs_upper_centre um
+#   fed strap pair, obs_lower on the south edge and the other centred at obs_upper_centre um
 # eco_setup_margin: setup margin in ps of the repairs on the routed layout
 # core_rows, core_sites: the outline fixed at the release's RTL freeze (specification, Floorplan)
 # die_area_max: the die area that the release's limits allow, in um2
@@ -85,6 +97,11 @@ if {![dict exists $release_settings $layout_release]} {
 # obs_pair_x: x in um of the fed strap pair that the stacked observation banks are centred on, or
 #   empty for the banks against the east pin channel
 # spare_types_file: the spare types, their counts in a group and the count that ECOs need
+# chain_order: strips runs each chain down and up its strip; gate_runs does the same for the
+#   flops of one clock gate at a time, so that fewer neighbours hang on different gate trees
+# hold_missed_only: 1 repairs hold only at ends under the margin, 0 also pads ends above it
+# place_keep_buffers: 0 leaves buffering to the repair stage, 1 keeps the timing-driven
+#   placement's own buffers
 # A trial may override one of them from the environment, by its name in capitals.
 dict for {name value} [dict get $release_settings $layout_release] {
   set $name [setting [string toupper $name] $value]
