@@ -12,12 +12,15 @@ V3_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 
 .PHONY: v3-source v3-design v3-synth
 
-$(V3_SRC).sha256: $(ECO_SOURCES) $(V3_PATCHES) $(V3_UNITS) $(V3_BENCH_PATCH) scripts/eco_source.py FORCE
+# V3_FAULT names a planted fault that sign-off's fault check applies last (signoff/dolerite_dpd_v3.toml)
+V3_FAULT ?=
+
+$(V3_SRC).sha256: $(ECO_SOURCES) $(V3_PATCHES) $(V3_UNITS) $(V3_BENCH_PATCH) $(V3_FAULT) scripts/eco_source.py FORCE
 	$(call stamp)
 
 $(V3_SRC)/design.json: $(V3_SRC).sha256
 	python3 scripts/eco_source.py --out $(V3_SRC) --overlay v3 $(addprefix --unit ,$(V3_UNITS)) \
-		--then $(V3_BENCH_PATCH) $(V3_PATCHES)
+		--then $(V3_BENCH_PATCH) $(addprefix --then ,$(V3_FAULT)) $(V3_PATCHES)
 
 v3-source: $(V3_SRC)/design.json
 

@@ -59,13 +59,13 @@ set release_settings {
     spare_pitch 30.0
     m5_width 0.216
     m7_fed_straps 3
-    tap_centres {62.0 102.0 62.0}
+    tap_centres {62.0 22.0 62.0}
     obs_banks stacked
     obs_upper_centre 67.4
     eco_setup_margin 10
-    core_rows 442
-    core_sites 7935
-    die_area_max 57387
+    core_rows 443
+    core_sites 7953
+    die_area_max 53759
     feed_rows {22.0 62.0 102.0}
     region_bounds {80.0 286.0}
     obs_pair_x 372.5

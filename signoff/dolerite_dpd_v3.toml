@@ -25,10 +25,18 @@ max = 2.0
 figure = "placed_cells"
 max = 93000
 
-# Die area of the outline fixed at release 3.0's RTL freeze (specification, Floorplan)
+# Die area of the outline fixed at release 3.0's RTL freeze, 433.78 x 123.93 um (specification,
+# Floorplan of release 3.0)
 [[goal]]
 figure = "die_area_um2"
-max = 57387
+max = 53759
+
+# A raw decode of CTRL[9] at the pending bits (the design review, DR-26 and DR-29): the swap run's
+# discards during the update must catch it
+[[fault]]
+name = "raw_discard_decode"
+build = "make v3-source V3_FAULT=tests/cases/v3_raw_discard.patch"
+fails = "bench"
 
 [[mode]]
 name = "func"
@@ -90,21 +98,20 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# Supply feed points on the M7 straps, one of each net every 40 um in both directions. The straps
-# stand every 10 um, VDD at x = 10 + 10k and VSS at x = 15 + 10k, from y = 2.15 to 125.83 um, and
-# each fed strap is a bundle of three, 1.28 um apart, centred on its feed points.
+# Supply feed points on the M7 straps, one of each net every 40 um in x on three rows 40 um apart,
+# so that every point of the core lies within 22 um of a row. The straps stand every 10 um, VDD at
+# x = 10 + 10k and VSS at x = 15 + 10k, and each fed strap is a bundle of three, 1.28 um apart,
+# centred on its feed points.
 [power]
 sources.VDD = [
-  ["M7", 10.0, 5.0], ["M7", 50.0, 5.0], ["M7", 90.0, 5.0], ["M7", 130.0, 5.0], ["M7", 170.0, 5.0], ["M7", 210.0, 5.0], ["M7", 250.0, 5.0], ["M7", 290.0, 5.0], ["M7", 330.0, 5.0], ["M7", 370.0, 5.0], ["M7", 410.0, 5.0],
-  ["M7", 10.0, 45.0], ["M7", 50.0, 45.0], ["M7", 90.0, 45.0], ["M7", 130.0, 45.0], ["M7", 170.0, 45.0], ["M7", 210.0, 45.0], ["M7", 250.0, 45.0], ["M7", 290.0, 45.0], ["M7", 330.0, 45.0], ["M7", 370.0, 45.0], ["M7", 410.0, 45.0],
-  ["M7", 10.0, 85.0], ["M7", 50.0, 85.0], ["M7", 90.0, 85.0], ["M7", 130.0, 85.0], ["M7", 170.0, 85.0], ["M7", 210.0, 85.0], ["M7", 250.0, 85.0], ["M7", 290.0, 85.0], ["M7", 330.0, 85.0], ["M7", 370.0, 85.0], ["M7", 410.0, 85.0],
-  ["M7", 10.0, 125.0], ["M7", 50.0, 125.0], ["M7", 90.0, 125.0], ["M7", 130.0, 125.0], ["M7", 170.0, 125.0], ["M7", 210.0, 125.0], ["M7", 250.0, 125.0], ["M7", 290.0, 125.0], ["M7", 330.0, 125.0], ["M7", 370.0, 125.0], ["M7", 410.0, 125.0],
+  ["M7", 10.0, 22.0], ["M7", 50.0, 22.0], ["M7", 90.0, 22.0], ["M7", 130.0, 22.0], ["M7", 170.0, 22.0], ["M7", 210.0, 22.0], ["M7", 250.0, 22.0], ["M7", 290.0, 22.0], ["M7", 330.0, 22.0], ["M7", 370.0, 22.0], ["M7", 410.0, 22.0],
+  ["M7", 10.0, 62.0], ["M7", 50.0, 62.0], ["M7", 90.0, 62.0], ["M7", 130.0, 62.0], ["M7", 170.0, 62.0], ["M7", 210.0, 62.0], ["M7", 250.0, 62.0], ["M7", 290.0, 62.0], ["M7", 330.0, 62.0], ["M7", 370.0, 62.0], ["M7", 410.0, 62.0],
+  ["M7", 10.0, 102.0], ["M7", 50.0, 102.0], ["M7", 90.0, 102.0], ["M7", 130.0, 102.0], ["M7", 170.0, 102.0], ["M7", 210.0, 102.0], ["M7", 250.0, 102.0], ["M7", 290.0, 102.0], ["M7", 330.0, 102.0], ["M7", 370.0, 102.0], ["M7", 410.0, 102.0],
 ]
 sources.VSS = [
-  ["M7", 15.0, 5.0], ["M7", 55.0, 5.0], ["M7", 95.0, 5.0], ["M7", 135.0, 5.0], ["M7", 175.0, 5.0], ["M7", 215.0, 5.0], ["M7", 255.0, 5.0], ["M7", 295.0, 5.0], ["M7", 335.0, 5.0], ["M7", 375.0, 5.0], ["M7", 415.0, 5.0],
-  ["M7", 15.0, 45.0], ["M7", 55.0, 45.0], ["M7", 95.0, 45.0], ["M7", 135.0, 45.0], ["M7", 175.0, 45.0], ["M7", 215.0, 45.0], ["M7", 255.0, 45.0], ["M7", 295.0, 45.0], ["M7", 335.0, 45.0], ["M7", 375.0, 45.0], ["M7", 415.0, 45.0],
-  ["M7", 15.0, 85.0], ["M7", 55.0, 85.0], ["M7", 95.0, 85.0], ["M7", 135.0, 85.0], ["M7", 175.0, 85.0], ["M7", 215.0, 85.0], ["M7", 255.0, 85.0], ["M7", 295.0, 85.0], ["M7", 335.0, 85.0], ["M7", 375.0, 85.0], ["M7", 415.0, 85.0],
-  ["M7", 15.0, 125.0], ["M7", 55.0, 125.0], ["M7", 95.0, 125.0], ["M7", 135.0, 125.0], ["M7", 175.0, 125.0], ["M7", 215.0, 125.0], ["M7", 255.0, 125.0], ["M7", 295.0, 125.0], ["M7", 335.0, 125.0], ["M7", 375.0, 125.0], ["M7", 415.0, 125.0],
+  ["M7", 15.0, 22.0], ["M7", 55.0, 22.0], ["M7", 95.0, 22.0], ["M7", 135.0, 22.0], ["M7", 175.0, 22.0], ["M7", 215.0, 22.0], ["M7", 255.0, 22.0], ["M7", 295.0, 22.0], ["M7", 335.0, 22.0], ["M7", 375.0, 22.0], ["M7", 415.0, 22.0],
+  ["M7", 15.0, 62.0], ["M7", 55.0, 62.0], ["M7", 95.0, 62.0], ["M7", 135.0, 62.0], ["M7", 175.0, 62.0], ["M7", 215.0, 62.0], ["M7", 255.0, 62.0], ["M7", 295.0, 62.0], ["M7", 335.0, 62.0], ["M7", 375.0, 62.0], ["M7", 415.0, 62.0],
+  ["M7", 15.0, 102.0], ["M7", 55.0, 102.0], ["M7", 95.0, 102.0], ["M7", 135.0, 102.0], ["M7", 175.0, 102.0], ["M7", 215.0, 102.0], ["M7", 255.0, 102.0], ["M7", 295.0, 102.0], ["M7", 335.0, 102.0], ["M7", 375.0, 102.0], ["M7", 415.0, 102.0],
 ]
 
 # Scan is stitched in the layout
