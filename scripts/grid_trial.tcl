@@ -86,6 +86,8 @@ close $table
 # The solver turns power into current at the supply voltage, so that goes first.
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0.0
+set table_watts [tcl::mathop::+ {*}[dict values $watts]]
+
 # A database of another synthesis shares only the macros' names with the table. With
 # TRIAL_POWER_BY_UNIT, each of its cells takes the mean power of a cell of its unit in the table.
 set by_unit [setting TRIAL_POWER_BY_UNIT 0]
@@ -120,7 +122,6 @@ foreach inst [$block getInsts] {
     incr missing
   }
 }
-set table_watts [tcl::mathop::+ {*}[dict values $watts]]
 
 # Feed points: VDD at x = 10 + 40i um and VSS 5 um east of it, on the release's feed rows.
 # The solver feeds a net over its pins, so the strap pins become wires and the feed points the pins.

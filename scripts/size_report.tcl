@@ -95,7 +95,7 @@ set kinds [dict create \
     clock_leaf  {{clock leaf buffers}   {^clock_leaf_[0-9]+$}              {*}                        {clock tree}} \
     hold        {{hold buffers}         {^hold[0-9]+$}                     {*}                        {clock tree, ECO}} \
     port        {{port buffers}         {^(input|output)[0-9]+$}           {*}                        {ECO}} \
-    repair      {{repair buffers}       {^(rebuffer|load_slew)[0-9]+$}     {*}                        {placement, repair, clock tree, ECO}} \
+    repair      {{repair buffers}       {^(rebuffer|load_slew|max_cap)[0-9]+$} {*}                    {placement, repair, clock tree, ECO}} \
     remap       {{restructured gates}   {^remap[0-9]+$}                    {*}                        {repair, ECO}} \
     synthesized {{synthesized cells}    {^_[0-9]+_$|\$_[A-Z0-9]+(_[A-Z0-9]+)*_$|\.u_icg$} {*}         {synthesis}} \
     tie         {{tie cells}            {_[0-9]+$}                         {TIEHI* TIELO*}            {repair}} \
@@ -375,9 +375,9 @@ if {$spares_file ne ""} {
             fail "$used_file names [dict size $used_spares] spares, $def_file places [tcl::mathop::+ {*}[dict values $used_found]] of them"
         }
         lappend lines "" "Spares used by the ECO of $used_file: [join [lmap {type n} $used_found { string cat $n " " $type }] {, }]"
-        lappend lines "" "Free spares within $spare_reach um of each unit, against $spare_margin x ECO 1's remap count"
+        lappend lines "" "Free spares within $spare_reach um of each unit, against $spare_margin x the ECOs' remap count"
     } else {
-        lappend lines "" "Spares within $spare_reach um of each unit, against $spare_margin x ECO 1's remap count"
+        lappend lines "" "Spares within $spare_reach um of each unit, against $spare_margin x the ECOs' remap count"
     }
     set row "%-15s %6s[string repeat { %6s} [llength $needed_types]]"
     lappend lines [format $row unit groups {*}$needed_types]
