@@ -287,3 +287,76 @@ way before its first script. Its findings and the runs that cover them:
        AND2, which it reaches through the AND2's rst_n input.
      - the ECO's map and net report (each changed net's length, layers and slack at SS and
        FF) and the frozen check holding V4 to M7, in run r19
+
+Review of release 3.0
+=====================
+
+The plan for release 3.0, a derivative with release 2.1's function, less logic and a
+smaller outline, was reviewed in the same way before its first script, from the plan, the
+specification, the RTL of the residual, the update, align, the sequencer and the reference
+capture, the locked testbench and the make files. The cycle budget, the bit-exactness of the
+per-tap sums, the divider's use in time, the cell estimate, the overlap fallback, each reset
+alone, the macros in a core of about 119 um, the chains, the pins and the CI time were
+worked through and found sound. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-28
+     - The smaller die loses the top row of feed points. A die about 124 um high has no room
+       for the row at y = 125 um, so the top 37 um of the core, with the upper halves of the
+       eight banks and the north end of the forward path, is fed from one side, with about
+       three times the lateral drop.
+     - high
+     - Three feed rows placed anew at y = 22, 62 and 102 um on the 40 um pitch, so that
+       every point lies within 22 um of a row. The tap tables and u_obs_ram_1 are centred on
+       rows, and the drop was solved with the grid trial on placed databases before the
+       outline was frozen.
+     - grid trials of run r20 (specification, Feed rows and drop of release 3.0), which
+       moved u_tap_ram_1 to the south row; sign-off's drop with its map, at most 2.0% per
+       rail, in run r20 and the release run
+   * - DR-29
+     - The locked testbench's update cases land in the new residual passes. ECO 2's discards
+       at about +48,800 and +49,800 cycles and ECO 1's ENABLE low at +50,000 fall in passes
+       1 and 2, while release 3.0's update starts at about +50,550, so a raw CTRL[9] decode
+       at the pending bits passes the bench, and no case resets the core in a later pass.
+     - medium
+     - Release 3.0's own bench patch after the two locked ones, written from the
+       specification apart from the RTL: discards inside the update, a core reset, a
+       DISCARD and an ENABLE change in passes 1 and 2. Only a core reset ends an iteration
+       inside a pass.
+     - ``v3/bench.patch`` (verification, Release 3.0), and the planted fault
+       ``tests/cases/v3_raw_discard.patch``, which passes the locked bench and fails the
+       swap run with the new cases, in sign-off's fault check
+   * - DR-30
+     - ECO 2's bench patch was not locked, and make skipped it when it was absent: eco.mk
+       took it through a wildcard, so an edited or deleted patch passed the lock and dropped
+       the discard runs.
+     - low
+     - The patch is locked with the testbench, and make names every patch and unit that a
+       release applies.
+     - ``signoff lock`` on the locked patches; ``make test-patch-list`` (CI) stops the
+       build on a missing ``eco/04_bench.patch``
+   * - DR-31
+     - The shared divider with a step count alone gives a wrong e and no overflow. It splits
+       the dividend at bit 24, so with |acc| zero-extended and 8 steps, acc = 1,000 and
+       count = 1 give 3, and acc = 2^20 with count = 1 gives 0x1000 without overflow.
+     - low
+     - e's dividend is {13'b0, |acc|, 8'b0}, the count widened to 33 bits, 8 steps, e in
+       quotient[15:0], so overflow reads |acc|[25:16] >= count as before.
+     - the model's SharedDividerTest and ``unit_divider_tb.sv`` at acc = 0, count x 2^16 - 1
+       and count x 2^16 for counts of 1, 2 and 1,024 (``make units``, CI)
+   * - DR-32
+     - The flow-added cells were classed with release 1.0's figures. Those classes sum to
+       10,161 (run r13), against release 2.0's 10,861 added cells, so 700 had no class.
+     - low
+     - The classes are taken from release 2.1's own size report before any cause is
+       traced.
+     - the size report's classes for releases 2.1 and 3.0 in the specification (Size of
+       release 3.0) and run r20

@@ -145,7 +145,10 @@ irq is high while any IRQ_STATUS bit and its IRQ_ENABLE bit are both set. READY 
 an iteration reaches UPDATE_READY, SWAPPED when the swap has happened and ERROR when an
 iteration ends with an error. From release 2.1 SWAPPED is raised by the swap of the tables
 itself, also when a discard reaches the core in the same cycle, and a discard raises no
-cause. Every swap therefore gives one SWAPPED, and a discard none. RESULT_LAG, RESULT_GAIN
+cause. Every swap therefore gives one SWAPPED, and a discard none. READY comes at most
+60,000 core cycles after the capture strobe. Release 3.0 runs the residual in three passes,
+so READY comes about 2,100 cycles later than in release 2.1 (58,244 against 56,133 cycles
+on the testbench's workload, at most 58,450). RESULT_LAG, RESULT_GAIN
 and RESULT_PEAK are updated with READY or with an ERROR from the gain checks. STATUS.ERROR
 and ERROR_CODE hold the last error until the next START is taken. ERROR_CODE is 1 for the
 energy floor, 2 for the correlation floor, 3 for the gain window, 4 for an observation

@@ -397,6 +397,18 @@ holding bin b as {count[10:0], 0, Q[25:0], I[25:0]} from the top. Neighbouring s
 often fall in one bin, so each read-modify-write has a bypass from the writes still in
 flight.
 
+Up to release 2.1 the three taps run side by side, each with its own envelope, r conj(x_m)
+and read-modify-write. Release 3.0 has one of each and runs three passes of the 1,024
+samples, one for each tap. align replays the stream three times and sends, beside y and xi,
+the one tap sample x_m of the pass with its tap number m, and pass m adds into tap m's
+register file. Every pass recomputes r from the same g and the same stream, so each bin's
+sum is still taken in the order n = 0 to 1,023 and the words, saturation included, equal
+release 2.1's. The bypass does not look at the tap, so a pass starts four cycles after the
+last sample of the one before, when that sample's write has left the pipeline. Otherwise
+the last words of tap m's file would be handed to tap m + 1. The three files are cleared
+once, before pass 0, and g, d* and p* are held through the three passes. The update starts
+after the last write of pass 2, as before.
+
 Update
 ------
 
@@ -421,6 +433,16 @@ the secant step is zero whatever e is, so a bin whose last step rounded to nothi
 that saturated twice, would otherwise stay where it is while its residual grows. F is the bin's coefficient as the forward path used it during the capture, from the
 snapshot. F_new goes to the shadow half of the entry, and {e, F} becomes the bin's new
 secant state in word 64m + b of the secant RAM, as {eQ, eI, FQ, FI} from the top.
+
+Release 2.1 has four dividers, a 26 by 11 bit pair for e and a 47 by 33 bit pair for R.
+Within one step e is divided before dE, D and R exist, so the two pairs never run in the
+same cycle, and release 3.0 keeps only the 47 by 33 bit pair, started with the number of
+radix-4 steps of its use: 8 for e and 12 for R. The divider splits its dividend at bit 24,
+so e's operands are placed to keep release 2.1's quotient and overflow. The dividend is
+{13'b0, |acc|, 8'b0} and the divisor the count widened to 33 bits, e is quotient[15:0], and
+the overflow flag reads |acc|[25:16] >= count as before. A zero-extended |acc| with 8 steps
+would divide the wrong bits (acc = 1,000 and count = 1 would give 3). The step takes no
+extra cycle.
 
 The signs are those of a secant search for e = 0. Equation 4.10 of the first reference
 prints a plus sign, which moves away from the root, and this design departs from it. For a bin with
@@ -458,6 +480,14 @@ total                         97,300     56,310     35,830
 ============================= ========== ========== ==========
 
 One lane misses the 60,000-cycle target, so CORR_LAGS is at least 2.
+
+Release 3.0 runs the residual in three passes, one for each tap, so its residual row takes
+3 x 1,070 cycles (3,210) where release 2.1's takes 1,070, and the total at two lanes becomes
+58,450 cycles as the worst case, 1,550 (2.6%) under the target. The workload run of the
+testbench measures 58,244 cycles against release 2.1's 56,133 (the two added passes of
+1,028 cycles each and their gaps). More than 1,000 cycles are left, so the update of tap m
+is not overlapped with pass m + 1. That overlap would let the stream and the update's
+snapshot reads meet on the reference banks.
 
 Memories
 ========
@@ -718,6 +748,70 @@ cells, which the size report counts apart from the units. The locked limits cap 
 at 104,000 placed cells, which leaves 594 of headroom. ECO 2 (release 2.1) wires spare
 cells on the metal layers and adds no cell, so release 2.1 places the same 103,406.
 
+Size of release 3.0
+-------------------
+
+Release 3.0 takes out the logic that release 2.1 ran side by side without need (see
+Residual and Update) and the flow cells whose causes lay in the settings and the chain
+order. Synthesis of release 2.1's twice-patched RTL gives 89,699 cells and release 3.0's
+freeze gives 76,614. The layouts are those of runs r19 and r20, counted by ``make
+size-report``:
+
+============== ============ ======== ============ ======== ==========================
+unit           2.1          2.1      3.0          3.0      change in 3.0
+               synthesized  placed   synthesized  placed
+============== ============ ======== ============ ======== ==========================
+u_align        25,256       25,757   24,843       25,188   one tap sample a cycle
+u_residual     21,305       21,917   9,847        10,225   one datapath, three passes
+u_fwd_path     14,970       15,047   14,818       14,902
+u_update       11,273       11,679   10,202       10,511   one divider pair
+u_ref_capture  4,823        5,087    4,827        5,301
+u_gain         3,709        3,712    3,702        3,706
+u_tap_tables   2,825        3,045    2,835        2,978
+u_apb_regs     1,365        1,509    1,363        1,543
+u_adapt_ctrl   1,252        1,256    1,235        1,253
+u_cfg_sync     1,173        1,228    1,201        1,244
+u_obs_fifo     949          967      946          963
+u_obs_capture  673          849      673          822
+u_obs_front    64           65       64           64
+top level      62           8,228    58           3,564    flow cells, see below
+total          89,699       100,346  76,614       82,264   and 17 macros
+============== ============ ======== ============ ======== ==========================
+
+Release 2.1's placed column is its layout's, which carries release 2.0's synthesis (90,237
+cells) with ECO 2's spares wired in. Units that did not change move by up to 175 cells
+between two syntheses, because any change moves the structure of every unit.
+
+The flow added 10,861 cells to release 2.1 and 6,248 to release 3.0:
+
+======================= ======== ======== =================================================
+class                   2.1      3.0      cause and what release 3.0 changed
+======================= ======== ======== =================================================
+repair buffers          5,650    3,024    the timing-driven placement kept about 6,000 of
+                                          its own buffers, mostly inverter pairs on nets of
+                                          eight loads or fewer; release 3.0 leaves buffering
+                                          to the repair stage
+restructured gates      0        541      gates that the repair stage rebuilds for setup
+hold buffers            3,812    1,408    1,353 scan links joined flops behind different
+                                          clock gates, and 82.5% of them took hold cells;
+                                          hold repair also padded ends that met its margin.
+                                          Release 3.0 orders each chain by clock gate and
+                                          repairs only ends under the margin
+clock tree buffers      602      512      the tree, and one buffer at each memory clock pin
+scan enable tree        336      324      leaves of 32 SE pins
+tie cells               266      252      constants of the RTL: the accumulator RAMs'
+                                          write masks (192) and registers that synthesis
+                                          keeps constant; the router gives each load its
+                                          own tie
+port buffers            195      187      one at each signal port
+total                   10,861   6,248
+======================= ======== ======== =================================================
+
+The macro input pins need about 50 ps of hold at every corner, so their hold cells stay.
+The planned size is corrected again: release 3.0 places about 82,300 cells of the design
+and 2,622 spares, 84,886 in sign-off's count, against the 90,000 and 93,000 that its
+configuration allows.
+
 Floorplan
 =========
 
@@ -821,6 +915,73 @@ bus. The pad bits of the observation lanes (obs_tdata[0], [1], [16] and [17]) st
 their lanes. The floorplan check holds every bus to this order and each valid bit to its
 bus (``--pin-order``), and refuses a DEF with a bus out of order.
 
+Floorplan of release 3.0
+------------------------
+
+Release 3.0 has its own outline, fixed at its RTL freeze by the same rule as release
+1.0's. The freeze's synthesis gives 10,871 um2 of cells (counted from the cells' abstracts,
+as the floorplan stage counts them), and with the macros' 14,747 um2 the core needs 51,235
+um2 at 50%. (3.5H - 4.32)(H - 4.32) = 51,235 gives H = 123.78 um and a core 119.46 um high,
+which lies between 442 and 443 rows. 442 rows and 7,935 sites come to 50.1%, and the spare
+cells (see Spare cells) then take the utilization to 50.53%, above the bound of 50.5%. The
+outline is therefore 443 rows by 7,953 sites, at 49.9%:
+
+============== ====================== ===========================================
+item           size                   area or share
+============== ====================== ===========================================
+core           429.46 x 119.61 um     51,368 um2, 443 rows of 7,953 sites
+die            433.78 x 123.93 um     53,759 um2, 3.500 to 1
+utilization                           49.9% at the floorplan, 50.3% with spares
+============== ====================== ===========================================
+
+The die area of 53,759 um2 is release 3.0's frozen outline and a goal of its sign-off
+configuration. The plan of release 2.0 stays, with the regions placed for the smaller
+residual and update:
+
+========= ===================== ===========================================================
+region    x from the core's     contents
+          west edge
+========= ===================== ===========================================================
+west      0 to 77.8 um          apb_regs, cfg_sync, adapt_ctrl, gain, update and residual,
+                                u_acc_ram_0 to 2 stacked flush with the west edge and
+                                u_secant_ram behind its pin channel (MY)
+bank row  77.8 to 283.8 um      u_ref_ram_0 to 7 flush with the north edge in four pairs
+                                whose pins face their 18 um channels (MY, R0), with align
+                                in the band below
+east      283.8 to 429.5 um     u_tap_ram_0 and 1 west of the forward path, u_tap_ram_2
+                                east of it, the forward path under the tx_in pins, and the
+                                observation banks stacked on the fed pair at 370 and 375 um
+                                with the observation logic east of them
+========= ===================== ===========================================================
+
+The reference banks are 84 um tall, so the band under them is 35.6 um high (2.16 to 37.77
+um), against 39.7 um in release 2.0. align fills it at 29% (placed, run r20), since the
+placement density is held at 60% there during global placement. The west region is 24 um
+narrower than the scaled one, because the residual and the update lost about 12,700 cells.
+Each tap table is centred on a feed row and between the fed VDD and VSS straps of its pair:
+u_tap_ram_0 on (292.5, 62) um, u_tap_ram_1 on (292.5, 22) um and u_tap_ram_2 on (332.5, 62)
+um. u_obs_ram_1 stands on the south edge, centred on y = 23.2 um, and u_obs_ram_0 above it,
+both centred on x = 372.5 um with their pins facing east (see Power grid).
+
+Every bus has bit 0 at its west end as in release 2.0, and each interface keeps one range
+of its edge:
+
+============= ====== ================ ==========================================================
+interface     edge   x range (um)     order from west to east
+============= ====== ================ ==========================================================
+APB           north  56.1 to 79.9     apb_clk, apb_rst_n, apb_psel, apb_penable, apb_pwrite,
+                                      apb_paddr[0:11], apb_pwdata[0:31], apb_pstrb[0:3],
+                                      apb_prdata[0:31], apb_pready, apb_pslverr, irq
+core clock    north  212.8 to 221.0   core_clk, core_rst_n, with scan_en between them
+tx_in         north  298.9 to 337.8   tx_in_tvalid, tx_in_tdata[0:31], frame_strobe
+tx_out        south  298.9 to 337.8   tx_out_tvalid, tx_out_tdata[0:31]
+observation   south  382.6 to 430.9   obs_clk, obs_rst_n, obs_tvalid, obs_tdata[0:31]
+scan          north  whole edge       scan_in[i], scan_out[i] in turn, scan_en in the middle
+============= ====== ================ ==========================================================
+
+The floorplan check holds release 3.0's layout to this table and to its outline (``make
+check-floorplan``).
+
 Power grid
 ==========
 
@@ -894,6 +1055,37 @@ With these the block drops 1.89% (13.2 mV at u_tap_ram_1) on VDD and 1.76% (12.3
 VSS (run r17), and the track shares above are those of its routed database. The feed
 points stay where they were, in R0 and in MY, so the chip's grid pattern is unchanged. The
 abstract's VDD and VSS pins change, since each fed strap is now three.
+
+Feed rows and drop of release 3.0
+---------------------------------
+
+Release 3.0's die is 123.93 um high, so release 2.0's feed row at y = 125 um falls outside
+it, and the top 37 um of the core would be fed from one side. The feed points keep their 40
+um pitch in both directions, VDD at x = 10 + 40i um and VSS at x = 15 + 40i um, on three
+rows placed anew at y = 22, 62 and 102 um, so that every point of the core lies within 22 um
+of a row. That gives 33 feed points of each net, where release 2.0 had 44. The grid itself
+is release 2.0's (fed M7 bundles of three, M5 straps of 0.216 um, M6 straps of 0.416 um).
+
+The drop was solved with the grid trial (``scripts/grid_trial.tcl``) on placed release 3.0
+databases before the outline was frozen. Release 3.0's synthesis has new instance names, so
+each cell took the mean power of a cell of its unit in release 2.1's sign-off, and each macro
+its own power with the locked macro power added (run r20):
+
+=================================================================== ========== ==========
+placement (trial solve after the clock tree stage)                  VDD        VSS
+=================================================================== ========== ==========
+u_tap_ram_0 and 2 on the row at 62 um, u_tap_ram_1 on the row at    2.22%      1.86%
+102 um, both west tables on the pair at 290 and 295 um
+same placement, fed bundles of four or five straps                  2.19%      1.77%
+u_tap_ram_1 moved to the row at 22 um, on the same pair             1.78%      1.86%
+=================================================================== ========== ==========
+
+With u_tap_ram_1 on the north row, two tables and the north end of the forward path drew
+their current through the feed points at 102 um, and the whole north-east quarter read 10 to
+15 mV. On the south row u_tap_ram_1 shares the row at 22 um with the cooler band under the
+banks. Wider fed bundles gained 0.03 points, as in release 2.0, and were left out. Sign-off
+of the routed layout reads 1.76% on VDD (12.3 mV, beside u_tap_ram_1) and 1.80% on VSS
+(12.6 mV, at u_tap_ram_1), against the block's 2.0% (run r20).
 
 Clock trees
 ===========
@@ -1033,3 +1225,42 @@ The figures are left for the ECO's run record:
   of each unit against ECO 1's count;
 * each changed net's length and layers, with its setup and hold at SS and FF;
 * the masks that change, from a comparison of the release 2.0 and 2.1 GDS layer by layer.
+
+Release 3.0
+-----------
+
+Release 2.1 places 103,406 cells, 100,346 of the design and 3,060 spares, against the
+104,000 of the locked limits, about twice the first estimate. Most of the excess is
+arithmetic in units that work one pass at a time and have cycles to spare. Release 3.0 is
+a derivative with release 2.1's function at every port and register, bit for bit, and less
+logic, on its own outline. Only the iteration's length moves (see Cycle budget and the
+interface specification). The changes are:
+
+* The residual keeps one datapath and runs three passes, one for each tap (see Residual).
+* The update keeps one divider pair for e and R (see Update).
+* The flow's own cells are cut where their causes lay in the settings and the chain order
+  (see Size).
+* A new outline, sized at 50% utilization from release 3.0's own RTL freeze, with the
+  feed rows placed anew (see Floorplan and Power grid).
+
+Release 3.0's sources
+~~~~~~~~~~~~~~~~~~~~~
+
+The released RTL in ``rtl/``, the ECO patches in ``eco/`` and their scripts stay as they
+are, so that make rebuilds releases 1.0 to 2.1 from the same checkout and their hand-off
+files still equal their manifests. Release 3.0 starts from release 2.1's copy (``rtl/``
+with ECO 1's and ECO 2's patches, and the testbench with their bench patches) and replaces
+the changed units by whole files from ``v3/rtl/``: align, residual, update, the radix-4
+divider and the top level's wiring. The residual and the update are written anew, and a
+third patch of that size on top of two others would be hard to read and to review. The
+release's own testbench cases are a patch, ``v3/bench.patch``, applied after the two
+locked bench patches, so the locked testbench runs on release 3.0 unchanged. make writes
+the copy into ``build/v3/src`` and names every patch and unit that a release applies, so a
+missing or stale one stops the build rather than dropping its tests.
+
+Only a core reset can end an iteration inside a residual pass. ECO 1's ENABLE rule and
+error codes 4 to 7 end an iteration when the capture ends, and codes 1 to 3 at the gain
+step, so neither reaches a pass. A core reset in pass 1 or 2 gives release 2.1's outcome
+(identity tables, no interrupt), and DISCARD keeps its window, which opens at UPDATE_READY.
+A discard written during a pass or during the update does nothing, and the swap then
+applies the whole update.

@@ -174,6 +174,73 @@ ENV_SHIFT writes after a discard, and the fixed step of every touched bin in the
 update. A model that took the discard on the state of the wait failed the entry-cycle test,
 and one that cleared the pending bits on the raw bit failed four.
 
+Release 3.0
+-----------
+
+Release 3.0's RTL changes align, the residual, the update and the divider, so the locked
+bench (``tb/`` with ``eco/02_bench.patch`` and ``eco/04_bench.patch``) is run on it
+unchanged, and ``v3/bench.patch``, written from the specification apart from the RTL, adds
+the cases that its longer residual moves. The three passes take the update about 2,100
+cycles later, so the locked cases that landed in release 2.1's update (ECO 2's discards at
+about +48,800 and +49,800 cycles, ECO 1's ENABLE low at +50,000) now fall in passes 1 and 2
+(DR-29). The design check allows twelve runs, so the new cases join three existing runs, as
+ECO 2's did:
+
+============== ==========================================================================
+run            what release 3.0's patch adds
+============== ==========================================================================
+swap           DISCARD (0x201) in pass 1 and in pass 2 (+48,975 and +50,045 cycles from
+               the capture strobe), and three times inside the update (+51,110, +52,310
+               and +53,510): each write ends without error, STATUS stays BUSY, and the
+               swap puts the whole update on air, checked bin by bin against the
+               bench's reference
+enable_capture ENABLE low in pass 1 and high again in pass 2: no error 7, the iteration
+               swaps, and tx_out follows ENABLE at once
+resets_core    a core reset of about 40 cycles in pass 1 and one in pass 2, with the
+               stream running and adapted tables on air, and an access whose setup phase
+               falls in the first apb_clk cycle after each reset (a table write, then a
+               START): PSLVERR, the write does not land, registers at their defaults,
+               identity tables, no interrupt up to +61,000 cycles, and tx_out_tvalid low
+               until the first sample after the reset has passed the pipeline
+============== ==========================================================================
+
+The pass edges do not show at the ports, so the cases sit in the middle of the passes, at
+least 450 cycles from an edge of the cycle table's figures. The update's start was found
+with the planted fault as a probe: a discard written at +50,700 did nothing and one at
++50,750 dropped bins, which puts the first pending write at about +50,730. The planted
+fault ``tests/cases/v3_raw_discard.patch`` lets a raw decode of CTRL[9] clear the pending
+bits. The locked bench passes on it, and the swap run with release 3.0's cases fails on it
+(``BENCH FAIL tx_out_tdata c943ee16, expected c96dee28`` after the swap of the new case).
+Sign-off's fault check plants it in every full run (``[[fault]]`` in
+``signoff/dolerite_dpd_v3.toml``).
+
+Three unit benches in ``tests/cases/`` run on the built copies of releases 2.1 and 3.0
+(``make units``, in CI):
+
+- ``unit_divider_tb.sv`` takes release 3.0's shared divider at acc = 0, count x 2^16 - 1
+  and count x 2^16 for counts of 1, 2 and 1,024, the two cases of DR-31, 2^25 and 2^25 - 1,
+  200 random e divisions and R's overflow edges and 100 random R divisions, against the
+  model (``model/gen_unit_vectors.py``). It also checks that done comes as many cycles
+  after the start as the division has steps. A divider that ignores its step count fails.
+- ``unit_residual_tb.sv`` feeds one stream to release 2.1's residual and to release 3.0's
+  three passes: 660 samples in bin 63 on every tap, which saturate the sums, then a bin
+  change in every cycle with repeats two to four samples apart, and a return to bin 63 at
+  the end, so that a pass started too early would hand its last words to the next tap's
+  RAM. The 192 words of each release must equal the model's, and the two dumps each other.
+  A residual without the third bypass slot, without saturation, or with a pass gap of two
+  idle cycles in place of three fails.
+- ``unit_discard_tb.sv`` runs the sequencer and the tap tables through five iterations and
+  lands DISCARD in the first cycle of the wait, in the swapping strobe's cycle, in the cycle
+  after it and one cycle before a strobe. It runs on release 2.1's twice-patched sequencer,
+  which release 3.0 keeps. ``make test-unit-discard`` applies
+  ``tests/cases/adapt_ctrl_discard_entry.patch``, a sequencer that takes the discard in the
+  wait's first cycle, and passes only when the bench fails with ``UNIT FAIL discard in the
+  first cycle of the wait``.
+
+The model's unit tests gain five of the shared divider (``SharedDividerTest``), which a
+model that zero-extends |acc| fails (acc = 1,000 and count = 1 give 3). The model's other
+figures are those of release 2.1, because the three passes give the same words.
+
 Coverage and mutants
 ====================
 
@@ -287,9 +354,21 @@ Known weaknesses
 ================
 
 - A discard in the first cycle of the wait, before UPDATE_READY rises, must do nothing
-  (DR-26). The bench cannot land a write in that cycle, whose place moves by a few cycles
-  from one iteration to the next with the observation FIFO's crossing, so only the model's
-  unit test covers the rule. A faulty RTL that takes the discard there passes the bench.
+  (DR-26). The top-level bench cannot land a write in that cycle, whose place moves by a few
+  cycles from one iteration to the next with the observation FIFO's crossing, and a faulty
+  RTL that takes the discard there passes it. From release 3.0 the sequencer-level bench
+  (``unit_discard_tb.sv``) lands the discard in that cycle and fails on such a sequencer.
+- The divider unit bench places e's operands itself. That the update places them the same
+  way is shown by the locked bench's bit-exact tables and by the model, not by the unit
+  bench. At a count of 1,024, acc = count x 2^16 does not fit the 26-bit magnitude, so that
+  one case of the plan is left out (the largest, count x 2^16 - 1, is in).
+- The residual unit bench gives release 3.0's passes the gap of three idle cycles that align
+  makes, rather than running align itself. The locked bench runs both.
+- Release 3.0's discards inside the update need an update of more than about 3,100 cycles
+  (about 125 bins or more). The bench stops with a message when READY comes before its
+  last discard. Its swap run now ends at 85% of its watchdog.
+- The access "in the first cycle after the reset" is read as an access whose setup phase is
+  sampled at the first apb_clk edge after core_rst_n rises, and it must get PSLVERR.
 
 - Release 1.0 does not refuse a change of CTRL.ENABLE during a capture. The snapshot then
   holds the table's coefficients while unity was transmitted for part of the capture, and
