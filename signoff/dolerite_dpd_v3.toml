@@ -38,6 +38,13 @@ name = "raw_discard_decode"
 build = "make v3-source V3_FAULT=tests/cases/v3_raw_discard.patch"
 fails = "bench"
 
+# Mutant 15 of release 3.0's draw (the Q divider's step counter stuck) survives the top-level bench,
+# because that divider's done is not used; the divider's unit bench must catch it
+[[fault]]
+patch = "tests/cases/divider_steps_stuck.patch"
+command = "make unit-divider"
+says = "UNIT FAIL divider"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/func.sdc"]
