@@ -67,3 +67,20 @@ dolerite_dpd_v2,setup_slack_ns,0.013082
 dolerite_dpd_v2,synth_cells,90237
 dolerite_dpd_v2,timed_endpoints,60116
 dolerite_dpd_v2,wire_length_um,736044
+dolerite_dpd_v3,bench_cycles,126228
+dolerite_dpd_v3,bench_forward_samples_per_cycle,1
+dolerite_dpd_v3,bench_iteration_cycles,58244
+dolerite_dpd_v3,bench_latency_cycles,14
+dolerite_dpd_v3,cell_area_um2,12621.8
+dolerite_dpd_v3,core_area_um2,51367.9
+dolerite_dpd_v3,die_area_um2,53758.6
+dolerite_dpd_v3,excepted_endpoints,1728
+dolerite_dpd_v3,exceptions,20
+dolerite_dpd_v3,hold_slack_ns,0.005824
+dolerite_dpd_v3,max_delays_ns,10.9042
+dolerite_dpd_v3,period_ns,0.904224
+dolerite_dpd_v3,power_mw,104.368
+dolerite_dpd_v3,setup_slack_ns,0.025465
+dolerite_dpd_v3,synth_cells,76614
+dolerite_dpd_v3,timed_endpoints,52764
+dolerite_dpd_v3,wire_length_um,655349
