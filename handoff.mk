@@ -78,8 +78,10 @@ handoff: $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory handoff-checks
 	$(PYTHON_EXE) scripts/handoff_manifest.py --run $(HANDOFF_RUN) --out $(HANDOFF_DIR)/MANIFEST $(HANDOFF_FILES)
 
-# Every pin of the abstract that moved or changed size against an earlier release's, supply pins included
-PINS_BEFORE ?= build/handoff/1.1/$(DESIGN).lef
+# Every pin of the abstract that moved or changed size against an earlier release's, supply pins included.
+# Release 3.0's abstract is compared with release 2.1's, release 2.0's with release 1.1's.
+PINS_EARLIER ?= $(if $(filter 3.0,$(RELEASE)),2.1,1.1)
+PINS_BEFORE ?= build/handoff/$(PINS_EARLIER)/$(DESIGN).lef
 PINS_AFTER ?= $(HANDOFF_DIR)/$(DESIGN).lef
 
 compare-pins:
@@ -91,7 +93,7 @@ PINS_RUN ?= $(HANDOFF_RUN)
 pin-table:
 	@test -n "$(PINS_RUN)" || { echo "pin-table: name the run of the abstract with PINS_RUN"; exit 1; }
 	$(PYTHON_EXE) scripts/pin_table.py $(PINS_BEFORE) $(PINS_AFTER) --macro $(DESIGN) --release $(RELEASE) \
-		--earlier 1.1 --run $(PINS_RUN) --out doc/pins.rst
+		--earlier $(PINS_EARLIER) --run $(PINS_RUN) --out doc/pins.rst
 
 # Each check of the views must refuse its bad input with the lines in tests/cases/NAME.expected
 VIEW_BAD_DIR := build/checks_bad/views

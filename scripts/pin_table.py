@@ -26,8 +26,8 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        (width, height), before = read_pins(arguments.before, arguments.macro)
-        _, after = read_pins(arguments.after, arguments.macro)
+        (earlier_width, _), before = read_pins(arguments.before, arguments.macro)
+        (width, height), after = read_pins(arguments.after, arguments.macro)
     except (OSError, LefError) as error:
         print(f"pin_table: FAIL {error}")
         return 1
@@ -53,7 +53,7 @@ def main():
             for shape in before[name]:
                 if shape not in after[name] and len(before[name]) != len(after[name]):
                     layer, x0, y0, x1, y1 = shape
-                    rows.append((name, "core", layer, f"{(x0 + x1) / 2:.3f}", f"{width - (x0 + x1) / 2:.3f}",
+                    rows.append((name, "core", layer, f"{(x0 + x1) / 2:.3f}", f"{earlier_width - (x0 + x1) / 2:.3f}",
                                  f"{x1 - x0:.3f} x {y1 - y0:.3f}", f"removed since {arguments.earlier}"))
 
     titles = ("pin", "edge", "layer", "x in R0 (um)", "x in MY (um)", "width x length (um)",
