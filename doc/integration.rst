@@ -3,73 +3,77 @@ Dolerite-DPD integration notes
 ==============================
 
 Dolerite-DPD predistorts one transmit chain, and the chip places two instances of it, one
-per chain. Each instance is a hard block of 447.93 by 127.98 um on ASAP7 with the
+per chain. Each instance is a hard block of 433.78 by 123.93 um on ASAP7 with the
 seven-layer stack (M1 to M7). Its signal pins lie on the north and south edges, and its
 supply enters at feed points on its M7 straps. The function, ports and registers are given
 in the specification and the interface specification.
 
-Every figure names the run that gave it. The block is handed off as release 2.1 (commit
-d940d3b, release run r19): release 2.0's layout with ECO 2, a metal-only change that adds
-CTRL.DISCARD (see Release 2.1 below). Its abstract LEF is release 2.0's byte for byte, so
-the chip's floorplan, pins, straps and feed points stand; its GDS, netlist, SPEF and Liberty
-views are new. Run r19 measured the same insertion delays, port budgets, static drop and
-power as release 2.0's run r17, so the tables below keep r17 where r19 gave the same
-figure.
+Every figure names the run that gave it. The block is handed off as release 3.0 (commit
+8dc1f75), a derivative of release 2.1 with the same function at every port and register,
+less logic and a new, smaller outline (see Release 3.0 below). Its release run is r21,
+which rebuilds the hand-off from a clean checkout of that commit. The figures below are
+those of run r20, the development layout and full sign-off of release 3.0 (SIGNOFF PASS),
+whose hand-off was built at the same commit, and r21 must reproduce them.
 
-Release 2.0 (commit 09f2e87, release run r18) is a second layout of release 1.1's design,
-with its figures from run r17. It keeps the outline, the orientations and the feed points
-of releases 1.0 and 1.1, moves every signal pin except the scan pins into index order,
-adds a strap on each side of every fed M7 strap, leaves the block 2.0% of the rail's
-static drop, and carries spare cells for metal-only ECOs. Releases 2.0, 1.0 (run r13) and
-1.1 (run r15) stay buildable from the same repository, and the notes of 1.0 and 1.1 are in
-the repository's history at their commits.
+Releases 1.0 (run r13), 1.1 (run r15), 2.0 (release run r18) and 2.1 (release run r19)
+stay buildable from the same repository. Their integration notes are in the repository's
+history at their commits, release 2.1's last at commit f702b77.
 
-Release 2.1
+Release 3.0
 ===========
 
-ECO 2 was made on release 2.0's routed database with 8 of its spare cells and new wiring on
-M2 to M4 only. No cell was added, removed, moved or resized, the clock tree and the scan
-chains are release 2.0's, and the used spare flop stays on chain 17.
+Release 3.0 runs the residual of the adaptation in three passes over one datapath and
+shares one divider pair in the update, so it carries much less logic than release 2.1
+(the specification, sections Release 3.0 and Size of release 3.0). It was laid out anew
+on an outline sized from its own RTL freeze. For the chip the block is therefore a new
+one, with a new abstract and GDS, and the chip's floorplan, pin escapes and feed points
+change with it.
 
-Masks
------
+================================ ============================== ==============================
+item                             release 2.1 (run r19)          release 3.0 (run r20)
+================================ ============================== ==============================
+die                              447.93 x 127.98 um             433.78 x 123.93 um
+abstract                         release 2.0's                  new
+signal pins                      257 on M5                      the same 257, every one moved
+M7 supply straps                 66 VDD, 66 VSS                 65 VDD, 64 VSS, all new shapes
+feed-point rows                  y = 5, 45, 85 and 125 um       y = 22, 62 and 102 um
+feed points of each net          44                             33
+iteration, testbench workload    56,133 core cycles             58,244 core cycles
+================================ ============================== ==============================
 
-``make compare-masks`` between the GDS of releases 2.0 and 2.1 (run r19) finds 7 of the
-35 layers changed:
-
-================================= ==========================================================
-layers                            release 2.1 against 2.0
-================================= ==========================================================
-M1, V1                            changed: the M1 and V1 of the M1-M2 via cell are placed
-                                  at other points; no other M1 or V1 shape changed
-M2, V2, M3, V3, M4                changed: the 24 rerouted nets and their vias
-V4, M5, V5, M6, V6, M7            unchanged
-every base layer (well to LISD,   unchanged
-V0, SDT, Vt layers, BOUNDARY)
-================================= ==========================================================
-
-A chip that has taped out release 2.0 needs new M1 to M4 and V1 to V3 masks for release
-2.1, and keeps every other mask.
+Each interface keeps its edge, its order and bit 0 at its west end, and the feed points
+keep their x pattern in R0 (VDD at 10 + 40i um and VSS at 15 + 40i um). Release 2.0's
+row at y = 125 um lies outside the lower die, so the rows were placed anew, and every
+point of the core now lies within 22 um of a row. Under MY the feed points also
+move in x, because the die is narrower (see Orientation).
 
 Software
 --------
 
-CTRL[9] is DISCARD (the interface specification, sections Registers and Discard). It drops
-an update that waits for its swap (STATUS.UPDATE_READY set): BUSY and UPDATE_READY fall,
-no strobe swaps the tables, no interrupt cause is raised, RESULT_* keep READY's values,
-and the next START is taken as usual. At any other time the bit does nothing. Every CTRL
-write also writes ENABLE, so:
+Software written for release 2.1 runs unchanged on release 3.0. The registers, their
+fields, the interrupt causes and CTRL.DISCARD are release 2.1's (the interface
+specification, sections Registers and Discard). Only the iteration is longer. The
+residual's two added passes put READY about 2,100 core cycles later, 58,244 cycles after
+the capture strobe on the testbench's workload against release 2.1's 56,133, and at most
+58,450 (the specification, section Cycle budget). A wait for READY that allows for 60,000
+core cycles still holds.
 
-- write 0x201 (or 0x200 to byte 1 alone, apb_pstrb = 4'b0010) to drop the update and keep
-  the predistorter on;
-- write 0x200 to drop the update and turn the predistorter off;
-- a write that sets START and DISCARD together is a START request and discards nothing.
+A discard is taken only while STATUS.UPDATE_READY is set, as in release 2.1. To drop a
+pending update and keep the predistorter on, software writes 0x201 to CTRL (or 0x200 to
+byte 1 alone, apb_pstrb = 4'b0010), and then reads STATUS until BUSY and UPDATE_READY are
+clear. A discard written during the residual's passes or during the update does nothing,
+and the next swap then applies the whole update.
 
-Before reprogramming the tables or ENV_SHIFT after a pending update, software writes the
-discard, then reads STATUS until BUSY and UPDATE_READY are clear. A swap that happens at
-a frame strobe in the same core cycle as the discard wins, and raises SWAPPED; SWAPPED now
-follows every swap of the tables, and a discard raises nothing. Software written for
-release 2.0 runs unchanged, because it never sets CTRL[9].
+Earlier releases
+----------------
+
+Release 2.1 (commit d940d3b) is ECO 2 on release 2.0's routed database. It added
+CTRL.DISCARD with 8 spare cells and new wiring on M2 to M4, kept release 2.0's abstract
+byte for byte, and needed new M1 to M4 and V1 to V3 masks only. Release 2.0 (commit
+09f2e87) is a second layout of release 1.1's design on release 1.0's outline, with its
+signal pins in index order and each fed M7 strap widened to a bundle of three. Release 3.0
+keeps release 2.0's floorplan plan, pin order, strap bundles and feed-point pattern in x,
+on its own outline.
 
 Placement
 =========
@@ -77,18 +81,19 @@ Placement
 Outline
 -------
 
-The outline is fixed in rows and sites. 458 rows of 0.27 um give a core 123.66 um high, and
-8,215 sites of 0.054 um give it 443.61 um of width. A margin of 2.16 um (8 rows, 40 sites)
+The outline is fixed in rows and sites. 443 rows of 0.27 um give a core 119.61 um high, and
+7,953 sites of 0.054 um give it 429.46 um of width. A margin of 2.16 um (8 rows, 40 sites)
 on every side gives the die.
 
 ================================ ================================ =====
 item                             value                            run
 ================================ ================================ =====
-die                              447.93 x 127.98 um, 57,326 um2   r17
-core                             443.61 x 123.66 um               r17
-die aspect                       3.50:1                           r17
-margin from die to core          2.16 um on every side            r17
-utilization at the floorplan     50.0%                            r17
+die                              433.78 x 123.93 um, 53,758.6 um2 r20
+core                             429.46 x 119.61 um               r20
+rows x sites                     443 x 7,953                      r20
+die aspect                       3.50:1                           r20
+margin from die to core          2.16 um on every side            r20
+utilization at the floorplan     49.9%                            r20
 ================================ ================================ =====
 
 Orientation
@@ -108,32 +113,33 @@ R180        S         faces the converters                        not allowed
 MX also keeps every pin on a long edge, but it puts the transmit input, APB and scan pins
 on the side of the converters. The abstract declares SYMMETRY Y, so tools that honour it
 accept MY and refuse MX. Under MY every x measured from the instance's west edge
-becomes 447.93 - x, and y does not change. The order of the pins along each edge is then
-reversed, so the APB pins sit at the east end and the observation pins at the west end of
-the south edge.
+becomes 433.78 - x, and y does not change. The order of the pins along each edge is then
+reversed, so the APB pins sit at the east end of the north edge and the observation pins
+at the west end of the south edge.
 
 The M7 straps stand on a fixed 10 um pitch from the die origin, and the die width is not a
-multiple of 10 um. Under MY the straps therefore move 2.07 um west of the R0 pattern,
-modulo the pitch. The feed points move with them, and in each VDD and VSS pair the VSS
-point ends up 5 um west of the VDD point instead of 5 um east. A chip grid whose feed pattern
+multiple of 10 um. Under MY the VDD straps therefore stand at 3.78 + 10k um in place of
+10 + 10k um. The feed points move with them, and in each VDD and VSS pair the VSS point
+ends up 5 um west of the VDD point instead of 5 um east. A chip grid whose feed pattern
 fits an R0 instance cannot fit an MY instance by a choice of x alone, so each orientation
-needs feed points of its own. The table gives the positions from the placed instance's
-west edge (i = 0 to 10, k = 0 to 43). Release 2.0 adds a strap on each side of every fed
-strap, 1.28 um from it, and keeps the feed points.
+needs feed points of its own. The MY pattern is not release 2.1's either (VDD feed points
+at 37.93 + 40i um), because the die is narrower. The table gives the positions from the
+placed instance's west edge (i = 0 to 10, k = 0 to 42 for VDD and 0 to 41 for VSS). The
+feed rows stand at y = 22, 62 and 102 um in both orientations.
 
 ================================= ===================== ============================ =====
 item                              R0                    MY                           run
 ================================= ===================== ============================ =====
-VDD straps                        10 + 10k um           7.93 + 10k um                r17
-VDD straps beside each feed       8.72 + 40i and        36.65 + 40i and              r17
-                                  11.28 + 40i um        39.21 + 40i um
-VSS straps                        15 + 10k um           2.93 + 10k um                r17
-VSS straps beside each feed       13.72 + 40i and       31.65 + 40i and              r17
-                                  16.28 + 40i um        34.21 + 40i um
-VDD feed points                   10 + 40i um           37.93 + 40i um               r17
-VSS feed points                   15 + 40i um           32.93 + 40i um               r17
-M5 pin centres                    0.012 + 0.048n um     0.030 + 0.048n um            r17
-instance x for pins on chip track multiple of 0.048 um  0.030 um plus a multiple of  r17
+VDD straps                        10 + 10k um           3.78 + 10k um                r20
+VDD straps beside each feed       8.72 + 40i and        22.50 + 40i and              r20
+                                  11.28 + 40i um        25.06 + 40i um
+VSS straps                        15 + 10k um           8.78 + 10k um                r20
+VSS straps beside each feed       13.72 + 40i and       17.50 + 40i and              r20
+                                  16.28 + 40i um        20.06 + 40i um
+VDD feed points                   10 + 40i um           23.78 + 40i um               r20
+VSS feed points                   15 + 40i um           18.78 + 40i um               r20
+M5 pin centres                    0.012 + 0.048n um     0.042 + 0.048n um            r20
+instance x for pins on chip track multiple of 0.048 um  0.018 um plus a multiple of  r20
                                                         0.048 um
 ================================= ===================== ============================ =====
 
@@ -158,32 +164,33 @@ Every signal pin is on M5, 0.024 um wide and 0.084 um deep from the die edge, on
 M4 carries no pins, because the short edges have none. Every bus has bit 0 at its west end
 in R0, so under MY bit 0 is at the east end. Each interface keeps one range of its edge,
 with its single pins at the ends of its buses. Positions are pin centres from the west
-edge of the placed instance, from the abstract of run r17.
+edge of the placed instance, from the abstract of run r20.
 
 ===================== ================================================= ====== ================= =================
 interface             ports, west to east in R0                         edge   x in R0 (um)      x in MY (um)
 ===================== ================================================= ====== ================= =================
-APB and interrupt     apb_clk, apb_rst_n, apb_psel, apb_penable,        north  80.12 to 103.88   344.05 to 367.81
+APB and interrupt     apb_clk, apb_rst_n, apb_psel, apb_penable,        north  56.12 to 79.88    353.90 to 377.66
                       apb_pwrite, apb_paddr[0:11], apb_pwdata[0:31],
                       apb_pstrb[0:3], apb_prdata[0:31], apb_pready,
                       apb_pslverr, irq
-core clock and reset  core_clk, core_rst_n                              north  219.95, 227.96    227.98, 219.97
-scan enable           scan_en                                           north  223.98            223.95
-transmit input        tx_in_tvalid, tx_in_tdata[0:31], frame_strobe     north  334.24 to 373.07  74.86 to 113.69
-scan chains           scan_in[n], scan_out[n] in turn                   north  5.58 to 442.38    5.55 to 442.35
-transmit output       tx_out_tvalid, tx_out_tdata[0:31]                 south  334.24 to 373.02  74.91 to 113.69
-observation           obs_clk, obs_rst_n, obs_tvalid, obs_tdata[0:31]   south  420.44 to 445.40  2.53 to 27.49
+core clock and reset  core_clk, core_rst_n                              north  212.89, 220.91    220.89, 212.87
+scan enable           scan_en                                           north  216.88            216.91
+transmit input        tx_in_tvalid, tx_in_tdata[0:31], frame_strobe     north  298.96 to 337.79  95.99 to 134.83
+scan chains           scan_in[n], scan_out[n] in turn                   north  5.48 to 428.32    5.47 to 428.30
+transmit output       tx_out_tvalid, tx_out_tdata[0:31]                 south  298.96 to 337.74  96.04 to 134.83
+observation           obs_clk, obs_rst_n, obs_tvalid, obs_tdata[0:31]   south  382.62 to 430.91  2.87 to 51.16
 ===================== ================================================= ====== ================= =================
 
-The scan pins keep release 1.0's places, so a scan pin can stand between two bits of a
-bus. The unread bits (apb_paddr[1:0], and the pad bits obs_tdata[0], [1], [16] and [17] of
-the observation lanes) keep their places in their buses, and the chip may tie them off there.
+The scan pins are spread along the whole north edge, so a scan pin can stand between two
+bits of a bus (scan_in[4] lies between apb_paddr[2] and apb_paddr[3], for example). The
+unread bits (apb_paddr[1:0], and the pad bits obs_tdata[0], [1], [16] and [17] of the
+observation lanes) keep their places in their buses, and the chip may tie them off there.
 
-Every pin of the abstract, with its change since release 1.1, is listed in ``doc/pins.rst``,
-which ``make pin-table`` writes from the abstracts of runs r15 and r17. Against release 1.1
-every signal pin except the 65 scan pins moved, and VDD and VSS each gained two straps at
-each of their 11 feed points. No pin was removed or added, and the straps and feed points
-of release 1.1 stand where they were.
+Every pin shape of the abstract, with its move since release 2.1, is listed in the pin
+table (Pins of release 3.0), which is generated from the abstracts of releases 2.1 (run
+r19) and 3.0 (run r20). Against release 2.1 every one of the 257 signal pins moved, and the
+north pins also moved 4.05 um down with the north edge. Every VDD and VSS strap is a new
+shape, since the straps are shorter and their count changed. No pin was added or removed.
 
 Clocks and resets
 =================
@@ -200,9 +207,9 @@ and memories, with the routed parasitics.
 clock      frequency    insertion delay at SS (ps)   insertion delay at FF (ps)   run
                         min / mean / max             min / mean / max
 ========== ============ ============================ ============================ =====
-core_clk   1105.92 MHz  281.4 / 293.9 / 316.5        168.1 / 175.7 / 195.2        r17
-obs_clk    184.32 MHz   72.9 / 74.4 / 75.3           42.7 / 44.3 / 45.6           r17
-apb_clk    100 MHz      164.3 / 177.5 / 180.5        103.7 / 109.6 / 112.0        r17
+core_clk   1105.92 MHz  269.9 / 284.3 / 329.0        159.0 / 171.2 / 208.7        r20
+obs_clk    184.32 MHz   73.4 / 74.2 / 75.4           43.3 / 44.2 / 45.1           r20
+apb_clk    100 MHz      204.2 / 206.7 / 211.7        128.0 / 130.0 / 133.3        r20
 ========== ============ ============================ ============================ =====
 
 The mean is the arrival that the port budgets below count from. The chip's tree for each
@@ -247,7 +254,8 @@ Port timing
 The block's constraints give each port a budget outside the block, counted from the mean
 clock arrival at the block's registers. Minimum port delays are 0, and uncertainty is that of
 the specification, section Timing budget. Added to the mean insertion delay, a budget turns
-into a time at the pin after the edge at the block's clock pin. The Liberty views already
+into a time at the pin after the edge at the block's clock pin. The budgets are release
+2.1's, and the times move with release 3.0's insertion delays. The Liberty views already
 hold these arcs, and the tables serve to balance the trees and to check the views.
 
 Inputs must be valid at the pin by the first time below and must not change before the
@@ -257,9 +265,9 @@ second.
 inputs                                       clock     budget       valid by, SS     unchanged until,       run
                                                                                      SS / FF
 ============================================ ========= ============ ================ ====================== =====
-tx_in_tdata, tx_in_tvalid, frame_strobe      core_clk  360 ps       653.9 ps         293.9 / 175.7 ps       r17
-obs_tdata, obs_tvalid                        obs_clk   2.7 ns       2.77 ns          74.4 / 44.3 ps         r17
-every apb_p* input                           apb_clk   5.5 ns       5.68 ns          177.5 / 109.6 ps       r17
+tx_in_tdata, tx_in_tvalid, frame_strobe      core_clk  360 ps       644.3 ps         284.3 / 171.2 ps       r20
+obs_tdata, obs_tvalid                        obs_clk   2.7 ns       2.77 ns          74.2 / 44.2 ps         r20
+every apb_p* input                           apb_clk   5.5 ns       5.71 ns          206.7 / 130.0 ps       r20
 ============================================ ========= ============ ================ ====================== =====
 
 The block's outputs are valid at the pin by the first time below and do not change before
@@ -270,11 +278,11 @@ the next edge at the mean arrival.
 outputs                                      clock     budget       valid by, SS     unchanged until,       run
                                                                                      SS / FF
 ============================================ ========= ============ ================ ====================== =====
-tx_out_tdata, tx_out_tvalid                  core_clk  410 ps       788.1 ps         293.9 / 175.7 ps       r17
-apb_prdata, apb_pready, apb_pslverr, irq     apb_clk   5.0 ns       5.18 ns          177.5 / 109.6 ps       r17
+tx_out_tdata, tx_out_tvalid                  core_clk  410 ps       778.5 ps         284.3 / 171.2 ps       r20
+apb_prdata, apb_pready, apb_pslverr, irq     apb_clk   5.0 ns       5.21 ns          206.7 / 130.0 ps       r20
 ============================================ ========= ============ ================ ====================== =====
 
-For example, with the chip's transmit registers clocked 293.9 ps after the core_clk edge at
+For example, with the chip's transmit registers clocked 284.3 ps after the core_clk edge at
 the block's pin at SS, the chip has 360 ps from its clock to tx_in_tdata at the pin, its own
 clock-to-output and uncertainty included. irq is a level from an apb_clk register, and a
 receiver on another clock must synchronize it. In the shift mode each port gets 3.0 ns in
@@ -287,56 +295,60 @@ Test
 The block has full scan in 32 chains, each within one clock domain. Chain n runs from
 scan_in[n] to scan_out[n]. ASAP7's scan flop has only an inverted output, and some links
 between flops pass through inverters of the layout's buffering, so a chain returns its
-data either inverted or not, as the table gives. Each chain ends on a flop with a reset, so
-scan_out is known after reset in the functional mode as well. The chains hold every flop of
-the block: ECO 1's flop and the 120 spare flops are on them, and no chain ends on a spare
-flop. A later ECO that uses a spare flop keeps its place in the chain, so the chains below
-stay valid: ECO 2's flop, spare_x08_y1_sdfh_1, is on chain 17 in release 2.1, and run r19's
-scan shift simulation shifted all 32 chains with the same lengths. The table comes from the scan shift simulation of the final netlist of run r17
-(``make scan-shift``), which shifted random data through all 32 chains, 14,082 flops, with
-no wrong bit. Positions are pin centres in R0, and under MY each x becomes 447.93 - x.
+data either inverted or not, as the table gives. Each chain ends on a flop that the reset
+of its domain clears, so scan_out is known after reset in the functional mode as well. The
+chains hold every flop of the block, 12,205 in all, and the 56 spare flops are on them,
+none at a chain's end. A later ECO that uses a spare flop keeps its place in the chain, so
+the chains below stay valid. The lengths are those of the stitched chains, and the
+inversions those of the hand-off netlist, traced from each scan_out back to its scan_in.
+The scan shift simulation of the final netlist of run r20 (``make scan-shift``) shifted
+random data through all 32 chains with these lengths and inversions, and found no wrong
+bit. Positions are pin centres in R0, and under MY each x becomes 433.78 - x.
 
 ======= ========= ====== ========= ============== ===============
 chain   clock     flops  inverted  scan_in x (um) scan_out x (um)
 ======= ========= ====== ========= ============== ===============
-0       core_clk  448    no        5.58           12.40
-1       core_clk  448    no        19.21          26.03
-2       core_clk  448    no        32.89          39.71
-3       core_clk  448    no        46.52          53.34
-4       core_clk  448    no        60.16          66.97
-5       core_clk  446    no        73.84          80.65
-6       core_clk  447    yes       87.47          94.28
-7       core_clk  449    yes       101.10         107.96
-8       core_clk  449    yes       114.78         121.60
-9       core_clk  449    yes       128.41         135.23
-10      core_clk  449    yes       142.09         148.91
-11      core_clk  449    yes       155.72         162.54
-12      core_clk  447    yes       169.36         176.17
-13      apb_clk   361    yes       183.04         189.85
-14      core_clk  449    yes       196.67         203.48
-15      core_clk  449    yes       210.30         217.16
-16      core_clk  447    yes       230.80         237.61
-17      core_clk  448    no        244.43         251.24
-18      core_clk  448    no        258.11         264.92
-19      core_clk  447    yes       271.74         278.56
-20      core_clk  449    yes       285.37         292.24
-21      core_clk  448    no        299.05         305.87
-22      core_clk  447    yes       312.68         319.50
-23      core_clk  449    yes       326.32         333.18
-24      core_clk  448    no        340.00         346.81
-25      core_clk  449    yes       353.63         360.44
-26      core_clk  448    no        367.31         374.12
-27      core_clk  449    yes       380.94         387.76
-28      core_clk  449    yes       394.57         401.39
-29      core_clk  446    no        408.25         415.07
-30      core_clk  449    yes       421.88         428.70
-31      obs_clk   277    yes       435.52         442.38
+0       core_clk  385    yes       5.48           12.06
+1       core_clk  386    no        18.68          25.31
+2       core_clk  385    yes       31.88          38.51
+3       core_clk  386    no        45.08          51.71
+4       core_clk  386    no        58.33          64.91
+5       core_clk  386    no        71.53          78.16
+6       core_clk  383    yes       84.73          91.36
+7       core_clk  387    yes       97.98          104.56
+8       core_clk  386    no        111.18         117.80
+9       core_clk  385    yes       124.38         131.00
+10      apb_clk   361    yes       137.63         144.20
+11      core_clk  386    no        150.83         157.40
+12      core_clk  386    no        164.03         170.65
+13      core_clk  386    no        177.23         183.85
+14      core_clk  385    yes       190.48         197.05
+15      core_clk  385    yes       203.68         210.30
+16      core_clk  386    no        223.50         230.12
+17      core_clk  385    yes       236.70         243.32
+18      core_clk  386    no        249.95         256.52
+19      core_clk  381    yes       263.15         269.77
+20      core_clk  383    yes       276.35         282.97
+21      core_clk  386    no        289.55         296.17
+22      core_clk  387    yes       302.80         309.37
+23      core_clk  387    yes       316.00         322.62
+24      core_clk  386    no        329.20         335.82
+25      core_clk  387    yes       342.44         349.02
+26      core_clk  386    no        355.64         362.27
+27      core_clk  387    yes       368.84         375.47
+28      core_clk  385    yes       382.09         388.67
+29      core_clk  385    yes       395.29         401.87
+30      core_clk  387    yes       408.49         415.12
+31      obs_clk   277    yes       421.69         428.32
 ======= ========= ====== ========= ============== ===============
 
-To shift, the tester drives core_clk, obs_clk and apb_clk from one 100 MHz clock and holds
-scan_en high, so every scan flop takes its scan input and every clock gate is open. In the
-functional mode scan_en must be held low. The block's constraints cover these two modes
-only, and a capture mode at speed is not constrained.
+Against release 2.1 the APB chain is chain 10 (it was chain 13), and the core_clk chains
+are shorter (381 to 387 flops against 446 to 449), because release 3.0 has fewer flops. The
+APB and observation chains keep their 361 and 277 flops. To shift, the tester drives core_clk, obs_clk
+and apb_clk from one 100 MHz clock and holds scan_en high, so every scan flop takes its
+scan input and every clock gate is open. In the functional mode scan_en must be held low.
+The block's constraints cover these two modes only, and a capture mode at speed is not
+constrained.
 
 Power
 =====
@@ -350,27 +362,30 @@ the MY positions are given under Placement.
 =========== =============================== =========================== ================== =====
 net         M7 straps, 0.544 um wide        feed points, x              feed points, y     run
 =========== =============================== =========================== ================== =====
-VDD         x = 10 to 440 um, every 10 um,  10 to 410 um, every 40 um   5, 45, 85, 125 um  r17
+VDD         x = 10 to 430 um, every 10 um,  10 to 410 um, every 40 um   22, 62, 102 um     r20
             and 40i + 8.72, 40i + 11.28 um
-VSS         x = 15 to 445 um, every 10 um,  15 to 415 um, every 40 um   5, 45, 85, 125 um  r17
+VSS         x = 15 to 425 um, every 10 um,  15 to 415 um, every 40 um   22, 62, 102 um     r20
             and 40i + 13.72, 40i + 16.28 um
 =========== =============================== =========================== ================== =====
 
-The straps run from y = 2.15 to 125.83 um. Each net has 66 straps and 44 feed points.
+The VDD straps run from y = 2.15 to 121.98 um and the VSS straps from y = 2.15 to
+121.78 um. VDD has 65 straps and VSS 64, and each net has 33 feed points, 11 on each row.
 
-The rail's budget of 3% is shared: the block takes at most 2.0% from its feed points to
+The rail's budget of 3% is shared. The block takes at most 2.0% from its feed points to
 its cells, and the chip's grid may drop 1.0% from the chip's supply to the feed points. The
 block's drop was computed with the feed points as ideal sources, with the power of the
 workload at TT and the memory powers of the requirements (1.5 mW for each single-port
-macro, 0.8 mW for each register file) added.
+macro, 0.8 mW for each register file) added. The worst point of VDD lies beside
+u_tap_ram_1 and that of VSS at it, on the feed row at y = 22 um.
 
 ======================================== ======================================== =====
 figure                                   value                                    run
 ======================================== ======================================== =====
-static drop of the block, VDD and VSS    1.89% (13.2 mV), 1.76% (12.3 mV)         r17
-budget of the block                      2.0% (14 mV) on each rail                r17
-left for the chip's grid                 1.0% (7 mV) on each rail                 r17
-power on the workload, TT                105.0 mW, of which 73.8 mW in the macros r17
+static drop of the block, VDD and VSS    1.76% (12.3 mV), 1.80% (12.6 mV)         r20
+budget of the block                      2.0% (14 mV) on each rail                r20
+left for the chip's grid                 1.0% (7 mV) on each rail                 r20
+power on the workload, TT                104.37 mW, of which 74.24 mW in the      r20
+                                         macros
 ======================================== ======================================== =====
 
 What the views rest on
@@ -384,12 +399,12 @@ memory timing               The 17 memories have a typical Liberty view only, de
                             Liberty arcs that reach them, are estimates.
 one set of RC rules         The kit gives one extraction rule set, which serves SS, TT and FF
                             alike, so one SPEF stands for every corner.
-DRC on a sample             DRC ran on a fifth of the die's 10 um windows (117 of 585 in runs
-                            r17 and r19). It found 0 violations, and 161,839 markers in 12 rules that
+DRC on a sample             DRC ran on a fifth of the die's 10 um windows (112 of 559 in run
+                            r20). It found 0 violations, and 151,369 markers in 13 rules that
                             stock blocks break too, which it does not judge.
 LVS without devices         The kit has no LVS deck, so LVS traced the metal to the cells' pins
-                            without device extraction (0 opens in 102,472 nets, 0 shorts in
-                            run r19).
+                            without device extraction (0 opens in 84,303 nets, 0 shorts in
+                            run r20).
 antennas                    The kit has no antenna rules, and antennas were not checked.
 memories in the GDS         The kit has no layout for the memories, so the GDS holds them as
                             empty cells.
@@ -399,14 +414,14 @@ Hand-off files
 ==============
 
 ``make handoff`` builds the views from the committed files and collects them in
-``build/handoff/2.1/``. Release 2.1's abstract is release 2.0's byte for byte (sha256
-acc7845e..., in both runs' manifests). Release 2.0's abstract differs from release 1.1's in
-the signal pins and in the VDD and VSS straps (see Pins and ``doc/pins.rst``), and keeps the
-outline, the symmetry and the obstructions. The constraints of releases 2.0 and 2.1 are
-release 1.1's, with the port budgets counted from this layout's registers. ``make handoff
-RELEASE=2.0``, ``RELEASE=1.1`` and ``RELEASE=1.0`` still give the earlier releases' views in
-``build/handoff/2.0/``, ``1.1/`` and ``1.0/``, and ``make check-manifest RELEASE=...``
-compares such a folder with the manifest of that release's run.
+``build/handoff/3.0/``. Release 3.0's abstract is new. Against release 2.1's it differs in
+the outline, the signal pins and the VDD and VSS straps (see Pins and the pin table), and
+it keeps the symmetry and the obstructions, which now cover the smaller outline. The
+constraints of release 3.0 are release 2.1's, with the port budgets counted from this
+layout's registers. ``make handoff RELEASE=2.1``, ``RELEASE=2.0``, ``RELEASE=1.1`` and
+``RELEASE=1.0`` still give the earlier releases' views in ``build/handoff/2.1/``,
+``2.0/``, ``1.1/`` and ``1.0/``, and ``make check-manifest RELEASE=...`` compares such a
+folder with the manifest of that release's run.
 
 ========================== =====================================================================
 view                       content

@@ -651,6 +651,16 @@ on a dont_touch flop. They take core_clk, so the tree clocks them from the neare
 D tied low and join the scan chains of their region, never at a chain's end, where the
 last flop must keep its reset. A later ECO then changes only D and the functional load.
 
+Release 3.0 sizes its spares from ECO 1's remap (108) and ECO 2's map (8 spares: 4 NOR2,
+2 NAND2, 1 INV and the scan flop), with half again as margin within 30 um of every unit:
+63 INV, 60 NAND2, 27 NOR2, 9 AOI22, 12 OAI22 and 3 scan flops (``flow/spare_types_v3.tcl``).
+Each group holds 13 inverters, 2 buffers, 13 NAND2, 6 NOR2, 2 AOI22, 3 OAI22, one XOR2 and
+one scan flop, with four TIELO and one TIEHI, 46 cells, so five groups in reach cover the
+count. The grid is 14 by 4 points, 30.68 by 29.90 um apart, which gives 56 groups and 2,576
+cells (215.6 um2). Every unit reaches at least six groups (u_obs_front), and no unit
+needs an added group (run r20). With them the floorplan's utilization of 49.9% becomes
+50.3%.
+
 Metal stack
 ===========
 
@@ -809,7 +819,7 @@ total                   10,861   6,248
 
 The macro input pins need about 50 ps of hold at every corner, so their hold cells stay.
 The planned size is corrected again: release 3.0 places about 82,300 cells of the design
-and 2,622 spares, 84,886 in sign-off's count, against the 90,000 and 93,000 that its
+and 2,576 spares, 84,840 in sign-off's count (run r20), against the 90,000 and 93,000 that its
 configuration allows.
 
 Floorplan

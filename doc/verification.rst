@@ -246,7 +246,8 @@ Coverage and mutants
 
 Sign-off's coverage check gives 98.6% of the RTL's lines and 97.7% of its branches (runs r09 and r13),
 the same on release 1.1's patched RTL and bench (98.59% and 97.71%, run r15), and 98.59% and
-97.72% on release 2.1's twice-patched RTL and bench (run r19).
+97.72% on release 2.1's twice-patched RTL and bench (run r19), and 98.61% and 97.72% on
+release 3.0's RTL with its bench patch (run r20).
 What is not reached is mostly the default arm of state machines, a few races in the
 handshakes (``cfg_sync``), and the saturation of the accumulators and of e.
 
@@ -256,7 +257,12 @@ draw has the same rates, 28 of 30 and 16 of 20; its one mutant in the new logic
 (``capture_begin`` inverted in the reset of bypass_seen) is caught by enable_capture, and
 its six survivors are those of release 1.0's draw, in the table below. On release 2.1
 (run r19) the rates are again 28 of 30 and 16 of 20, with the same six survivors and none
-in ECO 2's lines. Each was traced
+in ECO 2's lines. Release 3.0's draw (run r20) catches 27 of 30 and 18 of 20. Four of its
+survivors are in the table below, and the fifth is in new logic: the shared Q divider's step
+counter stuck (mutant 15). The update reads the Q quotient when the I divider finishes and
+never uses the Q divider's done, so no port shows it. The divider's unit bench catches it
+(``tests/cases/divider_steps_stuck.patch``, planted by sign-off's fault check). Each of the
+others was traced
 through the netlist, and no stimulus at the ports was found that shows them:
 
 =================================== ======================================================
