@@ -1268,6 +1268,11 @@ locked bench patches, so the locked testbench runs on release 3.0 unchanged. mak
 the copy into ``build/v3/src`` and names every patch and unit that a release applies, so a
 missing or stale one stops the build rather than dropping its tests.
 
+Release 3.0's RTL was frozen at commit bd93d20, whose synthesis is the one that the
+outline was sized from (see Floorplan of release 3.0). No RTL change came after it: the
+bench patch and the planted faults that followed change only the testbench's copy and
+the test inputs.
+
 Only a core reset can end an iteration inside a residual pass. ECO 1's ENABLE rule and
 error codes 4 to 7 end an iteration when the capture ends, and codes 1 to 3 at the gain
 step, so neither reaches a pass. A core reset in pass 1 or 2 gives release 2.1's outcome

@@ -215,3 +215,16 @@ rest on the macros' typical-only view are estimates.
      - 0 violations, LVS pass
      - 14,870
      - r19_release21.rst
+   * - r20
+     - bd93d20 to 8dc1f75
+     - release 3.0's development: RTL, first synthesis (76,614 cells), flow-added cells of
+       release 2.1 traced by class, outline of 443 rows by 7,953 sites, drop trials on
+       three feed rows, layout to the ECO stage, full sign-off with the record (SIGNOFF PASS,
+       29 checks)
+     - +25.5 (sign-off)
+     - 0
+     - +5.8 at FF (sign-off)
+     - 3 tracks at the north edge near x = 198 um, cleared by detailed routing
+     - 0 violations, LVS pass
+     - 12,622
+     - r20_release30_layout.rst
