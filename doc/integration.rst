@@ -9,11 +9,12 @@ supply enters at feed points on its M7 straps. The function, ports and registers
 in the specification and the interface specification.
 
 Every figure names the run that gave it. The block is handed off as release 3.0 (commit
-8dc1f75), a derivative of release 2.1 with the same function at every port and register,
-less logic and a new, smaller outline (see Release 3.0 below). Its release run is r21,
-which rebuilds the hand-off from a clean checkout of that commit. The figures below are
-those of run r20, the development layout and full sign-off of release 3.0 (SIGNOFF PASS),
-whose hand-off was built at the same commit, and r21 must reproduce them.
+7ab6995), a derivative of release 2.1 with the same function at every port and register,
+less logic and a new, smaller outline (see Release 3.0 below). Its release run r21 rebuilt
+the hand-off and signed it off from a clean checkout of that commit. The figures below are
+those of run r20, the development layout and full sign-off of release 3.0, and run r21
+gave every one of them again (its sign-off figures, path and size reports equal r20's, and
+its hand-off equals r20's but for the GDS's dates).
 
 Releases 1.0 (run r13), 1.1 (run r15), 2.0 (release run r18) and 2.1 (release run r19)
 stay buildable from the same repository. Their integration notes are in the repository's
