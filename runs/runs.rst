@@ -228,3 +228,16 @@ rest on the macros' typical-only view are estimates.
      - 0 violations, LVS pass
      - 12,622
      - r20_release30_layout.rst
+   * - r21
+     - 7ab6995 (record written at 8dc1f75)
+     - release 3.0's release run: hand-off, full sign-off with the record (SIGNOFF PASS, 29
+       checks, the record unchanged), ``--release`` (SIGNOFF PASS, 30 checks), release 2.1
+       signed off again (SIGNOFF PASS with its record); releases 2.1, 2.0, 1.1 and 1.0
+       rebuilt to their manifests; the layout is r20's
+     - +25.5 (sign-off)
+     - 0
+     - +5.8 at FF (sign-off)
+     - 3 tracks at the north edge near x = 198 um, cleared by detailed routing
+     - 0 violations, LVS pass
+     - 12,622
+     - r21_release30.rst

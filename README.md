@@ -96,9 +96,28 @@ the development of release 3.0 (first synthesis, flow cells, outline, drop trial
 
 ## Status
 
-Release 3.0 is released at commit 7ab6995 with run r21 (`runs/r21_release30.rst`); see
-that record for what each step gave. `signoff/pending` is empty. Commits after 7ab6995
-change only documents and run records.
+Release 3.0 is released at commit 7ab6995 with run r21 (`runs/r21_release30.rst`). From a
+clean checkout of that commit beside the locked files, `make handoff` built release 3.0
+and gathered its hand-off (`runs/manifests/3.0.manifest`), and `make signoff
+SIGNOFF_RECORD=--record` gave SIGNOFF PASS with 29 checks passed, the goals of the cell
+count, the frozen die area and the 2.0% drop and both planted faults among them, and every
+own check passed (the scan shift of all 32 chains, the reset X runs, the SLVT share, the
+grid share, no shape above M7, the floorplan check and the clock report). The record that it
+wrote left `runs/signoff.csv` as committed, and `signoff run signoff/dolerite_dpd_v3.toml
+--release` from a second clean checkout of the same commit gave SIGNOFF PASS with 30 checks
+passed, the record (19 of 19 items) among them, with nothing open. In the first checkout
+`make signoff RELEASE=2.1`
+gave SIGNOFF PASS with 30 checks passed, release 2.1's record among them, and the hand-offs
+of releases 2.1, 2.0, 1.1 and 1.0 each equalled their manifest, the GDS but for its date
+records. Releases 1.0, 1.1 and 2.0 were not signed off again in run r21. `signoff/pending`
+is empty. Commits after 7ab6995 change only documents, tool notes and run records.
+
+CI runs sign-off's lock, design, bench, coverage and mutants on release 3.0's configuration,
+the model's tests and the unit benches, the own checks' and ECO scripts' refusals, release
+3.0's flow through global placement with its checks, the floorplan and scan check,
+equivalence and early sign-off. `.ci/run` with an empty home on a fresh clone of commit
+8a163ff passed in 8 min 42 s with nothing beside it. Releases 2.1, 2.0, 1.1 and 1.0 are
+rebuilt and signed off outside CI.
 
 Release 3.0's RTL was frozen at commit bd93d20, and no RTL change came after it; the
 outline was fixed from that commit's synthesis.
