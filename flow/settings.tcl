@@ -8,8 +8,8 @@ proc setting {name default} {
 }
 
 # Release of the layout. Release 1.0 (and ECO 1 on it, release 1.1), release 2.0, the second
-# layout of release 1.1's design, and release 3.0, the derivative on its own outline, run the same
-# stage scripts, and differ only in the settings below.
+# layout of release 1.1's design, release 3.0, the derivative on its own outline, and release 3.1,
+# its repair on the same outline, run the same stage scripts, and differ only in the settings below.
 set layout_release [setting LAYOUT_RELEASE 1.0]
 set release_settings {
   1.0 {
@@ -55,6 +55,27 @@ set release_settings {
     obs_lower u_obs_ram_0
   }
   3.0 {
+    pin_plan ordered
+    spare_pitch 30.0
+    m5_width 0.216
+    m7_fed_straps 3
+    tap_centres {62.0 22.0 62.0}
+    obs_banks stacked
+    obs_upper_centre 67.4
+    eco_setup_margin 10
+    core_rows 443
+    core_sites 7953
+    die_area_max 53759
+    feed_rows {22.0 62.0 102.0}
+    region_bounds {80.0 286.0}
+    obs_pair_x 372.5
+    spare_types_file flow/spare_types_v3.tcl
+    chain_order gate_runs
+    hold_missed_only 1
+    place_keep_buffers 0
+    obs_lower u_obs_ram_1
+  }
+  3.1 {
     pin_plan ordered
     spare_pitch 30.0
     m5_width 0.216
