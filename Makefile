@@ -23,6 +23,8 @@ BLOCK_CONFIG := signoff/$(DESIGN).toml
 # made by the same stage scripts with the settings of flow/settings.tcl for LAYOUT_RELEASE 2.0.
 # Release 2.1 is ECO 2 on release 2.0's routed database in build/eco2/flow, metal only. Release 3.0
 # is a derivative of release 2.1's design with less logic, laid out on its own outline in build/v3/flow.
+# Release 3.1 is release 3.0 with its crossings, shift constraints and grid repaired, laid out again on
+# the same outline in build/v31/flow.
 RELEASE ?= 3.0
 ECO_DIR := build/eco1
 ECO_FLOW := $(ECO_DIR)/flow
@@ -30,6 +32,9 @@ V2_FLOW := build/v2/flow
 V3_DIR := build/v3
 V3_SRC := $(V3_DIR)/src
 V3_FLOW := $(V3_DIR)/flow
+V31_DIR := build/v31
+V31_SRC := $(V31_DIR)/src
+V31_FLOW := $(V31_DIR)/flow
 ifeq ($(RELEASE),1.0)
 LAYOUT_DIR := $(FLOW_DIR)
 LAYOUT_STAGE := 9_eco
@@ -70,12 +75,19 @@ SIGNOFF_CONFIG := signoff/$(DESIGN)_v3.toml
 PLACE_DIR := $(V3_FLOW)
 EARLY_CONFIG := $(SIGNOFF_CONFIG)
 SPARE_TYPES := flow/spare_types_v3.tcl
+else ifeq ($(RELEASE),3.1)
+LAYOUT_DIR := $(V31_FLOW)
+LAYOUT_STAGE := 9_eco
+SIGNOFF_CONFIG := signoff/$(DESIGN)_v31.toml
+PLACE_DIR := $(V31_FLOW)
+EARLY_CONFIG := $(SIGNOFF_CONFIG)
+SPARE_TYPES := flow/spare_types_v3.tcl
 else
-$(error RELEASE is 1.0, 1.1, 2.0, 2.1 or 3.0)
+$(error RELEASE is 1.0, 1.1, 2.0, 2.1, 3.0 or 3.1)
 endif
 # PLACE_DIR is the flow whose placement the CI checks take: release 1.1 has none of its own, and
 # PLACE_RTL_FILES the RTL of its synthesis.
-PLACE_RTL_FILES = $(if $(filter $(FLOW_DIR),$(PLACE_DIR)),$(RTL_FILES),$(if $(filter $(V3_FLOW),$(PLACE_DIR)),$(V3_RTL_FILES),$(ECO_RTL_FILES)))
+PLACE_RTL_FILES = $(if $(filter $(FLOW_DIR),$(PLACE_DIR)),$(RTL_FILES),$(if $(filter $(V3_FLOW),$(PLACE_DIR)),$(V3_RTL_FILES),$(if $(filter $(V31_FLOW),$(PLACE_DIR)),$(V31_RTL_FILES),$(ECO_RTL_FILES))))
 EARLY_CONFIG ?= $(BLOCK_CONFIG)
 LAYOUT_DB := $(LAYOUT_DIR)/$(LAYOUT_STAGE).odb
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs
@@ -341,18 +353,19 @@ include handoff.mk
 # ECO 1 on the release 1.0 layout, and ECO 2 on release 2.0's
 include eco.mk
 
-# Release 3.0
+# Release 3.0, and its repair, release 3.1
 include v3.mk
+include v31.mk
 
 # Unit benches of release 3.0's changed units and of the sequencer's discard
 include tools/units.mk
 
 # Floorplan and scan targets on the placed design, and the check's refusal of a pin on the east edge.
 # Release 2.0 also holds every bus to index order, which releases 1.0 and 1.1 never had.
-# Release 3.0 has its own outline, regions and pin table.
-SETTINGS_RELEASE := $(if $(filter 3.0,$(RELEASE)),3.0,$(if $(filter 2.0 2.1,$(RELEASE)),2.0,1.0))
-PIN_SECTION := $(if $(filter 3.0,$(RELEASE)),Floorplan of release 3.0,Second layout (release 2.0))
-PIN_ORDER_CHECK := $(if $(filter 2.0 2.1 3.0,$(RELEASE)),--pin-order --pin-section '$(PIN_SECTION)')
+# Release 3.0 has its own outline, regions and pin table, which release 3.1 keeps.
+SETTINGS_RELEASE := $(if $(filter 3.0 3.1,$(RELEASE)),$(RELEASE),$(if $(filter 2.0 2.1,$(RELEASE)),2.0,1.0))
+PIN_SECTION := $(if $(filter 3.0 3.1,$(RELEASE)),Floorplan of release 3.0,Second layout (release 2.0))
+PIN_ORDER_CHECK := $(if $(filter 2.0 2.1 3.0 3.1,$(RELEASE)),--pin-order --pin-section '$(PIN_SECTION)')
 FLOORPLAN_CHECK_ARGS := --release $(SETTINGS_RELEASE) \
 	--floorplan $(PLACE_DIR)/2_1_floorplan.def --placed $(PLACE_DIR)/4_3_place_global.def --chains $(PIN_ORDER_CHECK) \
 	--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -403,7 +416,8 @@ early: ci-flow
 SIGNOFF_JOBS ?= 12
 
 # The release's design description: the repository's for release 1.0, the patched copy's otherwise
-RELEASE_DESIGN := $(if $(filter 1.0,$(RELEASE)),,$(if $(filter 3.0,$(RELEASE)),$(V3_SRC),$(if $(filter 2.1,$(RELEASE)),$(ECO2_SRC),$(ECO_DIR)/src))/design.json)
+RELEASE_SOURCE := $(if $(filter 3.1,$(RELEASE)),$(V31_SRC),$(if $(filter 3.0,$(RELEASE)),$(V3_SRC),$(if $(filter 2.1,$(RELEASE)),$(ECO2_SRC),$(ECO_DIR)/src)))
+RELEASE_DESIGN := $(if $(filter 1.0,$(RELEASE)),,$(RELEASE_SOURCE)/design.json)
 
 signoff-design: stack $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/design

@@ -27,6 +27,9 @@ RELEASE_SYNTH := build/eco2/synth/1_synth.v
 else ifeq ($(RELEASE),3.0)
 RELEASE_RTL_FILES = $(V3_RTL_FILES)
 RELEASE_SYNTH := $(V3_FLOW)/1_synth.v
+else ifeq ($(RELEASE),3.1)
+RELEASE_RTL_FILES = $(V31_RTL_FILES)
+RELEASE_SYNTH := $(V31_FLOW)/1_synth.v
 else
 RELEASE_RTL_FILES = $(ECO_RTL_FILES)
 RELEASE_SYNTH := $(ECO_DIR)/synth/1_synth.v

@@ -79,8 +79,9 @@ handoff: $(HANDOFF_FILES)
 	$(PYTHON_EXE) scripts/handoff_manifest.py --run $(HANDOFF_RUN) --out $(HANDOFF_DIR)/MANIFEST $(HANDOFF_FILES)
 
 # Every pin of the abstract that moved or changed size against an earlier release's, supply pins included.
-# Release 3.0's abstract is compared with release 2.1's, release 2.0's with release 1.1's.
-PINS_EARLIER ?= $(if $(filter 3.0,$(RELEASE)),2.1,1.1)
+# Release 3.1's abstract is compared with release 3.0's, release 3.0's with release 2.1's, release
+# 2.0's with release 1.1's.
+PINS_EARLIER ?= $(if $(filter 3.1,$(RELEASE)),3.0,$(if $(filter 3.0,$(RELEASE)),2.1,1.1))
 PINS_BEFORE ?= build/handoff/$(PINS_EARLIER)/$(DESIGN).lef
 PINS_AFTER ?= $(HANDOFF_DIR)/$(DESIGN).lef
 

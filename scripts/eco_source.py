@@ -28,7 +28,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--overlay", help="folder of the derivative's units, laid out as the checkout")
+    parser.add_argument("--overlay", action="append", default=[],
+                        help="folder of a derivative's units, laid out as the checkout")
     parser.add_argument("--unit", action="append", default=[], help="unit file in the overlay folder")
     parser.add_argument("--then", action="append", default=[], help="patch applied after the overlay")
     parser.add_argument("patches", nargs="+")
@@ -46,26 +47,28 @@ def main():
     for patch in args.patches:
         apply_patch(patch, args.out)
 
-    # Derivative units: whole files under the overlay folder, each named, and a new file joins the
-    # RTL list ahead of the top
+    # Derivative units: whole files under the overlay folders, each named, and a new file joins the
+    # RTL list ahead of the top. A later overlay's unit replaces an earlier one's.
     if args.overlay:
-        present = sorted(os.path.join(root, name) for root, _, names in os.walk(args.overlay)
+        present = sorted(os.path.join(root, name) for overlay in args.overlay for root, _, names in os.walk(overlay)
                          for name in names if name.endswith(".sv"))
-        # Without --unit every unit in the folder is taken, for a working copy; make names them
+        # Without --unit every unit in the folders is taken, for a working copy; make names them
         units = args.unit or present
         if not units:
-            sys.exit(f"eco_source: no unit in {args.overlay}")
+            sys.exit(f"eco_source: no unit in {', '.join(args.overlay)}")
         unnamed = [path for path in present if os.path.normpath(path) not in map(os.path.normpath, units)]
         if unnamed:
-            sys.exit(f"eco_source: {', '.join(unnamed)} in {args.overlay} is not a named unit")
+            sys.exit(f"eco_source: {', '.join(unnamed)} in {', '.join(args.overlay)} is not a named unit")
         design_path = os.path.join(args.out, args.design)
         copied = json.load(open(design_path))
         for unit in units:
             if not os.path.isfile(unit):
                 sys.exit(f"eco_source: the unit {unit} does not exist")
-            path = os.path.relpath(unit, args.overlay)
-            if path.startswith(".."):
-                sys.exit(f"eco_source: the unit {unit} is not in {args.overlay}")
+            homes = [overlay for overlay in args.overlay
+                     if not os.path.relpath(unit, overlay).startswith("..")]
+            if not homes:
+                sys.exit(f"eco_source: the unit {unit} is not in {', '.join(args.overlay)}")
+            path = os.path.relpath(unit, homes[0])
             shutil.copyfile(unit, os.path.join(args.out, path))
             state = "replaced"
             if path not in copied["files"]:
