@@ -103,12 +103,23 @@ they arrive. A write of ENV_SHIFT or TAP_TABLE is refused while an iteration run
 (STATUS.BUSY), so the bins of the capture and of the residual pass never differ. The
 update takes ALPHA, MU and SECANT_THRESH at its start.
 
+The reset values of ALPHA, MU and SECANT_THRESH are not an operating point. The reset
+value of SECANT_THRESH only keeps the secant step from dividing by zero, and the step
+factors must be chosen for stability (*Adaptive Digital Predistortion for Linearization of
+Power Amplifiers*, section 4.1.5.3). With noise in the loop a small change of a bin's
+residual is mostly noise, and the secant ratio R follows it. Software therefore sets MU to
+0x4000 and SECANT_THRESH to 0x00100000 or more. That threshold keeps the fixed step unless
+the bin's residual has moved by more than about 1/16 since its last update (0x400 in
+Q2.14, which gives D = 2^20).
+
 A write honours apb_pstrb byte by byte. A write to a read-only register is ignored and
 ends without error. A table write needs apb_pstrb = 4'hF.
 
 STATUS.BUSY is set from the moment START is taken until the swap, an error or, from
-release 2.1, a discard. STATUS.UPDATE_READY is set from the end of the update until the
-swap or a discard. Both are the core's levels through two apb_clk flops.
+release 2.1, a discard. Every STATUS read that starts after a START write has completed
+without error shows BUSY until the iteration ends. STATUS.UPDATE_READY is set from the end
+of the update until the swap or a discard. Both are the core's levels through two apb_clk
+flops.
 
 Discard
 -------
@@ -149,7 +160,8 @@ cause. Every swap therefore gives one SWAPPED, and a discard none. READY comes a
 60,000 core cycles after the capture strobe. Release 3.0 runs the residual in three passes,
 so READY comes about 2,100 cycles later than in release 2.1 (58,244 against 56,133 cycles
 on the testbench's workload, at most 58,450). RESULT_LAG, RESULT_GAIN
-and RESULT_PEAK are updated with READY or with an ERROR from the gain checks. STATUS.ERROR
+and RESULT_PEAK are updated with READY or with an ERROR from the gain checks. After code 1
+or 2, where G is not computed, RESULT_GAIN reads 0. STATUS.ERROR
 and ERROR_CODE hold the last error until the next START is taken. ERROR_CODE is 1 for the
 energy floor, 2 for the correlation floor, 3 for the gain window, 4 for an observation
 reset during the capture, 5 for a gap in either stream during the capture, 6 for an
@@ -170,7 +182,9 @@ PSLVERR is returned, and nothing is written, for:
 - a write of ENV_SHIFT or a table write while an iteration is in progress, including the
   wait for the swap;
 - any access that needs the core (a (core) register write, START, a table write) while
-  the core is in reset or initialising its tables.
+  the core is in reset or initialising its tables. Initialisation is judged when the
+  request reaches the core, so an access that starts during the 64 cycles of
+  initialisation and reaches the core after them is taken.
 
 Requests that meet
 ==================
@@ -187,8 +201,10 @@ Frame strobe during UPDATE_READY             The first strobe to reach stage 8 s
 Frame strobe while the capture is armed      The first strobe after START is the capture strobe.
 Back-to-back strobes                         Each is a strobe. The second cannot swap again,
                                              because the swap clears UPDATE_READY.
-APB access during a core reset or table      PSLVERR for accesses that need the core. Local
-initialisation                               registers (ID, STATUS, IRQ_*, RESULT_*) answer.
+APB access during a core reset or table      PSLVERR for accesses that need the core, unless
+initialisation                               the request reaches the core after the
+                                             initialisation (see Errors). Local registers
+                                             (ID, STATUS, IRQ_*, RESULT_*) answer.
 APB access during an APB reset               Not taken: apb_pready stays low while apb_rst_n is
                                              low and for two apb_clk cycles after.
 Capture write and snapshot write to one      Never in one cycle: the snapshot moves to its
