@@ -120,9 +120,10 @@ stage   work
 14      output register at the south pins
 ======= ===============================================================================
 
-Only the half select and the override sit between the register file's output and the
-stage 8 register. The read takes 240 ps at SS with the 10% derate on the typical-only
-macro view, which leaves about 490 ps for the two multiplexers and the wire.
+Each sample's bin is found once, at stage 5 with the ENV_SHIFT of that cycle, and taps 1
+and 2 reuse it. Only the half select and the override sit between the register file's
+output and the stage 8 register. The read takes 240 ps at SS with the 10% derate on the
+typical-only macro view, which leaves about 490 ps for the two multiplexers and the wire.
 
 Tables and the swap
 -------------------
@@ -312,7 +313,19 @@ sample stored as y[1] to y[1023] ends the iteration with code 5, while the mark 
 and on discarded samples is ignored. If the observation stream stops, the observation
 capture is stopped 8,192 core cycles after the capture strobe and the iteration ends with
 code 6. The capture needs at most 255 + 6 x 1,024 cycles and about 20 of FIFO latency,
-about 6,420 in all, so the bound leaves a wide margin at the nominal 1:6 rate.
+about 6,420 in all, so the bound leaves a wide margin at the nominal 1:6 rate. The
+time-out falls in the 8,192nd cycle after the one in which the strobe's sample is at
+stage 1, and the observation capture has finished in time if its last sample left the
+FIFO at least three cycles before that. Seen from the ports, the FIFO's crossing varies by
+a core cycle, so a capture that ends within four core cycles of the time-out may end
+either way.
+
+A stopped obs_clk is a stream that stops, and the block needs no reset when it runs again.
+After a core reset, though, the FIFO's link comes back on obs_clk cycles alone, so a
+capture made while obs_clk is still stopped ends with code 4. obs_clk must run without a
+pause from the capture strobe to the end of the capture. The block does not detect a
+pause, so the samples after it are stored as if they followed on at one sixth of the
+transmit rate, and the update learns from a misaligned capture.
 
 Coarse search
 -------------
@@ -376,9 +389,9 @@ first reference). With y in Q1.13 and x in Q1.15:
 
 Three checks guard the divisions. The iteration ends with an error, before G is divided
 out, when E >> 16 is below max(ENERGY_FLOOR, 1) (code 1) or when M >> 20 is below
-max(CORR_FLOOR, 1) (code 2). It ends with code 3, before g is divided out, when S lies
-below max(GAIN_MIN squared, 1) or above GAIN_MAX squared. A muted observation therefore never
-reaches a division by zero.
+max(CORR_FLOOR, 1) (code 2). Where both floors are missed, the code is 1. It ends with
+code 3, before g is divided out, when S lies below max(GAIN_MIN squared, 1) or above
+GAIN_MAX squared. A muted observation therefore never reaches a division by zero.
 
 Residual
 --------
@@ -391,6 +404,12 @@ For n = 0 to 1,023, with k = 6n + d* + 2 and x_m = xr[k - m]:
    rQ = sat18(((gI*yQ + gQ*yI + 2^10) >> 11) - xiQ)
    a  = r * conj(x_m)                                    (35-bit parts)
    acc[m][bin(x_m)] += (a >> 16),  count += 1
+
+Note that r is taken at the interpolated position k + (p* - 8)/16, while each tap
+correlates it with the whole sample x_m. The adaptation therefore assumes a transmit
+signal band-limited to a small part of the core rate, as an NR carrier of up to 100 MHz at
+1105.92 MHz is. With a loop delay between two samples, a spectrally white signal biases
+taps 1 and 2, and iterations can make the loop worse.
 
 The accumulators saturate at 26 bits. Each tap has its own 64x64 register file, word b
 holding bin b as {count[10:0], 0, Q[25:0], I[25:0]} from the top. Neighbouring samples
@@ -427,7 +446,7 @@ For every tap m and bin b with a count above zero:
 The update reads all 192 accumulator words first, to find the pairs with samples, and
 then steps through those alone. A fixed step takes about 23 cycles and a secant step about
 39, so 192 secant steps take 7,684 cycles. The fixed step is taken on a bin's first update,
-wherever D is at or below SECANT_THRESHOLD, whose reset value is not zero, so equal
+wherever D is at or below SECANT_THRESH, whose reset value is not zero, so equal
 residuals never divide by zero, and wherever F equals F_prev in both parts. With dF = 0
 the secant step is zero whatever e is, so a bin whose last step rounded to nothing, or
 that saturated twice, would otherwise stay where it is while its residual grows. F is the bin's coefficient as the forward path used it during the capture, from the
@@ -541,7 +560,7 @@ A core reset is held on the core side as a flag until the APB side has echoed it
 A reset of four core cycles (3.6 ns) can fall between two apb_clk edges, and without the
 flag the APB end would keep its request up for an acknowledge that the reset core never
 sends. With it, an access waiting for the core ends with PSLVERR, and accesses that need
-the core end the same way until INIT_DONE is set.
+the core end the same way until the tables are initialised.
 
 What each reset alone does
 --------------------------
@@ -554,21 +573,24 @@ core_rst_n      The forward path empties, and tx_out_tvalid stays low until the 
                 to identity in 64 cycles, during which the forward path uses unity. An
                 iteration in progress is abandoned, the secant state is forgotten and the
                 core's configuration returns to its defaults, as do the APB side's copies
-                of it. An APB access that needs the core while it is in reset or
-                initialising ends with PSLVERR.
+                of it. IRQ_STATUS, IRQ_ENABLE, STATUS.ERROR, ERROR_CODE and the RESULT
+                registers keep their values. An APB access that needs the core while it
+                is in reset or initialising ends with PSLVERR.
 obs_rst_n       Both ends of the observation FIFO are reset, because each domain's reset
                 is carried into the other. A capture that is waiting for or storing
                 observation samples ends the iteration with error code 4. Samples in
                 about the first six obs_clk cycles after obs_rst_n rises are dropped
                 while the link between the two ends comes back.
-apb_rst_n       The registers return to their defaults and PREADY stays low. The core
-                keeps its configuration while an iteration is in progress, up to the
-                swap, an error or an accepted discard (release 2.1), so the iteration
-                finishes with the settings it started with, and its events are
-                delivered once the APB side is out of reset. As soon as the core is
-                idle, every (core) register not written since the APB reset takes its
-                default in the core too, and one written since keeps the written value.
-                The core then runs with what the registers read.
+apb_rst_n       The registers return to their defaults and PREADY stays low. With the
+                core idle, the defaults reach the core during the reset. While an
+                iteration is in progress, up to the swap, an error or an accepted
+                discard (release 2.1), the core keeps the values it had, and the
+                iteration's events are delivered once the APB side is out of reset.
+                When the iteration ends, every (core) register not written since the
+                APB reset takes its default in the core too. A register written after
+                the APB reset is handled as any other write, also during the iteration
+                in progress, and keeps the written value. The core then runs with what
+                the registers read.
 =============== ========================================================================
 
 Scan and clock gating
