@@ -201,6 +201,11 @@ Clocks
 
 The three clocks are asynchronous to each other, and the block carries each crossing
 between them on synchronizers inside it. The chip must not relate them in its constraints.
+Outside its reset, apb_clk may stop at any time, and an access or an event in flight
+completes when it runs again. obs_clk must run without a pause from the capture strobe to
+the end of the capture, because the block does not detect a pause and stores the samples
+after it as if they followed on (the specification, section Capture).
+
 Insertion delay is measured from the clock pin to the clock pins of the block's registers
 and memories, with the routed parasitics.
 
@@ -233,15 +238,17 @@ core_rst_n 3.6 ns        The forward path empties, and tx_out_tvalid stays low u
                          identity within 64 cycles. An iteration in progress is abandoned, and
                          the core's configuration returns to its defaults, so tx_out equals
                          tx_in until software enables the predistorter again. An APB access
-                         that needs the core ends with PSLVERR until INIT_DONE.
+                         that needs the core ends with PSLVERR while the core is in reset or
+                         initialising.
 obs_rst_n  21.7 ns       Both ends of the observation FIFO empty. A capture in progress ends
                          the iteration with error code 4, and about six obs_clk cycles of
                          samples after the release are dropped. The transmit path is untouched.
 apb_rst_n  40 ns         The registers return to their defaults and irq falls. apb_pready
                          stays low during the reset and for two apb_clk cycles after. An
-                         iteration in progress finishes with the settings it started with,
-                         and its events are delivered after the reset. Once the core is idle
-                         it takes the default of each core register not written since, so
+                         iteration in progress keeps the core's settings, except a register
+                         written after the reset, and its events are delivered after the
+                         reset. Once the core is idle, during the reset if it already is, it
+                         takes the default of each core register not written since, so
                          CTRL.ENABLE falls and tx_out equals tx_in until software sets it
                          again.
 ========== ============= ========================================================================
