@@ -345,11 +345,11 @@ worked through and found sound. Its findings:
        build on a missing ``eco/04_bench.patch``
    * - DR-31
      - The shared divider with a step count alone gives a wrong e and no overflow. It splits
-       the dividend at bit 24, so with |acc| zero-extended and 8 steps, acc = 1,000 and
+       the dividend at bit 24, so with ``|acc|`` zero-extended and 8 steps, acc = 1,000 and
        count = 1 give 3, and acc = 2^20 with count = 1 gives 0x1000 without overflow.
      - low
-     - e's dividend is {13'b0, |acc|, 8'b0}, the count widened to 33 bits, 8 steps, e in
-       quotient[15:0], so overflow reads |acc|[25:16] >= count as before.
+     - e's dividend is ``{13'b0, |acc|, 8'b0}``, the count widened to 33 bits, 8 steps, e in
+       quotient[15:0], so overflow reads ``|acc|[25:16] >= count`` as before.
      - the model's SharedDividerTest and ``unit_divider_tb.sv`` at acc = 0, count x 2^16 - 1
        and count x 2^16 for counts of 1, 2 and 1,024 (``make units``, CI)
    * - DR-32

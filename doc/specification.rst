@@ -458,8 +458,8 @@ Within one step e is divided before dE, D and R exist, so the two pairs never ru
 same cycle, and release 3.0 keeps only the 47 by 33 bit pair, started with the number of
 radix-4 steps of its use: 8 for e and 12 for R. The divider splits its dividend at bit 24,
 so e's operands are placed to keep release 2.1's quotient and overflow. The dividend is
-{13'b0, |acc|, 8'b0} and the divisor the count widened to 33 bits, e is quotient[15:0], and
-the overflow flag reads |acc|[25:16] >= count as before. A zero-extended |acc| with 8 steps
+``{13'b0, |acc|, 8'b0}`` and the divisor the count widened to 33 bits, e is quotient[15:0], and
+the overflow flag reads ``|acc|[25:16] >= count`` as before. A zero-extended ``|acc|`` with 8 steps
 would divide the wrong bits (acc = 1,000 and count = 1 would give 3). The step takes no
 extra cycle.
 

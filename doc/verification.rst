@@ -238,7 +238,7 @@ Three unit benches in ``tests/cases/`` run on the built copies of releases 2.1 a
   first cycle of the wait``.
 
 The model's unit tests gain five of the shared divider (``SharedDividerTest``), which a
-model that zero-extends |acc| fails (acc = 1,000 and count = 1 give 3). The model's other
+model that zero-extends ``|acc|`` fails (acc = 1,000 and count = 1 give 3). The model's other
 figures are those of release 2.1, because the three passes give the same words.
 
 Coverage and mutants
