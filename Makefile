@@ -260,6 +260,14 @@ test-layout-checks: $(STACK_FILES)
 		$(call run_layout,scripts/grid_share.tcl,$(BAD_DIR)/grid.log)) > /dev/null; then \
 		echo "test-layout-checks: a grid on half the M5 tracks was accepted"; exit 1; fi
 	@grep -q "tracks on M5" $(BAD_DIR)/grid.log || { cat $(BAD_DIR)/grid.log; exit 1; }
+	@if (LAYOUT_DB=tests/cases/grid_wide_m6.def TECH_LEF=$(STACK_DIR)/asap7_tech_1x_201209.lef \
+		$(call run_layout,scripts/grid_share.tcl,$(BAD_DIR)/grid_wide.log)) > /dev/null; then \
+		echo "test-layout-checks: wide M6 straps within the minimum spacing's quarter were accepted"; exit 1; fi
+	@grep -q "tracks on M6" $(BAD_DIR)/grid_wide.log || { cat $(BAD_DIR)/grid_wide.log; exit 1; }
+	@if (LAYOUT_DB=tests/cases/grid_no_supply.def TECH_LEF=$(STACK_DIR)/asap7_tech_1x_201209.lef \
+		$(call run_layout,scripts/grid_share.tcl,$(BAD_DIR)/grid_none.log)) > /dev/null; then \
+		echo "test-layout-checks: a layout without a grid was accepted"; exit 1; fi
+	@grep -q "no supply shapes" $(BAD_DIR)/grid_none.log || { cat $(BAD_DIR)/grid_none.log; exit 1; }
 	@if (LAYOUT_DB=tests/cases/clock_no_tree.def SDC_FILE=tests/cases/clock_no_tree.sdc \
 		$(call run_layout,scripts/clock_report.tcl,$(BAD_DIR)/clock.log)) > /dev/null; then \
 		echo "test-layout-checks: a clock without a tree was accepted"; exit 1; fi

@@ -4,7 +4,12 @@ set report_file [expr {[info exists ::env(GRID_SHARE_REPORT)] ? $::env(GRID_SHAR
 set checked_layers {M4 M5 M6 M7}
 set share_limit 25.0
 
-if {[string match *.def $layout]} {
+# The grid stage sources this on its open block, and there a share over the limit is only reported
+set grid_stage [expr {[ord::get_db_block] ne "NULL"}]
+if {$grid_stage} {
+  set layout "the grid stage"
+  set report_file $report_dir/3_pdn_tracks.rpt
+} elseif {[string match *.def $layout]} {
   read_lef $::env(TECH_LEF)
   read_def $layout
 } else {
@@ -18,7 +23,8 @@ if {[$core dx] == 0} {
 }
 
 # A track is lost to the grid wherever a wire of minimum width on it would come closer to a grid
-# shape than the layer's minimum spacing. The track grids are the layout's own.
+# shape than the spacing that the technology asks beside that shape. The track grids are the
+# layout's own.
 proc grid_boxes {layer} {
   set boxes {}
   foreach net [$::block getNets] {
@@ -40,6 +46,22 @@ proc grid_boxes {layer} {
     }
   }
   return $boxes
+}
+
+# Spacing between a wire of minimum width and a shape of the given width that runs beside it
+# for the given length. The layer's spacing table looks up the wider of the two, so a wide strap
+# keeps more tracks clear than the minimum spacing alone would.
+proc wire_spacing {layer width length} {
+  set width [expr {max($width, [$layer getWidth])}]
+  if {[$layer hasV55SpacingRules]} {
+    set spacing [$layer findV55Spacing $width $length]
+  } else {
+    set spacing [$layer getSpacing]
+  }
+  if {$spacing <= 0} {
+    error "grid_share: [$layer getName] has no spacing rule in the technology"
+  }
+  return $spacing
 }
 
 # Covered length of a list of intervals
@@ -66,8 +88,15 @@ proc covered_length {intervals} {
 
 set failed {}
 set lines {}
+set shape_count 0
 foreach layer_name $checked_layers {
   set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+    error "grid_share: $layer_name is not a routing layer of the technology"
+  }
+  if {[$layer getDirection] ni {HORIZONTAL VERTICAL} || [$layer getWidth] <= 0} {
+    error "grid_share: $layer_name has no preferred direction or minimum width"
+  }
   set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
   set track_grid [$block findTrackGrid $layer]
   if {$track_grid eq "NULL"} {
@@ -91,10 +120,13 @@ foreach layer_name $checked_layers {
   set tracks [lsort -integer -unique [lmap track $tracks {
     expr {$track >= $across_low && $track <= $across_high ? $track : [continue]}
   }]]
-  set keep_out [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+  if {[llength $tracks] == 0} {
+    error "grid_share: $layer_name has no tracks in its own direction across the core of $layout"
+  }
 
-  # Lost stretches per track
+  # Lost stretches per track, each shape with the spacing that its width and run length need
   set lost {}
+  set widest_spacing 0
   foreach box [grid_boxes $layer] {
     lassign $box x_low y_low x_high y_high
     if {$vertical} {
@@ -107,6 +139,11 @@ foreach layer_name $checked_layers {
     if {$end <= $start} {
       continue
     }
+    incr shape_count
+    set shape_width [expr {min($x_high - $x_low, $y_high - $y_low)}]
+    set spacing [wire_spacing $layer $shape_width [expr {$end - $start}]]
+    set widest_spacing [expr {max($widest_spacing, $spacing)}]
+    set keep_out [expr {$spacing + [$layer getWidth] / 2}]
     set first [expr {[lsearch -integer -sorted -bisect $tracks [expr {$low - $keep_out}]] + 1}]
     set last [lsearch -integer -sorted -bisect $tracks [expr {$high + $keep_out - 1}]]
     foreach track [lrange $tracks $first $last] {
@@ -119,6 +156,9 @@ foreach layer_name $checked_layers {
   }
   set share [expr {100.0 * $lost_length / ([llength $tracks] * double($along_high - $along_low))}]
   set line [format "%s  %5d tracks  grid %5.1f %%  limit %.0f %%" $layer_name [llength $tracks] $share $share_limit]
+  if {$widest_spacing > 0} {
+    append line [format "  spacing up to %.3f um" [ord::dbu_to_microns $widest_spacing]]
+  }
   puts "grid_share: $line"
   lappend lines $line
   if {$share > $share_limit} {
@@ -126,11 +166,18 @@ foreach layer_name $checked_layers {
   }
 }
 
+if {$shape_count == 0} {
+  error "grid_share: no supply shapes on [join $checked_layers {, }] in $layout"
+}
 if {$report_file ne ""} {
   set report [open $report_file w]
   puts $report [join $lines \n]
   close $report
 }
 if {[llength $failed]} {
-  error "grid_share: the grid takes over $share_limit % of the tracks on [join $failed {, }]"
+  set message "grid_share: the grid takes over $share_limit % of the tracks on [join $failed {, }]"
+  if {!$grid_stage} {
+    error $message
+  }
+  puts $message
 }
