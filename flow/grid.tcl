@@ -4,24 +4,34 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard-cell grid. Each pair of straps holds VDD and then VSS, so the VSS strap of a
-# layer sits half a pitch after its VDD strap.
+# Standard-cell grid. Each pair of straps holds VSS and then VDD, so the VDD strap of a
+# layer sits half a pitch after its VSS strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-set m5_pitch 2.16
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
-  -spacing [expr {$m5_pitch / 2.0 - $m5_width}] -offset 0.54
+  -spacing [expr {$m5_pitch / 2.0 - $m5_width}] -offset $m5_offset
 
-# M6 straps are 0.416 um wide, the next width the PDK allows above 0.288. The tap tables
-# draw about 7 mW each at the east end of the forward column, and the narrower straps left
-# 3.08% of static drop there against the limit of 3%. The grid then takes about 24% of the
-# M6 tracks, within the quarter allowed.
-set m6_pitch 4.32
-set m6_width 0.416
-add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch \
-  -spacing [expr {$m6_pitch / 2.0 - $m6_width}] -offset 0.81
+if {$m6_row_pairs == 0} {
+  add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch \
+    -spacing [expr {$m6_pitch / 2.0 - $m6_width}] -offset $m6_offset
+} else {
+  # M6 straps run in VSS and VDD pairs, one pair centred on each feed row, so that every feed
+  # point reaches M6 within a few tenths of a micron. The pair's straps are ten M6 tracks apart,
+  # the nearest that keeps the wide-metal spacing, and each pair is centred on a track so that
+  # it takes as few tracks as its width allows.
+  set pair_pitch 0.64
+  set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+  set m6_track_ys [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY]
+  for {set pair 0} {$pair < $m6_row_pairs} {incr pair} {
+    set centre [ord::microns_to_dbu [expr {[lindex $feed_rows 0] + $pair * $feed_pitch / $m6_row_pairs}]]
+    set centre [ord::dbu_to_microns [lindex $m6_track_ys [lsearch -integer -sorted -bisect $m6_track_ys $centre]]]
+    set offset [expr {fmod($centre - $pair_pitch / 2.0 - $core_y, $feed_pitch)}]
+    add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $feed_pitch \
+      -spacing [expr {$pair_pitch - $m6_width}] -offset $offset
+  }
+}
 
 # M7 straps lie on a fixed 10 um pitch from the die origin (VDD centred at 10 + 10k um,
 # VSS at 15 + 10k um), so that every fourth strap of each net carries a feed point on the
@@ -58,38 +68,26 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Default M6 to M7 via arrays break the V6 spacing rule of the PDK, so the cuts are spread.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# Macros take the M5 straps on their own M4 stripes
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-  -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# A tap table draws about 10 mA from 19 M4 stripes of each net, 8.2 um long and about 5 ohm/um,
+# whose ends can lie 3.4 um from the nearest core strap. The tap tables therefore get M5 straps
+# of their own, which reach every stripe near both of its ends. The grid generator gives an
+# instance to the first grid that takes it, so this grid comes before the other macros'.
+set macro_halos [list $macro_halo $macro_halo $macro_halo $macro_halo]
+if {$tap_m5_pitch > 0} {
+  define_pdn_grid -name tap_tables -voltage_domains CORE -macro -instances {.*u_tap_ram_[0-9].*} \
+    -orient {R0 MY} -halo $macro_halos
+  add_pdn_stripe -grid tap_tables -layer M5 -width 0.216 -pitch $tap_m5_pitch \
+    -spacing [expr {$tap_m5_pitch / 2.0 - 0.216}] -offset 0.3
+  add_pdn_connect -grid tap_tables -layers {M4 M5}
+  add_pdn_connect -grid tap_tables -layers {M5 M6}
+}
+
+# Other macros take the M5 straps of the core on their own M4 stripes
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -orient {R0 MY} \
+  -halo $macro_halos
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# Track share of the grid on each upper layer
-set tech [ord::get_db_tech]
-set share_report [open $report_dir/3_pdn_tracks.rpt w]
-set core [$block getCoreArea]
-foreach layer_name {M4 M5 M6 M7} {
-  set layer [$tech findLayer $layer_name]
-  set pitch [$layer getPitch]
-  set spacing [$layer getSpacing]
-  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-  set span [expr {$vertical ? [$core dy] : [$core dx]}]
-  set track_count [expr {($vertical ? [$core dx] : [$core dy]) / double($pitch)}]
-  set used 0.0
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
-          continue
-        }
-        set across [expr {$vertical ? [$box getDX] : [$box getDY]}]
-        set along [expr {$vertical ? [$box getDY] : [$box getDX]}]
-        set tracks [expr {ceil(double($across + $spacing) / $pitch)}]
-        set used [expr {$used + $tracks * $along}]
-      }
-    }
-  }
-  puts $share_report [format "%s  %5.1f %% of tracks" $layer_name [expr {100.0 * $used / ($track_count * $span)}]]
-}
-close $share_report
+# Track share of the grid on each upper layer, measured as on the routed layout
+source scripts/grid_share.tcl

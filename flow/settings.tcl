@@ -16,6 +16,13 @@ set release_settings {
     pin_plan regions
     spare_pitch 0
     m5_width 0.12
+    m5_pitch 2.16
+    m5_offset 0.54
+    m6_width 0.416
+    m6_pitch 4.32
+    m6_offset 0.81
+    m6_row_pairs 0
+    tap_m5_pitch 0
     m7_fed_straps 1
     tap_centres middle
     obs_banks side
@@ -37,6 +44,13 @@ set release_settings {
     pin_plan ordered
     spare_pitch 30.0
     m5_width 0.216
+    m5_pitch 2.16
+    m5_offset 0.54
+    m6_width 0.416
+    m6_pitch 4.32
+    m6_offset 0.81
+    m6_row_pairs 0
+    tap_m5_pitch 0
     m7_fed_straps 3
     tap_centres {45.0 85.0 45.0}
     obs_banks stacked
@@ -58,6 +72,13 @@ set release_settings {
     pin_plan ordered
     spare_pitch 30.0
     m5_width 0.216
+    m5_pitch 2.16
+    m5_offset 0.54
+    m6_width 0.416
+    m6_pitch 4.32
+    m6_offset 0.81
+    m6_row_pairs 0
+    tap_m5_pitch 0
     m7_fed_straps 3
     tap_centres {62.0 22.0 62.0}
     obs_banks stacked
@@ -78,7 +99,14 @@ set release_settings {
   3.1 {
     pin_plan ordered
     spare_pitch 30.0
-    m5_width 0.216
+    m5_width 0.408
+    m5_pitch 4.416
+    m5_offset 0.348
+    m6_width 0.544
+    m6_pitch 0
+    m6_offset 0
+    m6_row_pairs 7
+    tap_m5_pitch 2.16
     m7_fed_straps 3
     tap_centres {62.0 22.0 62.0}
     obs_banks stacked
@@ -104,7 +132,15 @@ if {![dict exists $release_settings $layout_release]} {
 #   places every bus in index order with flow/pins.tcl.
 # spare_pitch: spare cell groups for metal-only ECOs on a grid of this pitch in um, placed by
 #   flow/spares.tcl after the first global placement; 0 places none.
-# m5_width: the M5 straps of each net, every 2.16 um
+# m5_width, m5_pitch, m5_offset: width of the M5 straps and pitch of each net's, in um, and the
+#   centre of the first (VSS) strap from the core's west edge; release 3.1's are centred on M5
+#   tracks, so that a 0.408 um strap takes 11 tracks
+# m6_width, m6_pitch, m6_offset: the same for M6 from the core's south edge, with VDD half a
+#   pitch after VSS, when m6_row_pairs is 0
+# m6_row_pairs: M6 straps in VSS and VDD pairs 0.64 um apart, this many pairs every 40 um and
+#   one pair on each feed row; 0 for the evenly spread straps above
+# tap_m5_pitch: pitch of each net's 0.216 um M5 straps in the tap tables' own grid, or 0 for
+#   tap tables on the core's M5 straps like the other macros
 # m7_fed_straps: straps in each fed M7 strap of a net, the bundle that takes the feed point
 # tap_centres: y in um of the centres of the three tap tables, or middle for release 1.0's stack
 # obs_banks: observation banks side by side about their pin channel, or stacked on the last
