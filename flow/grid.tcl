@@ -74,7 +74,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 # instance to the first grid that takes it, so this grid comes before the other macros'.
 set macro_halos [list $macro_halo $macro_halo $macro_halo $macro_halo]
 if {$tap_m5_pitch > 0} {
-  define_pdn_grid -name tap_tables -voltage_domains CORE -macro -instances {.*u_tap_ram_[0-9].*} \
+  define_pdn_grid -name tap_tables -voltage_domains CORE -macro -instances {.*u_tap_ram_[0-9]\.u_macro$} \
     -orient {R0 MY} -halo $macro_halos
   add_pdn_stripe -grid tap_tables -layer M5 -width 0.216 -pitch $tap_m5_pitch \
     -spacing [expr {$tap_m5_pitch / 2.0 - 0.216}] -offset 0.3
