@@ -62,8 +62,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports
 # While scan_en is held 0 the chains carry no functional data, so the scan ports get no budget here.
-# Their paths are still bounded by one shift period and their hold checks are dropped, because the chain
-# that a port serves can belong to any of the three clocks.
+# Their paths are still bounded by one shift period. Their hold checks are dropped, because no flop then
+# takes its SI input and the tester samples scan_out only while shifting. The shift mode checks the hold
+# of every link from scan_in and to scan_out.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 10000 -ignore_clock_latency -to [get_ports {scan_out[*]}]

@@ -16,6 +16,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # scan_en is held high while shifting, so every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
+# The clock gates' SE pins are held at 0 here, although scan_en drives them to 1. While SE or ENA is 1
+# the gate's Liberty model keeps only its falling arc from CLK to GCLK, so OpenSTA would pass no rising
+# edge and leave every register behind a gate, with the scan ports' links to them, untimed. With SE at
+# 0 and ENA free the timer takes the gate's unconditional arc, which is the delay of the open gate.
+set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
+set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
