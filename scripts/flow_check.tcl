@@ -25,21 +25,29 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 
 # Unconstrained endpoints
-# The timer lists endpoints that only a set_max_delay bounds, such as the scan inputs and the reset
-# synchronizers, so an endpoint counts as unconstrained only if no path to it is timed at all.
-# Gated registers are untimed in shift, because a clock gate with SE at 1 passes no edge here.
-with_output_to_variable listed { check_setup -verbose -unconstrained_endpoints }
-set unconstrained {}
-foreach line [regexp -all -inline -line {^\s+\S+$} $listed] {
-    set endpoint [string trim $line]
-    with_output_to_variable paths { report_checks -to [get_pins $endpoint] -format end }
-    if {[string match "*No paths found*" $paths]} {
-        lappend unconstrained $endpoint
-    }
+# They are counted in OpenSTA on the placed DEF. The router's own timer keeps a cell's unconditional
+# arc where a conditional one applies, so it times the registers behind a clock gate whose SE is held
+# at 1, which OpenSTA leaves untimed.
+file mkdir $flow_dir/logs
+set endpoint_log $flow_dir/logs/4_check_${mode}_endpoints.log
+set endpoint_report ""
+file delete $endpoint_log
+catch {exec openroad -no_init -no_splash -exit scripts/flow_check_endpoints.tcl > $endpoint_log 2>@1}
+if {[file exists $endpoint_log]} {
+    set channel [open $endpoint_log]
+    set endpoint_report [read $channel]
+    close $channel
 }
-puts "flow check ($mode): [llength $unconstrained] unconstrained endpoints"
-if {$mode eq "func" && [llength $unconstrained]} {
-    lappend failures "unconstrained endpoints, such as [lindex $unconstrained 0]"
+if {![regexp {flow check \(\w+\): (\d+) endpoints, (\d+) unconstrained} $endpoint_report -> endpoint_count unconstrained_count]} {
+    lappend failures "endpoints: OpenSTA stopped without a count, see $endpoint_log"
+} elseif {$endpoint_count == 0} {
+    lappend failures "endpoints: OpenSTA found none"
+} else {
+    puts "flow check ($mode): $endpoint_count endpoints, $unconstrained_count unconstrained"
+    if {$unconstrained_count > 0} {
+        regexp -line {unconstrained (\S+)$} $endpoint_report -> example
+        lappend failures "$unconstrained_count unconstrained endpoints, such as $example"
+    }
 }
 
 # Macros
