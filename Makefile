@@ -183,7 +183,7 @@ endef
 # Flow checks on the placed design, once for each mode: no unconstrained endpoint, no constraint that
 # matches nothing, legal macros and connected supplies. The functional run also writes the netlist.
 define check_stage
-$(2)/4_check_$(1).sha256: $(2)/4_3_place_global.odb scripts/flow_check.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+$(2)/4_check_$(1).sha256: $(2)/4_3_place_global.odb scripts/flow_check.tcl scripts/flow_check_endpoints.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$$(call stamp)
 
 $(2)/4_check_$(1).ok: $(2)/4_check_$(1).sha256
@@ -272,6 +272,10 @@ test-layout-checks: $(STACK_FILES)
 		$(call run_layout,scripts/clock_report.tcl,$(BAD_DIR)/clock.log)) > /dev/null; then \
 		echo "test-layout-checks: a clock without a tree was accepted"; exit 1; fi
 	@grep -q "core_clk has 2 sinks without a tree" $(BAD_DIR)/clock.log || { cat $(BAD_DIR)/clock.log; exit 1; }
+	@if (FLOW_DIR=$(BAD_DIR)/flow_check CHECK_MODE=shift SDC_FILE=tests/cases/flow_check_gated.sdc \
+		PLACED_DEF=tests/cases/flow_check_gated.def openroad -no_init -no_splash -exit scripts/flow_check_endpoints.tcl) \
+		> $(BAD_DIR)/endpoints.log 2>&1; then echo "test-layout-checks: registers behind a held clock gate passed untimed"; exit 1; fi
+	@grep -q "flow check (shift): 9 endpoints, 6 unconstrained" $(BAD_DIR)/endpoints.log || { cat $(BAD_DIR)/endpoints.log; exit 1; }
 	@echo "test-layout-checks: each check refused its bad input"
 
 # Worst paths, port budgets and crossing bounds of the finished layout, one session for each mode and
