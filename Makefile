@@ -164,7 +164,7 @@ endef
 define release_flow
 $(eval $(call layout_stage,2_1_floorplan,1_synth.v,floorplan,$(1),$(2),$(3)))
 $(eval $(call layout_stage,2_2_scan_replace,2_1_floorplan.odb,scan_replace,$(1),$(2)))
-$(eval $(call layout_stage,3_pdn,2_2_scan_replace.odb,pdn,$(1),$(2),flow/grid.tcl $(3)))
+$(eval $(call layout_stage,3_pdn,2_2_scan_replace.odb,pdn,$(1),$(2),flow/grid.tcl scripts/grid_share.tcl $(3)))
 $(eval $(call layout_stage,4_1_place_global,3_pdn.odb,place_global,$(1),$(2),$(3)))
 $(eval $(call layout_stage,4_2_scan_stitch,4_1_place_global.odb,scan_stitch,$(1),$(2)))
 $(eval $(call layout_stage,4_3_place_global,4_2_scan_stitch.odb,place_timing,$(1),$(2)))
