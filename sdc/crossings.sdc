@@ -62,8 +62,10 @@ set_max_delay $core_period -ignore_clock_latency -from $request_payload -to [get
 set_false_path -hold -from $request_payload -to [get_clocks core_clk]
 
 # Acknowledge status and events, core to APB
-# The acknowledge error and the event results are held while ack or the event request is high, and are read
-# on the APB side only behind the matching synchronizer, so one APB period bounds them.
+# The acknowledge error is written with ack, and the event's flags and results before its request rises.
+# The APB side reads them only behind the matching synchronizer, so one APB period bounds them. From
+# release 3.1 none of them changes, also through a reset of either side, until the APB end has taken
+# them; earlier releases clear them at a core reset.
 set event_payload [get_cells {
     u_cfg_sync/ack_error$* u_cfg_sync/sync_ev_flags* u_cfg_sync/sync_ev_error_code* u_cfg_sync/sync_ev_lag*
     u_cfg_sync/sync_ev_phase* u_cfg_sync/sync_ev_gain* u_cfg_sync/sync_ev_peak*

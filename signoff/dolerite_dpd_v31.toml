@@ -148,12 +148,12 @@ reason = "core reset flag and its echo, which hold each end of the handshakes un
 [[crossing]]
 scheme = "reset"
 from = ["u_apb_reset_sync.rst_n_out"]
-reason = "the APB domain's reset, carried into the core so that the core end of each handshake waits for it"
+reason = "the APB domain's reset, carried into the core so that the core end of each handshake waits for it, and so that the handshakes are cleared only when both sides are in reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_adapt_ctrl.ctrl_busy", "u_adapt_ctrl.ctrl_update_ready", "u_tap_tables.tt_init_done"]
-reason = "core status levels read in the APB STATUS register"
+from = ["u_cfg_sync.status_busy", "u_cfg_sync.status_update_ready", "u_tap_tables.tt_init_done"]
+reason = "core status levels read in the APB STATUS register; busy and update-ready follow the core only while no event waits, and otherwise change in the edge that completes a delivery"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -176,7 +176,7 @@ from = [
   "u_cfg_sync.ack_error", "u_cfg_sync.sync_ev_flags", "u_cfg_sync.sync_ev_error_code", "u_cfg_sync.sync_ev_lag",
   "u_cfg_sync.sync_ev_phase", "u_cfg_sync.sync_ev_gain", "u_cfg_sync.sync_ev_peak",
 ]
-reason = "acknowledge status and event results, held while ack or the event request is high"
+reason = "acknowledge error, written with ack, and the event's flags and results, written before its request rises; none changes, also through a reset of either side, until the APB end has taken them behind the matching synchroniser"
 
 # Pad bits of the observation lanes
 [[allow]]
