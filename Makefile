@@ -25,7 +25,7 @@ BLOCK_CONFIG := signoff/$(DESIGN).toml
 # is a derivative of release 2.1's design with less logic, laid out on its own outline in build/v3/flow.
 # Release 3.1 is release 3.0 with its crossings, shift constraints and grid repaired, laid out again on
 # the same outline in build/v31/flow.
-RELEASE ?= 3.0
+RELEASE ?= 3.1
 ECO_DIR := build/eco1
 ECO_FLOW := $(ECO_DIR)/flow
 V2_FLOW := build/v2/flow
@@ -502,7 +502,9 @@ test-drop-map:
 	done
 
 # What CI runs
-test: signoff-design model-test units test-patch-list test-eco-scripts test-eco2-scripts test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports test-spare-mix \
+# The ECO stages of releases 1.1 and 2.1 and their tests (test-eco-scripts, test-eco2-scripts,
+# test-spare-mix) serve no later layout and stay out of it; they run at release 3.0's commit.
+test: signoff-design model-test units test-patch-list test-source-copy test-stack test-scan-shift test-vt-share test-reset-x-sim test-layout-checks test-view-checks test-reports \
 	test-drop-map ci-flow check-floorplan equivalence early
 
 clean-flow:

@@ -8,7 +8,7 @@ V31_UNITS := $(V3_UNITS) $(addprefix v31/rtl/,cfg_sync.sv apb_regs.sv)
 V31_BENCH_PATCHES := $(V3_BENCH_PATCH) v31/bench.patch
 V31_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(V31_SRC)/design.json"))["files"]))')
 
-.PHONY: v31-source v31-design v31-synth
+.PHONY: v31-source v31-design v31-synth test-source-copy
 
 # V31_FAULT names a planted fault that sign-off's fault check applies last (signoff/dolerite_dpd_v31.toml)
 V31_FAULT ?=
@@ -37,3 +37,11 @@ v31-synth: $(V31_FLOW)/1_synth.v
 
 # Layout stages in build/v31/flow, by the same scripts with the settings of LAYOUT_RELEASE 3.1
 $(eval $(call release_flow,$(V31_FLOW),3.1,$(V3_PLACEMENT_INPUTS)))
+
+# The source copy must refuse a patch that no longer applies
+test-source-copy:
+	@mkdir -p $(BAD_DIR)
+	@if python3 scripts/eco_source.py --out $(BAD_DIR)/stale_src tests/cases/eco_stale.patch > $(BAD_DIR)/stale_source.log 2>&1; then \
+		echo "test-source-copy: a stale patch was applied"; exit 1; fi
+	@grep -q "eco_stale.patch does not apply" $(BAD_DIR)/stale_source.log || { cat $(BAD_DIR)/stale_source.log; exit 1; }
+	@echo "test-source-copy: the stale patch was refused: $$(grep -o 'eco_source: .*' $(BAD_DIR)/stale_source.log | head -c 120)"
