@@ -10,6 +10,50 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
+# An M5 strap that straddles the end of a row beside a macro's halo keeps only about a third of
+# its M2 vias there, and the cells at that row end then draw their current along the M1 and M2
+# rails to the next strap of their net. With m5_offset "clear" the straps take the offset on the
+# M5 tracks that straddles the fewest such row ends.
+if {$m5_offset eq "clear"} {
+  set core_box [$block getCoreArea]
+  set core_x [ord::dbu_to_microns [$core_box xMin]]
+  set row_ends {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set west [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}]
+    set east [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}]
+    if {$west > $core_x + $site_width} {
+      lappend row_ends [expr {$core_x + floor(($west - $core_x) / $site_width + 1e-6) * $site_width}]
+    }
+    if {$east < [ord::dbu_to_microns [$core_box xMax]] - $site_width} {
+      lappend row_ends [expr {$core_x + ceil(($east - $core_x) / $site_width - 1e-6) * $site_width}]
+    }
+  }
+  set m5_layer [[ord::get_db_tech] findLayer M5]
+  set m5_tracks [$block findTrackGrid $m5_layer]
+  set track_x0 [ord::dbu_to_microns [lindex [$m5_tracks getGridX] 0]]
+  set track_step [ord::dbu_to_microns [expr {[lindex [$m5_tracks getGridX] 1] - [lindex [$m5_tracks getGridX] 0]}]]
+  set core_width [ord::dbu_to_microns [$core_box dx]]
+  set first [expr {$track_x0 + ceil(($core_x - $track_x0) / $track_step) * $track_step - $core_x}]
+  set best_count -1
+  for {set offset $first} {$offset < $first + $m5_pitch / 2.0 - 1e-6} {set offset [expr {$offset + $track_step}]} {
+    set count 0
+    for {set centre [expr {$core_x + $offset}]} {$centre < $core_x + $core_width} {set centre [expr {$centre + $m5_pitch / 2.0}]} {
+      foreach row_end $row_ends {
+        if {abs($centre - $row_end) < $m5_width / 2.0 + 0.05} {
+          incr count
+        }
+      }
+    }
+    if {$best_count < 0 || $count < $best_count} {
+      set best_count $count
+      set best_offset $offset
+    }
+  }
+  set m5_offset $best_offset
+  puts "grid: M5 straps at offset [format %.3f $m5_offset] um straddle $best_count row ends beside macros"
+}
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
   -spacing [expr {$m5_pitch / 2.0 - $m5_width}] -offset $m5_offset
 

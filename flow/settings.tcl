@@ -99,9 +99,9 @@ set release_settings {
   3.1 {
     pin_plan ordered
     spare_pitch 30.0
-    m5_width 0.408
-    m5_pitch 4.416
-    m5_offset 0.348
+    m5_width 0.216
+    m5_pitch 3.36
+    m5_offset clear
     m6_width 0.544
     m6_pitch 0
     m6_offset 0
@@ -133,8 +133,9 @@ if {![dict exists $release_settings $layout_release]} {
 # spare_pitch: spare cell groups for metal-only ECOs on a grid of this pitch in um, placed by
 #   flow/spares.tcl after the first global placement; 0 places none.
 # m5_width, m5_pitch, m5_offset: width of the M5 straps and pitch of each net's, in um, and the
-#   centre of the first (VSS) strap from the core's west edge; release 3.1's are centred on M5
-#   tracks, so that a 0.408 um strap takes 11 tracks
+#   centre of the first (VSS) strap from the core's west edge, or clear for the offset on the M5
+#   tracks that straddles the fewest row ends beside macros (flow/grid.tcl); release 3.1's straps
+#   are centred on tracks, so that a 0.216 um strap takes 7 or 8 of them
 # m6_width, m6_pitch, m6_offset: the same for M6 from the core's south edge, with VDD half a
 #   pitch after VSS, when m6_row_pairs is 0
 # m6_row_pairs: M6 straps in VSS and VDD pairs 0.64 um apart, this many pairs every 40 um and
