@@ -360,3 +360,70 @@ worked through and found sound. Its findings:
        traced.
      - the size report's classes for releases 2.1 and 3.0 in the specification (Size of
        release 3.0) and run r20
+   * - DR-33
+     - Release 3.0 sends STATUS.BUSY as a level through two apb_clk flops and the error with
+       its event two edges later. A muted observation ends the iteration with code 2, and
+       STATUS read every three apb_clk cycles shows 0x04 once, BUSY low and no error, before
+       0x2C, so software polling BUSY takes the failed iteration for a good one.
+     - high
+     - From release 3.1 BUSY and UPDATE_READY come from status levels of the crossing that
+       keep the last delivered state while an event waits, and STATUS takes the event's state
+       in the edge in which IRQ_STATUS, ERROR and the results take the event. START, ENV_SHIFT
+       and table writes are refused while STATUS reads BUSY.
+     - bench run muted (verification, Release 3.1), run r22
+   * - DR-34
+     - A core reset clears the core end of both handshakes while the APB end still samples
+       them. A reset 20 core cycles after error 6 is raised loses the ERROR cause and code
+       for good, a reset 10 to 42 cycles after a swap loses SWAPPED, and a START refused while
+       BUSY ends OKAY when the reset falls within one apb_clk period of the refusal.
+     - high
+     - From release 3.1 the handshakes' lines, the acknowledge error and the pending event
+       with its results are cleared only while both domains are in reset, so an answer stays
+       until the APB end drops its request, and an event raised before a core reset is
+       delivered once after it. Both resets must overlap at power-up.
+     - bench run resets_core, run r22
+   * - DR-35
+     - At an APB reset on the edge at which the APB end raises the event acknowledge, the
+       core either puts the event back or counts it delivered, depending on which of two
+       synchronizers resolves first. With the acknowledge a core cycle ahead the event is
+       dropped and never sent again.
+     - high
+     - From release 3.1 the APB end acknowledges an event in the edge at which its registers
+       take it, and the core counts delivery on that acknowledge alone.
+     - ``unit_cfg_sync_tb.sv`` with each synchronizer a cycle late in turn (``make units``,
+       CI), run r22
+   * - DR-36
+     - The three STATUS level synchronizers are cleared by the APB reset, and a STATUS read
+       in the first apb_clk cycle after the reset returns 0x00 instead of 0x04, or 0x05 in an
+       iteration.
+     - medium
+     - From release 3.1 the APB reset does not clear them.
+     - bench run resets_obs_apb, run r22
+   * - DR-37
+     - After an APB reset cleared the RESULT registers, an error 4 to 7 loads them again
+       from the core's copies (RESULT_LAG 0xa27 and the old gain), and after a core reset it
+       loads zeros.
+     - medium
+     - From release 3.1 the RESULT registers take only READY and errors 1 to 3.
+     - bench run align_d32, run r22
+   * - DR-38
+     - The grid share counted a track as lost only within a layer's minimum spacing of a
+       grid shape, while the technology's spacing table asks 0.072 um beside the wide straps.
+       By that table release 3.0's grid takes 33.3% of the M5 tracks and 27.3% of M6's.
+     - high
+     - ``scripts/grid_share.tcl`` takes each shape's keep-out from the spacing table by the
+       wider width and the run length. Release 3.1's grid has M5 straps of 0.216 um every
+       3.36 um, M6 pairs on the feed rows and 0.216 um M5 straps over the tap tables.
+     - ``make check-grid-share`` in sign-off, ``make test-layout-checks`` (CI) on
+       ``tests/cases/grid_wide_m6.def``, run r22
+   * - DR-39
+     - In the shift mode scan_en at 1 holds the clock gates' SE high, and OpenSTA passes no
+       clock through a gate so held: 13,341 endpoints of release 3.0, among them scan_in to
+       a first flop behind a gate and a gated last flop to scan_out, are timed in neither
+       mode, and the flow check passes them.
+     - medium
+     - The shift constraints hold the gates' SE pins at 0 with scan_en at 1 on the flops,
+       so the clocks pass the open gates. The flow check counts unconstrained endpoints in
+       OpenSTA in both modes and fails on any.
+     - the flow checks (CI), ``make test-layout-checks`` on
+       ``tests/cases/flow_check_gated.def``, run r22

@@ -253,8 +253,11 @@ apb_rst_n  40 ns         The registers return to their defaults and irq falls. a
                          again.
 ========== ============= ========================================================================
 
-The full rules are in the specification, section What each reset alone does, and the
-start-up sequence in the interface specification, section Reset and start-up.
+At power-up core_rst_n and apb_rst_n must be low together for at least three apb_clk
+cycles, because the crossing's handshakes keep their state through a reset of either side
+alone and only a reset of both clears them. The full rules are in the specification,
+section What each reset alone does, and the start-up sequence in the interface
+specification, section Reset and start-up.
 
 Port timing
 ===========

@@ -118,8 +118,13 @@ ends without error. A table write needs apb_pstrb = 4'hF.
 STATUS.BUSY is set from the moment START is taken until the swap, an error or, from
 release 2.1, a discard. Every STATUS read that starts after a START write has completed
 without error shows BUSY until the iteration ends. STATUS.UPDATE_READY is set from the end
-of the update until the swap or a discard. Both are the core's levels through two apb_clk
-flops.
+of the update until the swap or a discard. A change that raises an event (READY, SWAPPED or
+ERROR) shows in BUSY and UPDATE_READY in the same apb_clk edge as in IRQ_STATUS, ERROR,
+ERROR_CODE and the RESULT registers, 3 to 4 apb_clk cycles after the core's change (release
+3.1). So a read never shows BUSY low before the ERROR or SWAPPED that ends the iteration.
+Other changes (START, a discard, a core reset) and INIT_DONE are the core's levels through
+two apb_clk flops. INIT_DONE also stays low until the APB side has seen the core's reset
+end.
 
 Discard
 -------
@@ -178,9 +183,11 @@ PSLVERR is returned, and nothing is written, for:
 - an unmapped address;
 - a read of TAP_TABLE;
 - a table write with apb_pstrb other than 4'hF;
-- START while an iteration is in progress, including the wait for the swap;
+- START while an iteration is in progress, including the wait for the swap, and from
+  release 3.1 while STATUS reads BUSY, which lasts until the iteration's last event has
+  reached the registers;
 - a write of ENV_SHIFT or a table write while an iteration is in progress, including the
-  wait for the swap;
+  wait for the swap, and from release 3.1 while STATUS reads BUSY;
 - any access that needs the core (a (core) register write, START, a table write) while
   the core is in reset or initialising its tables. Initialisation is judged when the
   request reaches the core, so an access that starts during the 64 cycles of
@@ -207,6 +214,15 @@ initialisation                               the request reaches the core after 
                                              (ID, STATUS, IRQ_*, RESULT_*) answer.
 APB access during an APB reset               Not taken: apb_pready stays low while apb_rst_n is
                                              low and for two apb_clk cycles after.
+Core reset while an access waits for the     The access ends with the core's answer if the core
+core (release 3.1)                           gave one before the reset, otherwise with PSLVERR.
+                                             A refused access always ends with PSLVERR.
+Core reset while an event crosses (release   The event is delivered once after the reset, with
+3.1)                                         the results it was raised with.
+APB reset while an event crosses (release    If IRQ_STATUS took the event before the reset's
+3.1)                                         first edge, the reset clears it with the other
+                                             registers. Otherwise the event is delivered once
+                                             the APB side is out of reset.
 Capture write and snapshot write to one      Never in one cycle: the snapshot moves to its
 reference bank                               second word when the capture uses the bank.
 Read of a register that hardware updates in  The read returns the value before the update.
@@ -269,7 +285,9 @@ Reset and start-up
 
 After core_rst_n rises, the block needs two core cycles to synchronize the reset and 64
 more to initialise its tables. STATUS.INIT_DONE then rises on the APB side a few cycles
-later. Software should wait for INIT_DONE, write the configuration and then START.
+later. Software should wait for INIT_DONE, write the configuration and then START. At
+power-up core_rst_n and apb_rst_n must be low together for at least three apb_clk cycles
+(release 3.1), because only a reset of both sides clears the crossing's handshakes.
 
 The effect of each reset alone is listed in the specification. After a core reset the
 (core) registers read as their reset values, which the core uses too. After an APB reset

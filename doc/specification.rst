@@ -551,10 +551,41 @@ Register values, START and table writes cross from apb_clk to core_clk under a f
 request and acknowledge handshake, with the request's data held stable while the request
 is high. The core's events (ready, swapped, error) and the results cross back the same way.
 An event stays pending on the core side until it has been delivered, so no reset of one
-side can make or hide an interrupt. Each end of a handshake is also held in reset by the
-other domain's reset, carried across by a synchronizer, and the core takes a request only
-after it has seen the request low after its own reset. The busy, ready and
-initialisation-done levels cross by single-bit synchronizers.
+side can make or hide an interrupt. The core takes a request only after it has seen the
+request low after its own reset. The initialisation-done level crosses by a single-bit
+synchronizer. Up to release 3.0 each end of a handshake is also held in reset by the other
+domain's reset, carried across by a synchronizer, and the busy and ready levels cross by
+single-bit synchronizers of their own.
+
+From release 3.1 the state of both handshakes is cleared only while both domains are in
+reset. That state is the request and acknowledge lines, the acknowledge's error bit, and
+the pending event with its flags, error code and results, which the core copies when it
+raises the event. A reset of one side alone leaves all of it as it is, so the bits that the
+other side samples never change under it. An answer stays until the APB end has dropped its
+request, so a refused access always ends with PSLVERR. A request that the core had not
+answered when its reset came ends with PSLVERR, and an event raised before a core reset is
+delivered once after it. Because nothing but a reset of both sides clears the handshakes,
+core_rst_n and apb_rst_n must be low together for at least three apb_clk cycles at
+power-up.
+
+The APB end raises the event acknowledge in the edge in which IRQ_STATUS, STATUS.ERROR,
+ERROR_CODE and the RESULT registers take the event, and the core counts the event as
+delivered on that acknowledge alone. An APB reset therefore either comes after that edge,
+when the registers have the event and the reset clears it with them, or before it, when the
+request is still high and the APB end takes the event once it is out of reset. Delivery
+does not depend on which of two synchronizers resolves first.
+
+STATUS.BUSY and UPDATE_READY come from two status levels of the crossing, not straight from
+the sequencer. While an event waits to be delivered, the levels keep the state that the last
+delivered event left, and STATUS takes the state that the event sets (READY sets both,
+SWAPPED and ERROR clear both) in the same apb_clk edge as the event's registers. A read
+therefore never shows an iteration ended before the fields that its end sets, nor the
+other way round. When no event is waiting (START, a discard, a core reset) the levels follow
+the sequencer and reach STATUS through two apb_clk flops. START is refused while STATUS
+reads BUSY, and so are ENV_SHIFT and table writes, which closes the few cycles in which an
+iteration has ended in the core and its last event is still crossing. The synchronizers of
+the three STATUS levels are not cleared by the APB reset, so the first access after it reads
+the core's levels.
 
 A core reset is held on the core side as a flag until the APB side has echoed it back.
 A reset of four core cycles (3.6 ns) can fall between two apb_clk edges, and without the
@@ -575,7 +606,8 @@ core_rst_n      The forward path empties, and tx_out_tvalid stays low until the 
                 core's configuration returns to its defaults, as do the APB side's copies
                 of it. IRQ_STATUS, IRQ_ENABLE, STATUS.ERROR, ERROR_CODE and the RESULT
                 registers keep their values. An APB access that needs the core while it
-                is in reset or initialising ends with PSLVERR.
+                is in reset or initialising ends with PSLVERR. From release 3.1 an event
+                raised before the reset is delivered once after it, with its results.
 obs_rst_n       Both ends of the observation FIFO are reset, because each domain's reset
                 is carried into the other. A capture that is waiting for or storing
                 observation samples ends the iteration with error code 4. Samples in

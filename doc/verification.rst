@@ -241,6 +241,58 @@ The model's unit tests gain five of the shared divider (``SharedDividerTest``), 
 model that zero-extends ``|acc|`` fails (acc = 1,000 and count = 1 give 3). The model's other
 figures are those of release 2.1, because the three passes give the same words.
 
+Release 3.1
+-----------
+
+Release 3.1 changes only the crossing (``cfg_sync``) and the register block (``apb_regs``),
+so the locked bench and release 3.0's cases run on it unchanged, and ``v31/bench.patch``,
+written from the specification apart from the RTL, adds one case for each rule that release
+3.0 broke at the crossing. They join four existing runs:
+
+============== ==========================================================================
+run            what release 3.1's patch adds
+============== ==========================================================================
+muted          STATUS read every three apb_clk cycles over each end of an iteration:
+               error 2 of a muted observation, error 6 with the reads on each of three
+               phases, READY, the swap, a discard and the first read after START. Every
+               read must show BUSY, UPDATE_READY, ERROR and ERROR_CODE of one state, and
+               once IRQ_STATUS or irq has shown an end every later read shows it too.
+               RESULT_GAIN reads 0 after error 2. Three iterations with frame strobes
+               every 4, 13 and 29 cycles from +45,000, so that the swap comes while
+               READY's event is still crossing: every read shows 0x05, 0x07 or 0x04, never
+               behind irq or an earlier read and never ahead of irq, and the first read
+               that shows the swap finds IRQ_STATUS at 011.
+resets_core    core resets of 4 to 7 cycles swept over 17 points from 1 to 49 cycles
+               after error 6 is raised, and at 10, 20, 30 and 40 cycles after a swap: the
+               ERROR cause with code 6, and SWAPPED, each delivered once. START, a table
+               write and an ENV_SHIFT write refused while BUSY, each with a core reset
+               at 40 points from 30 to 147 core cycles after the setup phase: PSLVERR
+               every time.
+resets_obs_apb APB resets of 4 to 7 cycles with a STATUS read in the first, second or
+               third apb_clk cycle after, while idle, in an iteration and in the wait for
+               the swap: 0x04, 0x05 and 0x07.
+align_d32      errors 6, 7, 5 and 4 after an APB reset and after a core reset: RESULT_LAG,
+               RESULT_GAIN and RESULT_PEAK unchanged.
+============== ==========================================================================
+
+An APB reset that meets the event acknowledge does not show at the top level, where both
+of its crossings resolve in the same core cycle. ``tests/cases/unit_cfg_sync_tb.sv`` runs the
+crossing and the register block with a bench model of the two-flop synchronizer
+(``tests/cases/sync_bit_late.sv``) that delays one instance, chosen by its path, by one
+cycle. Each of the ten synchronizers is late in turn, and once none is, and the APB reset
+falls on each of the ten apb_clk edges after a READY, a SWAPPED or an ERROR, on two phases:
+660 cases, in each of which irq must rise exactly once. ``make test-v31-tests`` (in ``make
+units``) builds release 3.0 with release 3.1's bench patch and this unit bench, checks that
+every failure listed in ``tests/cases/v31_tests_on_v3.txt`` shows there, and that the same
+runs pass on release 3.1. Release 3.0 fails each of the five groups, for example
+``STATUS 00000004 in read 1494 of the change from 00000005 to 0000002c`` (the muted run)
+and ``UNIT FAIL ERROR delivered 0 times`` with the APB side's reset level a cycle late.
+
+The cases do not cover a READY or an error 1 to 3 against a core reset, whose raising
+cycle does not show at the ports, and SWAPPED is swept at four points only. The unit bench
+delays one synchronizer by one cycle at a time, with one APB reset length and a simple
+stand-in for the core side.
+
 Coverage and mutants
 ====================
 
