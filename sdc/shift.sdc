@@ -14,14 +14,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test
 # scan_en is held high while shifting, so every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
-# The clock gates' SE pins are held at 0 here, although scan_en drives them to 1. While SE or ENA is 1
-# the gate's Liberty model keeps only its falling arc from CLK to GCLK, so OpenSTA would pass no rising
-# edge and leave every register behind a gate, with the scan ports' links to them, untimed. With SE at
-# 0 and ENA free the timer takes the gate's unconditional arc, which is the delay of the open gate.
-set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
-set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
+# The value 1 is set on the flops' SE pins, not on the port. On the port it would reach the clock gates'
+# SE pins too, and while SE or ENA is 1 the gate's Liberty model keeps only its falling arc from CLK to
+# GCLK, so OpenSTA would pass no rising edge and leave every register behind a gate, with the scan ports'
+# links to them, untimed. A constant 0 on the gates' SE pins would time them but contradicts the 1 that
+# the scan enable tree drives to the same nets. With the gates' SE left free the timer takes their
+# unconditional arcs, the delay of the open gate, and times scan_en to the gates' SE pins like any input.
+set scan_enable_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+if {[llength $scan_enable_pins]} {
+    set_case_analysis 1 $scan_enable_pins
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -47,6 +49,10 @@ set_input_delay {*}$core_outside -min 0 $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -max 3000 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
+
+# scan_en reaches the clock gates' SE pins as a timed input, at the same 30% of the shift period
+set_input_delay {*}$core_outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # Functional ports, at the same 30% of the shift period
 set tx_inputs [get_ports {tx_in_tdata[*] tx_in_tvalid frame_strobe}]
