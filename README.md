@@ -96,6 +96,20 @@ the development of release 3.0 (first synthesis, flow cells, outline, drop trial
 
 ## Status
 
+Release 3.1, the repair of release 3.0's crossings, STATUS and RESULT registers, shift-mode
+timing and grid track share, is in development and not signed off. Its RTL (`v31/rtl/`), bench
+cases (`v31/bench.patch`, `tests/cases/unit_cfg_sync_tb.sv`), grid and constraints are committed.
+The full sign-off of its layout at commit 4a7c52e (`make signoff RELEASE=3.1`, development run
+r22, not recorded) passed every check but two: crossings, whose shift-mode search found the
+clock gates' SE pins forced to 0 against the scan enable tree's 1, which commit 777040a mends
+(sign-off's crossing, SDC, constraint, clock and exception checks then passed on that layout),
+and the record, since `runs/signoff.csv` has no row for release 3.1 yet. Its goals passed,
+the 2.0% drop among them. The layout has not been rebuilt and signed off with the constraints
+of commit 777040a, there is no hand-off, manifest or release run of 3.1, and the figures
+below are still release 3.0's. `make test` and CI now run on release 3.1's configuration.
+
+Release 3.0:
+
 Release 3.0 is released at commit 7ab6995 with run r21 (`runs/r21_release30.rst`). From a
 clean checkout of that commit beside the locked files, `make handoff` built release 3.0
 and gathered its hand-off (`runs/manifests/3.0.manifest`), and `make signoff
