@@ -84,3 +84,20 @@ dolerite_dpd_v3,setup_slack_ns,0.025465
 dolerite_dpd_v3,synth_cells,76614
 dolerite_dpd_v3,timed_endpoints,52764
 dolerite_dpd_v3,wire_length_um,655349
+dolerite_dpd_v31,bench_cycles,126228
+dolerite_dpd_v31,bench_forward_samples_per_cycle,1
+dolerite_dpd_v31,bench_iteration_cycles,58244
+dolerite_dpd_v31,bench_latency_cycles,14
+dolerite_dpd_v31,cell_area_um2,12656.9
+dolerite_dpd_v31,core_area_um2,51367.9
+dolerite_dpd_v31,die_area_um2,53758.6
+dolerite_dpd_v31,excepted_endpoints,1736
+dolerite_dpd_v31,exceptions,20
+dolerite_dpd_v31,hold_slack_ns,0.009774
+dolerite_dpd_v31,max_delays_ns,10.9042
+dolerite_dpd_v31,period_ns,0.904224
+dolerite_dpd_v31,power_mw,104.212
+dolerite_dpd_v31,setup_slack_ns,0.025099
+dolerite_dpd_v31,synth_cells,77507
+dolerite_dpd_v31,timed_endpoints,52786
+dolerite_dpd_v31,wire_length_um,664930
