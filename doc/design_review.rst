@@ -422,8 +422,11 @@ worked through and found sound. Its findings:
        a first flop behind a gate and a gated last flop to scan_out, are timed in neither
        mode, and the flow check passes them.
      - medium
-     - The shift constraints hold the gates' SE pins at 0 with scan_en at 1 on the flops,
-       so the clocks pass the open gates. The flow check counts unconstrained endpoints in
-       OpenSTA in both modes and fails on any.
+     - The shift constraints hold the scan flops' SE pins at 1 and leave the gates' SE
+       pins free, with scan_en timed to them as an input, so the clocks pass the open
+       gates without a case value that contradicts the scan enable tree. The flow check
+       counts unconstrained endpoints in OpenSTA in both modes and fails on any. Release
+       3.1's shift mode has no unconstrained endpoint, and its hold is +31.6 ps at SS and
+       +9.8 ps at FF (run r22).
      - the flow checks (CI), ``make test-layout-checks`` on
        ``tests/cases/flow_check_gated.def``, run r22

@@ -633,8 +633,15 @@ and 32 chains of at most 500 flops each are stitched by location after the first
 placement. No chain mixes clock domains, and no chain ends on a synchronizer's first
 stage. ASAP7's scan flop has only an inverted output, so chains invert. scan_en reaches
 the SE pins of the scan flops and of every clock gate through a buffer tree. In the
-shift mode scan_en is held at 1, in the functional mode at 0. The scan ports stand in
-the RTL with scan_out tied low, and are rewired by the layout.
+functional mode scan_en is held at 0. In the shift mode the scan flops' SE pins are held
+at 1, and scan_en stays free and is timed to the clock gates' SE pins as an input at 30% of
+the shift period. A gate whose SE is held at 1 passes no rising clock edge in the timer, so
+the registers behind it, and the links from scan_in to a first flop behind a gate and from
+a gated last flop to scan_out, would go untimed; with SE free the timer takes the open
+gate's arc, and every scan link is timed for setup and hold in the shift mode at SS and FF
+(from release 3.1; up to release 3.0 scan_en was held at 1 at the port, and 13,341 of
+release 3.0's endpoints were timed in neither mode). The scan ports stand in the RTL with
+scan_out tied low, and are rewired by the layout.
 
 In release 2.0 the chains also take ECO 1's flop and the spare flops, which hold D tied and
 never end a chain. The 32 chains then hold 14,082 flops, 120 of them
@@ -725,7 +732,9 @@ the cut layer V9 and the Pad layer above it, whose only purpose is to join M9 to
 With M9 gone V9 keeps no via, and the router's checker stops on a cut layer without one
 (DRT-0233), so the two go with M9. Nothing else changes: the script checks that the layers
 above M7 are exactly V7, M8, V8, M9, V9 and Pad, and stops on any other input. The grid may
-take at most a quarter of the tracks of each layer from M4 to M7.
+take at most a quarter of the tracks of each layer from M4 to M7, on the routed database,
+where a track counts as taken if a wire of the layer's minimum width on it would break the
+spacing that the technology's spacing table asks beside the grid shape (see Power grid).
 
 Timing budget
 =============
@@ -1071,7 +1080,9 @@ with the macro powers of the requirements (1.5 mW for each single-port macro, 0.
 each register file) added to each macro's own power on the workload. The three tap tables
 are read in every cycle and draw about 7 mW each beside the forward path, which sets the
 strap widths. The track shares are those of the routed database, measured
-by ``scripts/grid_share.tcl`` (run r13).
+by ``scripts/grid_share.tcl`` (run r13) at each layer's minimum spacing. Release 2.0's and
+3.0's shares below were measured the same way. The spacing table's count, which release
+3.1 applies, gives more (see Grid of release 3.1).
 
 With the feed points as ideal sources the block drops 2.80% on VDD (19.6 mV, at
 u_tap_ram_2) and 2.57% on VSS (run r13). In the chip the drop of its grid up to the feed
@@ -1150,6 +1161,59 @@ their current through the feed points at 102 um, and the whole north-east quarte
 banks. Wider fed bundles gained 0.03 points, as in release 2.0, and were left out. Sign-off
 of the routed layout reads 1.76% on VDD (12.3 mV, beside u_tap_ram_1) and 1.80% on VSS
 (12.6 mV, at u_tap_ram_1), against the block's 2.0% (run r20).
+
+Grid of release 3.1
+-------------------
+
+A track counts as taken by the grid where a wire of the layer's minimum width on it would
+come nearer to a grid shape than the technology's spacing table asks beside a shape of
+that width and run length. On M5 to M7 the table asks 0.072 um between a wire and a wide
+strap, where the layer's minimum spacing is 0.024 um on M5 and 0.032 um on M6. By that count release 3.0's routed grid takes 33.3% of the M5 tracks,
+27.3% of M6's and 21.3% of M7's (run r22), so M5 and M6 are over the quarter: each 0.216
+um M5 strap takes about 7.5 tracks, and even 0.12 um straps at release 3.0's pitch would
+take about 27%. Release 3.1 keeps the outline, the feed points and the M7 straps, and
+changes the grid below M7:
+
+============ ============================ =========================== =============
+layer        use (release 3.1)            width and pitch             track share
+============ ============================ =========================== =============
+M1, M2       rails on every row           0.018 um
+M4           macros' own supply stripes                               2.6%
+M5           vertical straps              0.216 um, each net every    20.1%
+                                          3.36 um, VDD 1.68 um after
+                                          VSS, centred on tracks
+M5           straps of the tap tables'    0.216 um, each net every
+             own grid                     2.16 um
+M6           horizontal straps in VSS and 0.544 um, 0.64 um apart,    23.5%
+             VDD pairs                    seven pairs every 40 um,
+                                          one on each feed row
+M7           vertical feed straps         release 3.0's: 0.544 um     21.3%
+                                          every 10 um, fed straps in
+                                          bundles of three
+============ ============================ =========================== =============
+
+The shares are those of the routed database by the spacing table's count (``make
+check-grid-share``, run r22). Each measure has its reason:
+
+* An M6 pair centred on each feed row brings every feed point to M6 within a few tenths of
+  a micron, where release 3.0's evenly spread straps left up to 2 um of single M7 strap
+  to carry each point's 8 mA. The M6 straps are fewer and wider, and take fewer tracks.
+* A tap table draws about 10 mA from 19 M4 stripes of each net, 8.2 um long, whose ends
+  could lie 3.4 um from the nearest M5 strap at the new pitch. The tap tables therefore
+  keep M5 straps of their own every 2.16 um, which reach each stripe near both of its ends.
+* An M5 strap that straddles the end of a row beside a macro's halo keeps only about a
+  third of its vias to the rails there, and the cells at that row end draw their current
+  along the rails to the next strap of their net. The grid stage takes the offset on the
+  M5 tracks that straddles the fewest such row ends (one in release 3.1's layout).
+* The M5 straps stay 0.216 um wide at a pitch of 3.36 um. With straps of 0.408 um every
+  4.416 um (23.9% of the tracks), routed layouts of release 3.1's netlist dropped 2.06% on
+  VSS, and 2.02% at the offset above; the narrower straps at the closer pitch spread the
+  rails' current over more vias (run r22).
+
+Sign-off of the routed layout reads 1.52% on VDD (10.7 mV) and 1.64% on VSS (11.5 mV),
+both at u_tap_ram_2 on the feed row at 62 um, against the block's 2.0% (run r22). The M7
+VDD straps end at the last M6 VDD strap, 0.20 um lower than in release 3.0, as the VSS
+straps do.
 
 Clock trees
 ===========
@@ -1333,3 +1397,49 @@ step, so neither reaches a pass. A core reset in pass 1 or 2 gives release 2.1's
 (identity tables, no interrupt), and DISCARD keeps its window, which opens at UPDATE_READY.
 A discard written during a pass or during the update does nothing, and the swap then
 applies the whole update.
+
+Release 3.1
+-----------
+
+Release 3.1 repairs release 3.0 where it broke rules of this specification and of the
+requirements, on release 3.0's outline, feed points and signal pins, and adds no function.
+The changes are:
+
+* The crossing and the register block. The handshakes keep their answers and events, with
+  the events' results, through a reset of either side alone; the core counts an event as
+  delivered on the APB end's acknowledge alone; STATUS.BUSY and UPDATE_READY change with
+  the delivered events; START, ENV_SHIFT and table writes are refused while STATUS reads
+  BUSY; the APB reset does not clear the STATUS level synchronizers; and the RESULT
+  registers take only READY and errors 1 to 3 (see Clocks, resets and crossings, and the
+  interface specification, sections Registers, Interrupt and Errors).
+* The grid below M7, within a quarter of the tracks of each layer by the spacing table's
+  count (see Grid of release 3.1).
+* The shift mode's constraints, under which the clocks pass the clock gates and every scan
+  link is timed (see Scan and clock gating).
+
+Software written for release 3.0 runs on release 3.1, with two differences at the
+registers: STATUS shows an iteration's end in the same read as the fields that the end
+sets, and START, ENV_SHIFT and table writes are refused with PSLVERR for the few apb_clk
+cycles after the iteration's end in the core while its last event crosses, as they are
+during the iteration. The iteration's length
+is release 3.0's (58,244 core cycles on the testbench's workload).
+
+Release 3.1's sources
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 starts from release 3.0's copy and replaces ``cfg_sync.sv`` and
+``apb_regs.sv`` by whole files from ``v31/rtl/``. Its bench cases are a patch,
+``v31/bench.patch``, applied after release 3.0's, so the locked bench and release 3.0's
+cases run on it unchanged. make writes the copy into ``build/v31/src``. Release 3.1's RTL
+last changed at commit ff48f64.
+
+The layout is a new run of the flow on release 3.0's outline (443 rows of 7,953 sites) with
+release 3.0's settings but the grid. Synthesis gives 77,507 cells against release 3.0's
+76,614: the crossing and the register block take 2,584 cells against 2,564, and the other
+units move by up to 469 (u_align), as any change moves the structure of every unit in flat
+synthesis. The layout places 83,277 cells of the design, 6,327 of them added by the flow
+(6,248 in release 3.0), and 2,622 spares in 57 groups, 85,899 in sign-off's count against
+release 3.0's 84,840 and the limit of 93,000 (run r22, ``make size-report``). Utilization
+is 49.9% at the floorplan and 50.4% with the spares. The signal pins of its abstract equal release 3.0's,
+pin for pin, and of the supply pins only the 65 VDD straps on M7 change: they end at y =
+121.78 um, where release 3.0's ended at 121.98 um, as the VSS straps do.

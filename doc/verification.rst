@@ -298,8 +298,9 @@ Coverage and mutants
 
 Sign-off's coverage check gives 98.6% of the RTL's lines and 97.7% of its branches (runs r09 and r13),
 the same on release 1.1's patched RTL and bench (98.59% and 97.71%, run r15), and 98.59% and
-97.72% on release 2.1's twice-patched RTL and bench (run r19), and 98.61% and 97.72% on
-release 3.0's RTL with its bench patch (run r20).
+97.72% on release 2.1's twice-patched RTL and bench (run r19), 98.61% and 97.72% on
+release 3.0's RTL with its bench patch (run r20), and 98.62% and 97.77% on release 3.1's
+(run r22).
 What is not reached is mostly the default arm of state machines, a few races in the
 handshakes (``cfg_sync``), and the saturation of the accumulators and of e.
 
@@ -313,7 +314,11 @@ in ECO 2's lines. Release 3.0's draw (run r20) catches 27 of 30 and 18 of 20. Fo
 survivors are in the table below, and the fifth is in new logic: the shared Q divider's step
 counter stuck (mutant 15). The update reads the Q quotient when the I divider finishes and
 never uses the Q divider's done, so no port shows it. The divider's unit bench catches it
-(``tests/cases/divider_steps_stuck.patch``, planted by sign-off's fault check). Each of the
+(``tests/cases/divider_steps_stuck.patch``, planted by sign-off's fault check). Release
+3.1's draw (run r22) also catches 27 of 30 and 18 of 20, with release 3.0's five survivors
+(mutants 10, 15, 17, 99 and 106). Its six mutants in the crossing and the register block are
+all caught, mutant 103 (the crossing's delivered flag stuck at 0) by the muted run's swaps
+while READY crosses. Each of the
 others was traced
 through the netlist, and no stimulus at the ports was found that shows them:
 
@@ -351,7 +356,9 @@ check                        what it does
 
 On the routed netlist of the final layout, all 32 chains shift their 13,961 flops with no
 wrong bit, and no control output or scan output is unknown after reset, also after a scan
-shift (run r13). Each chain ends on a flop that a reset synchronizer clears through one gate
+shift (run r13). On release 3.1's routed netlist the 32 chains shift their 12,210 flops, 57
+of them spares, with no wrong bit, and the reset runs on its RTL, synthesized netlist and
+stitched netlist pass (run r22). Each chain ends on a flop that a reset synchronizer clears through one gate
 at most, so that its scan output is known in the functional mode. The reset check on the
 final netlist found two chains that ended otherwise, in runs r11 and r12, before the
 stitching traced the reset (see the record of run r13). Each of these checks was seen to refuse a bad input
@@ -467,7 +474,23 @@ Known weaknesses
 - The abstract check does not hold each pin to its specified side. The floorplan check
   does that on the routed DEF.
 - The path report's timer reads the worst SS setup path 2.4 ps more pessimistically than
-  sign-off on the same parasitics.
+  sign-off on the same parasitics, and 3.6 ps on release 3.1's layout (21.5 against 25.1
+  ps, run r22).
+- The hand-off SDC check (``scripts/check_sdc_view.tcl``) counts unconstrained endpoints
+  in the router's timer, which times registers behind a clock gate held open where
+  OpenSTA does not. The flow check counts them in OpenSTA and sign-off's own constraint
+  check passes on release 3.1, but the hand-off check alone would not see that case.
+- Release 3.1's crossing takes the two synchronizers of the event acknowledge and of the
+  APB side's reset level to resolve within one apb_clk cycle of each other, which their
+  set_max_delay of one core_clk period bounds; the unit bench delays one of them by one
+  cycle, not more.
+- From release 3.1 START is refused in the register block while STATUS reads BUSY, so the
+  sequencer's own refusal of a START during an iteration is no longer reached from the
+  ports.
+- The earlier releases share the constraints of the checkout. Built at a commit after
+  their own, releases 1.0 to 3.0 take release 3.1's shift constraints and their hand-offs
+  differ from their manifests (release 3.0 at commit e3346d0: 9 of 12 files, the abstract
+  equal). They are rebuilt to their manifests at their release commits only.
 - Done: the floorplan check's rule that no chain ends on a spare flop now has a bad input
   of its own (``tests/cases/floorplan_spare_end.def``), which ``make check-floorplan``
   refuses in CI.
