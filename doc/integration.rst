@@ -8,17 +8,48 @@ seven-layer stack (M1 to M7). Its signal pins lie on the north and south edges, 
 supply enters at feed points on its M7 straps. The function, ports and registers are given
 in the specification and the interface specification.
 
-Every figure names the run that gave it. The block is handed off as release 3.0 (commit
-7ab6995), a derivative of release 2.1 with the same function at every port and register,
-less logic and a new, smaller outline (see Release 3.0 below). Its release run r21 rebuilt
-the hand-off and signed it off from a clean checkout of that commit. The figures below are
-those of run r20, the development layout and full sign-off of release 3.0, and run r21
-gave every one of them again (its sign-off figures, path and size reports equal r20's, and
-its hand-off equals r20's but for the GDS's dates).
+Every figure names the run that gave it. The block is handed off as release 3.1 (commit
+73d4fef), the repair of release 3.0's crossings, register reads, grid and shift-mode
+constraints on release 3.0's outline and pins (see Release 3.1 below). Its release run r23
+rebuilt the hand-off and signed it off from a clean checkout of that commit. The figures
+below are those of run r22, the development layout and full sign-off of release 3.1, and
+run r23 gave every one of them again.
 
-Releases 1.0 (run r13), 1.1 (run r15), 2.0 (release run r18) and 2.1 (release run r19)
-stay buildable from the same repository. Their integration notes are in the repository's
-history at their commits, release 2.1's last at commit f702b77.
+Releases 1.0 (run r13), 1.1 (run r15), 2.0 (release run r18), 2.1 (release run r19) and
+3.0 (release run r21) are rebuilt from their release commits. Their integration notes are
+in the repository's history at their commits, release 2.1's last at commit f702b77 and
+release 3.0's at commit e3346d0.
+
+Release 3.1
+===========
+
+Release 3.1 keeps release 3.0's function, outline, signal pins, feed points and M7
+straps. For the chip it changes only in these points:
+
+================================ ============================== ==============================
+item                             release 3.0 (run r20)          release 3.1 (run r22)
+================================ ============================== ==============================
+signal pins                      257 on M5                      the same, pin for pin
+M7 supply straps                 VDD to y = 121.98 um, VSS to   both to y = 121.78 um
+                                 y = 121.78 um
+grid below M7                    M5 straps of 0.216 um every    M5 straps of 0.216 um every
+                                 2.16 um, M6 of 0.416 um every  3.36 um, M6 pairs of 0.544 um,
+                                 4.32 um                        seven every 40 um
+static drop of the block         1.76% VDD, 1.80% VSS           1.52% VDD, 1.64% VSS
+core_clk mean insertion, SS      284.3 ps                       260.1 ps
+scan chain of apb_clk            chain 10, 361 flops            chain 11, 363 flops
+================================ ============================== ==============================
+
+The abstract's obstructions are release 3.0's, so the chip's routing around the block does
+not change. The clock insertion delays, the port times and the scan chains' lengths and
+inversions move with the new layout (see Clocks, Port timing and Test).
+
+Software sees release 3.0's registers and fields. STATUS shows an iteration's end in the
+same read as the interrupt cause, error code and results that the end sets, and START,
+ENV_SHIFT and table writes are refused with PSLVERR until that read, a few apb_clk cycles
+after the end in the core (the interface specification, sections Registers and Errors). A
+driver that starts an iteration only after it has read BUSY low needs no change. At power-up core_rst_n and apb_rst_n must be low together for at least three
+apb_clk cycles (see Resets).
 
 Release 3.0
 ===========
@@ -68,6 +99,9 @@ and the next swap then applies the whole update.
 Earlier releases
 ----------------
 
+Release 3.0 (commit 7ab6995) is the derivative described above, laid out on the outline
+that release 3.1 keeps.
+
 Release 2.1 (commit d940d3b) is ECO 2 on release 2.0's routed database. It added
 CTRL.DISCARD with 8 spare cells and new wiring on M2 to M4, kept release 2.0's abstract
 byte for byte, and needed new M1 to M4 and V1 to V3 masks only. Release 2.0 (commit
@@ -89,12 +123,12 @@ on every side gives the die.
 ================================ ================================ =====
 item                             value                            run
 ================================ ================================ =====
-die                              433.78 x 123.93 um, 53,758.6 um2 r20
-core                             429.46 x 119.61 um               r20
-rows x sites                     443 x 7,953                      r20
-die aspect                       3.50:1                           r20
-margin from die to core          2.16 um on every side            r20
-utilization at the floorplan     49.9%                            r20
+die                              433.78 x 123.93 um, 53,758.6 um2 r22
+core                             429.46 x 119.61 um               r22
+rows x sites                     443 x 7,953                      r22
+die aspect                       3.50:1                           r22
+margin from die to core          2.16 um on every side            r22
+utilization at the floorplan     49.9%                            r22
 ================================ ================================ =====
 
 Orientation
@@ -131,16 +165,16 @@ feed rows stand at y = 22, 62 and 102 um in both orientations.
 ================================= ===================== ============================ =====
 item                              R0                    MY                           run
 ================================= ===================== ============================ =====
-VDD straps                        10 + 10k um           3.78 + 10k um                r20
-VDD straps beside each feed       8.72 + 40i and        22.50 + 40i and              r20
+VDD straps                        10 + 10k um           3.78 + 10k um                r22
+VDD straps beside each feed       8.72 + 40i and        22.50 + 40i and              r22
                                   11.28 + 40i um        25.06 + 40i um
-VSS straps                        15 + 10k um           8.78 + 10k um                r20
-VSS straps beside each feed       13.72 + 40i and       17.50 + 40i and              r20
+VSS straps                        15 + 10k um           8.78 + 10k um                r22
+VSS straps beside each feed       13.72 + 40i and       17.50 + 40i and              r22
                                   16.28 + 40i um        20.06 + 40i um
-VDD feed points                   10 + 40i um           23.78 + 40i um               r20
-VSS feed points                   15 + 40i um           18.78 + 40i um               r20
-M5 pin centres                    0.012 + 0.048n um     0.042 + 0.048n um            r20
-instance x for pins on chip track multiple of 0.048 um  0.018 um plus a multiple of  r20
+VDD feed points                   10 + 40i um           23.78 + 40i um               r22
+VSS feed points                   15 + 40i um           18.78 + 40i um               r22
+M5 pin centres                    0.012 + 0.048n um     0.042 + 0.048n um            r22
+instance x for pins on chip track multiple of 0.048 um  0.018 um plus a multiple of  r22
                                                         0.048 um
 ================================= ===================== ============================ =====
 
@@ -165,7 +199,8 @@ Every signal pin is on M5, 0.024 um wide and 0.084 um deep from the die edge, on
 M4 carries no pins, because the short edges have none. Every bus has bit 0 at its west end
 in R0, so under MY bit 0 is at the east end. Each interface keeps one range of its edge,
 with its single pins at the ends of its buses. Positions are pin centres from the west
-edge of the placed instance, from the abstract of run r20.
+edge of the placed instance, from the abstract of run r22, which equal those of run r20 (release
+3.0) pin for pin.
 
 ===================== ================================================= ====== ================= =================
 interface             ports, west to east in R0                         edge   x in R0 (um)      x in MY (um)
@@ -187,11 +222,12 @@ bits of a bus (scan_in[4] lies between apb_paddr[2] and apb_paddr[3], for exampl
 unread bits (apb_paddr[1:0], and the pad bits obs_tdata[0], [1], [16] and [17] of the
 observation lanes) keep their places in their buses, and the chip may tie them off there.
 
-Every pin shape of the abstract, with its move since release 2.1, is listed in the pin
-table (Pins of release 3.0), which is generated from the abstracts of releases 2.1 (run
-r19) and 3.0 (run r20). Against release 2.1 every one of the 257 signal pins moved, and the
-north pins also moved 4.05 um down with the north edge. Every VDD and VSS strap is a new
-shape, since the straps are shorter and their count changed. No pin was added or removed.
+Every pin shape of the abstract, with its move since release 3.0, is listed in the pin
+table (Pins of release 3.1), which is generated from the abstracts of releases 3.0 (rebuilt
+in run r22, equal to the abstract in release 3.0's manifest of run r21) and 3.1 (run r23). Against release 3.0 no signal pin moved, and
+each of the 65 VDD straps ends 0.20 um lower, at y = 121.78 um. No pin was added or
+removed. Against release 2.1 every one of the 257 signal pins had moved with release 3.0's
+outline.
 
 Clocks and resets
 =================
@@ -213,9 +249,9 @@ and memories, with the routed parasitics.
 clock      frequency    insertion delay at SS (ps)   insertion delay at FF (ps)   run
                         min / mean / max             min / mean / max
 ========== ============ ============================ ============================ =====
-core_clk   1105.92 MHz  269.9 / 284.3 / 329.0        159.0 / 171.2 / 208.7        r20
-obs_clk    184.32 MHz   73.4 / 74.2 / 75.4           43.3 / 44.2 / 45.1           r20
-apb_clk    100 MHz      204.2 / 206.7 / 211.7        128.0 / 130.0 / 133.3        r20
+core_clk   1105.92 MHz  245.3 / 260.1 / 286.3        147.7 / 155.6 / 177.5        r22
+obs_clk    184.32 MHz   70.5 / 71.5 / 72.3           41.4 / 42.6 / 43.4           r22
+apb_clk    100 MHz      180.3 / 185.3 / 190.9        113.5 / 116.8 / 121.5        r22
 ========== ============ ============================ ============================ =====
 
 The mean is the arrival that the port budgets below count from. The chip's tree for each
@@ -266,7 +302,7 @@ The block's constraints give each port a budget outside the block, counted from 
 clock arrival at the block's registers. Minimum port delays are 0, and uncertainty is that of
 the specification, section Timing budget. Added to the mean insertion delay, a budget turns
 into a time at the pin after the edge at the block's clock pin. The budgets are release
-2.1's, and the times move with release 3.0's insertion delays. The Liberty views already
+2.1's, and the times move with release 3.1's insertion delays. The Liberty views already
 hold these arcs, and the tables serve to balance the trees and to check the views.
 
 Inputs must be valid at the pin by the first time below and must not change before the
@@ -276,9 +312,9 @@ second.
 inputs                                       clock     budget       valid by, SS     unchanged until,       run
                                                                                      SS / FF
 ============================================ ========= ============ ================ ====================== =====
-tx_in_tdata, tx_in_tvalid, frame_strobe      core_clk  360 ps       644.3 ps         284.3 / 171.2 ps       r20
-obs_tdata, obs_tvalid                        obs_clk   2.7 ns       2.77 ns          74.2 / 44.2 ps         r20
-every apb_p* input                           apb_clk   5.5 ns       5.71 ns          206.7 / 130.0 ps       r20
+tx_in_tdata, tx_in_tvalid, frame_strobe      core_clk  360 ps       620.1 ps         260.1 / 155.6 ps       r22
+obs_tdata, obs_tvalid                        obs_clk   2.7 ns       2.77 ns          71.5 / 42.6 ps         r22
+every apb_p* input                           apb_clk   5.5 ns       5.69 ns          185.3 / 116.8 ps       r22
 ============================================ ========= ============ ================ ====================== =====
 
 The block's outputs are valid at the pin by the first time below and do not change before
@@ -289,11 +325,11 @@ the next edge at the mean arrival.
 outputs                                      clock     budget       valid by, SS     unchanged until,       run
                                                                                      SS / FF
 ============================================ ========= ============ ================ ====================== =====
-tx_out_tdata, tx_out_tvalid                  core_clk  410 ps       778.5 ps         284.3 / 171.2 ps       r20
-apb_prdata, apb_pready, apb_pslverr, irq     apb_clk   5.0 ns       5.21 ns          206.7 / 130.0 ps       r20
+tx_out_tdata, tx_out_tvalid                  core_clk  410 ps       754.3 ps         260.1 / 155.6 ps       r22
+apb_prdata, apb_pready, apb_pslverr, irq     apb_clk   5.0 ns       5.19 ns          185.3 / 116.8 ps       r22
 ============================================ ========= ============ ================ ====================== =====
 
-For example, with the chip's transmit registers clocked 284.3 ps after the core_clk edge at
+For example, with the chip's transmit registers clocked 260.1 ps after the core_clk edge at
 the block's pin at SS, the chip has 360 ps from its clock to tx_in_tdata at the pin, its own
 clock-to-output and uncertainty included. irq is a level from an apb_clk register, and a
 receiver on another clock must synchronize it. In the shift mode each port gets 3.0 ns in
@@ -308,11 +344,11 @@ scan_in[n] to scan_out[n]. ASAP7's scan flop has only an inverted output, and so
 between flops pass through inverters of the layout's buffering, so a chain returns its
 data either inverted or not, as the table gives. Each chain ends on a flop that the reset
 of its domain clears, so scan_out is known after reset in the functional mode as well. The
-chains hold every flop of the block, 12,205 in all, and the 56 spare flops are on them,
+chains hold every flop of the block, 12,210 in all, and the 57 spare flops are on them,
 none at a chain's end. A later ECO that uses a spare flop keeps its place in the chain, so
 the chains below stay valid. The lengths are those of the stitched chains, and the
 inversions those of the hand-off netlist, traced from each scan_out back to its scan_in.
-The scan shift simulation of the final netlist of run r20 (``make scan-shift``) shifted
+The scan shift simulation of the final netlist of run r22 (``make scan-shift``) shifted
 random data through all 32 chains with these lengths and inversions, and found no wrong
 bit. Positions are pin centres in R0, and under MY each x becomes 433.78 - x.
 
@@ -321,43 +357,44 @@ chain   clock     flops  inverted  scan_in x (um) scan_out x (um)
 ======= ========= ====== ========= ============== ===============
 0       core_clk  385    yes       5.48           12.06
 1       core_clk  386    no        18.68          25.31
-2       core_clk  385    yes       31.88          38.51
-3       core_clk  386    no        45.08          51.71
-4       core_clk  386    no        58.33          64.91
-5       core_clk  386    no        71.53          78.16
-6       core_clk  383    yes       84.73          91.36
-7       core_clk  387    yes       97.98          104.56
-8       core_clk  386    no        111.18         117.80
-9       core_clk  385    yes       124.38         131.00
-10      apb_clk   361    yes       137.63         144.20
-11      core_clk  386    no        150.83         157.40
-12      core_clk  386    no        164.03         170.65
-13      core_clk  386    no        177.23         183.85
-14      core_clk  385    yes       190.48         197.05
-15      core_clk  385    yes       203.68         210.30
-16      core_clk  386    no        223.50         230.12
-17      core_clk  385    yes       236.70         243.32
-18      core_clk  386    no        249.95         256.52
-19      core_clk  381    yes       263.15         269.77
-20      core_clk  383    yes       276.35         282.97
-21      core_clk  386    no        289.55         296.17
+2       core_clk  386    no        31.88          38.51
+3       core_clk  384    no        45.08          51.71
+4       core_clk  387    yes       58.33          64.91
+5       core_clk  387    yes       71.53          78.16
+6       core_clk  384    no        84.73          91.36
+7       core_clk  385    yes       97.98          104.56
+8       core_clk  387    yes       111.18         117.80
+9       core_clk  384    no        124.38         131.00
+10      core_clk  387    yes       137.63         144.20
+11      apb_clk   363    yes       150.83         157.40
+12      core_clk  387    yes       164.03         170.65
+13      core_clk  384    no        177.23         183.85
+14      core_clk  386    no        190.48         197.05
+15      core_clk  386    no        203.68         210.30
+16      core_clk  385    yes       223.50         230.12
+17      core_clk  386    no        236.70         243.32
+18      core_clk  385    yes       249.95         256.52
+19      core_clk  382    no        263.15         269.77
+20      core_clk  387    yes       276.35         282.97
+21      core_clk  385    yes       289.55         296.17
 22      core_clk  387    yes       302.80         309.37
-23      core_clk  387    yes       316.00         322.62
-24      core_clk  386    no        329.20         335.82
-25      core_clk  387    yes       342.44         349.02
+23      core_clk  386    no        316.00         322.62
+24      core_clk  387    yes       329.20         335.82
+25      core_clk  386    no        342.44         349.02
 26      core_clk  386    no        355.64         362.27
 27      core_clk  387    yes       368.84         375.47
-28      core_clk  385    yes       382.09         388.67
-29      core_clk  385    yes       395.29         401.87
-30      core_clk  387    yes       408.49         415.12
+28      core_clk  386    no        382.09         388.67
+29      core_clk  384    no        395.29         401.87
+30      core_clk  386    no        408.49         415.12
 31      obs_clk   277    yes       421.69         428.32
 ======= ========= ====== ========= ============== ===============
 
-Against release 2.1 the APB chain is chain 10 (it was chain 13), and the core_clk chains
-are shorter (381 to 387 flops against 446 to 449), because release 3.0 has fewer flops. The
-APB and observation chains keep their 361 and 277 flops. To shift, the tester drives core_clk, obs_clk
-and apb_clk from one 100 MHz clock and holds scan_en high, so every scan flop takes its
-scan input and every clock gate is open. In the functional mode scan_en must be held low.
+Against release 3.0 the APB chain is chain 11 (it was chain 10) with 363 flops (361), for
+the register block's two added flops, and the core_clk chains hold 382 to 387 flops. The
+observation chain keeps its 277 flops. Chain lengths and inversions change with every
+layout, so a test program must take them from the release's own table. To shift, the tester
+drives core_clk, obs_clk and apb_clk from one 100 MHz clock and holds scan_en high, so
+every scan flop takes its scan input and every clock gate is open. In the functional mode scan_en must be held low.
 The block's constraints cover these two modes only, and a capture mode at speed is not
 constrained.
 
@@ -373,29 +410,28 @@ the MY positions are given under Placement.
 =========== =============================== =========================== ================== =====
 net         M7 straps, 0.544 um wide        feed points, x              feed points, y     run
 =========== =============================== =========================== ================== =====
-VDD         x = 10 to 430 um, every 10 um,  10 to 410 um, every 40 um   22, 62, 102 um     r20
+VDD         x = 10 to 430 um, every 10 um,  10 to 410 um, every 40 um   22, 62, 102 um     r22
             and 40i + 8.72, 40i + 11.28 um
-VSS         x = 15 to 425 um, every 10 um,  15 to 415 um, every 40 um   22, 62, 102 um     r20
+VSS         x = 15 to 425 um, every 10 um,  15 to 415 um, every 40 um   22, 62, 102 um     r22
             and 40i + 13.72, 40i + 16.28 um
 =========== =============================== =========================== ================== =====
 
-The VDD straps run from y = 2.15 to 121.98 um and the VSS straps from y = 2.15 to
-121.78 um. VDD has 65 straps and VSS 64, and each net has 33 feed points, 11 on each row.
+The VDD and VSS straps run from y = 2.15 to 121.78 um. VDD has 65 straps and VSS 64, and each net has 33 feed points, 11 on each row.
 
 The rail's budget of 3% is shared. The block takes at most 2.0% from its feed points to
 its cells, and the chip's grid may drop 1.0% from the chip's supply to the feed points. The
 block's drop was computed with the feed points as ideal sources, with the power of the
 workload at TT and the memory powers of the requirements (1.5 mW for each single-port
-macro, 0.8 mW for each register file) added. The worst point of VDD lies beside
-u_tap_ram_1 and that of VSS at it, on the feed row at y = 22 um.
+macro, 0.8 mW for each register file) added. The worst point of each net lies at
+u_tap_ram_2, on the feed row at y = 62 um.
 
 ======================================== ======================================== =====
 figure                                   value                                    run
 ======================================== ======================================== =====
-static drop of the block, VDD and VSS    1.76% (12.3 mV), 1.80% (12.6 mV)         r20
-budget of the block                      2.0% (14 mV) on each rail                r20
-left for the chip's grid                 1.0% (7 mV) on each rail                 r20
-power on the workload, TT                104.37 mW, of which 74.24 mW in the      r20
+static drop of the block, VDD and VSS    1.52% (10.7 mV), 1.64% (11.5 mV)         r22
+budget of the block                      2.0% (14 mV) on each rail                r22
+left for the chip's grid                 1.0% (7 mV) on each rail                 r22
+power on the workload, TT                104.21 mW, of which 74.24 mW in the      r22
                                          macros
 ======================================== ======================================== =====
 
@@ -411,11 +447,11 @@ memory timing               The 17 memories have a typical Liberty view only, de
 one set of RC rules         The kit gives one extraction rule set, which serves SS, TT and FF
                             alike, so one SPEF stands for every corner.
 DRC on a sample             DRC ran on a fifth of the die's 10 um windows (112 of 559 in run
-                            r20). It found 0 violations, and 151,369 markers in 13 rules that
+                            r22). It found 0 violations, and 114,703 markers in 13 rules that
                             stock blocks break too, which it does not judge.
 LVS without devices         The kit has no LVS deck, so LVS traced the metal to the cells' pins
-                            without device extraction (0 opens in 84,303 nets, 0 shorts in
-                            run r20).
+                            without device extraction (0 opens in 85,321 nets, 0 shorts in
+                            run r22).
 antennas                    The kit has no antenna rules, and antennas were not checked.
 memories in the GDS         The kit has no layout for the memories, so the GDS holds them as
                             empty cells.
@@ -425,14 +461,16 @@ Hand-off files
 ==============
 
 ``make handoff`` builds the views from the committed files and collects them in
-``build/handoff/3.0/``. Release 3.0's abstract is new. Against release 2.1's it differs in
-the outline, the signal pins and the VDD and VSS straps (see Pins and the pin table), and
-it keeps the symmetry and the obstructions, which now cover the smaller outline. The
-constraints of release 3.0 are release 2.1's, with the port budgets counted from this
-layout's registers. ``make handoff RELEASE=2.1``, ``RELEASE=2.0``, ``RELEASE=1.1`` and
-``RELEASE=1.0`` still give the earlier releases' views in ``build/handoff/2.1/``,
-``2.0/``, ``1.1/`` and ``1.0/``, and ``make check-manifest RELEASE=...`` compares such a
-folder with the manifest of that release's run.
+``build/handoff/3.1/``. Release 3.1's abstract differs from release 3.0's only in the ends
+of the VDD straps (see Pins and the pin table). Its functional constraints are release
+3.0's, with the port budgets counted from this layout's registers. In its shift constraints
+the scan flops' SE pins are held at 1 and scan_en is an input timed to the clock gates, so
+every register behind a gate and every scan link is timed in the shift mode. ``make
+handoff RELEASE=3.0``, ``2.1``, ``2.0``, ``1.1`` and ``1.0`` give the earlier releases'
+views in ``build/handoff/3.0/`` and so on, and ``make check-manifest RELEASE=...``
+compares such a folder with the manifest of that release's run. Built from a later commit
+they take the shared constraints of that commit, so only a checkout of the release commit
+gives files equal to the manifest.
 
 ========================== =====================================================================
 view                       content
