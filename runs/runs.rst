@@ -241,3 +241,16 @@ rest on the macros' typical-only view are estimates.
      - 0 violations, LVS pass
      - 12,622
      - r21_release30.rst
+   * - r22
+     - ff48f64 to 73d4fef
+     - release 3.1's development: grid share by the spacing table, grid attempts (trials and
+       routed layouts), the shift-mode crossing search and its constraints, layout from
+       synthesis, full sign-off with the record (SIGNOFF PASS, 29 checks)
+     - +25.1 (sign-off)
+     - 0
+     - +9.8 at FF (sign-off)
+     - 77 at global route (63 on M6, tightest 103% at (165, 39) um), cleared by detailed
+       routing
+     - 0 violations, LVS pass
+     - 12,657
+     - r22_release31_layout.rst
