@@ -254,3 +254,15 @@ rest on the macros' typical-only view are estimates.
      - 0 violations, LVS pass
      - 12,657
      - r22_release31_layout.rst
+   * - r23
+     - 73d4fef
+     - release 3.1's release run: hand-off from a clean checkout, full sign-off with
+       ``--release`` (SIGNOFF PASS, 30 checks, the record's 19 items among them) and every
+       own check; the layout is r22's, byte for byte
+     - +25.1 (sign-off)
+     - 0
+     - +9.8 at FF (sign-off)
+     - as r22
+     - 0 violations, LVS pass
+     - 12,657
+     - r23_release31.rst
