@@ -148,7 +148,7 @@ the model's tests and the unit benches (release 3.1's crossing bench among them,
 cases on release 3.0's crossing, which must fail as listed), the own checks' refusals,
 release 3.1's flow through global placement with its checks in both modes, the floorplan and
 scan check, equivalence and early sign-off. `.ci/run` with an empty home on a fresh clone
-of commit e3346d0 passed in 14 min 11 s with nothing beside it. Releases 3.0, 2.1, 2.0, 1.1
+of commit 88ee2aa passed in 15 min 51 s with nothing beside it. Releases 3.0, 2.1, 2.0, 1.1
 and 1.0 are rebuilt and signed off outside CI, at their release commits.
 
 Release 3.1's RTL last changed at commit ff48f64; its layout was made from commit 73d4fef.
