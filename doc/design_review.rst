@@ -148,7 +148,7 @@ and the test that shows it on the design.
        the reset core never acknowledges, and PREADY never rises.
      - high
      - The core reset is held as a flag until the APB side has echoed it. A waiting access
-       ends with PSLVERR.
+       ends with PSLVERR unless the core's answer reached the APB end first.
      - bench run resets_core: a table write and a register write each hit by a 40-cycle
        and a 4-cycle core reset, placed on both edges of the access
    * - DR-16

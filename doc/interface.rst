@@ -214,9 +214,10 @@ initialisation                               the request reaches the core after 
                                              (ID, STATUS, IRQ_*, RESULT_*) answer.
 APB access during an APB reset               Not taken: apb_pready stays low while apb_rst_n is
                                              low and for two apb_clk cycles after.
-Core reset while an access waits for the     The access ends with the core's answer if the core
-core (release 3.1)                           gave one before the reset, otherwise with PSLVERR.
-                                             A refused access always ends with PSLVERR.
+Core reset while an access waits for the     PSLVERR, or the core's answer where that reached
+core (release 3.1)                           the APB end before the reset did. A refused access
+                                             always ends with PSLVERR, and the reset undoes what
+                                             a taken access did.
 Core reset while an event crosses (release   The event is delivered once after the reset, with
 3.1)                                         the results it was raised with.
 APB reset while an event crosses (release    If IRQ_STATUS took the event before the reset's

@@ -562,8 +562,9 @@ reset. That state is the request and acknowledge lines, the acknowledge's error 
 the pending event with its flags, error code and results, which the core copies when it
 raises the event. A reset of one side alone leaves all of it as it is, so the bits that the
 other side samples never change under it. An answer stays until the APB end has dropped its
-request, so a refused access always ends with PSLVERR. A request that the core had not
-answered when its reset came ends with PSLVERR, and an event raised before a core reset is
+request, so a refused access always ends with PSLVERR. A request that a core reset meets
+ends with PSLVERR, or with the core's answer where that reached the APB end before the reset
+did; the reset undoes what a taken access did. An event raised before a core reset is
 delivered once after it. Because nothing but a reset of both sides clears the handshakes,
 core_rst_n and apb_rst_n must be low together for at least three apb_clk cycles at
 power-up.
@@ -590,8 +591,9 @@ the core's levels.
 A core reset is held on the core side as a flag until the APB side has echoed it back.
 A reset of four core cycles (3.6 ns) can fall between two apb_clk edges, and without the
 flag the APB end would keep its request up for an acknowledge that the reset core never
-sends. With it, an access waiting for the core ends with PSLVERR, and accesses that need
-the core end the same way until the tables are initialised.
+sends. With it, an access waiting for the core ends with PSLVERR unless the core's answer
+reached the APB end first, and accesses that need the core end with PSLVERR until the tables
+are initialised.
 
 What each reset alone does
 --------------------------

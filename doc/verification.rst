@@ -289,9 +289,13 @@ runs pass on release 3.1. Release 3.0 fails each of the five groups, for example
 and ``UNIT FAIL ERROR delivered 0 times`` with the APB side's reset level a cycle late.
 
 The cases do not cover a READY or an error 1 to 3 against a core reset, whose raising
-cycle does not show at the ports, and SWAPPED is swept at four points only. The unit bench
-delays one synchronizer by one cycle at a time, with one APB reset length and a simple
-stand-in for the core side.
+cycle does not show at the ports, and SWAPPED is swept at four points only. An access that
+the core takes and answers is not swept against a core reset, and the case in the coarse
+search accepts either outcome. The APB end tests the synchronized reset before the
+synchronized answer, so a reset that reaches it in the same apb_clk cycle as the answer
+ends the access with PSLVERR, which the interface specification, section Requests that
+meet, allows; that outcome is not checked by a case. The unit bench delays one synchronizer
+by one cycle at a time, with one APB reset length and a simple stand-in for the core side.
 
 Coverage and mutants
 ====================

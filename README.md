@@ -178,9 +178,9 @@ Open points:
   abstract equal). Each is rebuilt to its manifest at its release commit.
 - Known weaknesses of the verification and of the own checks are listed in
   `doc/verification.rst`: among them, the crossing's unit bench delays one synchronizer by
-  one cycle at a time, SWAPPED in flight is swept at four points, READY and errors 1 to 3
-  are not swept against a core reset, and the hand-off SDC check counts endpoints in the
-  router's timer.
+  one cycle at a time, SWAPPED in flight is swept at four points, READY, errors 1 to 3 and
+  an access that the core has answered are not swept against a core reset, and the
+  hand-off SDC check counts endpoints in the router's timer.
 
 Release 3.0 (commit 7ab6995, run r21) gave SIGNOFF PASS with its record and `--release`;
 its target figures are in `runs/r21_release30.rst`.
